@@ -1,0 +1,421 @@
+Argentite-EXC interface
+=======================
+
+Argentite-EXC is seen from the board through 60 signal pads and 20 supply
+pads. This guide gives what you observe at each of them, the SPI register
+map, the memory windows, and the outcome whenever two requests meet on one
+address or resource. Everything that the testbench checks is stated here
+once.
+
+Ports
+-----
+
+All inputs are 3.3 V CMOS through ``sg13g2_IOPadIn``; all outputs use
+``sg13g2_IOPadOut30mA``. Buses are two's complement unless the table says
+otherwise, most significant bit first on serial lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 66
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - own
+     - 100 MHz core clock. Everything but the four interface domains runs on it.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Asserts every domain at once, released
+       synchronously in each domain.
+   * - ``test_mode``
+     - in
+     - static
+     - 1 puts every clock domain on ``clk_core`` and makes ``rst_n`` drive
+       every reset directly, for scan. Hold at 0 in operation.
+   * - ``scan_en``
+     - in
+     - ``clk_core``
+     - Scan shift enable (with ``test_mode`` = 1). Hold at 0 in operation.
+   * - ``spi_sclk``
+     - in
+     - own
+     - SPI clock, mode 0, up to 10 MHz.
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI chip select, active low. High resets the frame logic.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in, sampled on the rising edge of ``spi_sclk``.
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, changes on the falling edge; low outside read data.
+   * - ``irq``
+     - out
+     - ``clk_core``
+     - Interrupt, active high: any ``STATUS`` bit 0 to 9 that is set and
+       enabled in ``IRQ_ENABLE``.
+   * - ``tx_mute``
+     - in
+     - async
+     - 1 ramps the envelope down and then mutes the RF drive.
+   * - ``pa_fault``
+     - in
+     - async
+     - 1 mutes both outputs at once, without a ramp.
+   * - ``bb_clk``
+     - in
+     - own
+     - Baseband link bit clock, 24.576 MHz.
+   * - ``bb_frame``
+     - in
+     - ``bb_clk``
+     - High for one bit clock with the most significant bit of a sample.
+   * - ``bb_i``, ``bb_q``
+     - in
+     - ``bb_clk``
+     - I and Q, 16 bits each, serial, sampled on the rising edge.
+   * - ``adc_dclk``
+     - in
+     - own
+     - ADC data clock, 50 MHz, from the converter.
+   * - ``adc_data[13:0]``
+     - in
+     - ``adc_dclk``
+     - ADC sample, two's complement, sampled on the rising edge.
+   * - ``adc_ovr``
+     - in
+     - ``adc_dclk``
+     - ADC overrange flag.
+   * - ``adc_sclk``
+     - out
+     - ``clk_core``
+     - ADC sample clock, ``clk_core`` divided by 2.
+   * - ``rfdac_data[13:0]``
+     - out
+     - ``rfdac_clk``
+     - RF drive sample, two's complement, one per ``clk_core`` cycle. Data
+       changes 0.5 to 3.5 ns after the rising edge of ``rfdac_clk``.
+   * - ``rfdac_clk``
+     - out
+     - ``clk_core``
+     - ``clk_core`` forwarded in phase.
+   * - ``envdac_data[11:0]``
+     - out
+     - ``envdac_clk``
+     - Envelope sample, unsigned, one per 8 cycles, changes on the rising
+       edge of ``envdac_clk``.
+   * - ``envdac_clk``
+     - out
+     - ``clk_core``
+     - 12.5 MHz, ``clk_core`` divided by 8.
+
+In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the six chains enter on
+``adc_data[5:0]`` and leave on ``envdac_data[5:0]``.
+
+Clock domains and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Reset sources
+     - What the reset does
+   * - core
+     - ``clk_core``
+     - ``rst_n``
+     - Every register of the core to its reset value, including the register
+       map. Memory contents are kept; ``u_bins`` is cleared by hardware once
+       the reset ends (512 cycles).
+   * - link
+     - ``bb_clk``
+     - ``rst_n``, ``SOFT_RESET.link``
+     - The deserializer and the write side of the link FIFO. Frames are
+       ignored while it is held.
+   * - link, core side
+     - ``clk_core``
+     - ``rst_n``, ``SOFT_RESET.link``
+     - The read side of the link FIFO, the interpolator and the rate loop.
+       The forward chain restarts from an empty history and waits for the
+       FIFO to reach the fill target again. Until then the chain sees zeros.
+   * - feedback
+     - ``adc_dclk``
+     - ``rst_n``, ``SOFT_RESET.fb``
+     - The ADC input registers and the write side of the ADC FIFO. Samples
+       are dropped while it is held.
+   * - feedback, core side
+     - ``clk_core``
+     - ``rst_n``, ``SOFT_RESET.fb``
+     - The read side of the ADC FIFO, the demodulator, and the estimator's
+       sample counts. Accumulation pauses and restarts once the reference
+       delay memory has been filled again.
+   * - SPI frame
+     - ``spi_sclk``
+     - ``rst_n``, ``spi_cs_n`` high
+     - The bit counter and shift register. The request toggle and the held
+       words are reset by ``rst_n`` only.
+
+A soft reset bit holds its domain in reset for as long as it reads 1. The
+other domains keep running: a link reset leaves the feedback path, the
+estimator and SPI working, and the outputs carry the zeros that the empty
+chain produces. No port accepts a transfer while the logic behind it is in
+reset: a frame that starts on the link, or an ADC sample that arrives, while
+its domain is held is dropped, and an SPI frame during ``rst_n`` does
+nothing. The first frame, sample or SPI access that starts in the first
+cycle after a reset ends is accepted.
+
+SPI frames
+----------
+
+A frame starts with ``spi_cs_n`` falling and carries, most significant bit
+first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write (command 0x02)
+     - Read (command 0x03)
+   * - 0 to 7
+     - command
+     - command
+   * - 8 to 23
+     - word address
+     - word address
+   * - 24 to 31
+     - data 31 to 24
+     - turnaround, ``spi_mosi`` ignored
+   * - 32 to 55
+     - data 23 to 0
+     - read data 31 to 8 on ``spi_miso``
+   * - 56 to 63
+     -
+     - read data 7 to 0 on ``spi_miso``
+
+A write takes effect once all 56 bits have been received. A frame that ends
+earlier writes nothing. A read is issued after bit 23; the data is loaded
+at the falling edge after bit 31 and shifted out on the next 32 falling
+edges. Any other command is ignored and ``spi_miso`` stays low. The core
+answers every access within 40 ``clk_core`` cycles, well inside the
+800 ns turnaround at 10 MHz. ``spi_cs_n`` must stay high for at least
+100 ns between frames.
+
+Register map
+------------
+
+Word addresses. Unused bits read 0. W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 12 58
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x41524731
+     - Design identifier.
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run`` starts the forward and feedback chains. [1]
+       ``correct_en`` applies the active table. [2] ``estimate_en``
+       accumulates errors into ``u_bins``. [3] ``loop_en`` enables the rate
+       loop. [4] ``mute`` ramps the envelope down and mutes the RF drive.
+   * - 0x02
+     - ``SOFT_RESET``
+     - RW
+     - 0
+     - [0] ``link`` holds the link domain in reset. [1] ``fb`` holds the
+       feedback domain in reset.
+   * - 0x03
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Sticky, W1C: [0] link FIFO underflow, [1] link FIFO overflow, [2] ADC
+       FIFO overflow, [3] ADC overrange, [6] update or fill done, [7]
+       capture done, [8] BIST done, [9] memory access refused. Live: [4]
+       fault, [5] muted, [16] active table, [17] swap pending, [18] update
+       busy, [19] fill busy, [20] capture busy, [21] BIST busy.
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [9:0] enables for ``STATUS`` [9:0].
+   * - 0x05
+     - ``RATE_STEP``
+     - RW
+     - 0x10624DD3
+     - Resampler step per 12.5 MS/s output, in units of 2^-32 of an
+       800 kS/s input interval. The input rate is ``RATE_STEP`` x
+       12.5 MHz / 2^34; the reset value gives 200 kS/s.
+   * - 0x06
+     - ``RATE_LOOP``
+     - RW
+     - 0x000008A4
+     - [3:0] proportional shift, [7:4] integral shift, [11:8] fill target
+       in FIFO words.
+   * - 0x07
+     - ``STEP_NOW``
+     - RO
+     - 0x10624DD3
+     - The step in use, after the rate loop's trim.
+   * - 0x08
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [4:0] link FIFO fill seen from the core.
+   * - 0x09
+     - ``SAMPLE_COUNT``
+     - RO, write clears
+     - 0
+     - Baseband samples taken from the link FIFO, wrapping at 2^32.
+   * - 0x0A
+     - ``CARRIER_W``
+     - RW
+     - 0
+     - Carrier NCO word; carrier frequency = ``CARRIER_W`` x 100 MHz / 2^32.
+   * - 0x0B
+     - ``FB_PHASE``
+     - RW
+     - 0
+     - [15:0] phase offset of the feedback NCO, full circle = 2^16.
+   * - 0x0C
+     - ``ENV_DELAY``
+     - RW
+     - 0
+     - [13:6] integer envelope delay in samples (0 to 255), [5:0] fraction
+       in 1/64 sample.
+   * - 0x0D
+     - ``RAMP_STEP``
+     - RW
+     - 0x10
+     - [7:0] mute ramp step per envelope sample, in 1/32768 of full gain.
+   * - 0x0E
+     - ``LOOP_DELAY``
+     - RW
+     - 0
+     - [7:0] feedback alignment in 3.125 MS/s samples.
+   * - 0x0F
+     - ``EST_CFG``
+     - RW
+     - 0x00100040
+     - [7:0] step size mu in 1/256, [27:16] minimum count per bin (0 acts
+       as 1).
+   * - 0x10
+     - ``UPDATE``
+     - W, RO
+     - 0
+     - Write 1 to [0] to start an update, [1] to start a unity fill of the
+       shadow table, [2] to request a swap, [3] to clear ``u_bins``. Reads
+       give [16] active table, [17] swap pending, [18] update busy, [19]
+       fill busy.
+   * - 0x11
+     - ``DROPPED``
+     - RO
+     - 0
+     - [15:0] feedback samples dropped while an update walked, saturating;
+       cleared when an update starts.
+   * - 0x12
+     - ``CAPTURE``
+     - RW
+     - 0
+     - [1:0] reference source (0 interpolator I/Q, 1 filtered magnitude and
+       phase, 2 precorrector envelope and phase), [5:4] feedback source (0
+       raw ADC, 1 demodulated magnitude and phase). Write 1 to [8] to arm.
+       Reads give [16] busy, [17] done.
+   * - 0x13
+     - ``BIST``
+     - W, RO
+     - 0
+     - Write 1 to [0] to start. Reads give [8] busy, [9] done, [22:16] fail
+       by macro: ``u_table0``, ``u_table1``, ``u_bins``, ``u_refdelay``,
+       ``u_envdelay``, ``u_capref``, ``u_capfb``.
+   * - 0x14
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - [15:0] cycles from start to done of the last BIST run.
+
+Memory windows
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Contents
+     - Access
+   * - 0x1000 to 0x11FF
+     - Shadow correction table, entry = address [8:0]; [31:16] gain,
+       unsigned, 0x8000 = 1.0; [15:0] phase, signed, full circle = 2^16
+     - RW
+   * - 0x1200 to 0x13FF
+     - Active correction table, same format
+     - RO; a write is refused and sets ``STATUS`` [9]
+   * - 0x2000 to 0x23FF
+     - ``u_bins``: address [9:1] = bin, address [0] = 0 for bits 31:0 and 1
+       for bits 63:32; count [63:52], amplitude sum [51:26], phase sum
+       [25:0], both signed
+     - RO
+   * - 0x3000 to 0x33FF
+     - Reference capture buffer
+     - RO
+   * - 0x3400 to 0x37FF
+     - Feedback capture buffer
+     - RO
+
+Other addresses read 0 and ignore writes. While BIST runs, every memory
+window read returns 0 and every write is refused and sets ``STATUS`` [9].
+
+Shared resources
+----------------
+
+Table port B
+  The update engine and SPI share port B of both tables. SPI has priority
+  and the engine waits a cycle. An SPI write to a shadow entry that the
+  running engine has not reached yet is overwritten when the engine gets
+  there; you should not write the shadow table while an update or fill
+  runs.
+
+``u_bins``
+  The accumulator, the update engine, SPI reads and the clear share the
+  single port. Every access other than the accumulator's first writes back
+  and invalidates the result register, so an SPI read returns the sums of
+  every sample accepted before it. While the update engine walks, feedback
+  samples are not accumulated and are counted in ``DROPPED``.
+
+Table swap
+  A swap request is held while an update or fill runs and takes effect at
+  the next sample slot boundary after it. Both reads for one sample come
+  from the same table. On every swap ``u_bins`` and the result register are
+  cleared without write-back, and accumulation resumes once ``LOOP_DELAY``
+  feedback samples have passed.
+
+Capture and readback
+  A read of a capture buffer while it is being written returns the word
+  held at that address at the time of the read, old or new; the order is
+  free. Read after ``CAPTURE`` done.
+
+SPI during resets
+  SPI and the register map work during a link or feedback soft reset.
+  Registers of the reset domain read their reset values.
+
+BIST entry
+  Starting BIST mutes both outputs at once, clears ``CTRL.correct_en``,
+  and stops estimator, capture and table reads before any macro changes
+  mode. After BIST, correction stays off until you enable it again, and
+  ``u_bins`` is cleared.

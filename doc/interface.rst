@@ -55,7 +55,9 @@ otherwise, most significant bit first on serial lines.
    * - ``spi_miso``
      - out
      - ``spi_sclk``
-     - SPI data out, changes on the falling edge; low outside read data.
+     - SPI data out, changes just after the rising edge of ``spi_sclk`` and
+       is sampled by the host on the next rising edge; low outside read
+       data.
    * - ``irq``
      - out
      - ``clk_core``
@@ -201,9 +203,10 @@ first:
      - read data 7 to 0 on ``spi_miso``
 
 A write takes effect once all 56 bits have been received. A frame that ends
-earlier writes nothing. A read is issued after bit 23; the data is loaded
-at the falling edge after bit 31 and shifted out on the next 32 falling
-edges. Any other command is ignored and ``spi_miso`` stays low. The core
+earlier writes nothing. A read is issued after bit 23. Data bit 31
+appears on ``spi_miso`` just after the rising edge that samples frame bit
+31 (the last turnaround bit), and each following bit just after the rising edge at which
+the host sampled the one before. Any other command is ignored and ``spi_miso`` stays low. The core
 answers every access within 40 ``clk_core`` cycles, well inside the
 800 ns turnaround at 10 MHz. ``spi_cs_n`` must stay high for at least
 100 ns between frames.

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. A second round of cases (S1 to S4) was
+found later by reading the plan alone; their fixes are in the specification
+and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update engine flushes bin 200 and reads it; a bin-200 sample
+       arriving during the divide takes the old sums and writes them back
+       over the clear, so the busiest bin is corrected twice.
+     - serious
+     - Accumulation pauses while the engine walks and dropped samples are
+       counted; every flush clears the result register's valid bit.
+     - bench ``update``; estimator unit test
+   * - R2
+     - The feedback NCO added the carrier word once per ADC sample (every
+       20 ns), so at 1,000 kHz it ran at 500 kHz and the table was driven
+       about 1.5 dB wrong.
+     - serious
+     - The feedback NCO advances by 2W for each ADC sample taken from the
+       FIFO.
+     - bench ``workload`` (identity PA, bins near zero); feedback unit test
+   * - R3
+     - Magnitude 65,450 gives k = 511 and k+1 wrapped to entry 0, so peaks
+       interpolated toward the zero-amplitude entry; filter overshoot could
+       leave the 16-bit range.
+     - serious
+     - Magnitude clamped to 0..65,535 after the filter; the second entry is
+       min(k+1, 511), in the model too.
+     - precorrector and filter unit tests
+   * - R4
+     - With crystals 100 ppm apart and a fixed step, the link FIFO gains or
+       loses 20 samples a second and slips within 0.2 s.
+     - serious
+     - A rate-tracking loop on FIFO fill trims the step around its SPI
+       value; the FIFO is 16 deep.
+     - bench ``rate_offset``; interpolator unit test
+   * - R5
+     - 16-bit counts and 24-bit sums overflow in 1.3 ms on a carrier;
+       random power-up contents give a zero count and a divide by zero;
+       delay memories start with garbage.
+     - serious
+     - 12-bit count saturating at 4,095, 26-bit sums, 14-bit error clamp;
+       ``u_bins`` cleared after reset and BIST; minimum count at least 1;
+       estimator and envelope output wait for their delay memory.
+     - estimator unit test (saturation); gate-level runs from random and
+       all-ones memories
+   * - R6
+     - BIST started while transmitting collides with precorrector reads and
+       capture writes, and March words reach the outputs as gains.
+     - serious
+     - BIST entry mutes both outputs, sets unity correction and stops all
+       traffic; collars hold MEN and BIST_MEN low a cycle either side of
+       each BIST_EN edge; correction stays off after BIST.
+     - bench ``bist``
+   * - R7
+     - The SPI frame logic's reset needs ``spi_sclk`` edges, and
+       ``spi_cs_n`` rising at the last edge cleared the only copy of the
+       word.
+     - serious
+     - Frame logic reset by ``rst_n`` or ``spi_cs_n`` high; request toggle
+       and held words under ``rst_n`` only.
+     - bench ``spi_edges``; SPI unit test
+   * - R8
+     - A link soft reset reset only the FIFO's write side, so the reader saw
+       nine words and stale data; the ADC FIFO had the same fault.
+     - serious
+     - Each soft reset resets both sides of its FIFO and restarts the rate
+       loop or the sample count; an empty FIFO gives zeros and a sticky
+       underflow.
+     - bench ``link_reset`` and ``fb_reset``
+   * - R9
+     - Data and ``rfdac_clk`` left through identical paths, so hold at the
+       DAC missed by about 1.1 ns at both corners.
+     - serious
+     - Clock forwarded in phase, a fixed delay on each data bit, one clock
+       leaf for registers and clock output, 30 mA pads; the east strip is
+       timed alone at both corners.
+     - east strip run in ``runs/``; sign-off slack on ``rfdac_data``
+   * - R10
+     - ``u_bins``, ``u_refdelay`` and ``u_table1`` in one row need more
+       than the core width, and the row cuts every north-south route.
+     - serious
+     - Tables higher on the east side; vertical channels of at least 40 um
+       beside every macro column; every macro row checked against the core
+       width.
+     - floorplan check in CI; global route overflow
+   * - R11
+     - The unit estimates sum to 34,200 at 16 stages and the stage range
+       cannot reach 31,000.
+     - serious
+     - The first synthesis decides the stage count, and the planned size is
+       corrected if still off.
+     - first synthesis record in ``runs/``
+   * - R12
+     - The die estimate left no room for the core ring and pin escape.
+     - minor
+     - Die side = core + 2 x (320 um + about 40 um).
+     - die calculation at RTL freeze
+   * - R13
+     - Delay 255 plus a fraction needs x[n-256], which shares its address
+       with x[n].
+     - minor
+     - Reads before the write; the newest sample is kept in a register.
+     - envelope delay unit test at delays 0, 0 + fraction, 255, 255 +
+       fraction
+   * - R14
+     - ``old - mu * mean`` on a multiplicative gain makes low bins converge
+       about 500 times slower than top bins.
+     - minor
+     - The amplitude mean is divided by the bin's centre magnitude.
+     - estimator model convergence run
+   * - R15
+     - Hold into the SRAMs is about 1.0 ns on about 1,500 macro inputs and
+       the size estimate had no hold cells.
+     - minor
+     - Delay cells budgeted; hold-cell count recorded per run.
+     - placed and routed runs in ``runs/``
+   * - S1
+     - At a 540 kHz carrier the mixer's image at 1.08 MHz passes the CIC
+       with 7.1 dB loss, so measured magnitude swings 0.56 to 1.44 and the
+       table learns a false curve.
+     - serious
+     - A low-pass FIR on I and Q between the CIC and the polar converter
+       rejects the image for every medium-wave carrier.
+     - feedback unit test at 540 kHz, 1 MHz and 1.6 MHz
+   * - S2
+     - Bins covered 128k to 128k+127 while entry k applies at 128k, so each
+       bin's error depended on two entries and the table converged to a
+       sawtooth.
+     - serious
+     - Bins centred on entries: bin = min((magnitude + 64) >> 7, 511),
+       divided by that entry's magnitude (32 for bin 0).
+     - estimator unit test and model convergence run
+   * - S3
+     - After an update the old table stays active until the swap, the bins
+       keep learning the old error, and the next update applies it again.
+     - serious
+     - Every swap clears the bins and the result register without
+       write-back; accumulation resumes after the loop delay.
+     - estimator unit test; bench ``update``
+   * - S4
+     - A swap during an update or fill puts unwritten entries on the air and
+       reverses the engine's roles partway.
+     - serious
+     - A swap request is held until the update or fill ends, then applied
+       at the next slot boundary.
+     - precorrector unit test; bench ``update``

@@ -166,13 +166,22 @@ every offset of ``in_valid`` within the slot.
    * - n + 3
      - Entry k1 arrives on ``dout``.
    * - n + 4
-     - Differences times f.
+     - Gain difference times f.
    * - n + 5
-     - Interpolated gain and correction, bypass applied.
+     - Phase difference times f. Interpolated gain, or unity.
    * - n + 6
-     - Magnitude times gain, phase add.
+     - Magnitude times the low byte of the gain. Interpolated correction, or
+       zero.
    * - n + 7
+     - Magnitude times the high byte of the gain.
+   * - n + 8
+     - Rounded sum of the two partial products, clamp, phase add.
+   * - n + 9
      - ``out_valid`` is high, ``out_env`` and ``out_phase`` hold the result.
+
+The four products of a sample share one 17 x 9 multiplier in cycles n + 4
+to n + 7. Splitting the 16 x 16 envelope product into two byte products
+changes no result bit.
 
 A read drives ``men`` and ``ren`` high on the selected macro alone, and
 ``addr`` with the entry. Nothing else reaches port A: the unit never writes

@@ -92,33 +92,20 @@ envelope DAC sees the same edge as the envelope output registers.
 RF DAC data delay
 ~~~~~~~~~~~~~~~~~
 
-``output_delay`` puts ``STAGES`` cells of ``sg13g2_dlygate4sd3_1`` in series
-on each of ``WIDTH`` bits, with instance names
-``g_bit[i].g_stage[j].u_delay``. The default is 4 stages. The table gives
-the delay of the chain from the Liberty tables, interpolated for a 0.08 ns
-input slew, one delay cell input plus 4 fF of wire on each inner stage, and
-the 30 mA pad's input (37 fF) plus 8 fF of wire on the last. The target was
-about 1.15 ns at the fast corner and 2.5 ns at the slow corner.
+``output_delay`` puts a fixed chain on each of ``WIDTH`` bits: ``STAGES``
+cells of ``sg13g2_dlygate4sd2_1``, then ``TRIM`` cells of
+``sg13g2_dlygate4sd1_1``, then one ``sg13g2_buf_2`` that drives the pad. The
+instances are ``g_bit[i].g_stage[j].u_delay``, ``g_bit[i].g_trim[j].u_delay``
+and ``g_bit[i].u_driver``. The defaults are 7 stages and 1 trim cell, the
+chain that the east strip run (run record "RF DAC east strip alone")
+found to fit both corners, with 0.040 ns of setup slack at the slow corner
+and 0.046 ns of hold slack at the fast corner into 8 pF. A chain of one
+cell type does not fit, because its delay scales between corners as the
+pad's does.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stages
-     - slow_1p08V_125C, rise / fall (ns)
-     - fast_1p32V_m40C, rise / fall (ns)
-   * - 3
-     - 1.98 / 2.06
-     - 0.87 / 0.89
-   * - 4
-     - 2.58 / 2.69
-     - 1.12 / 1.15
-   * - 5
-     - 3.17 / 3.31
-     - 1.38 / 1.41
-
-The chain must be kept through synthesis and repair (dont_touch), and the
-placed design is what counts: the east strip timing at both corners decides
-the final value.
+The chain and the RF DAC registers must be kept through synthesis and
+repair (dont_touch). The placed design with its clock tree decides the
+final value.
 
 Resets
 ------

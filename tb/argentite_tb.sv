@@ -1,0 +1,842 @@
+// Argentite-EXC chip testbench
+`timescale 1ns/1ps
+module argentite_tb;
+
+  // register map
+  localparam logic [15:0] ID           = 16'h0000;
+  localparam logic [15:0] CTRL         = 16'h0001;
+  localparam logic [15:0] SOFT_RESET   = 16'h0002;
+  localparam logic [15:0] STATUS       = 16'h0003;
+  localparam logic [15:0] IRQ_ENABLE   = 16'h0004;
+  localparam logic [15:0] RATE_STEP    = 16'h0005;
+  localparam logic [15:0] RATE_LOOP    = 16'h0006;
+  localparam logic [15:0] STEP_NOW     = 16'h0007;
+  localparam logic [15:0] LINK_STATUS  = 16'h0008;
+  localparam logic [15:0] SAMPLE_COUNT = 16'h0009;
+  localparam logic [15:0] CARRIER_W    = 16'h000A;
+  localparam logic [15:0] FB_PHASE     = 16'h000B;
+  localparam logic [15:0] ENV_DELAY    = 16'h000C;
+  localparam logic [15:0] RAMP_STEP    = 16'h000D;
+  localparam logic [15:0] LOOP_DELAY   = 16'h000E;
+  localparam logic [15:0] EST_CFG      = 16'h000F;
+  localparam logic [15:0] UPDATE       = 16'h0010;
+  localparam logic [15:0] DROPPED      = 16'h0011;
+  localparam logic [15:0] CAPTURE      = 16'h0012;
+  localparam logic [15:0] BIST         = 16'h0013;
+  localparam logic [15:0] BIST_CYCLES  = 16'h0014;
+
+  localparam logic [15:0] SHADOW_BASE  = 16'h1000;
+  localparam logic [15:0] ACTIVE_BASE  = 16'h1200;
+  localparam logic [15:0] BINS_BASE    = 16'h2000;
+  localparam logic [15:0] CAPREF_BASE  = 16'h3000;
+  localparam logic [15:0] CAPFB_BASE   = 16'h3400;
+
+  localparam logic [31:0] ID_VALUE     = 32'h41524731;
+  localparam logic [31:0] STEP_200K    = 32'h10624DD3;
+  localparam logic [31:0] UNITY_ENTRY  = 32'h80000000;
+
+  // CTRL bits
+  localparam logic [31:0] RUN          = 32'h01;
+  localparam logic [31:0] CORRECT      = 32'h02;
+  localparam logic [31:0] ESTIMATE     = 32'h04;
+  localparam logic [31:0] LOOP         = 32'h08;
+  localparam logic [31:0] MUTE         = 32'h10;
+
+  // STATUS bits
+  localparam int LINK_UNDERFLOW = 0;
+  localparam int LINK_OVERFLOW  = 1;
+  localparam int ADC_OVERFLOW   = 2;
+  localparam int ADC_OVERRANGE  = 3;
+  localparam int FAULT          = 4;
+  localparam int MUTED          = 5;
+  localparam int UPDATE_DONE    = 6;
+  localparam int CAPTURE_DONE   = 7;
+  localparam int BIST_DONE      = 8;
+  localparam int REFUSED        = 9;
+  localparam int ACTIVE_TABLE   = 16;
+  localparam int SWAP_PENDING   = 17;
+  localparam int UPDATE_BUSY    = 18;
+  localparam int FILL_BUSY      = 19;
+  localparam int CAPTURE_BUSY   = 20;
+  localparam int BIST_BUSY      = 21;
+
+  // pins
+  logic        clk_core;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic        tx_mute;
+  logic        pa_fault;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq;
+  wire         bb_clk;
+  wire         bb_frame;
+  wire         bb_i;
+  wire         bb_q;
+  wire         adc_dclk;
+  wire  [13:0] adc_data;
+  wire         adc_ovr;
+  wire         adc_sclk;
+  wire  [13:0] rfdac_data;
+  wire         rfdac_clk;
+  wire  [11:0] envdac_data;
+  wire         envdac_clk;
+
+  argentite_chip dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .tx_mute     (tx_mute),
+    .pa_fault    (pa_fault),
+    .irq         (irq),
+    .bb_clk      (bb_clk),
+    .bb_frame    (bb_frame),
+    .bb_i        (bb_i),
+    .bb_q        (bb_q),
+    .adc_dclk    (adc_dclk),
+    .adc_data    (adc_data),
+    .adc_ovr     (adc_ovr),
+    .adc_sclk    (adc_sclk),
+    .rfdac_data  (rfdac_data),
+    .rfdac_clk   (rfdac_clk),
+    .envdac_data (envdac_data),
+    .envdac_clk  (envdac_clk)
+  );
+
+  spi_host host (
+    .sclk (spi_sclk),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  link_source link (
+    .bb_clk   (bb_clk),
+    .bb_frame (bb_frame),
+    .bb_i     (bb_i),
+    .bb_q     (bb_q)
+  );
+
+  pa_adc_model pa (
+    .rfdac_clk   (rfdac_clk),
+    .rfdac_data  (rfdac_data),
+    .envdac_clk  (envdac_clk),
+    .envdac_data (envdac_data),
+    .adc_sclk    (adc_sclk),
+    .adc_dclk    (adc_dclk),
+    .adc_data    (adc_data),
+    .adc_ovr     (adc_ovr)
+  );
+
+  // run control
+  string test;
+  real period_ns = 10.0;
+  int errors = 0;
+  int checks = 0;
+
+  // core clock
+  initial begin
+    clk_core = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns * 0.5) clk_core = ~clk_core;
+  end
+
+  function automatic void check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("[%0t] check failed: %s", $realtime, what);
+    end
+  endfunction
+
+  function automatic void note(input string what);
+    $display("[%0t] %s", $realtime, what);
+  endfunction
+
+  // output monitors: each DAC is read in the middle of its data window
+  localparam int RF_LOG = 16384;
+  localparam int ENV_LOG = 4096;
+  logic [13:0] rf_log [RF_LOG];
+  logic [11:0] env_log [ENV_LOG];
+  longint unsigned rf_count = 0;
+  longint unsigned env_count = 0;
+  bit watch_unknown = 1'b0;
+
+  always @(negedge rfdac_clk) begin
+    rf_log[rf_count % RF_LOG] = rfdac_data;
+    rf_count++;
+    if (watch_unknown && $isunknown(rfdac_data))
+      check(1'b0, "rfdac_data is unknown");
+  end
+
+  always @(negedge envdac_clk) begin
+    env_log[env_count % ENV_LOG] = envdac_data;
+    env_count++;
+    if (watch_unknown && $isunknown(envdac_data))
+      check(1'b0, "envdac_data is unknown");
+  end
+
+  always @(posedge clk_core) begin
+    if (watch_unknown && $isunknown({irq, spi_miso, adc_sclk, envdac_clk}))
+      check(1'b0, "a control output is unknown");
+  end
+
+  function automatic logic [13:0] rf_at(input longint unsigned index);
+    return rf_log[index % RF_LOG];
+  endfunction
+
+  function automatic logic [11:0] env_at(input longint unsigned index);
+    return env_log[index % ENV_LOG];
+  endfunction
+
+
+  // mute watch: counts output samples that are not zero inside a window
+  bit mute_watch = 1'b0;
+  realtime mute_from = 0;
+  int rf_unmuted = 0;
+  int env_unmuted = 0;
+  realtime first_rf_unmuted = 0;
+  realtime first_env_unmuted = 0;
+
+  always @(negedge rfdac_clk) begin
+    if (mute_watch && $realtime >= mute_from && rfdac_data !== 14'd0) begin
+      if (rf_unmuted == 0)
+        first_rf_unmuted = $realtime;
+      rf_unmuted++;
+    end
+  end
+
+  always @(negedge envdac_clk) begin
+    if (mute_watch && $realtime >= mute_from && envdac_data !== 12'd0) begin
+      if (env_unmuted == 0)
+        first_env_unmuted = $realtime;
+      env_unmuted++;
+    end
+  end
+
+  task automatic watch_mute(input realtime from);
+    rf_unmuted = 0;
+    env_unmuted = 0;
+    mute_from = from;
+    mute_watch = 1'b1;
+  endtask
+
+  // time of the first run of zeros on the RF drive after a given time
+  function automatic longint rf_zero_run(input longint unsigned from_index, input int run_length);
+    int zeros;
+    zeros = 0;
+    for (longint unsigned k = from_index; k < rf_count; k++) begin
+      zeros = (rf_at(k) == 14'd0) ? zeros + 1 : 0;
+      if (zeros == run_length)
+        return longint'(k) - run_length + 1;
+    end
+    return -1;
+  endfunction
+
+  // register access
+  task automatic write(input logic [15:0] address, input logic [31:0] data);
+    host.write(address, data);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data);
+    host.read(address, data);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] mask,
+                             input logic [31:0] value, input string what);
+    logic [31:0] data;
+    host.read(address, data);
+    check((data & mask) === (value & mask),
+          $sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                    what, address, data, value, mask));
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic microseconds(input real count);
+    #(count * 1000.0);
+  endtask
+
+  // bin word pair: count [63:52], amplitude sum [51:26], phase sum [25:0]
+  task automatic read_bin(input int bin, output int count, output longint amplitude_sum,
+                          output longint phase_sum);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    host.read(BINS_BASE + 16'(2 * bin), low);
+    host.read(BINS_BASE + 16'(2 * bin + 1), high);
+    word = {high, low};
+    count = int'(word[63:52]);
+    amplitude_sum = longint'($signed(word[51:26]));
+    phase_sum = longint'($signed(word[25:0]));
+  endtask
+
+  // poll a STATUS bit until it has the given value
+  task automatic wait_status(input int bit_index, input logic value, input real limit_us,
+                             input string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      host.read(STATUS, data);
+      if (data[bit_index] === value)
+        break;
+      if ($realtime - start > limit_us * 1000.0) begin
+        check(1'b0, $sformatf("%s: STATUS[%0d] not %0b after %0.1f us", what, bit_index, value, limit_us));
+        break;
+      end
+    end
+  endtask
+
+
+  // arithmetic the bench checks against
+
+  // round half away from zero of a / b, b > 0
+  function automatic longint divide_round(input longint a, input longint b);
+    longint magnitude;
+    magnitude = (a < 0 ? -a : a);
+    magnitude = (2 * magnitude / b + 1) / 2;
+    return a < 0 ? -magnitude : magnitude;
+  endfunction
+
+  // shadow entry that an update writes for a populated bin
+  function automatic logic [31:0] updated_entry(input logic [31:0] active, input int bin, input int count,
+                                                input longint amplitude_sum, input longint phase_sum,
+                                                input int mu);
+    longint mean_a;
+    longint mean_p;
+    longint gain_step;
+    longint phase_step;
+    longint gain;
+    longint magnitude;
+    mean_a = divide_round(amplitude_sum, count);
+    mean_p = divide_round(phase_sum, count);
+    magnitude = (mean_a < 0 ? -mean_a : mean_a);
+    if (bin == 0)
+      gain_step = 8 * magnitude * mu;
+    else
+      gain_step = (2 * (2 * magnitude * mu) / bin + 1) / 2;
+    if (gain_step > 65536)
+      gain_step = 65536;
+    if (mean_a < 0)
+      gain_step = -gain_step;
+    phase_step = divide_round(mean_p * mu, 256);
+    gain = longint'(active[31:16]) - gain_step;
+    if (gain < 0)
+      gain = 0;
+    if (gain > 65535)
+      gain = 65535;
+    return {16'(gain), 16'(longint'(active[15:0]) - phase_step)};
+  endfunction
+
+  // envelope after the precorrector for one magnitude and two entries
+  function automatic int precorrect(input int magnitude, input logic [31:0] low, input logic [31:0] high);
+    longint gain;
+    longint envelope;
+    gain = longint'(low[31:16]) + (((longint'(high[31:16]) - longint'(low[31:16])) * (magnitude % 128) + 64) >>> 7);
+    envelope = (longint'(magnitude) * gain + 16384) >>> 15;
+    return envelope > 65535 ? 65535 : int'(envelope);
+  endfunction
+
+  // sine of a 16-bit angle from the coarse table, as the RF synthesizer forms it
+  logic [31:0] sine_segments [128];
+
+  function automatic int sine(input int angle);
+    int folded;
+    int base;
+    int slope;
+    int magnitude;
+    angle = angle & 16'hFFFF;
+    folded = ((angle >> 14) & 1) ? ((angle ^ 16'h3FFF) & 16'h3FFF) : (angle & 16'h3FFF);
+    base = int'(sine_segments[folded >> 7][31:12]);
+    slope = int'(sine_segments[folded >> 7][11:0]);
+    magnitude = (base + ((slope * (folded & 127)) >>> 6)) >>> 3;
+    return ((angle >> 15) & 1) ? -magnitude : magnitude;
+  endfunction
+
+  // host steps shared by the runs
+
+  // fill the shadow table with unity and swap it in
+  task automatic load_unity();
+    logic [31:0] status_before;
+    logic [31:0] data;
+    read(STATUS, status_before);
+    write(UPDATE, 32'h2);
+    wait_status(UPDATE_DONE, 1'b1, 100.0, "unity fill");
+    write(STATUS, 32'h1 << UPDATE_DONE);
+    write(UPDATE, 32'h4);
+    wait_status(ACTIVE_TABLE, ~status_before[ACTIVE_TABLE], 100.0, "swap after fill");
+  endtask
+
+  // write a whole shadow table from a generator: gain slope and phase curve
+  task automatic write_shadow(input int first, input int last, input logic [31:0] entries [512]);
+    for (int k = first; k <= last; k++)
+      write(SHADOW_BASE + 16'(k), entries[k]);
+  endtask
+
+  task automatic start_link_constant(input int value_i, input int value_q);
+    link.mode = 0;
+    link.constant_i = 16'(value_i);
+    link.constant_q = 16'(value_q);
+    link.enabled = 1'b1;
+  endtask
+
+  task automatic start_link_tone(input real offset, input real amplitude, input real frequency);
+    link.mode = 2;
+    link.tone_offset = offset;
+    link.tone_amplitude = amplitude;
+    link.tone_cycles_per_sample = frequency / link.sample_rate;
+    link.enabled = 1'b1;
+  endtask
+
+  // envelope samples from the monitor: the last count, all equal to value
+  function automatic bit envelope_steady(input int count, input int value, input int tolerance);
+    for (int k = 1; k <= count; k++) begin
+      if ($isunknown(env_at(env_count - k)))
+        return 1'b0;
+      if (int'(env_at(env_count - k)) > value + tolerance || int'(env_at(env_count - k)) < value - tolerance)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // largest and smallest of the last count samples
+  function automatic void envelope_range(input int count, output int low, output int high);
+    low = 4095;
+    high = 0;
+    for (int k = 1; k <= count; k++) begin
+      if (int'(env_at(env_count - k)) < low)
+        low = int'(env_at(env_count - k));
+      if (int'(env_at(env_count - k)) > high)
+        high = int'(env_at(env_count - k));
+    end
+  endfunction
+
+  function automatic void rf_range(input int count, output int low, output int high);
+    low = 8191;
+    high = -8192;
+    for (int k = 1; k <= count; k++) begin
+      if (int'($signed(rf_at(rf_count - k))) < low)
+        low = int'($signed(rf_at(rf_count - k)));
+      if (int'($signed(rf_at(rf_count - k))) > high)
+        high = int'($signed(rf_at(rf_count - k)));
+    end
+  endfunction
+
+  // power on and wait for the hardware clear of u_bins
+  task automatic power_on();
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    tx_mute = 1'b0;
+    pa_fault = 1'b0;
+    #(500ns);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    cycles(600);
+    watch_unknown = 1'b1;
+    expect_read(ID, '1, ID_VALUE, "identifier after reset");
+  endtask
+
+  string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
+
+  // loop settings the host would derive from the path latency
+  int loop_delay = 0;
+  int fb_phase = 0;
+  int hot_value = 20000;
+  int hot_bin = 156;
+
+  int cut_points [5] = '{1, 8, 24, 40, 54};
+  logic [7:0] other_commands [4] = '{8'h00, 8'h01, 8'h04, 8'hFF};
+
+  // watchdog and verdict
+  real limit_ms = 20.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    run(test);
+    verdict();
+  end
+
+  initial begin
+    #(limit_ms * 1.0e6);
+    check(1'b0, $sformatf("watchdog: %s did not finish within %0.1f ms", test, limit_ms));
+    verdict();
+  end
+
+  function automatic void verdict();
+    $display("%0d checks, %0d failed", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // SPI frames: reset values, read-write masks, cut and late frames
+  task automatic run_spi_edges();
+    logic [63:0] seen;
+    logic [31:0] data;
+    logic [15:0] writable [13];
+    logic [31:0] masks [13];
+    logic [31:0] resets [13];
+
+    power_on();
+
+    // check reset values
+    note("reset values");
+    expect_read(CTRL, '1, 32'h0, "CTRL reset");
+    expect_read(SOFT_RESET, '1, 32'h0, "SOFT_RESET reset");
+    expect_read(STATUS, '1, 32'h0, "STATUS reset");
+    expect_read(IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE reset");
+    expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP reset");
+    expect_read(RATE_LOOP, '1, 32'h000008A4, "RATE_LOOP reset");
+    expect_read(STEP_NOW, '1, STEP_200K, "STEP_NOW reset");
+    expect_read(LINK_STATUS, '1, 32'h0, "LINK_STATUS reset");
+    expect_read(SAMPLE_COUNT, '1, 32'h0, "SAMPLE_COUNT reset");
+    expect_read(CARRIER_W, '1, 32'h0, "CARRIER_W reset");
+    expect_read(FB_PHASE, '1, 32'h0, "FB_PHASE reset");
+    expect_read(ENV_DELAY, '1, 32'h0, "ENV_DELAY reset");
+    expect_read(RAMP_STEP, '1, 32'h10, "RAMP_STEP reset");
+    expect_read(LOOP_DELAY, '1, 32'h0, "LOOP_DELAY reset");
+    expect_read(EST_CFG, '1, 32'h00100040, "EST_CFG reset");
+    expect_read(UPDATE, '1, 32'h0, "UPDATE reset");
+    expect_read(DROPPED, '1, 32'h0, "DROPPED reset");
+    expect_read(CAPTURE, '1, 32'h0, "CAPTURE reset");
+    expect_read(BIST, '1, 32'h0, "BIST reset");
+    expect_read(BIST_CYCLES, '1, 32'h0, "BIST_CYCLES reset");
+    expect_read(16'h0015, '1, 32'h0, "unused register 0x15");
+    expect_read(16'h0800, '1, 32'h0, "unmapped address 0x0800");
+    expect_read(16'hF000, '1, 32'h0, "unmapped address 0xF000");
+
+    // write ones and a pattern through each field mask
+    note("read-write masks");
+    writable = '{RATE_STEP, RATE_LOOP, CARRIER_W, FB_PHASE, ENV_DELAY, RAMP_STEP, LOOP_DELAY,
+                 EST_CFG, IRQ_ENABLE, CAPTURE, CTRL, SOFT_RESET, ID};
+    masks = '{32'hFFFFFFFF, 32'h00000FFF, 32'hFFFFFFFF, 32'h0000FFFF, 32'h00003FFF, 32'h000000FF,
+              32'h000000FF, 32'h0FFF00FF, 32'h000003FF, 32'h00000033, 32'h0000001F, 32'h00000003,
+              32'h00000000};
+    resets = '{STEP_200K, 32'h000008A4, 32'h0, 32'h0, 32'h0, 32'h10, 32'h0, 32'h00100040, 32'h0,
+               32'h0, 32'h0, 32'h0, ID_VALUE};
+    for (int k = 0; k < 10; k++) begin
+      write(writable[k], 32'hFFFFFFFF);
+      expect_read(writable[k], '1, masks[k], "all ones");
+      write(writable[k], 32'hA5A5A5A5);
+      expect_read(writable[k], '1, masks[k] & 32'hA5A5A5A5, "pattern A5");
+      write(writable[k], resets[k]);
+    end
+    write(ID, 32'h0);
+    expect_read(ID, '1, ID_VALUE, "ID ignores writes");
+    write(16'h0015, 32'hFFFFFFFF);
+    write(16'h0800, 32'hFFFFFFFF);
+    expect_read(STATUS, '1, 32'h0, "writes to unmapped addresses are not refusals");
+
+    // cut write frames write nothing
+    note("cut frames");
+    write(CARRIER_W, 32'h11111111);
+    foreach (cut_points[k]) begin
+      host.write_cut(CARRIER_W, 32'h22222222, cut_points[k]);
+      expect_read(CARRIER_W, '1, 32'h11111111, $sformatf("write cut after %0d bits", cut_points[k]));
+    end
+    host.write_cut(SOFT_RESET, 32'h3, 55);
+    expect_read(SOFT_RESET, '1, 32'h0, "SOFT_RESET write cut after 55 bits");
+
+    // chip select rising right after the last edge keeps the write
+    note("late chip select");
+    host.write_late_cs(CARRIER_W, 32'h33333333, 2ns);
+    expect_read(CARRIER_W, '1, 32'h33333333, "chip select 2 ns after the last edge");
+    host.write_late_cs(FB_PHASE, 32'h00001234, 0.5ns);
+    expect_read(FB_PHASE, '1, 32'h00001234, "chip select 0.5 ns after the last edge");
+
+    // a read cut after the address changes nothing, the next read works
+    host.frame({8'h03, CARRIER_W, 40'h0}, 30, seen);
+    expect_read(CARRIER_W, '1, 32'h33333333, "read after a cut read");
+
+    // other commands are ignored and keep miso low
+    note("unknown commands");
+    foreach (other_commands[k]) begin
+      host.command(other_commands[k], CARRIER_W, 32'h44444444, seen);
+      check(seen == '0, $sformatf("command 0x%02h drives miso", other_commands[k]));
+      expect_read(CARRIER_W, '1, 32'h33333333, $sformatf("command 0x%02h writes", other_commands[k]));
+    end
+
+    // a write frame keeps miso low
+    host.frame({8'h02, CARRIER_W, 32'h55555555, 8'h00}, 64, seen);
+    check(seen == '0, "write frame drives miso");
+    expect_read(CARRIER_W, '1, 32'h55555555, "64-bit write frame");
+
+    // back-to-back reads at the minimum gap
+    host.cs_gap = 100ns;
+    for (int k = 0; k < 4; k++)
+      expect_read(ID, '1, ID_VALUE, "read at the minimum gap");
+    host.cs_gap = 150ns;
+    check(host.miso_errors == 0, "miso high outside read data");
+
+    // W1C and the interrupt
+    note("refused write, W1C and irq");
+    write(ACTIVE_BASE + 16'd3, 32'h12345678);
+    expect_read(STATUS, 32'h3FF, 32'h200, "write to the active table refused");
+    check(irq === 1'b0, "irq low while its enable is clear");
+    write(IRQ_ENABLE, 32'h200);
+    cycles(4);
+    check(irq === 1'b1, "irq follows an enabled sticky bit");
+    write(STATUS, 32'h1FF);
+    expect_read(STATUS, 32'h3FF, 32'h200, "W1C of other bits keeps bit 9");
+    write(STATUS, 32'h200);
+    cycles(4);
+    expect_read(STATUS, 32'h3FF, 32'h0, "W1C clears bit 9");
+    check(irq === 1'b0, "irq falls with its bit");
+    write(BINS_BASE, 32'h1);
+    write(CAPREF_BASE, 32'h1);
+    expect_read(STATUS, 32'h3FF, 32'h200, "writes to the bin and capture windows refused");
+    write(STATUS, 32'h3FF);
+    write(IRQ_ENABLE, 32'h0);
+
+    // a frame during rst_n does nothing
+    note("frames around rst_n");
+    write(CARRIER_W, 32'h66666666);
+    rst_n = 1'b0;
+    #(200ns);
+    host.write(CARRIER_W, 32'h77777777);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    expect_read(CARRIER_W, '1, 32'h0, "frame during rst_n writes nothing");
+
+    // a frame that rst_n releases halfway writes nothing
+    rst_n = 1'b0;
+    #(300ns);
+    fork
+      begin
+        #(1.2us);
+        rst_n = 1'b1;
+      end
+      host.write(CARRIER_W, 32'h88888888);
+    join
+    expect_read(CARRIER_W, '1, 32'h0, "frame cut by rst_n writes nothing");
+
+    // a frame whose chip select falls as rst_n rises is taken
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    #(100ns);
+    @(negedge clk_core);
+    fork
+      rst_n = 1'b1;
+      host.write(CARRIER_W, 32'h99999999);
+    join
+    expect_read(CARRIER_W, '1, 32'h99999999, "write starting as rst_n rises");
+
+    // SAMPLE_COUNT clears on any write
+    write(SAMPLE_COUNT, 32'hFFFFFFFF);
+    expect_read(SAMPLE_COUNT, '1, 32'h0, "SAMPLE_COUNT after a clearing write");
+  endtask
+
+  // carrier words
+  localparam logic [31:0] CARRIER_540K = 32'd23192823;
+  localparam logic [31:0] CARRIER_1M   = 32'd42949673;
+
+  // constant carrier, loop settings written
+  task automatic steady_carrier(input logic [31:0] carrier, input int value_i, input logic [31:0] ctrl_bits);
+    write(CARRIER_W, carrier);
+    pa.carrier_w = carrier;
+    write(LOOP_DELAY, 32'(loop_delay));
+    write(FB_PHASE, 32'(fb_phase));
+    start_link_constant(value_i, 0);
+    write(CTRL, ctrl_bits);
+  endtask
+
+  // BIST started mid-traffic
+  task automatic run_bist();
+    logic [31:0] data;
+    int unity_level;
+    int corrected_level;
+    int bin;
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    realtime start;
+    realtime done_seen;
+    int bist_cycles;
+
+    power_on();
+    bin = hot_bin;
+    steady_carrier(CARRIER_1M, hot_value, RUN | ESTIMATE);
+    microseconds(150.0);
+    unity_level = int'(env_at(env_count - 1));
+    check(envelope_steady(64, unity_level, 0), "steady envelope before correction");
+    check(unity_level > 0, "envelope present");
+
+    // load a table whose entries around the hot bin cut the gain
+    load_unity();
+    write(SHADOW_BASE + 16'(bin), 32'h70000000);
+    write(SHADOW_BASE + 16'(bin + 1), 32'h70000000);
+    write(UPDATE, 32'h4);
+    wait_status(ACTIVE_TABLE, 1'b0, 50.0, "second swap");
+    write(CTRL, RUN | ESTIMATE | CORRECT);
+    write(IRQ_ENABLE, 32'h1 << BIST_DONE);
+    write(CAPTURE, 32'h00000111);
+    microseconds(40.0);
+    corrected_level = int'(env_at(env_count - 1));
+    check(envelope_steady(64, corrected_level, 0), "steady envelope with correction");
+    check(corrected_level < unity_level,
+          $sformatf("correction lowers the envelope: %0d against %0d", corrected_level, unity_level));
+
+    // start and watch the outputs stay at zero
+    note("BIST start");
+    write(BIST, 32'h1);
+    start = host.request_edge;
+    watch_mute(start + 500.0);
+    expect_read(STATUS, 32'h1 << BIST_BUSY, 32'h1 << BIST_BUSY, "BIST busy in STATUS");
+    expect_read(SHADOW_BASE + 16'(bin), '1, 32'h0, "table window reads 0 during BIST");
+    expect_read(BINS_BASE + 16'(2 * bin + 1), '1, 32'h0, "bin window reads 0 during BIST");
+    expect_read(CAPREF_BASE, '1, 32'h0, "capture window reads 0 during BIST");
+    write(SHADOW_BASE + 16'(bin), 32'h12345678);
+    expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "table write refused during BIST");
+    write(STATUS, 32'h1 << REFUSED);
+    forever begin
+      read(BIST, data);
+      if (data[9] || $realtime - start > 400.0e3)
+        break;
+    end
+    done_seen = host.request_edge;
+    mute_watch = 1'b0;
+    check(data[9] === 1'b1, "BIST done");
+    check(data[8] === 1'b0, "BIST no longer busy");
+    check(data[22:16] === 7'd0, $sformatf("BIST fail bits 0x%02h", data[22:16]));
+    read(BIST_CYCLES, data);
+    bist_cycles = int'(data[15:0]);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    check(bist_cycles > 0 && bist_cycles <= 25000, $sformatf("BIST took %0d cycles", bist_cycles));
+    check(done_seen - start >= real'(bist_cycles) * period_ns,
+          "BIST_CYCLES no longer than the time from start to done seen");
+    check(rf_unmuted == 0 || first_rf_unmuted >= start + real'(bist_cycles) * period_ns,
+          $sformatf("RF drive not muted during BIST, first at %0t", first_rf_unmuted));
+    check(env_unmuted == 0 || first_env_unmuted >= start + real'(bist_cycles) * period_ns,
+          $sformatf("envelope not muted during BIST, first at %0t", first_env_unmuted));
+    expect_read(STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_BUSY), 32'h1 << BIST_DONE, "STATUS BIST done");
+    check(irq === 1'b1, "irq on BIST done");
+    write(STATUS, 32'h1 << BIST_DONE);
+    cycles(4);
+    check(irq === 1'b0, "irq cleared with BIST done");
+
+    // traffic resumes with unity correction and cleared bins
+    expect_read(CTRL, '1, RUN | ESTIMATE, "correction off after BIST");
+    microseconds(40.0);
+    check(envelope_steady(64, unity_level, 0),
+          $sformatf("envelope back at the unity level %0d, now %0d", unity_level, env_at(env_count - 1)));
+    write(CTRL, RUN);
+    read_bin(bin, count, amplitude_sum, phase_sum);
+    check(count < 400, $sformatf("bin %0d holds %0d samples after BIST", bin, count));
+  endtask
+
+  // mute pin, mute bit and fault pin
+  task automatic run_mute_fault();
+    int level;
+    int low;
+    int high;
+    longint unsigned mark;
+    longint unsigned env_mark;
+    longint zero_at;
+    int previous;
+    bit monotonic;
+    int settle_samples;
+
+    power_on();
+    write(RAMP_STEP, 32'h80);
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    microseconds(120.0);
+    level = int'(env_at(env_count - 1));
+    check(level > 0 && envelope_steady(64, level, 0), "steady envelope");
+    rf_range(200, low, high);
+    check(high > 4000 && low < -4000, "carrier on the RF drive");
+
+    // a ramp of 256 samples at step 0x80, so 300 samples cover it and the sync
+    settle_samples = 300;
+    foreach (soft_sources[source]) begin
+      note($sformatf("soft mute by %s", soft_sources[source]));
+      mark = rf_count;
+      env_mark = env_count;
+      if (source == 0)
+        tx_mute = 1'b1;
+      else
+        write(CTRL, RUN | MUTE);
+      #(settle_samples * 80.0);
+      monotonic = 1'b1;
+      previous = 4096;
+      for (longint unsigned k = env_mark; k < env_count; k++) begin
+        if (int'(env_at(k)) > previous)
+          monotonic = 1'b0;
+        previous = int'(env_at(k));
+      end
+      check(monotonic, "envelope falls without a step up");
+      check(envelope_steady(16, 0, 0), "envelope at zero after the ramp");
+      zero_at = rf_zero_run(mark, 8);
+      check(zero_at >= 0, "RF drive muted after the ramp");
+      check(zero_at >= 0 && zero_at >= longint'(mark) + 8 * 200,
+            "RF drive muted before the envelope had ramped down");
+      expect_read(STATUS, 32'h1 << MUTED, 32'h1 << MUTED, "STATUS muted");
+      mark = rf_count;
+      env_mark = env_count;
+      if (source == 0)
+        tx_mute = 1'b0;
+      else
+        write(CTRL, RUN);
+      #(settle_samples * 80.0);
+      rf_range(200, low, high);
+      check(high > 4000 && low < -4000, "carrier back after the mute");
+      monotonic = 1'b1;
+      previous = 0;
+      for (longint unsigned k = env_mark; k < env_count; k++) begin
+        if (int'(env_at(k)) < previous)
+          monotonic = 1'b0;
+        previous = int'(env_at(k));
+      end
+      check(monotonic, "envelope rises without a step down");
+      check(envelope_steady(16, level, 0), "envelope back at its level");
+      expect_read(STATUS, 32'h1 << MUTED, 32'h0, "STATUS not muted");
+    end
+
+    // a fault mutes both outputs at once
+    note("fault");
+    write(IRQ_ENABLE, 32'h1 << FAULT);
+    pa_fault = 1'b1;
+    watch_mute($realtime + 250.0);
+    #(20us);
+    mute_watch = 1'b0;
+    check(rf_unmuted == 0, $sformatf("%0d RF samples during the fault", rf_unmuted));
+    check(env_unmuted == 0, $sformatf("%0d envelope samples during the fault", env_unmuted));
+    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), (32'h1 << FAULT) | (32'h1 << MUTED), "STATUS fault");
+    check(irq === 1'b1, "irq on fault");
+    pa_fault = 1'b0;
+    #(settle_samples * 80.0);
+    check(irq === 1'b0, "irq follows the fault pin");
+    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), 32'h0, "STATUS after the fault");
+    rf_range(200, low, high);
+    check(high > 4000 && low < -4000, "carrier back after the fault");
+    check(envelope_steady(16, level, 0), "envelope back after the fault");
+  endtask
+
+
+  task automatic run(input string name);
+    note($sformatf("run %s", name));
+    case (name)
+      "spi_edges": run_spi_edges();
+      "bist": run_bist();
+      "mute_fault": run_mute_fault();
+      default: begin
+        check(1'b0, $sformatf("unknown run %s", name));
+      end
+    endcase
+  endtask
+
+endmodule

@@ -1,0 +1,156 @@
+// Power amplifier and feedback converter
+`timescale 1ns/1ps
+module pa_adc_model (
+  input  logic        rfdac_clk,
+  input  logic [13:0] rfdac_data,
+  input  logic        envdac_clk,
+  input  logic [11:0] envdac_data,
+  input  logic        adc_sclk,
+  output logic        adc_dclk,
+  output logic [13:0] adc_data,
+  output logic        adc_ovr
+);
+
+  localparam int HISTORY = 64;
+  localparam int LATENCY = 16;
+  localparam int LOG_SIZE = 8192;
+
+  // converter timing: the data clock is the sample clock after a fixed delay
+  realtime dclk_delay = 4ns;
+  realtime data_delay = 2ns;
+
+  // source: 0 amplifier, 1 counter, 2 constant
+  int mode = 0;
+  logic [13:0] constant_code = '0;
+  logic [13:0] counter = '0;
+
+  // amplifier curves by envelope code: output amplitude in converter
+  // steps at full RF drive, and phase in 1/65536 of a circle
+  real am_gain [4096];
+  int  am_phase [4096];
+  real rf_full_scale = 8191.0;
+  logic [31:0] carrier_w = '0;
+
+  real rf_history [HISTORY];
+  int  rf_newest = 0;
+  int  envelope_code = 0;
+  bit  x_seen = 1'b0;
+
+  longint unsigned samples = 0;
+  longint unsigned overranges = 0;
+  logic [13:0] sample_log [LOG_SIZE];
+
+  logic [13:0] next_code;
+  logic        next_ovr;
+
+  initial begin
+    adc_dclk = 1'b0;
+    adc_data = '0;
+    adc_ovr = 1'b0;
+    for (int k = 0; k < HISTORY; k++)
+      rf_history[k] = 0.0;
+    identity(2.0);
+  end
+
+  // straight line through zero, slope in converter steps per envelope code
+  function automatic void identity(input real slope);
+    for (int k = 0; k < 4096; k++) begin
+      am_gain[k] = slope * real'(k);
+      am_phase[k] = 0;
+    end
+  endfunction
+
+  // load a curve written by the vector generator: gain and phase per line
+  task automatic load(input string path);
+    logic [47:0] table_words [4096];
+    $readmemh(path, table_words);
+    for (int k = 0; k < 4096; k++) begin
+      if ($isunknown(table_words[k]))
+        $error("pa_adc_model: %s has no entry %0d", path, k);
+      am_gain[k] = real'(table_words[k][47:16]) / 65536.0;
+      am_phase[k] = int'($signed(table_words[k][15:0]));
+    end
+  endtask
+
+  // take the RF drive in the middle of its data window
+  always @(negedge rfdac_clk) begin
+    if ($isunknown(rfdac_data))
+      x_seen = 1'b1;
+    rf_newest = (rf_newest + 1) % HISTORY;
+    rf_history[rf_newest] = $isunknown(rfdac_data) ? 0.0 : real'($signed(rfdac_data));
+  end
+
+  always @(negedge envdac_clk) begin
+    if ($isunknown(envdac_data))
+      x_seen = 1'b1;
+    envelope_code = $isunknown(envdac_data) ? 0 : int'(envdac_data);
+  end
+
+  // RF drive at a fractional number of samples back from the newest
+  function automatic real rf_at(input real back);
+    int whole;
+    real fraction;
+    real a;
+    real b;
+    whole = $rtoi($floor(back));
+    fraction = back - real'(whole);
+    a = rf_history[(rf_newest - whole + HISTORY) % HISTORY];
+    b = rf_history[(rf_newest - whole - 1 + HISTORY) % HISTORY];
+    return a + fraction * (b - a);
+  endfunction
+
+  // The amplifier's phase shift is applied as a time shift of the carrier,
+  // which holds because the drive is a narrow band around it. The fixed
+  // latency leaves room to shift either way.
+  function automatic void amplifier(output logic [13:0] code, output logic ovr);
+    real shift;
+    real value;
+    int rounded;
+    shift = 0.0;
+    if (carrier_w != 0)
+      shift = real'(am_phase[envelope_code]) * 65536.0 / real'(carrier_w);
+    if (shift > LATENCY - 2)
+      shift = LATENCY - 2;
+    if (shift < -(LATENCY - 2))
+      shift = -(LATENCY - 2);
+    value = am_gain[envelope_code] * rf_at(LATENCY - shift) / rf_full_scale;
+    rounded = $rtoi(value < 0.0 ? value - 0.5 : value + 0.5);
+    ovr = 1'b0;
+    if (rounded > 8191) begin
+      rounded = 8191;
+      ovr = 1'b1;
+    end
+    if (rounded < -8192) begin
+      rounded = -8192;
+      ovr = 1'b1;
+    end
+    code = 14'(rounded);
+  endfunction
+
+  // sample on the sample clock, present after the data clock edge
+  always @(posedge adc_sclk) begin
+    case (mode)
+      0: amplifier(next_code, next_ovr);
+      1: begin
+        next_code = counter;
+        next_ovr = 1'b0;
+        counter = counter + 14'd1;
+      end
+      default: begin
+        next_code = constant_code;
+        next_ovr = 1'b0;
+      end
+    endcase
+    adc_dclk <= #(dclk_delay) 1'b1;
+    adc_data <= #(dclk_delay + data_delay) next_code;
+    adc_ovr <= #(dclk_delay + data_delay) next_ovr;
+    sample_log[samples % LOG_SIZE] = next_code;
+    samples++;
+    if (next_ovr)
+      overranges++;
+  end
+
+  always @(negedge adc_sclk)
+    adc_dclk <= #(dclk_delay) 1'b0;
+
+endmodule

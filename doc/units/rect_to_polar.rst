@@ -7,8 +7,7 @@ mode with ``STAGES`` micro-rotations, two to a register stage, and accepts a
 new pair in every cycle. The forward chain uses it at 12.5 MS/s
 (``u_fwd_polar``) and the feedback demodulator uses a second instance at
 3.125 MS/s. Both take the same ``STAGES``, which may be set from 13 to 18
-and is 16 in the plan. Each stage adds about one bit of phase resolution
-and about 250 cells.
+and is 16 in the plan. Each stage adds about one bit of phase resolution.
 
 Ports
 -----
@@ -54,9 +53,9 @@ Ports
 Arithmetic
 ----------
 
-The datapath carries ``x`` and ``y`` as 22-bit two's complement numbers
-with 4 fraction bits, and the angle ``z`` as a 20-bit unsigned fraction of a
-turn (2^20 = full circle) that wraps.
+The datapath carries ``x`` as a 21-bit unsigned number and ``y`` as a two's
+complement number, both with 4 fraction bits, and the angle ``z`` as a
+20-bit unsigned fraction of a turn (2^20 = full circle) that wraps.
 
 Fold
    If ``in_i`` is negative, the vector is turned by half a turn:
@@ -71,16 +70,27 @@ Micro-rotation ``s`` (0 to ``STAGES`` - 1)
    (rounding toward minus infinity).
 
 Gain
-   The magnitude is ``(x * 39797 + 2^19) >> 20``, that is ``x`` times
-   ``round(2^16 / K)`` with ``K = 1.6467602...``, the CORDIC gain for
-   infinitely many stages, rounded to nearest. ``K`` for 13 stages differs
-   from it by less than 2^-26, so one constant serves every stage count.
-   The largest input magnitude is 46,341 (both inputs at -32,768), so the
-   result never needs a clamp.
+   ``x`` is multiplied by 39797 = round(2^16 / K), where ``K = 1.6467602...``
+   is the CORDIC gain for infinitely many stages. ``K`` for 13 stages
+   differs from it by less than 2^-26, so one constant serves every stage
+   count. The product is formed from the signed powers of two
+   2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 2^0. Each term ``x * 2^k`` is
+   first floored to 2^-8 of an output LSB, that is ``(x * 2^k) >> 12``. The
+   seven terms are summed with their signs, and
+   ``out_mag = (sum + 128) >> 8``. The floors move the result by less than
+   0.02 LSB. The largest input magnitude is 46,341 (both inputs at
+   -32,768), so the result never needs a clamp.
 
 Phase
    ``out_phase = ((z + 8) >> 4) mod 2^16``. When ``in_i`` and ``in_q`` are
    both zero, ``out_phase`` is 0 and ``out_mag`` is 0.
+
+Every register is only as wide as its largest value, and sums are taken
+modulo that width. ``x`` never decreases and stays below 1,221,001
+(46,341 x K x 16), so 21 bits hold it. After micro-rotation ``s`` the
+residual ``y`` obeys ``|y| <= x * 2^-s + s + 1`` (each floor adds at most
+one LSB), so ``y`` is kept in ``min(21, 23 - s)`` bits, and the fold's
+``y`` in 21 bits. The model checks both ranges on every input it runs.
 
 The angle table ``A[s] = round(atan(2^-s) / 2pi * 2^20)``:
 
@@ -133,9 +143,9 @@ Pipeline and latency
 
 The fold has its own register stage. Each following register stage holds
 two micro-rotations (the last holds one when ``STAGES`` is odd). The gain
-takes two stages: the first registers two partial sums of the
-shift-and-add product, the second adds them, rounds and drives the output
-registers. The latency is therefore ``3 + ceil(STAGES / 2)`` cycles: a
+takes two stages: the first registers two partial sums of the seven terms,
+the second adds them, rounds and drives the output registers. The last
+``y`` is not needed and is not kept. The latency is therefore ``3 + ceil(STAGES / 2)`` cycles: a
 sample presented with ``in_valid`` in cycle n appears with ``out_valid`` in
 cycle n + 11 at 16 stages (10 at 13 and 14, 12 at 17 and 18). Every cycle
 may carry a sample, and ``out_valid`` is ``in_valid`` delayed by exactly the
@@ -169,7 +179,7 @@ inputs), and compares against double-precision ``hypot`` and ``atan2``.
      - 2.06
      - 7.00
    * - 15
-     - -0.62 to +0.85
+     - -0.62 to +0.87
      - 1.44
      - 7.00
    * - 16

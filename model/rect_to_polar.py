@@ -8,8 +8,10 @@ import numpy as np
 GUARD = 4
 PHASE_FRACTION = 4
 PHASE_WIDTH = 16 + PHASE_FRACTION
-GAIN = 39797
-GAIN_SHIFT = 16
+X_WIDTH = 21
+# 39797 = round(2^16 / K) as signed powers of two
+GAIN_TERMS = [(15, 1), (13, 1), (10, -1), (7, -1), (4, -1), (2, 1), (0, 1)]
+GAIN_FRACTION = 8
 MAX_STAGES = 18
 
 # atan(2^-s) in 2^-20 of a turn
@@ -19,6 +21,17 @@ ANGLE = [round(math.atan(2.0 ** -s) / (2 * math.pi) * 2 ** PHASE_WIDTH)
 
 def latency(stages):
     return 1 + (stages + 1) // 2 + 2
+
+
+def y_width(s):
+    """Signed width of y after micro-rotation s (-1 for the fold)."""
+    return min(21, 23 - s)
+
+
+def fits(value, width, signed):
+    low = -(1 << (width - 1)) if signed else 0
+    high = (1 << (width - 1)) if signed else (1 << width)
+    return bool(np.all((value >= low) & (value < high)))
 
 
 def rotate(i, q, stages=16):
@@ -31,6 +44,7 @@ def rotate(i, q, stages=16):
     x = np.where(left, -i, i) << GUARD
     y = np.where(left, -q, q) << GUARD
     z = np.where(left, 1 << (PHASE_WIDTH - 1), 0).astype(np.int64)
+    assert fits(x, X_WIDTH, False) and fits(y, y_width(-1), True)
 
     # vectoring micro-rotations, floor shifts
     for s in range(stages):
@@ -42,6 +56,7 @@ def rotate(i, q, stages=16):
         z = np.where(up, z + ANGLE[s], z - ANGLE[s]) & ((1 << PHASE_WIDTH) - 1)
         x = x_next
         y = y_next
+        assert fits(x, X_WIDTH, False) and fits(y, y_width(s), True)
     return x, y, z
 
 
@@ -51,9 +66,11 @@ def rect_to_polar(i, q, stages=16):
     q = np.asarray(q, dtype=np.int64)
     x, _, z = rotate(i, q, stages)
 
-    # gain correction and rounding
-    total_shift = GAIN_SHIFT + GUARD
-    mag = (x * GAIN + (1 << (total_shift - 1))) >> total_shift
+    # gain correction, each term floored to 2^-8 LSB, then rounded
+    total = np.zeros_like(x)
+    for power, sign in GAIN_TERMS:
+        total += sign * ((x << power) >> (GUARD + 16 - GAIN_FRACTION))
+    mag = (total + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
     phase = ((z + (1 << (PHASE_FRACTION - 1))) >> PHASE_FRACTION) & 0xFFFF
     phase = np.where((i == 0) & (q == 0), 0, phase)
     return mag, phase

@@ -86,7 +86,10 @@ Clock-crossing FIFO
 
 ``async_fifo`` has ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, kept in
 flip-flops, and presents the oldest word at ``rd_data`` without a read
-request (first-word fall-through). Each side keeps a binary pointer and its
+request (first-word fall-through). Each word's flip-flops are clocked
+through their own ``clock_gate``, enabled only by a write to that word, so
+that no bit needs a hold multiplexer. In scan shift ``test_enable`` opens
+every gate. Each side keeps a binary pointer and its
 Gray-coded copy, ``DEPTH_LOG2 + 1`` bits wide, in registers. Each side
 passes its Gray pointer to the other through a ``sync_2ff`` in the other
 side's clock and reset.
@@ -99,6 +102,10 @@ side's clock and reset.
      - Dir
      - Width
      - Function
+   * - ``test_enable``
+     - in
+     - 1
+     - Opens the storage clock gates. Connected to ``scan_en``.
    * - ``wr_clk``
      - in
      - 1

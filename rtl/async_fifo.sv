@@ -3,6 +3,8 @@ module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH_LOG2 = 4
 ) (
+  input  logic                  test_enable,
+
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
   input  logic                  wr_en,
@@ -43,10 +45,27 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  // storage words clocked only when written, to avoid a hold mux on every bit
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_enable;
+    logic word_clk;
+
+    assign word_enable = push && wr_bin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(w);
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (word_enable),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    logic [WIDTH-1:0] word_q;
+
+    always_ff @(posedge word_clk) begin
+      word_q <= wr_data;
     end
+
+    assign storage[w] = word_q;
   end
 
   // read side

@@ -22,6 +22,7 @@ module async_fifo_tb #(
   logic [DEPTH_LOG2:0] rd_fill;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    .test_enable (1'b0),
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_en    (wr_en),

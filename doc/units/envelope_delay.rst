@@ -118,7 +118,7 @@ The mute gain G runs from 0 to 32,768 (1.0). At every edge that ends a
 end of its range. At any edge with ``hard_mute`` high, G becomes 0.
 ``env_at_zero`` is high whenever G is 0. A step of 0 holds G where it is.
 
-Every slot the output code is formed from the latest delayed sample:
+Every slot the output code is formed from the latest delayed sample and G:
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +131,18 @@ Every slot the output code is formed from the latest delayed sample:
    * - code
      - min((e + 8) >> 4, 4,095) for a valid sample, else 0
 
+The product is formed over a slot by one adder, two bits of G per cycle.
+At every slot boundary the unit takes the latest y, its validity and the
+value of G before that boundary's update, and the code register takes the
+result at the next boundary. The ramp therefore also acts when no samples
+arrive.
+
 Reset puts G at 0, so the envelope ramps up from zero after every reset at
 the set step (2,048 slots, or 164 us, at the reset step of 16). Once G
-reaches 0, the DAC shows 0 from the second ``clk_env`` edge at the latest.
-The RF drive is muted on ``env_at_zero`` and may therefore stop up to 12
-cycles before the last nonzero envelope code, which is below 256/32,768 of
-full scale.
+reaches 0, the DAC shows 0 from the third ``clk_env`` edge at the latest.
+The RF drive is muted on ``env_at_zero`` and may therefore stop up to 19
+cycles before the last nonzero envelope code, which comes from a gain of at
+most ``cfg_ramp_step`` and is below 256/32,768 of full scale.
 
 Timing
 ------
@@ -161,14 +167,16 @@ when they coincide).
    * - n + 4
      - Interpolation.
    * - n + 5 on
-     - The gained value is formed every cycle from the latest y and G.
+     - y is the latest delayed sample.
 
 The code register in the core domain is loaded at every edge that ends a
 ``slot_start`` cycle, and ``envdac_data`` takes it at the next ``clk_env``
 edge, three cycles later. The code register changes only at that slot
 boundary, three cycles before a ``clk_env`` edge and five cycles after the
-one before, which an assertion in the RTL checks. A sample that arrives at offset 0, 1 or 2 reaches the code register
-at the next slot boundary. One at offset 3 to 7 waits one slot longer.
+one before, which an assertion in the RTL checks. The multiplier takes a
+sample at the end of the first ``slot_start`` cycle after cycle n + 4, and
+the code register takes the product one slot later. For offsets 4 to 7
+that costs one slot more than for offsets 0 to 3.
 
 With D = 0 and a = 0, the number of cycles from the edge at which the
 precorrector's output registers take a sample to the edge at which
@@ -187,27 +195,27 @@ precorrector's output registers take a sample to the edge at which
      - 6
      - 7
    * - Cycles
-     - 12
-     - 11
-     - 10
+     - 20
+     - 19
+     - 18
      - 17
-     - 16
-     - 15
-     - 14
-     - 13
+     - 24
+     - 23
+     - 22
+     - 21
 
 Each whole sample of delay adds 8 cycles, and the fraction a adds a/64 of a
 sample by interpolation. The code at slot t uses the value of G set at the
-boundary of slot t - 1.
+boundary of slot t - 2.
 
 BIST
 ----
 
 While ``bist_active`` is high the unit makes no access to ``u_envdelay``,
 drops arriving samples, clears w and invalidates the delay line and the
-latest sample. The code register may take one more code from the last
-sample before BIST, which is normally 0 because BIST also raises
-``hard_mute``. After BIST the output waits again until 256 samples have been
+latest sample. The code register may take one more code from the
+operands taken at the first BIST boundary, which is normally 0 because BIST
+also raises ``hard_mute``. After BIST the output waits again until 256 samples have been
 written.
 
 Reset

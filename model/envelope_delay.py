@@ -24,17 +24,19 @@ def next_gain(gain, step, env_mute, hard_mute):
 class EnvelopeDelay:
     """Slot-level model: one call per slot, in slot order from reset.
 
-    offset is the slot cycle of in_valid (0 with slot_start). A sample at
-    offset 0 to 2 reaches the code register one slot boundary later, one at
-    3 to 7 two boundaries later.
+    offset is the slot cycle of in_valid (0 with slot_start). The multiplier
+    takes a sample at the first slot boundary after it has been delayed, one
+    slot later for offsets 4 to 7, and the code register takes the product at
+    the boundary after that.
     """
 
     def __init__(self, offset):
-        self.lag = 1 if offset <= 2 else 2
+        self.visible_after = 1 if offset <= 3 else 2
         self.written = []
         self.gain = 0
         self.arrivals = []
         self.latest = None
+        self.operands = (0, False, 0)
 
     def delayed(self, sample, cfg_delay):
         whole = (cfg_delay >> 6) & 0xFF
@@ -58,14 +60,18 @@ class EnvelopeDelay:
             self.written.append(sample)
         else:
             self.arrivals.append(None)
-        slot_index = len(self.arrivals) - 1
-        source = slot_index - self.lag
-        if source >= 0 and self.arrivals[source] is not None:
-            self.latest = self.arrivals[source]
-        if self.latest is not None and self.latest[1]:
-            code = output_code(self.latest[0], self.gain)
+
+        if self.operands[1]:
+            code = output_code(self.operands[0], self.operands[2])
         else:
             code = 0
+
+        source = len(self.arrivals) - 1 - self.visible_after
+        if source >= 0 and self.arrivals[source] is not None:
+            self.latest = self.arrivals[source]
+        value, valid = self.latest if self.latest is not None else (0, False)
+        self.operands = (value, valid, self.gain)
+
         self.gain = next_gain(self.gain, ramp_step, env_mute, hard_mute)
         if bist:
             self.written = []

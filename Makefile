@@ -1,20 +1,126 @@
 # Argentite-EXC build
 
 PDK_ROOT ?= /opt/pdk
-export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 YOSYS ?= yosys
 STA ?= sta
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
 PYTHON ?= python3
+SHELL := /bin/bash
 
+include tools/tools.mk
+
+TOP := argentite_chip
 BUILD := build/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: all east-strip
+# sources: design.json once it lists them, else every RTL file
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
 
-all: east-strip
+# kit views, slow corner
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
+export KIT MACROS
+
+.PHONY: all ci synth floorplan place cts route early eqcheck check-floorplan \
+  test-check-floorplan east-strip clean FORCE
+
+all: place
+
+.DELETE_ON_ERROR:
+
+ci: synth place eqcheck early check-floorplan test-check-floorplan
+
+# Write the hash of a stage's inputs, and touch the stamp only when it
+# changes, so that stages follow content rather than dates.
+# $(1): stamp, $(2): files, $(3): settings
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(TECH_LEF) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: $(words $(RTL_FILES)) sources"
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/units.txt
+	@cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_NETLIST)
+
+# layout stages: each reads the one before from its database
+FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+
+# $(1): stage, $(2): its inputs
+define stage
+$(BUILD)/$(1)/inputs.sha: FORCE
+	$$(call stamp,$$@,$(2) $(FLOW_COMMON),$(THREADS))
+
+$(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha
+	@echo "flow: $(1)"
+	@rm -f $(BUILD)/$(1)/$(TOP).def
+	STAGE=$(1) BUILD=$(BUILD) $$(call PNR_RUN,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "flow: $(1) wrote no DEF"; exit 1; }
+
+$(1): $(BUILD)/$(1)/$(TOP).def
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/grid.tcl))
+$(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
+$(eval $(call stage,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl))
+$(eval $(call stage,route,$(BUILD)/cts/$(TOP).def flow/route.tcl))
+
+# sign-off's early checks on the placed design
+early: $(BUILD)/place/$(TOP).def
+	$(SIGNOFF) run signoff/argentite.toml --early $(BUILD)/place/$(TOP).def
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place/$(TOP).def
+	@STAGE=check BUILD=$(BUILD) CHECK_DB=$(BUILD)/place/$(TOP).odb \
+	  $(call PNR_RUN,scripts/check_floorplan.tcl,$(BUILD)/check/check.log) 2>&1 | grep "check floorplan"; \
+	  exit $${PIPESTATUS[0]}
+
+# the check must fail on a floorplan that breaks its rules
+test-check-floorplan: $(BUILD)/place/$(TOP).def
+	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_check_floorplan.sh
+
+# equivalence of the placed netlist, with scan stitched, against the RTL
+EQ_DIR := $(BUILD)/eqcheck
+eqcheck: $(BUILD)/place/$(TOP).def
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call EQ_REFERENCE,$(EQ_DIR)/in/reference.v,,$(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	cp $(BUILD)/place/$(TOP).v $(EQ_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(PYTHON) $(EQ_JOB) $(EQ_DIR) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) job.yaml
 
 # RF DAC east strip timed alone
 east-strip:
 	OUT=$(CURDIR)/$(BUILD)/east_strip YOSYS=$(YOSYS) STA=$(STA) flow/east_strip/sweep.sh
 	$(PYTHON) flow/east_strip/summary.py $(BUILD)/east_strip/window.txt
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(EQ_DIR)

@@ -1,0 +1,106 @@
+# Scan chain stitching
+
+set chain_count 6
+set db [ord::get_db]
+
+# net on a pad's core-side pin, made if the pad has none
+proc pad_net {pad pin name} {
+  global block
+  set iterm [[$block findInst $pad] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# net on a flop's output, made if nothing reads it yet
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# collect the scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set total [llength $flops]
+puts "scan stitch: $total scan flops in $chain_count chains"
+
+# Cut the core into columns of equal flop counts, and order each column
+# from south to north, snaking east and west in bands of 30 um.
+set band [expr {int(30 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set flops [lsort -integer -index 0 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set column {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop x y inst
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend column [list $row $key $inst]
+  }
+  set column [lsort -integer -index 1 $column]
+  set column [lsort -integer -index 0 $column]
+  lappend chains [lmap entry $column { lindex $entry 2 }]
+}
+
+# A chain must not end on a synchronizer's first stage, whose output may
+# be metastable at capture: end it on the last flop that is none.
+proc first_stage {inst} {
+  regexp {^meta(\\?\[\d+\\?\])?(\$|$)} [lindex [split [$inst getName] .] end]
+}
+set chains [lmap chain $chains {
+  set end [llength $chain]
+  while {[first_stage [lindex $chain [incr end -1]]]} {}
+  set last [lindex $chain $end]
+  concat [lreplace $chain $end $end] [list $last]
+}]
+
+set scan_enable [pad_net u_pad_scan_en p2c scan_enable]
+set mux_master [$db findMaster sg13g2_mux2_1]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+
+  # scan input from adc_data[chain], shared with the ADC bank
+  set previous [pad_net u_pad_adc_data_$chain p2c scan_in_$chain]
+  foreach inst $members {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # scan output onto envdac_data[chain] through a mux on scan_en
+  set pad [$block findInst u_pad_envdac_data_$chain]
+  set pad_input [$pad findITerm c2p]
+  set functional [$pad_input getNet]
+  set mux [odb::dbInst_create $block $mux_master u_scan_out_mux_$chain]
+  set mux_output [odb::dbNet_create $block scan_out_$chain]
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $previous
+  [$mux findITerm S] connect $scan_enable
+  $pad_input disconnect
+  $pad_input connect $mux_output
+  [$mux findITerm X] connect $mux_output
+  lassign [$pad getLocation] pad_x pad_y
+  set core [$block getCoreArea]
+  $mux setLocation [$core xMin] [expr {$pad_y + 40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  $mux setPlacementStatus PLACED
+
+  puts [format "scan stitch: chain %d, %d flops, adc_data\[%d\] to envdac_data\[%d\], ends on %s" \
+    $chain [llength $members] $chain $chain [[lindex $members end] getName]]
+}

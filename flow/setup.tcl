@@ -1,0 +1,60 @@
+# Libraries and settings
+
+set kit $::env(KIT)
+set top $::env(TOP)
+set build $::env(BUILD)
+set stage $::env(STAGE)
+set out $build/$stage
+file mkdir $out
+
+set macros $::env(MACROS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Read the technology, cells and pads from the kit's flow platform, whose
+# LEFs sign-off reads too; its tech LEF names the generated vias otherwise.
+proc read_views {} {
+  global kit platform macros
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+  read_libraries
+}
+
+# read the slow corner, macros last
+proc read_libraries {} {
+  global kit macros
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  }
+}
+
+# wire values of the kit's flow
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# save a stage as database and DEF
+proc save_stage {} {
+  global out top
+  write_db $out/$top.odb
+  write_def $out/$top.def
+  write_verilog $out/$top.v
+}
+
+# read the stage before from its database
+proc load_stage {previous} {
+  global build top
+  read_libraries
+  read_db $build/$previous/$top.odb
+}
+
+set sdc constraints/func.sdc
+set threads $::env(THREADS)
+set_thread_count $threads

@@ -1,0 +1,19 @@
+# Layout picture from a DEF
+
+set kit $::env(KIT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro $::env(MACROS) {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# draw cells and macros without the grid and routing
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -142,8 +142,9 @@ module argentite_tb;
   int errors = 0;
   int checks = 0;
 
-  // core clock
+  // core clock and the sine table
   initial begin
+    $readmemh("tests/cases/bench/sine_segments.hex", sine_segments);
     clk_core = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns * 0.5) clk_core = ~clk_core;
@@ -433,6 +434,13 @@ module argentite_tb;
     end
   endfunction
 
+  function automatic int first_true(input bit flags []);
+    foreach (flags[k])
+      if (flags[k])
+        return k;
+    return -1;
+  endfunction
+
   // power on and wait for the hardware clear of u_bins
   task automatic power_on();
     rst_n = 1'b0;
@@ -455,6 +463,14 @@ module argentite_tb;
   int fb_phase = 0;
   int hot_value = 20000;
   int hot_bin = 156;
+  int hot_magnitude = 20000;
+  int feedback_phase_sign = 1;
+  int neighbours [2] = '{-1, 1};
+  logic [31:0] capture_during [4];
+  real offsets [2] = '{1.005, 0.995};
+  real rate_settle_us = 1000.0;
+  real rate_window_us = 1000.0;
+  real workload_window_us = 2000.0;
 
   int cut_points [5] = '{1, 8, 24, 40, 54};
   logic [7:0] other_commands [4] = '{8'h00, 8'h01, 8'h04, 8'hFF};
@@ -651,6 +667,7 @@ module argentite_tb;
     pa.carrier_w = carrier;
     write(LOOP_DELAY, 32'(loop_delay));
     write(FB_PHASE, 32'(fb_phase));
+    write(RAMP_STEP, 32'h80);
     start_link_constant(value_i, 0);
     write(CTRL, ctrl_bits);
   endtask
@@ -827,12 +844,684 @@ module argentite_tb;
   endtask
 
 
+  // feedback measurements
+
+  // clear the bins, accumulate for a while, stop and read one bin
+  task automatic measure_bin(input int bin, input logic [31:0] ctrl_bits, input real dwell_us,
+                             output int count, output longint amplitude_sum, output longint phase_sum);
+    write(CTRL, ctrl_bits & ~ESTIMATE);
+    write(UPDATE, 32'h8);
+    write(CTRL, ctrl_bits | ESTIMATE);
+    microseconds(dwell_us);
+    write(CTRL, ctrl_bits & ~ESTIMATE);
+    read_bin(bin, count, amplitude_sum, phase_sum);
+  endtask
+
+  // bin with the most samples among a few around a guess
+  task automatic locate_hot_bin(input int guess, output int bin);
+    logic [31:0] high;
+    int best;
+    best = -1;
+    bin = guess;
+    for (int k = guess - 2; k <= guess + 2; k++) begin
+      read(BINS_BASE + 16'(2 * k + 1), high);
+      if (int'(high[31:20]) > best) begin
+        best = int'(high[31:20]);
+        bin = k;
+      end
+    end
+  endtask
+
+  // Find the feedback phase offset and the loop delay as a host would:
+  // a still carrier shows the offset alone, a carrier turning at 5 kHz
+  // adds 105 phase units for every feedback sample of misalignment.
+  task automatic calibrate_loop(input logic [31:0] carrier, input logic [31:0] ctrl_bits);
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    longint mean_p;
+    int guess;
+
+    start_link_constant(hot_value, 0);
+    microseconds(30.0);
+    write(CTRL, ctrl_bits | ESTIMATE);
+    microseconds(30.0);
+    locate_hot_bin(hot_bin, hot_bin);
+    fb_phase = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
+      measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
+      mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+      if (count > 0 && (mean_p > 8000 || mean_p < -8000)) begin
+        fb_phase += 16384;
+      end else begin
+        fb_phase += feedback_phase_sign * int'(mean_p);
+        if (mean_p < 16 && mean_p > -16)
+          break;
+      end
+    end
+    write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
+    note($sformatf("feedback phase offset 0x%04h, hot bin %0d", fb_phase & 16'hFFFF, hot_bin));
+
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    loop_delay = 0;
+    write(LOOP_DELAY, 32'h0);
+    measure_bin(hot_bin, ctrl_bits, 40.0, count, amplitude_sum, phase_sum);
+    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+    guess = int'(divide_round(-mean_p, 105));
+    loop_delay = guess < 0 ? 0 : (guess > 255 ? 255 : guess);
+    write(LOOP_DELAY, 32'(loop_delay));
+    measure_bin(hot_bin, ctrl_bits, 40.0, count, amplitude_sum, phase_sum);
+    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+    note($sformatf("loop delay %0d samples, residual phase %0d", loop_delay, mean_p));
+    check(count > 50 && mean_p <= 80 && mean_p >= -80,
+          $sformatf("loop delay calibration leaves phase %0d over %0d samples", mean_p, count));
+    start_link_constant(hot_value, 0);
+  endtask
+
+  // estimator update, swap and bins (R1, bins centred on entries, swaps)
+  task automatic run_update();
+    logic [31:0] data;
+    logic [31:0] active_entry;
+    logic [31:0] expected;
+    logic [31:0] entry;
+    int count;
+    int count_before;
+    longint amplitude_sum;
+    longint phase_sum;
+    longint mean_a;
+    longint mean_p;
+    realtime started;
+    realtime pending_seen;
+    int dropped;
+    int level;
+
+    power_on();
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    load_unity();
+    write(CTRL, RUN | CORRECT);
+    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+
+    // amplifier 5% low with 200 units of phase lead at every level
+    pa.scale_curve(0.95, 200);
+
+    // only the bin centred on the magnitude fills
+    note("bin centring");
+    measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    check(count > 80, $sformatf("hot bin %0d took %0d samples", hot_bin, count));
+    mean_a = divide_round(amplitude_sum, count);
+    mean_p = divide_round(phase_sum, count);
+    check(mean_a < -(hot_bin * 128 / 25) && mean_a > -(hot_bin * 128 / 15),
+          $sformatf("amplitude error %0d for a 5%% low amplifier at bin %0d", mean_a, hot_bin));
+    check(mean_p > 150 && mean_p < 250, $sformatf("phase error %0d for 200 units of lead", mean_p));
+    for (int k = -1; k <= 1; k += 2) begin
+      read(BINS_BASE + 16'(2 * (hot_bin + k) + 1), data);
+      check(data[31:20] == 12'd0, $sformatf("neighbour bin %0d took %0d samples", hot_bin + k, data[31:20]));
+    end
+
+    // update walk while the hot bin keeps filling (R1)
+    note("update during accumulation");
+    read(ACTIVE_BASE + 16'(hot_bin), active_entry);
+    check(active_entry === UNITY_ENTRY, "active entry is unity after the fill");
+    expected = updated_entry(active_entry, hot_bin, count, amplitude_sum, phase_sum, 64);
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    microseconds(30.0);
+    write(UPDATE, 32'h1);
+    started = host.request_edge;
+    wait_status(UPDATE_DONE, 1'b1, 500.0, "update walk");
+    read(DROPPED, data);
+    dropped = int'(data[15:0]);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    count = int'(data[31:20]);
+    check(dropped > 20, $sformatf("%0d samples dropped during the walk", dropped));
+    check(real'(count) <= 3.125e-3 * (host.request_edge - started) - real'(dropped) + 4.0,
+          $sformatf("hot bin holds %0d samples after the walk, %0d dropped", count, dropped));
+    read(SHADOW_BASE + 16'(hot_bin), entry);
+    check(entry[31:16] >= expected[31:16] - 16'd1 && entry[31:16] <= expected[31:16] + 16'd1,
+          $sformatf("updated gain 0x%04h, expected 0x%04h", entry[31:16], expected[31:16]));
+    check(int'($signed(entry[15:0] - expected[15:0])) >= -1 && int'($signed(entry[15:0] - expected[15:0])) <= 1,
+          $sformatf("updated phase 0x%04h, expected 0x%04h", entry[15:0], expected[15:0]));
+    foreach (neighbours[k]) begin
+      read(SHADOW_BASE + 16'(hot_bin + neighbours[k]), data);
+      check(data === UNITY_ENTRY, $sformatf("unpopulated entry %0d copied as 0x%08h", hot_bin + neighbours[k], data));
+    end
+    read(SHADOW_BASE + 16'd511, data);
+    check(data === UNITY_ENTRY, $sformatf("unpopulated entry 511 copied as 0x%08h", data));
+    write(STATUS, 32'h1 << UPDATE_DONE);
+
+    // a swap in the same write as an update waits for the walk
+    note("swap held during the walk");
+    read(STATUS, data);
+    level = data[ACTIVE_TABLE];
+    write(UPDATE, 32'h5);
+    read(STATUS, data);
+    check(data[UPDATE_BUSY] === 1'b1, "update busy after the command");
+    check(data[SWAP_PENDING] === 1'b1, "swap pending during the walk");
+    check(data[ACTIVE_TABLE] === 1'(level), "active table unchanged during the walk");
+    forever begin
+      pending_seen = host.request_edge;
+      read(STATUS, data);
+      if (data[ACTIVE_TABLE] !== 1'(level) || $realtime - pending_seen > 500.0e3)
+        break;
+      check(data[SWAP_PENDING] === 1'b1, "swap stays pending until it takes effect");
+      check(data[UPDATE_BUSY] === 1'b1, "active table changed only after the walk");
+    end
+    check(data[ACTIVE_TABLE] !== 1'(level), "swap took effect after the walk");
+    check(data[SWAP_PENDING] === 1'b0 && data[UPDATE_BUSY] === 1'b0, "no swap pending after it");
+
+    // the swap cleared the bins, and samples wait for the loop delay
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    count = int'(data[31:20]);
+    check(real'(count) <= 3.125e-3 * (host.request_edge - pending_seen) - real'(loop_delay) + 4.0,
+          $sformatf("hot bin holds %0d samples right after the swap", count));
+
+    // the new table is on the air
+    read(ACTIVE_BASE + 16'(hot_bin), entry);
+    read(ACTIVE_BASE + 16'(hot_bin + 1), data);
+    microseconds(20.0);
+    level = (precorrect(hot_magnitude, entry, data) + 8) >> 4;
+    check(envelope_steady(32, level, 1), $sformatf("envelope %0d after the swap, expected %0d",
+                                                    env_at(env_count - 1), level));
+
+    // a swap alone clears a busy bin
+    note("swap clears the bins");
+    microseconds(60.0);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    count_before = int'(data[31:20]);
+    check(count_before > 100, $sformatf("hot bin took %0d samples after the swap", count_before));
+    write(UPDATE, 32'h4);
+    pending_seen = host.request_edge;
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    count = int'(data[31:20]);
+    check(real'(count) <= 3.125e-3 * (host.request_edge - pending_seen) - real'(loop_delay) + 4.0,
+          $sformatf("hot bin holds %0d samples after a swap, %0d before it", count, count_before));
+
+    // the count saturates at 4,095 and the bin takes no more (R5)
+    note("count saturation");
+    microseconds(1400.0);
+    read_bin(hot_bin, count, amplitude_sum, phase_sum);
+    check(count == 4095, $sformatf("hot bin count %0d after 1.4 ms", count));
+    microseconds(20.0);
+    begin
+      int count_later;
+      longint amplitude_later;
+      longint phase_later;
+      read_bin(hot_bin, count_later, amplitude_later, phase_later);
+      check(count_later == 4095 && amplitude_later == amplitude_sum && phase_later == phase_sum,
+            "saturated bin unchanged");
+    end
+    write(CTRL, RUN | CORRECT);
+  endtask
+
+  // requests that meet on one memory or register
+  task automatic run_collisions();
+    logic [31:0] data;
+    logic [31:0] active_hot;
+    logic [31:0] shadow_word;
+    logic [31:0] active_word;
+    logic [31:0] captured [4];
+    logic [31:0] during;
+    int first_count;
+    int second_count;
+    realtime first_time;
+    int level;
+
+    power_on();
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    load_unity();
+    write(CTRL, RUN | CORRECT);
+    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+    pa.scale_curve(0.95, 200);
+
+    // bin reads during accumulation see every sample before them
+    note("bin reads while the hot bin fills");
+    write(UPDATE, 32'h8);
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    microseconds(20.0);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    first_count = int'(data[31:20]);
+    first_time = host.request_edge;
+    microseconds(20.0);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    second_count = int'(data[31:20]);
+    check(first_count > 20, $sformatf("first read of a filling bin shows %0d samples", first_count));
+    check(real'(second_count - first_count) >= 3.125e-3 * (host.request_edge - first_time) - 3.0 &&
+          real'(second_count - first_count) <= 3.125e-3 * (host.request_edge - first_time) + 3.0,
+          $sformatf("bin count went from %0d to %0d in %0.1f us", first_count, second_count,
+                    (host.request_edge - first_time) / 1000.0));
+    write(CTRL, RUN | CORRECT);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    first_count = int'(data[31:20]);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    check(first_count >= second_count && int'(data[31:20]) == first_count, "bin stable once stopped");
+
+    // table port B: the walk against window reads and writes
+    note("table window during a walk");
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    microseconds(30.0);
+    read(ACTIVE_BASE + 16'(hot_bin), active_hot);
+    write(UPDATE, 32'h1);
+    write(SHADOW_BASE + 16'd511, 32'h11112222);
+    write(SHADOW_BASE + 16'd2, 32'h33334444);
+    expect_read(ACTIVE_BASE + 16'(hot_bin), '1, active_hot, "active entry read during the walk");
+    write(UPDATE, 32'h1);
+    write(UPDATE, 32'h2);
+    wait_status(UPDATE_DONE, 1'b1, 500.0, "walk with window traffic");
+    write(STATUS, 32'h1 << UPDATE_DONE);
+    expect_read(SHADOW_BASE + 16'd511, '1, UNITY_ENTRY, "entry written before the walk reached it is overwritten");
+    expect_read(SHADOW_BASE + 16'd2, '1, 32'h33334444, "entry written after the walk passed it is kept");
+    read(SHADOW_BASE + 16'(hot_bin), data);
+    check(data !== active_hot, "walk updated the hot entry");
+    read(STATUS, data);
+    check(data[FILL_BUSY] === 1'b0 && data[UPDATE_BUSY] === 1'b0,
+          "update and fill commands during a walk are ignored");
+
+    // a clear and an update in one write: the walk finds every bin empty
+    note("clear and update together");
+    microseconds(20.0);
+    write(UPDATE, 32'h9);
+    wait_status(UPDATE_DONE, 1'b1, 500.0, "walk after a clear");
+    write(STATUS, 32'h1 << UPDATE_DONE);
+    expect_read(SHADOW_BASE + 16'(hot_bin), '1, active_hot, "walk after a clear copies the hot entry");
+
+    // writes to read-only windows are refused
+    note("refused writes");
+    write(STATUS, 32'h3FF);
+    write(ACTIVE_BASE + 16'(hot_bin), 32'h01020304);
+    expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "active window write refused");
+    expect_read(ACTIVE_BASE + 16'(hot_bin), '1, active_hot, "active entry unchanged by a refused write");
+    write(STATUS, 32'h1 << REFUSED);
+    write(BINS_BASE + 16'(2 * hot_bin), 32'h0);
+    expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "bin window write refused");
+    write(STATUS, 32'h1 << REFUSED);
+    write(CAPFB_BASE, 32'h0);
+    expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "capture window write refused");
+    write(STATUS, 32'h1 << REFUSED);
+
+    // a swap exchanges the two windows
+    note("swap exchanges the windows");
+    read(SHADOW_BASE + 16'd2, shadow_word);
+    read(ACTIVE_BASE + 16'd2, active_word);
+    read(STATUS, data);
+    level = data[ACTIVE_TABLE];
+    write(UPDATE, 32'h4);
+    wait_status(ACTIVE_TABLE, ~1'(level), 50.0, "swap");
+    expect_read(ACTIVE_BASE + 16'd2, '1, shadow_word, "active window after a swap");
+    expect_read(SHADOW_BASE + 16'd2, '1, active_word, "shadow window after a swap");
+
+    // capture buffer read while a capture writes it: old or new word
+    note("capture read during a capture");
+    write(CAPTURE, 32'h00000100);
+    wait_status(CAPTURE_DONE, 1'b1, 200.0, "first capture");
+    write(STATUS, 32'h1 << CAPTURE_DONE);
+    for (int k = 0; k < 4; k++)
+      read(CAPFB_BASE + 16'(256 * k + 200), captured[k]);
+    write(CAPTURE, 32'h00000100);
+    for (int k = 0; k < 4; k++) begin
+      read(CAPFB_BASE + 16'(256 * k + 200), during);
+      capture_during[k] = during;
+    end
+    wait_status(CAPTURE_DONE, 1'b1, 200.0, "second capture");
+    for (int k = 0; k < 4; k++) begin
+      read(CAPFB_BASE + 16'(256 * k + 200), data);
+      check(capture_during[k] === captured[k] || capture_during[k] === data,
+            $sformatf("capture word %0d read during a capture: 0x%08h, old 0x%08h, new 0x%08h",
+                      256 * k + 200, capture_during[k], captured[k], data));
+    end
+  endtask
+
+  // RF drive repeats with the period of a carrier at 100 MHz / 64
+  localparam logic [31:0] CARRIER_64 = 32'h04000000;
+
+  function automatic bit rf_matches(input logic [13:0] pattern [64], input longint unsigned pattern_start,
+                                    input int count);
+    for (longint unsigned k = rf_count - count; k < rf_count; k++)
+      if (rf_at(k) !== pattern[(k - pattern_start) % 64])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one frame at a chosen bit-clock edge after a reference edge; 1 when it
+  // reached the link FIFO, which nothing reads while CTRL.run is 0
+  task automatic frame_accepted(input longint unsigned edge_number, output bit accepted);
+    logic [31:0] data;
+    link.send_at(edge_number, 32'h12345678);
+    microseconds(3.0);
+    read(LINK_STATUS, data);
+    accepted = (data[4:0] == 5'd1);
+  endtask
+
+  // link soft reset alone, mid-traffic (R8)
+  task automatic run_link_reset();
+    logic [31:0] data;
+    logic [13:0] pattern [64];
+    longint unsigned pattern_start;
+    int level;
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    logic [31:0] samples_before;
+    bit accepted [10];
+    bit seen_accept;
+    longint unsigned release_edge;
+
+    power_on();
+    steady_carrier(CARRIER_64, hot_value, RUN | LOOP);
+    load_unity();
+    write(CTRL, RUN | LOOP | CORRECT);
+    calibrate_loop(CARRIER_64, RUN | LOOP | CORRECT);
+    microseconds(40.0);
+    level = int'(env_at(env_count - 1));
+    check(level > 0 && envelope_steady(64, level, 0), "steady envelope before the link reset");
+    pattern_start = rf_count - 64;
+    for (int k = 0; k < 64; k++)
+      pattern[k] = rf_at(pattern_start + k);
+    check(rf_matches(pattern, pattern_start, 512), "RF drive periodic before the link reset");
+    read(LINK_STATUS, data);
+    check(data[4:0] > 0, $sformatf("link FIFO holds %0d words before the reset", data[4:0]));
+
+    // hold the link domain while frames keep coming
+    note("link reset held");
+    write(STATUS, 32'h3FF);
+    write(CAPTURE, 32'h00000100);
+    write(SOFT_RESET, 32'h1);
+    expect_read(LINK_STATUS, '1, 32'h0, "link FIFO fill during the reset");
+    expect_read(STEP_NOW, '1, STEP_200K, "STEP_NOW during the reset");
+    read(SAMPLE_COUNT, samples_before);
+    microseconds(30.0);
+    expect_read(SAMPLE_COUNT, '1, samples_before, "no samples taken during the link reset");
+    check(envelope_steady(64, 0, 0), "envelope carries the empty chain's zeros");
+    wait_status(CAPTURE_DONE, 1'b1, 200.0, "feedback capture during the link reset");
+    expect_read(ID, '1, ID_VALUE, "SPI during the link reset");
+
+    // release: the chain refills and the outputs return to the same sequence
+    note("link reset released");
+    write(SOFT_RESET, 32'h0);
+    microseconds(120.0);
+    check(envelope_steady(64, level, 0),
+          $sformatf("envelope back at %0d after the link reset, now %0d", level, env_at(env_count - 1)));
+    check(rf_matches(pattern, pattern_start, 512), "RF drive continues its sequence after the link reset");
+    read(SAMPLE_COUNT, data);
+    check(data > samples_before, "samples taken again");
+    write(STATUS, 32'h3FF);
+    microseconds(60.0);
+    expect_read(STATUS, 32'h3, 32'h0, "no underflow or overflow once refilled");
+
+    // restart the estimator's counts, then the pairing holds as before
+    measure_bin(hot_bin, RUN | LOOP | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    check(count > 80, $sformatf("hot bin took %0d samples after the link reset", count));
+    check(divide_round(phase_sum, count) <= 80 && divide_round(phase_sum, count) >= -80 &&
+          divide_round(amplitude_sum, count) <= 16 && divide_round(amplitude_sum, count) >= -16,
+          $sformatf("errors after the link reset: amplitude %0d, phase %0d",
+                    divide_round(amplitude_sum, count), divide_round(phase_sum, count)));
+
+    // first frame after the release: stop reading the FIFO, sweep its start
+    note("first frame after the link reset");
+    write(CTRL, 32'h0);
+    link.enabled = 1'b0;
+    microseconds(5.0);
+    seen_accept = 1'b0;
+    foreach (accepted[k]) begin
+      write(SOFT_RESET, 32'h1);
+      write(SOFT_RESET, 32'h0);
+      release_edge = link.edge_at(host.request_edge);
+      frame_accepted(release_edge + longint'(k), accepted[k]);
+      check(!seen_accept || accepted[k], $sformatf("frame %0d edges after the release dropped after an earlier one was taken", k));
+      seen_accept |= accepted[k];
+    end
+    check(accepted[6], "frame 6 bit clocks after the releasing write is taken");
+    note($sformatf("frames taken from %0d edges after the write", first_true(accepted)));
+  endtask
+
+  // feedback soft reset alone, mid-traffic (R8)
+  task automatic run_fb_reset();
+    logic [31:0] data;
+    int count;
+    int count_held;
+    longint amplitude_sum;
+    longint phase_sum;
+    longint phase_before;
+    logic [31:0] samples_before;
+    int low;
+    int high;
+
+    power_on();
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    load_unity();
+    write(CTRL, RUN | CORRECT);
+    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+
+    // a turning carrier shows any slip of the pairing as phase error
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    phase_before = divide_round(phase_sum, count);
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    microseconds(30.0);
+
+    note("feedback reset held");
+    write(SOFT_RESET, 32'h2);
+    expect_read(DROPPED, '1, 32'h0, "DROPPED during the feedback reset");
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    count_held = int'(data[31:20]);
+    read(SAMPLE_COUNT, samples_before);
+    microseconds(30.0);
+    expect_read(BINS_BASE + 16'(2 * hot_bin + 1), 32'hFFF00000, 32'(count_held) << 20,
+                "no accumulation during the feedback reset");
+    read(SAMPLE_COUNT, data);
+    check(data - samples_before > 4, "forward chain runs during the feedback reset");
+    envelope_range(64, low, high);
+    check(low > 0, "envelope present during the feedback reset");
+
+    note("feedback reset released");
+    write(SOFT_RESET, 32'h0);
+    microseconds(120.0);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    check(int'(data[31:20]) > count_held + 100, "accumulation resumes after the feedback reset");
+    measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    check(count > 80 && divide_round(phase_sum, count) - phase_before <= 50 &&
+          divide_round(phase_sum, count) - phase_before >= -50,
+          $sformatf("pairing after the feedback reset: phase %0d, %0d before", divide_round(phase_sum, count), phase_before));
+    write(STATUS, 32'h3FF);
+    microseconds(20.0);
+    expect_read(STATUS, 32'h4, 32'h0, "no ADC FIFO overflow after the feedback reset");
+  endtask
+
+  // rst_n mid-traffic
+  task automatic run_chip_reset();
+    logic [31:0] data;
+    logic [31:0] status_before;
+    int level;
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    bit accepted [6];
+    bit seen_accept;
+    realtime released;
+
+    power_on();
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    microseconds(100.0);
+    level = int'(env_at(env_count - 1));
+    check(level > 0 && envelope_steady(64, level, 0), "steady envelope before rst_n");
+    load_unity();
+    write(SHADOW_BASE + 16'd5, 32'hABCD1234);
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    write(IRQ_ENABLE, 32'h3FF);
+    read(STATUS, status_before);
+    microseconds(30.0);
+
+    // reset at a time that no clock lines up with
+    note("rst_n asserted");
+    #(3.217ns);
+    rst_n = 1'b0;
+    watch_mute($realtime + 100.0);
+    host.write(CTRL, 32'h1F);
+    #(1us);
+    mute_watch = 1'b0;
+    check(rf_unmuted == 0 && env_unmuted == 0,
+          $sformatf("outputs during rst_n: %0d RF and %0d envelope samples not zero", rf_unmuted, env_unmuted));
+    check(irq === 1'b0, "irq low during rst_n");
+
+    // an access right as the reset ends
+    fork
+      rst_n = 1'b1;
+      expect_read(ID, '1, ID_VALUE, "read starting as rst_n rises");
+    join
+    expect_read(CTRL, '1, 32'h0, "CTRL at reset value, write during rst_n lost");
+    expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP at reset value");
+    expect_read(STATUS, 32'h3F03FF, 32'h0, "STATUS at reset value");
+    cycles(600);
+    expect_read(BINS_BASE + 16'(2 * hot_bin + 1), '1, 32'h0, "bins cleared after rst_n");
+    if (status_before[ACTIVE_TABLE])
+      expect_read(SHADOW_BASE + 16'd5, '1, 32'hABCD1234, "table contents kept through rst_n");
+    else
+      expect_read(ACTIVE_BASE + 16'd5, '1, 32'hABCD1234, "table contents kept through rst_n");
+
+    // traffic restarts with correction off
+    steady_carrier(CARRIER_1M, hot_value, RUN);
+    microseconds(100.0);
+    check(envelope_steady(64, level, 0), $sformatf("envelope %0d after rst_n, expected %0d", env_at(env_count - 1), level));
+
+    // first frame after the reset ends: the link domain leaves reset on
+    // the second bb_clk edge after rst_n rises, so the third edge samples
+    note("first frame after rst_n");
+    write(CTRL, 32'h0);
+    link.enabled = 1'b0;
+    seen_accept = 1'b0;
+    foreach (accepted[k]) begin
+      @(negedge bb_clk);
+      #(7.3ns);
+      rst_n = 1'b0;
+      #(200ns);
+      rst_n = 1'b1;
+      frame_accepted(link.edges + longint'(k + 1), accepted[k]);
+      check(!seen_accept || accepted[k], $sformatf("frame at edge %0d after rst_n dropped after an earlier one was taken", k + 1));
+      seen_accept |= accepted[k];
+    end
+    check(accepted[2], "frame sampled from the third bb_clk edge after rst_n is taken");
+    note($sformatf("frames taken from edge %0d after rst_n", first_true(accepted) + 1));
+  endtask
+
+  // Samples taken per second between a clearing write and a read of
+  // SAMPLE_COUNT. Both take effect the same number of core cycles after the
+  // edge that completes their request, so the interval is exact.
+  task automatic measure_rate(input real window_us, output real ksps);
+    logic [31:0] data;
+    realtime cleared;
+    write(SAMPLE_COUNT, 32'h0);
+    cleared = host.request_edge;
+    microseconds(window_us);
+    read(SAMPLE_COUNT, data);
+    ksps = real'(data) / ((host.request_edge - cleared) * 1.0e-9) / 1000.0;
+  endtask
+
+  // sustained 200 kS/s with every unit busy: the throughput figure
+  task automatic run_workload();
+    logic [31:0] data;
+    real ksps;
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    int low;
+    int high;
+    int populated;
+    realtime window_start;
+
+    power_on();
+    write(ENV_DELAY, 32'h000000D0);
+    steady_carrier(CARRIER_540K, hot_value, RUN | LOOP);
+    load_unity();
+    write(CTRL, RUN | LOOP | CORRECT);
+    calibrate_loop(CARRIER_540K, RUN | LOOP | CORRECT);
+
+    // a tone beside the carrier sweeps the magnitude over about 60 bins
+    note("workload traffic");
+    start_link_tone(real'(hot_value), 0.4 * real'(hot_value), 3.0e3);
+    write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
+    write(UPDATE, 32'h8);
+    write(STATUS, 32'h3FF);
+    write(CAPTURE, 32'h00000111);
+    microseconds(100.0);
+
+    // measure while captures, update walks and swaps keep running
+    write(SAMPLE_COUNT, 32'h0);
+    window_start = host.request_edge;
+    while (host.request_edge - window_start < (workload_window_us - 20.0) * 1000.0) begin
+      read(STATUS, data);
+      if (!data[CAPTURE_BUSY])
+        write(CAPTURE, 32'h00000111);
+      else if (!data[UPDATE_BUSY] && !data[SWAP_PENDING])
+        write(UPDATE, 32'h5);
+      else
+        microseconds(10.0);
+    end
+    read(SAMPLE_COUNT, data);
+    ksps = real'(data) / ((host.request_edge - window_start) * 1.0e-9) / 1000.0;
+    $display("FIGURE baseband_ksps %0.3f", ksps);
+    check(ksps > 199.0 && ksps < 201.0, $sformatf("baseband rate %0.3f kS/s", ksps));
+    expect_read(STATUS, 32'h3, 32'h0, "no link underflow or overflow during the workload");
+
+    // identity amplifier: errors stay near zero in every populated bin
+    write(CTRL, RUN | LOOP | CORRECT);
+    populated = 0;
+    for (int bin = hot_value * 65 / 12800; bin <= hot_value * 135 / 12800; bin += 4) begin
+      read_bin(bin, count, amplitude_sum, phase_sum);
+      if (count >= 16) begin
+        populated++;
+        check(divide_round(amplitude_sum, count) <= 24 && divide_round(amplitude_sum, count) >= -24 &&
+              divide_round(phase_sum, count) <= 120 && divide_round(phase_sum, count) >= -120,
+              $sformatf("bin %0d: %0d samples, amplitude error %0d, phase error %0d", bin, count,
+                        divide_round(amplitude_sum, count), divide_round(phase_sum, count)));
+      end
+    end
+    check(populated >= 8, $sformatf("%0d of the sampled bins populated", populated));
+    envelope_range(1000, low, high);
+    check(high - low > 1000, $sformatf("envelope swings from %0d to %0d", low, high));
+    rf_range(1000, low, high);
+    check(high > 8000 && low < -8000, $sformatf("RF drive swings from %0d to %0d", low, high));
+  endtask
+
+  // rate loop with the link 0.5% fast and then 0.5% slow (R4)
+  task automatic run_rate_offset();
+    logic [31:0] data;
+    real ksps;
+    real ratio;
+
+    power_on();
+    steady_carrier(CARRIER_1M, hot_value, RUN | LOOP);
+    foreach (offsets[k]) begin
+      note($sformatf("link rate offset %0.1f%%", (offsets[k] - 1.0) * 100.0));
+      link.bit_period = 40.69ns / offsets[k];
+      microseconds(rate_settle_us);
+      write(STATUS, 32'h3FF);
+      measure_rate(rate_window_us, ksps);
+      read(STEP_NOW, data);
+      ratio = real'(data) / real'(STEP_200K);
+      note($sformatf("step ratio %0.5f, %0.3f kS/s", ratio, ksps));
+      check(ratio > offsets[k] - 0.001 && ratio < offsets[k] + 0.001,
+            $sformatf("STEP_NOW 0x%08h is %0.5f of the set step for a link at %0.4f", data, ratio, offsets[k]));
+      check(ksps > 200.0 * offsets[k] - 1.0 && ksps < 200.0 * offsets[k] + 1.0,
+            $sformatf("%0.3f kS/s taken from a link at %0.3f kS/s", ksps, 200.0 * offsets[k]));
+      expect_read(STATUS, 32'h3, 32'h0, "no link underflow or overflow once the loop has settled");
+      read(LINK_STATUS, data);
+      check(data[4:0] >= 4 && data[4:0] <= 12, $sformatf("link FIFO fill %0d", data[4:0]));
+      expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP unchanged by the loop");
+    end
+  endtask
+
   task automatic run(input string name);
     note($sformatf("run %s", name));
     case (name)
       "spi_edges": run_spi_edges();
       "bist": run_bist();
       "mute_fault": run_mute_fault();
+      "update": run_update();
+      "collisions": run_collisions();
+      "link_reset": run_link_reset();
+      "fb_reset": run_fb_reset();
+      "chip_reset": run_chip_reset();
+      "workload": run_workload();
+      "rate_offset": run_rate_offset();
       default: begin
         check(1'b0, $sformatf("unknown run %s", name));
       end

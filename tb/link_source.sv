@@ -29,6 +29,7 @@ module link_source (
   // frames sent and the bit clock edge of each frame start
   longint unsigned frames_sent = 0;
   longint unsigned edges = 0;
+  realtime last_edge_time = 0;
   logic [31:0] last_word;
   bit one_shot = 1'b0;
   longint unsigned one_shot_edge = 0;
@@ -49,6 +50,7 @@ module link_source (
       #(bit_period / 2.0);
       bb_clk = 1'b1;
       edges++;
+      last_edge_time = $realtime;
       fork
         launch();
       join_none
@@ -127,6 +129,11 @@ module link_source (
       bb_q = 1'b0;
     end
   endtask
+
+  // number of the last rising edge at or before a past time
+  function automatic longint unsigned edge_at(input realtime moment);
+    return edges - longint'($floor((last_edge_time - moment) / bit_period));
+  endfunction
 
   // send one frame whose first bit is sampled at the given rising edge
   task automatic send_at(input longint unsigned edge_number, input logic [31:0] word);

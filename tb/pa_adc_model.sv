@@ -29,6 +29,7 @@ module pa_adc_model (
   real am_gain [4096];
   int  am_phase [4096];
   real rf_full_scale = 8191.0;
+  real identity_slope = 2.0;
   logic [31:0] carrier_w = '0;
 
   real rf_history [HISTORY];
@@ -49,7 +50,7 @@ module pa_adc_model (
     adc_ovr = 1'b0;
     for (int k = 0; k < HISTORY; k++)
       rf_history[k] = 0.0;
-    identity(2.0);
+    identity(identity_slope);
   end
 
   // straight line through zero, slope in converter steps per envelope code
@@ -57,6 +58,14 @@ module pa_adc_model (
     for (int k = 0; k < 4096; k++) begin
       am_gain[k] = slope * real'(k);
       am_phase[k] = 0;
+    end
+  endfunction
+
+  // identity scaled by a factor, with a fixed phase lead
+  function automatic void scale_curve(input real factor, input int phase);
+    for (int k = 0; k < 4096; k++) begin
+      am_gain[k] = factor * identity_slope * real'(k);
+      am_phase[k] = phase;
     end
   endfunction
 

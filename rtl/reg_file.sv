@@ -110,17 +110,14 @@ module reg_file (
   logic        window_busy;
 
   logic        in_registers;
+  logic        in_tables;
   logic        in_shadow;
-  logic        in_active;
   logic        in_bins;
   logic        in_capture;
   logic        in_window;
   logic        forward;
   logic        refuse;
   logic        finish_now;
-  logic        tbl_complete;
-  logic        bin_complete;
-  logic        cap_complete;
   logic        window_complete;
   logic [31:0] window_rdata;
 
@@ -172,21 +169,18 @@ module reg_file (
 
   // decode the address
   assign in_registers = (held_addr[15:5] == 11'd0);
-  assign in_shadow    = (held_addr[15:9] == 7'b0001_000);
-  assign in_active    = (held_addr[15:9] == 7'b0001_001);
+  assign in_tables    = (held_addr[15:10] == 6'b0001_00);
+  assign in_shadow    = in_tables & ~held_addr[9];
   assign in_bins      = (held_addr[15:10] == 6'b0010_00);
   assign in_capture   = (held_addr[15:11] == 5'b0011_0);
-  assign in_window    = in_shadow | in_active | in_bins | in_capture;
+  assign in_window    = in_tables | in_bins | in_capture;
 
   assign forward    = decode & in_window & ~bist_active & (~held_write | in_shadow);
   assign refuse     = decode & in_window & held_write & (bist_active | ~in_shadow);
   assign finish_now = decode & ~forward;
 
   // hold window requests until their acknowledge
-  assign tbl_complete    = tbl_req & tbl_ack;
-  assign bin_complete    = bin_req & bin_ack;
-  assign cap_complete    = cap_req & cap_ack;
-  assign window_complete = tbl_complete | bin_complete | cap_complete;
+  assign window_complete = tbl_ack | bin_ack | cap_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +188,7 @@ module reg_file (
       bin_req <= 1'b0;
       cap_req <= 1'b0;
     end else begin
-      tbl_req <= (tbl_req & ~tbl_ack) | (forward & (in_shadow | in_active));
+      tbl_req <= (tbl_req & ~tbl_ack) | (forward & in_tables);
       bin_req <= (bin_req & ~bin_ack) | (forward & in_bins);
       cap_req <= (cap_req & ~cap_ack) | (forward & in_capture);
     end
@@ -208,23 +202,24 @@ module reg_file (
 
   always_comb begin
     window_rdata = cap_rdata;
-    if (tbl_complete) begin
+    if (tbl_ack) begin
       window_rdata = tbl_rdata;
-    end else if (bin_complete) begin
+    end else if (bin_ack) begin
       window_rdata = bin_rdata;
     end
   end
 
   // The word carries the write data to the table port and then the read
-  // data back to the SPI slave, which reads it only after a read.
+  // data back to the SPI slave. It is loaded at the end of every access,
+  // writes included, because the slave takes it only after a read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_word <= '0;
     end else if (start) begin
       data_word <= req_wdata;
-    end else if (finish_now && !held_write) begin
+    end else if (finish_now) begin
       data_word <= register_rdata;
-    end else if (window_complete && !held_write) begin
+    end else if (window_complete) begin
       data_word <= window_rdata;
     end
   end

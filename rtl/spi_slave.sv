@@ -85,8 +85,8 @@ module spi_slave (
     end
   end
 
-  // drive read data on frame bits 32 to 63 only
-  assign sending  = is_read & (bit_count[6:5] == 2'b01);
+  // drive read data on frame bits 32 to 63 only, the counter stops at 64
+  assign sending  = is_read & bit_count[5];
   assign spi_miso = sending & shift[31];
 
   // hold the request words
@@ -97,7 +97,7 @@ module spi_slave (
     if (!rst_n) begin
       req_addr  <= '0;
       req_write <= 1'b0;
-    end else if (at_address && (is_read || is_write)) begin
+    end else if (at_address) begin
       req_addr  <= shift_in[15:0];
       req_write <= is_write;
     end

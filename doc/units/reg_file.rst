@@ -109,7 +109,8 @@ progress. It then runs in these steps.
 #. A forwarded window access raises ``tbl_req``, ``bin_req`` or ``cap_req``
    in the third cycle and holds it, with address and write data, until the
    one-cycle acknowledge. Read data is taken in the acknowledge cycle and
-   the request falls in the next.
+   the request falls in the next. A responder must raise its acknowledge
+   only while its request is high.
 #. When the access completes, ``ack_toggle`` changes.
 
 A register access is answered 2 cycles after the synchronized toggle
@@ -120,8 +121,8 @@ time, every window responder must acknowledge within 38 cycles.
 The response word and the write data word are one register. It holds the
 write data from the copy until the access ends, and the read data from then
 until the next copy. ``tbl_wdata`` and ``rsp_rdata`` are both driven from
-it. A write leaves it unchanged, and the SPI slave reads it only after a
-read.
+it. It is loaded at the end of writes too, with a value that nothing uses,
+because the SPI slave takes it only after a read.
 
 Address decoding
 ----------------

@@ -113,9 +113,11 @@ when ``spi_cs_n`` rises.
      -
      - ``req_wdata`` is loaded, ``req_toggle`` changes
 
-A write frame that ends before the edge of frame bit 55 may change
-``req_addr`` and ``req_write`` but never ``req_toggle``, so the core performs
-no access and the frame writes nothing. Once that edge has passed,
+``req_addr`` and ``req_write`` are loaded at frame bit 23 of every frame,
+also with other commands, but only the two edges named above change
+``req_toggle``. A write frame that ends before the edge of frame bit 55
+therefore leaves the toggle alone, the core performs no access and the
+frame writes nothing. Once that edge has passed,
 ``spi_cs_n`` may rise at any time after its hold time and the write still
 takes place, because the toggle and the held words are outside the frame
 reset. A read frame that ends after bit 23 has still issued its read, which
@@ -140,7 +142,8 @@ At the edge that samples frame bit 31 the shift register loads
 therefore reads as 0 and never as a word that is changing. The host sees data
 bit 31 just after that edge and each following bit just after the next edge.
 ``spi_miso`` is the top bit of the shift register gated by the read flag and
-by the counter range 32 to 63, so it is low during the command, address and
+by bit 5 of the counter (counts 32 to 63, since the counter stops at 64), so
+it is low during the command, address and
 turnaround bits, after the last data bit, between frames and in write
 frames.
 

@@ -47,7 +47,8 @@ otherwise, most significant bit first on serial lines.
    * - ``spi_cs_n``
      - in
      - ``spi_sclk``
-     - SPI chip select, active low. High resets the frame logic.
+     - SPI chip select, active low. High resets the frame logic, except in
+       test mode, where only ``rst_n`` does.
    * - ``spi_mosi``
      - in
      - ``spi_sclk``
@@ -206,7 +207,9 @@ A write takes effect once all 56 bits have been received. A frame that ends
 earlier writes nothing. A read is issued after bit 23. Data bit 31
 appears on ``spi_miso`` just after the rising edge that samples frame bit
 31 (the last turnaround bit), and each following bit just after the rising edge at which
-the host sampled the one before. Any other command is ignored and ``spi_miso`` stays low. The core
+the host sampled the one before. Any other command is ignored and ``spi_miso`` stays low. A frame makes at
+most one access, and bits after the 64th are ignored. A read whose answer
+has not reached the SPI side by frame bit 31 returns 0. The core
 answers every access within 40 ``clk_core`` cycles, well inside the
 800 ns turnaround at 10 MHz. ``spi_cs_n`` must stay high for at least
 100 ns between frames.
@@ -215,6 +218,10 @@ Register map
 ------------
 
 Word addresses. Unused bits read 0. W1C bits are cleared by writing 1.
+Sticky bits whose source is a level (``STATUS`` [1], [2], [7], [8]) are set
+on the rising edge of the source. A set in the same cycle as a clearing
+write wins. Command bits (``UPDATE`` [3:0], ``CAPTURE`` [8], ``BIST`` [0])
+read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +292,9 @@ Word addresses. Unused bits read 0. W1C bits are cleared by writing 1.
      - ``SAMPLE_COUNT``
      - RO, write clears
      - 0
-     - Baseband samples taken from the link FIFO, wrapping at 2^32.
+     - Baseband samples taken from the link FIFO, wrapping at 2^32. A
+       sample taken in the cycle of the clearing write is counted. A link
+       soft reset does not clear it.
    * - 0x0A
      - ``CARRIER_W``
      - RW
@@ -382,7 +391,8 @@ Memory windows
      - RO
 
 Other addresses read 0 and ignore writes. While BIST runs, every memory
-window read returns 0 and every write is refused and sets ``STATUS`` [9].
+window read returns 0, and every memory window write is refused and sets
+``STATUS`` [9].
 
 Shared resources
 ----------------
@@ -415,7 +425,9 @@ Capture and readback
 
 SPI during resets
   SPI and the register map work during a link or feedback soft reset.
-  Registers of the reset domain read their reset values.
+  Status registers fed from the reset domain (``STEP_NOW``,
+  ``LINK_STATUS``) read their reset values; ``SAMPLE_COUNT`` and the sticky
+  ``STATUS`` bits keep their values.
 
 BIST entry
   Starting BIST mutes both outputs at once, clears ``CTRL.correct_en``,

@@ -217,8 +217,8 @@ module envelope_delay (
     end
   end
 
-  // The code changes three cycles before each clk_env edge and holds for a
-  // slot, so the crossing to clk_env has eight cycles of hold.
+  // Take the code on clk_env. The code changes three cycles before each
+  // clk_env edge and five after it, which gives the crossing that margin.
   always_ff @(posedge clk_env or negedge rst_n) begin
     if (!rst_n) begin
       envdac_data <= '0;

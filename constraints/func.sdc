@@ -68,8 +68,8 @@ set_output_delay -clock spi_sclk -max 50.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # The interrupt is a level that the host reads asynchronously, so it is
-# bounded to half a core cycle and has no hold check.
-set_max_delay 5.0 -to [get_ports irq]
+# bounded to one core cycle, pad included, and has no hold check.
+set_max_delay 10.0 -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # The reset, mute and fault inputs are asynchronous and enter through

@@ -57,7 +57,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc tools/tools.mk
 
-$(SYNTH_DIR)/inputs.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(TECH_LEF) $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -74,7 +74,7 @@ FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
 
 # $(1): stage, $(2): its inputs
 define stage
-$(BUILD)/$(1)/inputs.sha: FORCE
+$(BUILD)/$(1)/inputs.sha: $(2) $(FLOW_COMMON) FORCE
 	$$(call stamp,$$@,$(2) $(FLOW_COMMON),$(THREADS))
 
 $(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha

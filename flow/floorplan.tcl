@@ -37,10 +37,12 @@ set die_by_pads [expr {20 * 80.0 + 2 * 180.0 + 2 * 140.0}]
 set core_by_pads [expr {$die_by_pads - 2 * ($ring + $escape)}]
 
 # The capture buffers share the south row with a channel for the ADC FIFO.
+# The east strip is wider, for a row of cells for each RF DAC bit.
 set edge_strip 60.0
+set east_strip 80.0
 set halo 20.0
 set capture_gap 300.0
-set core_by_macros [expr {2 * 685.49 + 2 * $edge_strip + $capture_gap}]
+set core_by_macros [expr {2 * 685.49 + $edge_strip + $east_strip + $capture_gap}]
 
 set core_side [expr {max($core_by_area, $core_by_pads, $core_by_macros)}]
 set die_side [expr {int(ceil($core_side + 2 * ($ring + $escape)))}]
@@ -67,8 +69,17 @@ source flow/pads.tcl
 source flow/macros.tcl
 source flow/rfdac.tcl
 
-# cut the rows under the macros and their halos
+# Cut the rows under the macros and their halos, and block the halos too:
+# the row cutter was seen to leave a row whole across a halo.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach unit [array names macro] {
+  set box [$macro($unit) getBBox]
+  create_blockage -region [list \
+    [expr {max([$box xMin] / double($dbu) - $halo, $core_x)}] \
+    [expr {max([$box yMin] / double($dbu) - $halo, $core_y)}] \
+    [expr {min([$box xMax] / double($dbu) + $halo, $core_x + $core_width)}] \
+    [expr {min([$box yMax] / double($dbu) + $halo, $core_y + $core_height)}]]
+}
 
 source flow/scan_swap.tcl
 source flow/grid.tcl

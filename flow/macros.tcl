@@ -46,7 +46,7 @@ set table_channel 140.0
 # capture buffers along the south edge, pins up toward the ADC FIFO
 set capture_y $edge_strip
 put_macro u_capfb $edge_strip $capture_y MX
-put_macro u_capref [expr {$core_width - $edge_strip - [macro_width u_capref]}] $capture_y MX
+put_macro u_capref [expr {$core_width - $east_strip - [macro_width u_capref]}] $capture_y MX
 
 # reference delay and bins in a south-west row above them, pins up
 set bins_row_y [expr {$capture_y + [macro_height u_capfb] + $pin_gap}]
@@ -60,7 +60,7 @@ put_macro u_envdelay $edge_strip $envelope_y MX
 
 # Tables on the east side: table1 (MX) below and table0 (R0) above a
 # shared channel that holds the precorrector, both pin edges facing it.
-set table_x [expr {$core_width - $edge_strip - [macro_width u_table1]}]
+set table_x [expr {$core_width - $east_strip - [macro_width u_table1]}]
 set table1_y [expr {$bins_row_y + [macro_height u_bins] + 2 * $pin_gap}]
 put_macro u_table1 $table_x $table1_y MX
 set table0_y [expr {$table1_y + [macro_height u_table1] + $table_channel}]

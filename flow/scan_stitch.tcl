@@ -72,12 +72,22 @@ set chains [lmap chain $chains {
 
 set scan_enable [pad_net u_pad_scan_en p2c scan_enable]
 set mux_master [$db findMaster sg13g2_mux2_1]
+set gate_master [$db findMaster sg13g2_and2_1]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
 
-  # scan input from adc_data[chain], shared with the ADC bank
-  set previous [pad_net u_pad_adc_data_$chain p2c scan_in_$chain]
+  # Take the scan input from adc_data[chain] through a gate on scan_en, so
+  # that in operation no path runs from the ADC bank into the core clock.
+  set adc [pad_net u_pad_adc_data_$chain p2c adc_scan_in_$chain]
+  set gate [odb::dbInst_create $block $gate_master u_scan_in_gate_$chain]
+  set previous [odb::dbNet_create $block scan_in_$chain]
+  [$gate findITerm A] connect $adc
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $previous
+  lassign [[$block findInst u_pad_adc_data_$chain] getLocation] pad_x pad_y
+  $gate setLocation $pad_x [[$block getCoreArea] yMin]
+  $gate setPlacementStatus PLACED
   foreach inst $members {
     [$inst findITerm SCE] connect $scan_enable
     [$inst findITerm SCD] connect $previous

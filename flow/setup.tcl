@@ -34,6 +34,22 @@ proc read_libraries {} {
   }
 }
 
+# read the slow and fast corners, for hold repair behind the tree
+proc read_corner_libraries {} {
+  global kit macros
+  define_corners slow fast
+  foreach {corner cells pads memories} {
+    slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+    foreach macro $macros {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib
+    }
+  }
+}
+
 # wire values of the kit's flow
 proc set_wire_values {} {
   global platform
@@ -49,9 +65,13 @@ proc save_stage {} {
 }
 
 # read the stage before from its database
-proc load_stage {previous} {
+proc load_stage {previous {corners slow}} {
   global build top
-  read_libraries
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $build/$previous/$top.odb
 }
 

@@ -203,7 +203,12 @@ set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[[$block findInst u_pad_adc_data_$chain] findITerm p2c] getNet]
+  set net [[[$block findInst u_scan_in_gate_$chain] findITerm X] getNet]
+  set gate_inputs [lmap pin {A B} {root_net [[[$block findInst u_scan_in_gate_$chain] findITerm $pin] getNet]}]
+  if {[lindex $gate_inputs 0] ne [[[$block findInst u_pad_adc_data_$chain] findITerm p2c] getNet]
+      || [lindex $gate_inputs 1] ne $scan_enable} {
+    lappend chain_faults "chain $chain does not start at adc_data\[$chain\] gated by scan_en"
+  }
   set length 0
   set last ""
   set mux ""

@@ -1,6 +1,6 @@
 # Scan chain cut at its third flop
 # expect: FAIL chains
-set net [[[$block findInst u_pad_adc_data_2] findITerm p2c] getNet]
+set net [[[$block findInst u_scan_in_gate_2] findITerm X] getNet]
 set count 0
 while {$count < 3} {
   foreach iterm [$net getITerms] {

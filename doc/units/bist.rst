@@ -88,8 +88,9 @@ Edges are counted from edge S, the edge that samples ``start``.
 
 A run therefore takes 20,508 cycles from start to done, within the
 specification's limit of 25,000. ``start`` is ignored while a run is busy.
-``model/bist.py`` derives the same schedule, and the testbench in
-``tests/units/mbist_tb.sv`` checks it.
+``model/bist.py`` derives the same schedule, and the unit testbench
+``tests/units/mbist_tb.sv`` measured 20,508 cycles in every run of its
+``pass``, ``fault`` and ``reset`` tests.
 
 Every unit that uses a memory stops its traffic while ``active`` is high,
 and the output control mutes both outputs. The four cycles between S and
@@ -178,8 +179,8 @@ word with the expected background at edge k+4.
 The collar keeps three registers for each port that follow the bus
 ``mode`` and port select one, two and three edges late. The middle one
 drives BIST_EN. The functional MEN of the port is forced low while the
-first or the third is high. A BIST access is let through only while all
-three agree that the port is under test. With ``mode`` rising after edge M,
+first or the third is high. A BIST access is let through only while the
+bus and the first two registers all select the port. With ``mode`` rising after edge M,
 BIST_EN changes between edges M+2 and M+3. The functional MEN is low at
 edge M+2, and no BIST access happens at M+2 or M+3. With ``mode`` falling
 after edge F, BIST_EN changes between F+2 and F+3, no BIST access happens

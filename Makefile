@@ -34,7 +34,7 @@ SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci synth floorplan place cts route early eqcheck check-floorplan \
+.PHONY: all ci synth floorplan place cts route early eqcheck check-floorplan picture \
   test-check-floorplan east-strip clean FORCE
 
 all: place
@@ -91,6 +91,12 @@ $(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl 
 $(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
 $(eval $(call stage,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl))
 $(eval $(call stage,route,$(BUILD)/cts/$(TOP).def flow/route.tcl))
+
+# small picture of the placed design
+picture: $(BUILD)/place/$(TOP).def
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=runs/placed.png RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(BUILD)/place/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place/$(TOP).def

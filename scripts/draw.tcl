@@ -11,9 +11,6 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-# draw cells and macros without the grid and routing
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+# draw cells and macros without the supply grid
+save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $::env(IMAGE)

@@ -260,6 +260,7 @@ module argentite_core #(
   );
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) u_link_fifo (
+    .test_enable    (scan_en),
     .wr_clk         (clk_bb),
     .wr_rst_n       (rst_bb_n),
     .wr_en          (link_wr_en),
@@ -290,6 +291,7 @@ module argentite_core #(
   interpolator u_interpolator (
     .clk            (clk),
     .rst_n          (rst_link_n),
+    .test_enable    (scan_en),
     .slot_start     (slot_start),
     .run            (cfg_run & ~bist_active),
     .cfg_step       (cfg_step),
@@ -504,6 +506,7 @@ module argentite_core #(
   );
 
   async_fifo #(.WIDTH(15), .DEPTH_LOG2(3)) u_adc_fifo (
+    .test_enable    (scan_en),
     .wr_clk         (clk_adc),
     .wr_rst_n       (rst_adc_n),
     .wr_en          (adc_wr_en),

@@ -83,7 +83,9 @@ always fall on the same slot phase. The word is popped at the end of that
 cycle. The unit pops whether ``run`` is high or not, so the FIFO is drained
 while the chain is stopped and cannot overflow. A sample popped while
 ``run`` is low is dropped: it moves the NCO and appears on ``raw_valid``,
-but it never reaches the mixer or the decimation count.
+but it never reaches the mixer or the decimation count. Note that the
+image's phase jumps across a dropped stretch, so about a dozen results
+after it carry a transient.
 
 The ADC samples on ``adc_sclk``, which is ``clk_core`` divided by 2, so its
 data clock runs at exactly half the core rate and the unit's two-cycle
@@ -281,12 +283,13 @@ enters at the next cycle in which the oldest pair passes the ring's entry,
 which comes every 24 cycles, and waits for it up to 22 cycles in a holding
 register. One multiplier then takes the 24 products in 24 cycles as the
 words leave the ring, into a pair of accumulators that alternate between I
-and Q. The result is registered 26 cycles after entry and goes to
-``u_polar``, whose latency L is 3 + ceil(``STAGES`` / 2) cycles.
+and Q. 26 cycles after entry the sums are rounded and clamped and go
+straight into the input register of ``u_polar``, whose latency L is
+3 + ceil(``STAGES`` / 2) cycles.
 
-``out_valid`` for a group therefore comes 36 + L + w cycles after the pop
+``out_valid`` for a group therefore comes 35 + L + w cycles after the pop
 cycle of the group's 16th kept sample, where w is the wait for the ring,
-0 to 22. At 16 stages that is 47 to 69 cycles. CIC outputs are at least 32
+0 to 22. At 16 stages that is 46 to 68 cycles. CIC outputs are at least 32
 cycles apart, so the holding register is always free when the next one
 arrives (an assertion in the RTL checks it). The estimator pairs samples by
 count, so the varying wait does not matter to it.

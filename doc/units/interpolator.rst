@@ -75,7 +75,7 @@ Ports
    * - ``out_valid``
      - out
      - 1
-     - One pulse per slot, in the slot's fourth cycle.
+     - One pulse per slot, in cycle 2 of the slot.
    * - ``out_i``, ``out_q``
      - out
      - 16
@@ -292,9 +292,10 @@ Cycles are counted from ``slot_start`` (cycle 0). The accumulator and the
 history change at the end of cycle 0. A word is taken in cycle 1 of the
 slot in which ``L`` was consumed (``fifo_rd``, or ``underflow``, for one
 cycle). ``step_now`` changes at the end of cycle 7. The output for a slot
-is registered at the end of cycle 2 of the following slot, and
-``out_valid`` is high in its cycle 3, so the output follows the
-accumulator step that produced it by 11 cycles.
+is registered in the following slot, ``out_i`` at the end of cycle 0 and
+``out_q`` at the end of cycle 1, and ``out_valid`` is high in its cycle 2,
+so the output follows the accumulator step that produced it by 10 cycles.
+Both outputs then hold until cycle 0 and 1 of the next slot.
 
 The half-band products use cycles 1 and 2 of each slot, I then Q, one tap
 pair per slot. The first stage's odd output is ready at the end of cycle 4

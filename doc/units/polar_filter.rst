@@ -128,9 +128,10 @@ One 19 by 14-bit multiplier does the eight products of a sample, the four
 magnitude pairs first, then the four phase pairs, one per cycle. The sign of
 a tap is applied in the accumulator, which starts each sum from
 ``c * 2^15 + 2^14``. ``out_valid`` is high 12 cycles after ``in_valid``
-(``phase_unwrap`` adds one more). ``out_mag`` changes 7 cycles after
-``in_valid`` and ``out_phase`` 12 cycles after it, and both hold until
-the next sample's results, so both are stable while ``out_valid`` is high.
+(``phase_unwrap`` adds one more). ``out_mag`` takes its new value 8 cycles
+after ``in_valid`` and ``out_phase`` 12 cycles after it, and both hold
+until the next sample's results, so both are stable while ``out_valid`` is
+high.
 
 Reset clears the history, the valid pipeline and the outputs. A sample that
 was in the pipeline is lost, and the first samples after reset are

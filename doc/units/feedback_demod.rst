@@ -230,8 +230,10 @@ is in the units of its inputs, so the unit doubles it:
 
 A carrier of amplitude A codes at the NCO frequency therefore gives
 ``out_mag`` = 8A, so an ADC full scale of 8,191 gives 65,528, the scale of
-the forward chain's magnitude. The clamp acts only when I and Q are both
-large, which a real ADC signal cannot produce after the image is removed.
+the forward chain's magnitude. The clamp acts only when the converter's
+magnitude reaches 32,768, as a carrier that touches the ADC's negative full
+scale (-8,192) can give. With a carrier word of 0 the NCO stands still, the
+ADC signal is taken as DC, and the filter's clamp limits I and Q instead.
 
 Phase reference
 ---------------

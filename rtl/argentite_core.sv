@@ -348,6 +348,7 @@ module argentite_core #(
   polar_filter u_polar_filter (
     .clk            (clk),
     .rst_n          (rst_link_n),
+    .test_enable    (scan_en),
     .in_valid       (fwd_unwrap_valid),
     .in_mag         (fwd_unwrap_mag),
     .in_phase       (fwd_unwrap_phase),

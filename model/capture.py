@@ -74,11 +74,21 @@ class Capture:
             "read_addr": self.read_addr,
         }
 
-    def step(self, inputs):
-        """Apply the edge that ends the current cycle; inputs are this cycle's."""
-        self.dout_q = list(self.dout)
+    def cycle(self, inputs):
+        """Outputs shown during one cycle; then the edge that ends it.
+
+        The reset is asynchronous: while rst_n is low every register holds
+        its reset value, so the outputs of that cycle are already cleared.
+        """
         if not inputs["rst_n"]:
             self.reset()
+        shown = self.outputs()
+        self.edge(inputs)
+        return shown
+
+    def edge(self, inputs):
+        self.dout_q = list(self.dout)
+        if not inputs["rst_n"]:
             return
         bist = inputs["bist_active"]
         acknowledged = self.ack

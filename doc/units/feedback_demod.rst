@@ -108,8 +108,9 @@ the popped sample is taken as
 and n then advances by 2 x ``cfg_carrier_w`` (modulo 2^32), because the ADC
 takes one sample for every two cycles of the RF synthesizer's NCO. The k-th
 sample popped since reset (k = 0, 1, ...) therefore has
-n = 2k x ``cfg_carrier_w`` mod 2^32. Both inputs are taken at each pop, so
-a change applies from the next pop on.
+n = 2k x ``cfg_carrier_w`` mod 2^32. ``cfg_fb_phase`` applies to the
+sample popped in the cycle it is seen. A new ``cfg_carrier_w`` first moves n
+at that pop, so it shows from the following sample.
 
 Mixer
 -----
@@ -134,7 +135,7 @@ with angle a:
        negated sine
 
 The shift is arithmetic, so the product is rounded half up before the sign
-of the oscillator is applied. The product |x * c| is at most
+of the oscillator is applied. The magnitude of x * c is at most
 8,192 x 8,191 < 2^26, and the CIC inputs lie within -32,765 to +32,765.
 
 For x = A cos(2 pi (a + 0.5) / 65536 + phi), the pair I + jQ holds
@@ -268,9 +269,9 @@ follows one cycle behind.
    * - p + 1
      - Fold, segment base and slope of S(a + 0x4000).
    * - p + 2
-     - |c| after the fine correction.
+     - The magnitude of c after the fine correction.
    * - p + 3
-     - The product x * |c| + 1024 and the sign.
+     - The rounded product ``(x * |c| + 1024) >> 11`` and the sign of c.
    * - p + 4
      - Integrators (Q at p + 5).
    * - p + 6
@@ -302,11 +303,10 @@ Reset
 ``rst_n`` clears every register of the unit: the NCO, the slot counter, the
 decimation count, all integrators, combs, the filter's ring and
 accumulators, and the converter's valid flags. No word is popped while
-``rst_n`` is low. After reset the first pop comes in the first cycle of the
-right slot phase, at most one cycle after the reset ends, and the first
-result follows 16 kept samples later. Words left in the FIFO are not
-affected by this reset alone, but the design always resets both sides of
-the FIFO with it (see :doc:`link`).
+``rst_n`` is low. A word that waits when the reset ends is popped in the
+second cycle after it, and the first result follows 16 kept samples later.
+Words left in the FIFO are not affected by this reset alone, but the design
+always resets both sides of the FIFO with it (see :doc:`link`).
 
 Figures
 -------

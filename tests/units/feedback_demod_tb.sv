@@ -244,6 +244,7 @@ module feedback_demod_tb #(
 
   string stimulus_path;
   string expected_path;
+  int    wait_cycles;
 
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path)) stimulus_path = "tests/cases/feedback_demod/stimulus.txt";
@@ -281,7 +282,12 @@ module feedback_demod_tb #(
       run = smp_run[seg_first[s]];
       #1;
       rst_n = 1'b1;
-      do @(posedge clk); while (!fifo_rd);
+      wait_cycles = 0;
+      do begin
+        @(posedge clk);
+        wait_cycles++;
+      end while (!fifo_rd);
+      if (wait_cycles != 2) fail($sformatf("first pop %0d cycles after the reset, expected 2", wait_cycles));
       #1;
       fifo_empty = 1'b1;
       for (int n = seg_first[s] + 1; n < seg_first[s] + seg_count[s]; n++) begin

@@ -315,7 +315,7 @@ Figures
 taps, the CIC response and bit-exact runs of the model. The steady-carrier
 rows use a carrier of 4,000 codes (``out_mag`` 32,000) at phase 12,000,
 after the filters have settled. "Without filter" replaces the image filter
-by a gain of 2, as the chain was before the filter was added.
+by a gain of 2.
 
 .. list-table::
    :header-rows: 1

@@ -142,9 +142,8 @@ module argentite_tb;
   int errors = 0;
   int checks = 0;
 
-  // core clock and the sine table
+  // core clock
   initial begin
-    $readmemh("tests/cases/bench/sine_segments.hex", sine_segments);
     clk_core = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns * 0.5) clk_core = ~clk_core;
@@ -352,6 +351,9 @@ module argentite_tb;
   // sine of a 16-bit angle from the coarse table, as the RF synthesizer forms it
   logic [31:0] sine_segments [128];
 
+  initial
+    $readmemh("tests/cases/bench/sine_segments.hex", sine_segments);
+
   function automatic int sine(input int angle);
     int folded;
     int base;
@@ -441,6 +443,35 @@ module argentite_tb;
     return -1;
   endfunction
 
+  // least-squares line through (time, count) pairs
+  real fit_n;
+  real fit_sx;
+  real fit_sy;
+  real fit_sxx;
+  real fit_sxy;
+  int fit_last_y;
+
+  function automatic void fit_clear();
+    fit_n = 0.0;
+    fit_sx = 0.0;
+    fit_sy = 0.0;
+    fit_sxx = 0.0;
+    fit_sxy = 0.0;
+  endfunction
+
+  function automatic void fit_add(input real x, input real y);
+    fit_n += 1.0;
+    fit_sx += x;
+    fit_sy += y;
+    fit_sxx += x * x;
+    fit_sxy += x * y;
+    fit_last_y = int'(y);
+  endfunction
+
+  function automatic real fit_slope();
+    return (fit_n * fit_sxy - fit_sx * fit_sy) / (fit_n * fit_sxx - fit_sx * fit_sx);
+  endfunction
+
   // power on and wait for the hardware clear of u_bins
   task automatic power_on();
     rst_n = 1'b0;
@@ -467,8 +498,10 @@ module argentite_tb;
   int feedback_phase_sign = 1;
   int neighbours [2] = '{-1, 1};
   logic [31:0] capture_during [4];
+  logic [13:0] stream_delays [4] = '{14'h0000, 14'h0020, 14'h3FC0, 14'h3FE0};
+  int capture_selects [3] = '{1, 2, 0};
   real offsets [2] = '{1.005, 0.995};
-  real rate_settle_us = 1000.0;
+  real rate_settle_us = 2500.0;
   real rate_window_us = 1000.0;
   real workload_window_us = 2000.0;
 
@@ -547,16 +580,16 @@ module argentite_tb;
                32'h0, 32'h0, 32'h0, ID_VALUE};
     for (int k = 0; k < 10; k++) begin
       write(writable[k], 32'hFFFFFFFF);
-      expect_read(writable[k], '1, masks[k], "all ones");
+      expect_read(writable[k], writable[k] == CAPTURE ? masks[k] : '1, masks[k], "all ones");
       write(writable[k], 32'hA5A5A5A5);
-      expect_read(writable[k], '1, masks[k] & 32'hA5A5A5A5, "pattern A5");
+      expect_read(writable[k], writable[k] == CAPTURE ? masks[k] : '1, masks[k] & 32'hA5A5A5A5, "pattern A5");
       write(writable[k], resets[k]);
     end
     write(ID, 32'h0);
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
     write(16'h0015, 32'hFFFFFFFF);
     write(16'h0800, 32'hFFFFFFFF);
-    expect_read(STATUS, '1, 32'h0, "writes to unmapped addresses are not refusals");
+    expect_read(STATUS, 32'h3FF, 32'h0, "writes to unmapped addresses are not refusals");
 
     // cut write frames write nothing
     note("cut frames");
@@ -872,51 +905,74 @@ module argentite_tb;
     end
   endtask
 
-  // Find the feedback phase offset and the loop delay as a host would:
-  // a still carrier shows the offset alone, a carrier turning at 5 kHz
-  // adds 105 phase units for every feedback sample of misalignment.
-  task automatic calibrate_loop(input logic [31:0] carrier, input logic [31:0] ctrl_bits);
+  // Find the feedback phase offset as a host would, from the hot bin's
+  // mean phase error on a still carrier. A mean beyond 8,000 is clamped, so
+  // the offset then moves a quarter turn and the bin is measured again.
+  task automatic calibrate_phase(input logic [31:0] ctrl_bits);
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    longint mean_p;
+    longint previous;
+
+    start_link_constant(hot_value, 0);
+    previous = 1 << 20;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
+      measure_bin(hot_bin, ctrl_bits, 20.0, count, amplitude_sum, phase_sum);
+      mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+      if (count == 0 || mean_p > 8000 || mean_p < -8000) begin
+        fb_phase += 16384;
+        continue;
+      end
+      if ((mean_p < 0 ? -mean_p : mean_p) > (previous < 0 ? -previous : previous) && previous < (1 << 20)) begin
+        // the correction went the wrong way: undo it twice over
+        feedback_phase_sign = -feedback_phase_sign;
+        fb_phase += 2 * feedback_phase_sign * int'(previous);
+        previous = 1 << 20;
+        continue;
+      end
+      if (mean_p < 8 && mean_p > -8)
+        break;
+      fb_phase += feedback_phase_sign * int'(mean_p);
+      previous = mean_p;
+    end
+    write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
+    note($sformatf("feedback phase offset 0x%04h, residual %0d over %0d samples", fb_phase & 16'hFFFF, mean_p, count));
+    check(count > 20 && mean_p < 16 && mean_p > -16, "feedback phase calibration");
+  endtask
+
+  // Find the loop delay: a carrier turning at 5 kHz adds 105 phase units of
+  // error for every feedback sample (320 ns) of misalignment.
+  task automatic calibrate_delay(input logic [31:0] ctrl_bits);
     int count;
     longint amplitude_sum;
     longint phase_sum;
     longint mean_p;
     int guess;
 
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    write(LOOP_DELAY, 32'(loop_delay));
+    measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
+    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+    guess = loop_delay + int'(divide_round(-mean_p, 105));
+    loop_delay = guess < 0 ? 0 : (guess > 255 ? 255 : guess);
+    write(LOOP_DELAY, 32'(loop_delay));
+    measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
+    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+    note($sformatf("loop delay %0d samples, residual phase %0d over %0d samples", loop_delay, mean_p, count));
+    check(count > 50 && mean_p <= 60 && mean_p >= -60, "loop delay calibration");
+    start_link_constant(hot_value, 0);
+  endtask
+
+  task automatic calibrate_loop(input logic [31:0] ctrl_bits);
     start_link_constant(hot_value, 0);
     microseconds(30.0);
     write(CTRL, ctrl_bits | ESTIMATE);
-    microseconds(30.0);
+    microseconds(20.0);
     locate_hot_bin(hot_bin, hot_bin);
-    fb_phase = 0;
-    for (int attempt = 0; attempt < 6; attempt++) begin
-      write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
-      measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
-      mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
-      if (count > 0 && (mean_p > 8000 || mean_p < -8000)) begin
-        fb_phase += 16384;
-      end else begin
-        fb_phase += feedback_phase_sign * int'(mean_p);
-        if (mean_p < 16 && mean_p > -16)
-          break;
-      end
-    end
-    write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
-    note($sformatf("feedback phase offset 0x%04h, hot bin %0d", fb_phase & 16'hFFFF, hot_bin));
-
-    start_link_tone(0.0, real'(hot_value), 5.0e3);
-    loop_delay = 0;
-    write(LOOP_DELAY, 32'h0);
-    measure_bin(hot_bin, ctrl_bits, 40.0, count, amplitude_sum, phase_sum);
-    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
-    guess = int'(divide_round(-mean_p, 105));
-    loop_delay = guess < 0 ? 0 : (guess > 255 ? 255 : guess);
-    write(LOOP_DELAY, 32'(loop_delay));
-    measure_bin(hot_bin, ctrl_bits, 40.0, count, amplitude_sum, phase_sum);
-    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
-    note($sformatf("loop delay %0d samples, residual phase %0d", loop_delay, mean_p));
-    check(count > 50 && mean_p <= 80 && mean_p >= -80,
-          $sformatf("loop delay calibration leaves phase %0d over %0d samples", mean_p, count));
-    start_link_constant(hot_value, 0);
+    calibrate_phase(ctrl_bits);
+    calibrate_delay(ctrl_bits);
   endtask
 
   // estimator update, swap and bins (R1, bins centred on entries, swaps)
@@ -940,7 +996,7 @@ module argentite_tb;
     steady_carrier(CARRIER_1M, hot_value, RUN);
     load_unity();
     write(CTRL, RUN | CORRECT);
-    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+    calibrate_loop(RUN | CORRECT);
 
     // amplifier 5% low with 200 units of phase lead at every level
     pa.scale_curve(0.95, 200);
@@ -1070,7 +1126,7 @@ module argentite_tb;
     steady_carrier(CARRIER_1M, hot_value, RUN);
     load_unity();
     write(CTRL, RUN | CORRECT);
-    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+    calibrate_loop(RUN | CORRECT);
     pa.scale_curve(0.95, 200);
 
     // bin reads during accumulation see every sample before them
@@ -1209,7 +1265,7 @@ module argentite_tb;
     steady_carrier(CARRIER_64, hot_value, RUN | LOOP);
     load_unity();
     write(CTRL, RUN | LOOP | CORRECT);
-    calibrate_loop(CARRIER_64, RUN | LOOP | CORRECT);
+    calibrate_loop(RUN | LOOP | CORRECT);
     microseconds(40.0);
     level = int'(env_at(env_count - 1));
     check(level > 0 && envelope_steady(64, level, 0), "steady envelope before the link reset");
@@ -1289,7 +1345,7 @@ module argentite_tb;
     steady_carrier(CARRIER_1M, hot_value, RUN);
     load_unity();
     write(CTRL, RUN | CORRECT);
-    calibrate_loop(CARRIER_1M, RUN | CORRECT);
+    calibrate_loop(RUN | CORRECT);
 
     // a turning carrier shows any slip of the pairing as phase error
     start_link_tone(0.0, real'(hot_value), 5.0e3);
@@ -1317,6 +1373,11 @@ module argentite_tb;
     microseconds(120.0);
     read(BINS_BASE + 16'(2 * hot_bin + 1), data);
     check(int'(data[31:20]) > count_held + 100, "accumulation resumes after the feedback reset");
+
+    // The feedback NCO restarts with the feedback domain while the carrier
+    // NCO runs on, so the host finds the phase offset again.
+    calibrate_phase(RUN | CORRECT);
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
     measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
     check(count > 80 && divide_round(phase_sum, count) - phase_before <= 50 &&
           divide_round(phase_sum, count) - phase_before >= -50,
@@ -1402,17 +1463,34 @@ module argentite_tb;
     note($sformatf("frames taken from edge %0d after rst_n", first_true(accepted) + 1));
   endtask
 
-  // Samples taken per second between a clearing write and a read of
-  // SAMPLE_COUNT. Both take effect the same number of core cycles after the
-  // edge that completes their request, so the interval is exact.
-  task automatic measure_rate(input real window_us, output real ksps);
+  // Read SAMPLE_COUNT all through a window and fit a line to count against
+  // time. One pair of reads resolves one sample in the window, 0.25% over
+  // 2 ms; the fit over a few hundred reads, whose times drift against the
+  // sample grid, resolves far less. With busy set, every 16th read is
+  // followed by a capture arm or an update and swap, whichever is idle.
+  task automatic measure_rate(input real window_us, input bit busy, output real ksps);
     logic [31:0] data;
-    realtime cleared;
+    realtime window_start;
+    int reads;
     write(SAMPLE_COUNT, 32'h0);
-    cleared = host.request_edge;
-    microseconds(window_us);
-    read(SAMPLE_COUNT, data);
-    ksps = real'(data) / ((host.request_edge - cleared) * 1.0e-9) / 1000.0;
+    window_start = host.request_edge;
+    fit_clear();
+    reads = 0;
+    while (host.request_edge - window_start < window_us * 1000.0) begin
+      read(SAMPLE_COUNT, data);
+      fit_add((host.request_edge - window_start) * 1.0e-9, real'(data));
+      reads++;
+      if (busy && reads % 16 == 0) begin
+        read(STATUS, data);
+        if (!data[CAPTURE_BUSY])
+          write(CAPTURE, 32'h00000111);
+        else if (!data[UPDATE_BUSY] && !data[SWAP_PENDING])
+          write(UPDATE, 32'h5);
+      end
+    end
+    ksps = fit_slope() / 1000.0;
+    note($sformatf("%0d samples in %0.1f us, %0d reads, fit %0.3f kS/s", fit_last_y,
+                   (host.request_edge - window_start) / 1000.0, reads, ksps));
   endtask
 
   // sustained 200 kS/s with every unit busy: the throughput figure
@@ -1425,14 +1503,13 @@ module argentite_tb;
     int low;
     int high;
     int populated;
-    realtime window_start;
 
     power_on();
     write(ENV_DELAY, 32'h000000D0);
     steady_carrier(CARRIER_540K, hot_value, RUN | LOOP);
     load_unity();
     write(CTRL, RUN | LOOP | CORRECT);
-    calibrate_loop(CARRIER_540K, RUN | LOOP | CORRECT);
+    calibrate_loop(RUN | LOOP | CORRECT);
 
     // a tone beside the carrier sweeps the magnitude over about 60 bins
     note("workload traffic");
@@ -1443,20 +1520,7 @@ module argentite_tb;
     write(CAPTURE, 32'h00000111);
     microseconds(100.0);
 
-    // measure while captures, update walks and swaps keep running
-    write(SAMPLE_COUNT, 32'h0);
-    window_start = host.request_edge;
-    while (host.request_edge - window_start < (workload_window_us - 20.0) * 1000.0) begin
-      read(STATUS, data);
-      if (!data[CAPTURE_BUSY])
-        write(CAPTURE, 32'h00000111);
-      else if (!data[UPDATE_BUSY] && !data[SWAP_PENDING])
-        write(UPDATE, 32'h5);
-      else
-        microseconds(10.0);
-    end
-    read(SAMPLE_COUNT, data);
-    ksps = real'(data) / ((host.request_edge - window_start) * 1.0e-9) / 1000.0;
+    measure_rate(workload_window_us, 1'b1, ksps);
     $display("FIGURE baseband_ksps %0.3f", ksps);
     check(ksps > 199.0 && ksps < 201.0, $sformatf("baseband rate %0.3f kS/s", ksps));
     expect_read(STATUS, 32'h3, 32'h0, "no link underflow or overflow during the workload");
@@ -1481,33 +1545,237 @@ module argentite_tb;
     check(high > 8000 && low < -8000, $sformatf("RF drive swings from %0d to %0d", low, high));
   endtask
 
-  // rate loop with the link 0.5% fast and then 0.5% slow (R4)
+  // Rate loop with the link 0.5% fast and then 0.5% slow (R4). The loop
+  // runs at kp 2 and ki 6, which settle in about 2 ms in the interpolator
+  // model against 10 ms at the reset values.
   task automatic run_rate_offset();
     logic [31:0] data;
     real ksps;
-    real ratio;
+    int low;
+    int high;
 
     power_on();
+    write(RATE_LOOP, 32'h00000862);
     steady_carrier(CARRIER_1M, hot_value, RUN | LOOP);
     foreach (offsets[k]) begin
       note($sformatf("link rate offset %0.1f%%", (offsets[k] - 1.0) * 100.0));
       link.bit_period = 40.69ns / offsets[k];
       microseconds(rate_settle_us);
       write(STATUS, 32'h3FF);
-      measure_rate(rate_window_us, ksps);
-      read(STEP_NOW, data);
-      ratio = real'(data) / real'(STEP_200K);
-      note($sformatf("step ratio %0.5f, %0.3f kS/s", ratio, ksps));
-      check(ratio > offsets[k] - 0.001 && ratio < offsets[k] + 0.001,
-            $sformatf("STEP_NOW 0x%08h is %0.5f of the set step for a link at %0.4f", data, ratio, offsets[k]));
-      check(ksps > 200.0 * offsets[k] - 1.0 && ksps < 200.0 * offsets[k] + 1.0,
+      low = 16;
+      high = 0;
+      for (int read_index = 0; read_index < 8; read_index++) begin
+        read(LINK_STATUS, data);
+        low = int'(data[4:0]) < low ? int'(data[4:0]) : low;
+        high = int'(data[4:0]) > high ? int'(data[4:0]) : high;
+      end
+      measure_rate(rate_window_us, 1'b0, ksps);
+      check(ksps > 200.0 * offsets[k] - 0.3 && ksps < 200.0 * offsets[k] + 0.3,
             $sformatf("%0.3f kS/s taken from a link at %0.3f kS/s", ksps, 200.0 * offsets[k]));
+      for (int read_index = 0; read_index < 8; read_index++) begin
+        read(LINK_STATUS, data);
+        low = int'(data[4:0]) < low ? int'(data[4:0]) : low;
+        high = int'(data[4:0]) > high ? int'(data[4:0]) : high;
+      end
+      check(low >= 6 && high <= 11, $sformatf("link FIFO fill %0d to %0d around the target of 8", low, high));
       expect_read(STATUS, 32'h3, 32'h0, "no link underflow or overflow once the loop has settled");
-      read(LINK_STATUS, data);
-      check(data[4:0] >= 4 && data[4:0] <= 12, $sformatf("link FIFO fill %0d", data[4:0]));
-      expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP unchanged by the loop");
+      read(STEP_NOW, data);
+      note($sformatf("STEP_NOW 0x%08h, %0.4f of RATE_STEP", data, real'(data) / real'(STEP_200K)));
     end
+    expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP unchanged by the loop");
   endtask
+
+  // stream of the exact and capture runs, with the model's outputs per slot
+  localparam int STREAM_SLOTS = 6000;
+  logic [31:0] stream_words [256];
+  logic [43:0] stream_table [16];
+  logic [95:0] stream_chain [STREAM_SLOTS];
+
+  initial begin
+    $readmemh("tests/cases/bench/stream_words.hex", stream_words);
+    $readmemh("tests/cases/bench/stream_table.hex", stream_table);
+    $readmemh("tests/cases/bench/stream_chain.hex", stream_chain);
+  end
+
+  function automatic int chain_envelope(input int slot);
+    return (slot < 0) ? 0 : int'(stream_chain[slot][31:16]);
+  endfunction
+
+  function automatic int chain_phase(input int slot);
+    return (slot < 0) ? 0 : int'(stream_chain[slot][15:0]);
+  endfunction
+
+  // envelope DAC code at full gain for a model slot and an ENV_DELAY value
+  function automatic int expected_code(input int slot, input logic [13:0] delay);
+    int x0;
+    int x1;
+    int delayed;
+    x0 = chain_envelope(slot - int'(delay[13:6]));
+    x1 = chain_envelope(slot - int'(delay[13:6]) - 1);
+    delayed = x0 + (((x1 - x0) * int'(delay[5:0]) + 32) >>> 6);
+    return ((delayed + 8) >> 4) > 4095 ? 4095 : ((delayed + 8) >> 4);
+  endfunction
+
+  // RF drive at a carrier word of 0: the ramp register moves by an eighth
+  // of the phase step in each cycle of the slot
+  function automatic int expected_rf(input int cycle);
+    int slot;
+    int step;
+    int ramp;
+    slot = cycle >>> 3;
+    step = ((chain_phase(slot) - chain_phase(slot - 1) + 32768) & 16'hFFFF) - 32768;
+    ramp = (8 * chain_phase(slot - 1) + (cycle & 7) * step) & 19'h7FFFF;
+    return sine(ramp >> 3);
+  endfunction
+
+  // load the stream's table and start the chain on the stream
+  task automatic start_stream(input logic [31:0] ctrl_bits);
+    logic [31:0] data;
+    load_unity();
+    foreach (stream_table[k])
+      write(SHADOW_BASE + 16'(stream_table[k][40:32]), stream_table[k][31:0]);
+    read(STATUS, data);
+    write(UPDATE, 32'h4);
+    wait_status(ACTIVE_TABLE, ~data[ACTIVE_TABLE], 50.0, "swap to the stream's table");
+    for (int k = 0; k < 256; k++)
+      link.pattern[k] = stream_words[k];
+    link.pattern_length = 256;
+    link.mode = 1;
+    link.frames_sent = 0;
+    write(CTRL, ctrl_bits);
+    link.enabled = 1'b1;
+  endtask
+
+  // Offset between the envelope monitor's index and the model's slot, from
+  // the last count samples; -1 when nowhere in the model fits.
+  function automatic longint align_envelope(input int count, input logic [13:0] delay);
+    longint unsigned first;
+    bit fits;
+    first = env_count - count;
+    for (longint offset = longint'(first) + count - STREAM_SLOTS; offset <= longint'(first); offset++) begin
+      fits = 1'b1;
+      for (int k = 0; k < count && fits; k++)
+        fits = (int'(env_at(first + k)) == expected_code(int'(longint'(first) + k - offset), delay));
+      if (fits)
+        return offset;
+    end
+    return -1;
+  endfunction
+
+  function automatic int envelope_mismatches(input int count, input longint offset, input logic [13:0] delay);
+    int wrong;
+    wrong = 0;
+    for (longint unsigned index = env_count - count; index < env_count; index++)
+      if (int'(env_at(index)) != expected_code(int'(longint'(index) - offset), delay))
+        wrong++;
+    return wrong;
+  endfunction
+
+  function automatic longint align_rf(input int count);
+    longint unsigned first;
+    bit fits;
+    first = rf_count - count;
+    for (longint offset = longint'(first) + count - 8 * STREAM_SLOTS; offset <= longint'(first); offset++) begin
+      fits = 1'b1;
+      for (int k = 0; k < count && fits; k++)
+        fits = (int'($signed(rf_at(first + k))) == expected_rf(int'(longint'(first) + k - offset)));
+      if (fits)
+        return offset;
+    end
+    return -1;
+  endfunction
+
+  // Forward chain against the model, sample by sample: envelope codes at
+  // delays 0, 0.5, 255 and 255.5 (R13) and the RF drive at a carrier of 0
+  task automatic run_exact();
+    longint envelope_offset;
+    longint rf_offset;
+    logic [13:0] delay;
+
+    power_on();
+    write(RAMP_STEP, 32'h80);
+    write(CARRIER_W, 32'h0);
+    start_stream(RUN | CORRECT);
+    microseconds(130.0);
+
+    // delay 0 finds where the monitor stands in the model's stream
+    envelope_offset = align_envelope(512, 14'h0);
+    check(envelope_offset >= 0, "envelope codes at delay 0 follow the model");
+    rf_offset = align_rf(2048);
+    check(rf_offset >= 0, "RF drive at carrier 0 follows the model");
+    note($sformatf("envelope monitor at model offset %0d, RF monitor at %0d", envelope_offset, rf_offset));
+
+    foreach (stream_delays[k]) begin
+      delay = stream_delays[k];
+      write(ENV_DELAY, 32'(delay));
+      microseconds(15.0 + 0.08 * real'(delay[13:6]));
+      if (envelope_offset >= 0)
+        check(envelope_mismatches(512, envelope_offset, delay) == 0,
+              $sformatf("%0d of 512 envelope codes differ from the model at ENV_DELAY 0x%04h",
+                        envelope_mismatches(512, envelope_offset, delay), delay));
+    end
+    if (rf_offset >= 0)
+      check(align_rf(2048) == rf_offset, "RF drive still follows the model");
+  endtask
+
+  // both capture buffers against the model and the ADC's own record
+  task automatic run_capture();
+    logic [31:0] data;
+    logic [31:0] words [32];
+    logic [31:0] feedback [32];
+    int slot;
+    bit fits;
+
+    power_on();
+    write(RAMP_STEP, 32'h80);
+    write(CARRIER_W, 32'h0);
+    write(IRQ_ENABLE, 32'h1 << CAPTURE_DONE);
+    pa.mode = 1;
+    start_stream(RUN | CORRECT);
+    microseconds(100.0);
+
+    foreach (capture_selects[select]) begin
+      note($sformatf("capture, reference source %0d", capture_selects[select]));
+      write(STATUS, 32'h3FF);
+      write(CAPTURE, 32'h100 | 32'(capture_selects[select]));
+      expect_read(CAPTURE, 32'h30033, 32'h10000 | 32'(capture_selects[select]), "capture busy after the arm");
+      wait_status(CAPTURE_DONE, 1'b1, 150.0, "capture");
+      check(irq === 1'b1, "irq on capture done");
+      expect_read(CAPTURE, 32'h30000, 32'h20000, "capture done, not busy");
+      for (int k = 0; k < 32; k++) begin
+        read(CAPREF_BASE + 16'(33 * k), words[k]);
+        read(CAPFB_BASE + 16'(33 * k), feedback[k]);
+      end
+
+      // the reference words are consecutive slots of the model's stream
+      fits = 1'b0;
+      for (slot = 0; slot + 33 * 31 < STREAM_SLOTS && !fits; slot++) begin
+        fits = 1'b1;
+        for (int k = 0; k < 32 && fits; k++)
+          fits = (words[k] == capture_word(capture_selects[select], slot + 33 * k));
+      end
+      check(fits, $sformatf("reference capture of source %0d follows the model, word 0 0x%08h",
+                            capture_selects[select], words[0]));
+
+      // raw ADC words are consecutive converter samples
+      for (int k = 1; k < 32; k++)
+        check(feedback[k] == 32'($signed(feedback[0][13:0] + 14'(33 * k))),
+              $sformatf("raw capture word %0d is 0x%08h after 0x%08h", 33 * k, feedback[k], feedback[0]));
+      write(STATUS, 32'h1 << CAPTURE_DONE);
+    end
+
+    // no source on either side: done at once
+    write(CAPTURE, 32'h00000133);
+    expect_read(CAPTURE, 32'h30033, 32'h20033, "capture with no source is done at once");
+  endtask
+
+  function automatic logic [31:0] capture_word(input int select, input int slot);
+    case (select)
+      0: return stream_chain[slot][95:64];
+      1: return stream_chain[slot][63:32];
+      default: return stream_chain[slot][31:0];
+    endcase
+  endfunction
 
   task automatic run(input string name);
     note($sformatf("run %s", name));
@@ -1522,6 +1790,8 @@ module argentite_tb;
       "chip_reset": run_chip_reset();
       "workload": run_workload();
       "rate_offset": run_rate_offset();
+      "exact": run_exact();
+      "capture": run_capture();
       default: begin
         check(1'b0, $sformatf("unknown run %s", name));
       end

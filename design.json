@@ -11,12 +11,14 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "argentite_tb",
-    "files": [],
+    "files": ["tb/spi_host.sv", "tb/link_source.sv", "tb/pa_adc_model.sv", "tb/argentite_tb.sv"],
     "inc": [],
     "data": ["tests/cases/bench"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=exact", "+test=capture", "+test=update",
+                 "+test=collisions", "+test=bist", "+test=mute_fault", "+test=spi_edges",
+                 "+test=link_reset", "+test=fb_reset", "+test=chip_reset", "+test=rate_offset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/argentite.py",

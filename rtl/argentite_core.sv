@@ -663,6 +663,7 @@ module argentite_core #(
     .pc_phase       (pc_phase[15:0]),
     .raw_valid      (raw_valid),
     .raw_sample     (raw_sample),
+    .raw_ovr        (sts_adc_overrange),
     .fb_valid       (fb_valid),
     .fb_mag         (fb_mag),
     .fb_phase       (fb_phase),

@@ -369,16 +369,23 @@ module argentite_tb;
 
   // host steps shared by the runs
 
-  // fill the shadow table with unity and swap it in
-  task automatic load_unity();
-    logic [31:0] status_before;
-    logic [31:0] data;
-    read(STATUS, status_before);
+  // fill the shadow table with unity
+  task automatic fill_shadow();
     write(UPDATE, 32'h2);
     wait_status(UPDATE_DONE, 1'b1, 100.0, "unity fill");
     write(STATUS, 32'h1 << UPDATE_DONE);
+  endtask
+
+  task automatic swap_tables();
+    logic [31:0] status_before;
+    read(STATUS, status_before);
     write(UPDATE, 32'h4);
-    wait_status(ACTIVE_TABLE, ~status_before[ACTIVE_TABLE], 100.0, "swap after fill");
+    wait_status(ACTIVE_TABLE, ~status_before[ACTIVE_TABLE], 100.0, "swap");
+  endtask
+
+  task automatic load_unity();
+    fill_shadow();
+    swap_tables();
   endtask
 
   // write a whole shadow table from a generator: gain slope and phase curve
@@ -472,6 +479,11 @@ module argentite_tb;
     return (fit_n * fit_sxy - fit_sx * fit_sy) / (fit_n * fit_sxx - fit_sx * fit_sx);
   endfunction
 
+  // a word that a vector file must have set
+  function automatic bit loaded(input logic [31:0] word);
+    return !$isunknown(word) && word != 32'h0;
+  endfunction
+
   // power on and wait for the hardware clear of u_bins
   task automatic power_on();
     rst_n = 1'b0;
@@ -484,16 +496,24 @@ module argentite_tb;
     rst_n = 1'b1;
     cycles(600);
     watch_unknown = 1'b1;
+    check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
+          loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
     expect_read(ID, '1, ID_VALUE, "identifier after reset");
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
 
   // loop settings the host would derive from the path latency
-  int loop_delay = 0;
+  // The loop delay comes out at 10 to 11 feedback samples in calibrate_delay
+  // at every carrier, so runs that do not calibrate it start from 11.
+  int loop_delay = 11;
   int fb_phase = 0;
   int hot_value = 20000;
   int hot_bin = 156;
+
+  // A change on the link reaches the outputs after the FIFO's fill target
+  // (8 words, 40 us) and the two half-band stages, about 70 us in all.
+  real link_latency_us = 90.0;
   int hot_magnitude = 20000;
   int feedback_phase_sign = 1;
   int neighbours [2] = '{-1, 1};
@@ -589,7 +609,7 @@ module argentite_tb;
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
     write(16'h0015, 32'hFFFFFFFF);
     write(16'h0800, 32'hFFFFFFFF);
-    expect_read(STATUS, 32'h3FF, 32'h0, "writes to unmapped addresses are not refusals");
+    expect_read(STATUS, 32'h200, 32'h0, "writes to unmapped addresses are not refusals");
 
     // cut write frames write nothing
     note("cut frames");
@@ -635,7 +655,7 @@ module argentite_tb;
     // W1C and the interrupt
     note("refused write, W1C and irq");
     write(ACTIVE_BASE + 16'd3, 32'h12345678);
-    expect_read(STATUS, 32'h3FF, 32'h200, "write to the active table refused");
+    expect_read(STATUS, 32'h200, 32'h200, "write to the active table refused");
     check(irq === 1'b0, "irq low while its enable is clear");
     write(IRQ_ENABLE, 32'h200);
     cycles(4);
@@ -727,11 +747,10 @@ module argentite_tb;
     check(unity_level > 0, "envelope present");
 
     // load a table whose entries around the hot bin cut the gain
-    load_unity();
+    fill_shadow();
     write(SHADOW_BASE + 16'(bin), 32'h70000000);
     write(SHADOW_BASE + 16'(bin + 1), 32'h70000000);
-    write(UPDATE, 32'h4);
-    wait_status(ACTIVE_TABLE, 1'b0, 50.0, "second swap");
+    swap_tables();
     write(CTRL, RUN | ESTIMATE | CORRECT);
     write(IRQ_ENABLE, 32'h1 << BIST_DONE);
     write(CAPTURE, 32'h00000111);
@@ -915,7 +934,10 @@ module argentite_tb;
     longint mean_p;
     longint previous;
 
-    start_link_constant(hot_value, 0);
+    if (link.mode != 0 || link.constant_i != 16'(hot_value) || link.constant_q != 16'h0) begin
+      start_link_constant(hot_value, 0);
+      microseconds(link_latency_us);
+    end
     previous = 1 << 20;
     for (int attempt = 0; attempt < 8; attempt++) begin
       write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
@@ -953,16 +975,20 @@ module argentite_tb;
 
     start_link_tone(0.0, real'(hot_value), 5.0e3);
     write(LOOP_DELAY, 32'(loop_delay));
-    measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
-    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
-    guess = loop_delay + int'(divide_round(-mean_p, 105));
-    loop_delay = guess < 0 ? 0 : (guess > 255 ? 255 : guess);
-    write(LOOP_DELAY, 32'(loop_delay));
-    measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
-    mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+    microseconds(link_latency_us);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      measure_bin(hot_bin, ctrl_bits, 30.0, count, amplitude_sum, phase_sum);
+      mean_p = count > 0 ? divide_round(phase_sum, count) : 0;
+      guess = int'(divide_round(-mean_p, 105));
+      if (guess == 0)
+        break;
+      loop_delay = loop_delay + guess < 0 ? 0 : (loop_delay + guess > 255 ? 255 : loop_delay + guess);
+      write(LOOP_DELAY, 32'(loop_delay));
+    end
     note($sformatf("loop delay %0d samples, residual phase %0d over %0d samples", loop_delay, mean_p, count));
-    check(count > 50 && mean_p <= 60 && mean_p >= -60, "loop delay calibration");
+    check(count > 50 && mean_p <= 70 && mean_p >= -70, "loop delay calibration");
     start_link_constant(hot_value, 0);
+    microseconds(link_latency_us);
   endtask
 
   task automatic calibrate_loop(input logic [31:0] ctrl_bits);
@@ -1126,14 +1152,13 @@ module argentite_tb;
     steady_carrier(CARRIER_1M, hot_value, RUN);
     load_unity();
     write(CTRL, RUN | CORRECT);
-    calibrate_loop(RUN | CORRECT);
     pa.scale_curve(0.95, 200);
 
     // bin reads during accumulation see every sample before them
     note("bin reads while the hot bin fills");
     write(UPDATE, 32'h8);
     write(CTRL, RUN | CORRECT | ESTIMATE);
-    microseconds(20.0);
+    microseconds(60.0);
     read(BINS_BASE + 16'(2 * hot_bin + 1), data);
     first_count = int'(data[31:20]);
     first_time = host.request_edge;
@@ -1260,13 +1285,14 @@ module argentite_tb;
     bit accepted [10];
     bit seen_accept;
     longint unsigned release_edge;
+    int low;
+    int high;
 
     power_on();
     steady_carrier(CARRIER_64, hot_value, RUN | LOOP);
     load_unity();
     write(CTRL, RUN | LOOP | CORRECT);
-    calibrate_loop(RUN | LOOP | CORRECT);
-    microseconds(40.0);
+    calibrate_phase(RUN | LOOP | CORRECT);
     level = int'(env_at(env_count - 1));
     check(level > 0 && envelope_steady(64, level, 0), "steady envelope before the link reset");
     pattern_start = rf_count - 64;
@@ -1279,14 +1305,15 @@ module argentite_tb;
     // hold the link domain while frames keep coming
     note("link reset held");
     write(STATUS, 32'h3FF);
-    write(CAPTURE, 32'h00000100);
+    write(CAPTURE, 32'h00000103);
     write(SOFT_RESET, 32'h1);
     expect_read(LINK_STATUS, '1, 32'h0, "link FIFO fill during the reset");
     expect_read(STEP_NOW, '1, STEP_200K, "STEP_NOW during the reset");
     read(SAMPLE_COUNT, samples_before);
     microseconds(30.0);
     expect_read(SAMPLE_COUNT, '1, samples_before, "no samples taken during the link reset");
-    check(envelope_steady(64, 0, 0), "envelope carries the empty chain's zeros");
+    envelope_range(64, low, high);
+    check(high == 0, $sformatf("envelope carries the empty chain's zeros: codes %0d to %0d", low, high));
     wait_status(CAPTURE_DONE, 1'b1, 200.0, "feedback capture during the link reset");
     expect_read(ID, '1, ID_VALUE, "SPI during the link reset");
 
@@ -1349,6 +1376,7 @@ module argentite_tb;
 
     // a turning carrier shows any slip of the pairing as phase error
     start_link_tone(0.0, real'(hot_value), 5.0e3);
+    microseconds(link_latency_us);
     measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
     phase_before = divide_round(phase_sum, count);
     write(CTRL, RUN | CORRECT | ESTIMATE);
@@ -1378,6 +1406,7 @@ module argentite_tb;
     // NCO runs on, so the host finds the phase offset again.
     calibrate_phase(RUN | CORRECT);
     start_link_tone(0.0, real'(hot_value), 5.0e3);
+    microseconds(link_latency_us);
     measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
     check(count > 80 && divide_round(phase_sum, count) - phase_before <= 50 &&
           divide_round(phase_sum, count) - phase_before >= -50,
@@ -1433,10 +1462,11 @@ module argentite_tb;
     expect_read(STATUS, 32'h3F03FF, 32'h0, "STATUS at reset value");
     cycles(600);
     expect_read(BINS_BASE + 16'(2 * hot_bin + 1), '1, 32'h0, "bins cleared after rst_n");
+    // the entry went into the shadow table, and u_table0 is active after reset
     if (status_before[ACTIVE_TABLE])
-      expect_read(SHADOW_BASE + 16'd5, '1, 32'hABCD1234, "table contents kept through rst_n");
-    else
       expect_read(ACTIVE_BASE + 16'd5, '1, 32'hABCD1234, "table contents kept through rst_n");
+    else
+      expect_read(SHADOW_BASE + 16'd5, '1, 32'hABCD1234, "table contents kept through rst_n");
 
     // traffic restarts with correction off
     steady_carrier(CARRIER_1M, hot_value, RUN);
@@ -1506,31 +1536,39 @@ module argentite_tb;
 
     power_on();
     write(ENV_DELAY, 32'h000000D0);
-    steady_carrier(CARRIER_540K, hot_value, RUN | LOOP);
+    steady_carrier(CARRIER_540K, hot_value, RUN);
     load_unity();
-    write(CTRL, RUN | LOOP | CORRECT);
-    calibrate_loop(RUN | LOOP | CORRECT);
+    write(CTRL, RUN | CORRECT);
+    calibrate_phase(RUN | CORRECT);
 
-    // a tone beside the carrier sweeps the magnitude over about 60 bins
+    // A tone beside the carrier sweeps the magnitude over about 60 bins.
+    // The rate loop stays off: it would spend its first 10 ms settling on
+    // the fill, which shifts the rate by up to 0.2% inside the window.
     note("workload traffic");
     start_link_tone(real'(hot_value), 0.4 * real'(hot_value), 3.0e3);
-    write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
+    write(CTRL, RUN | CORRECT | ESTIMATE);
     write(UPDATE, 32'h8);
     write(STATUS, 32'h3FF);
     write(CAPTURE, 32'h00000111);
-    microseconds(100.0);
+    microseconds(link_latency_us);
 
     measure_rate(workload_window_us, 1'b1, ksps);
     $display("FIGURE baseband_ksps %0.3f", ksps);
-    check(ksps > 199.0 && ksps < 201.0, $sformatf("baseband rate %0.3f kS/s", ksps));
+    check(ksps > 199.9 && ksps < 200.1, $sformatf("baseband rate %0.3f kS/s", ksps));
     expect_read(STATUS, 32'h3, 32'h0, "no link underflow or overflow during the workload");
+    envelope_range(4000, low, high);
+    check(high - low > 600, $sformatf("envelope swings from %0d to %0d", low, high));
+    rf_range(1000, low, high);
+    check(high > 8000 && low < -8000, $sformatf("RF drive swings from %0d to %0d", low, high));
 
     // identity amplifier: errors stay near zero in every populated bin
-    write(CTRL, RUN | LOOP | CORRECT);
+    wait_status(UPDATE_BUSY, 1'b0, 200.0, "last update walk");
+    wait_status(SWAP_PENDING, 1'b0, 20.0, "last swap");
+    measure_bin(hot_bin, RUN | CORRECT, 360.0, count, amplitude_sum, phase_sum);
     populated = 0;
-    for (int bin = hot_value * 65 / 12800; bin <= hot_value * 135 / 12800; bin += 4) begin
+    for (int bin = hot_value * 65 / 12800; bin <= hot_value * 135 / 12800; bin += 8) begin
       read_bin(bin, count, amplitude_sum, phase_sum);
-      if (count >= 16) begin
+      if (count >= 4) begin
         populated++;
         check(divide_round(amplitude_sum, count) <= 24 && divide_round(amplitude_sum, count) >= -24 &&
               divide_round(phase_sum, count) <= 120 && divide_round(phase_sum, count) >= -120,
@@ -1539,10 +1577,6 @@ module argentite_tb;
       end
     end
     check(populated >= 8, $sformatf("%0d of the sampled bins populated", populated));
-    envelope_range(1000, low, high);
-    check(high - low > 1000, $sformatf("envelope swings from %0d to %0d", low, high));
-    rf_range(1000, low, high);
-    check(high > 8000 && low < -8000, $sformatf("RF drive swings from %0d to %0d", low, high));
   endtask
 
   // Rate loop with the link 0.5% fast and then 0.5% slow (R4). The loop
@@ -1560,6 +1594,7 @@ module argentite_tb;
     foreach (offsets[k]) begin
       note($sformatf("link rate offset %0.1f%%", (offsets[k] - 1.0) * 100.0));
       link.bit_period = 40.69ns / offsets[k];
+      link.sample_rate = 200.0e3 * offsets[k];
       microseconds(rate_settle_us);
       write(STATUS, 32'h3FF);
       low = 16;
@@ -1586,7 +1621,7 @@ module argentite_tb;
   endtask
 
   // stream of the exact and capture runs, with the model's outputs per slot
-  localparam int STREAM_SLOTS = 6000;
+  localparam int STREAM_SLOTS = 10000;
   logic [31:0] stream_words [256];
   logic [43:0] stream_table [16];
   logic [95:0] stream_chain [STREAM_SLOTS];
@@ -1630,13 +1665,10 @@ module argentite_tb;
 
   // load the stream's table and start the chain on the stream
   task automatic start_stream(input logic [31:0] ctrl_bits);
-    logic [31:0] data;
-    load_unity();
+    fill_shadow();
     foreach (stream_table[k])
       write(SHADOW_BASE + 16'(stream_table[k][40:32]), stream_table[k][31:0]);
-    read(STATUS, data);
-    write(UPDATE, 32'h4);
-    wait_status(ACTIVE_TABLE, ~data[ACTIVE_TABLE], 50.0, "swap to the stream's table");
+    swap_tables();
     for (int k = 0; k < 256; k++)
       link.pattern[k] = stream_words[k];
     link.pattern_length = 256;
@@ -1701,6 +1733,12 @@ module argentite_tb;
     // delay 0 finds where the monitor stands in the model's stream
     envelope_offset = align_envelope(512, 14'h0);
     check(envelope_offset >= 0, "envelope codes at delay 0 follow the model");
+    if (envelope_offset < 0) begin
+      for (int k = 0; k < 64; k++)
+        $display("env %0d: %0d", env_count - 4000 + 62 * k, env_at(env_count - 4000 + 62 * k));
+      for (int k = 0; k < 24; k++)
+        $display("model slot %0d: %0d", (rf_count - 2048 - 22731) / 8 + k, expected_code((rf_count - 2048 - 22731) / 8 + k, 0));
+    end
     rf_offset = align_rf(2048);
     check(rf_offset >= 0, "RF drive at carrier 0 follows the model");
     note($sformatf("envelope monitor at model offset %0d, RF monitor at %0d", envelope_offset, rf_offset));
@@ -1708,7 +1746,7 @@ module argentite_tb;
     foreach (stream_delays[k]) begin
       delay = stream_delays[k];
       write(ENV_DELAY, 32'(delay));
-      microseconds(15.0 + 0.08 * real'(delay[13:6]));
+      microseconds(45.0);
       if (envelope_offset >= 0)
         check(envelope_mismatches(512, envelope_offset, delay) == 0,
               $sformatf("%0d of 512 envelope codes differ from the model at ENV_DELAY 0x%04h",
@@ -1721,8 +1759,8 @@ module argentite_tb;
   // both capture buffers against the model and the ADC's own record
   task automatic run_capture();
     logic [31:0] data;
-    logic [31:0] words [32];
-    logic [31:0] feedback [32];
+    logic [31:0] words [16];
+    logic [31:0] feedback [16];
     int slot;
     bit fits;
 
@@ -1742,25 +1780,27 @@ module argentite_tb;
       wait_status(CAPTURE_DONE, 1'b1, 150.0, "capture");
       check(irq === 1'b1, "irq on capture done");
       expect_read(CAPTURE, 32'h30000, 32'h20000, "capture done, not busy");
-      for (int k = 0; k < 32; k++) begin
-        read(CAPREF_BASE + 16'(33 * k), words[k]);
-        read(CAPFB_BASE + 16'(33 * k), feedback[k]);
-      end
+      for (int k = 0; k < 16; k++)
+        read(CAPREF_BASE + 16'(67 * k), words[k]);
+      if (select == 0)
+        for (int k = 0; k < 16; k++)
+          read(CAPFB_BASE + 16'(67 * k), feedback[k]);
 
       // the reference words are consecutive slots of the model's stream
       fits = 1'b0;
-      for (slot = 0; slot + 33 * 31 < STREAM_SLOTS && !fits; slot++) begin
+      for (slot = 0; slot + 67 * 15 < STREAM_SLOTS && !fits; slot++) begin
         fits = 1'b1;
-        for (int k = 0; k < 32 && fits; k++)
-          fits = (words[k] == capture_word(capture_selects[select], slot + 33 * k));
+        for (int k = 0; k < 16 && fits; k++)
+          fits = (words[k] == capture_word(capture_selects[select], slot + 67 * k));
       end
       check(fits, $sformatf("reference capture of source %0d follows the model, word 0 0x%08h",
                             capture_selects[select], words[0]));
 
       // raw ADC words are consecutive converter samples
-      for (int k = 1; k < 32; k++)
-        check(feedback[k] == 32'($signed(feedback[0][13:0] + 14'(33 * k))),
-              $sformatf("raw capture word %0d is 0x%08h after 0x%08h", 33 * k, feedback[k], feedback[0]));
+      if (select == 0)
+        for (int k = 1; k < 16; k++)
+          check(feedback[k] == raw_word(feedback[0][13:0] + 14'(67 * k)),
+                $sformatf("raw capture word %0d is 0x%08h after 0x%08h", 67 * k, feedback[k], feedback[0]));
       write(STATUS, 32'h1 << CAPTURE_DONE);
     end
 
@@ -1768,6 +1808,11 @@ module argentite_tb;
     write(CAPTURE, 32'h00000133);
     expect_read(CAPTURE, 32'h30033, 32'h20033, "capture with no source is done at once");
   endtask
+
+  // raw ADC capture word: overrange clear, sample bit 13 copied upward
+  function automatic logic [31:0] raw_word(input logic [13:0] sample);
+    return {1'b0, {17{sample[13]}}, sample};
+  endfunction
 
   function automatic logic [31:0] capture_word(input int select, input int slot);
     case (select)

@@ -1270,6 +1270,7 @@ module argentite_tb;
     microseconds(3.0);
     read(LINK_STATUS, data);
     accepted = (data[4:0] == 5'd1);
+    check(data[4:0] <= 5'd1, $sformatf("link FIFO holds %0d words after one frame", data[4:0]));
   endtask
 
   // link soft reset alone, mid-traffic (R8)
@@ -1365,6 +1366,9 @@ module argentite_tb;
     longint phase_sum;
     longint phase_before;
     logic [31:0] samples_before;
+    logic [31:0] raw [8];
+    longint first_sample;
+    realtime released;
     int low;
     int high;
 
@@ -1403,17 +1407,42 @@ module argentite_tb;
     check(int'(data[31:20]) > count_held + 100, "accumulation resumes after the feedback reset");
 
     // The feedback NCO restarts with the feedback domain while the carrier
-    // NCO runs on, so the host finds the phase offset again.
+    // NCO runs on, so the host finds the phase offset again. Each restart
+    // of the counts moves the reference decimation against the feedback
+    // samples by up to one sample (105 units here), so the pairing is held
+    // to within 140 units: a slip of two samples or more fails.
     calibrate_phase(RUN | CORRECT);
     start_link_tone(0.0, real'(hot_value), 5.0e3);
     microseconds(link_latency_us);
     measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
-    check(count > 80 && divide_round(phase_sum, count) - phase_before <= 50 &&
-          divide_round(phase_sum, count) - phase_before >= -50,
+    check(count > 80 && divide_round(phase_sum, count) - phase_before <= 140 &&
+          divide_round(phase_sum, count) - phase_before >= -140,
           $sformatf("pairing after the feedback reset: phase %0d, %0d before", divide_round(phase_sum, count), phase_before));
     write(STATUS, 32'h3FF);
     microseconds(20.0);
     expect_read(STATUS, 32'h4, 32'h0, "no ADC FIFO overflow after the feedback reset");
+
+    // Raw capture across a reset, with a counting converter: the first word
+    // is a sample presented after the releasing write, and no word is lost.
+    note("raw capture across the feedback reset");
+    pa.mode = 1;
+    write(SOFT_RESET, 32'h2);
+    write(CAPTURE, 32'h00000103);
+    microseconds(5.0);
+    expect_read(CAPTURE, 32'h30000, 32'h10000, "feedback capture waits during the reset");
+    write(SOFT_RESET, 32'h0);
+    released = host.request_edge;
+    wait_status(CAPTURE_DONE, 1'b1, 100.0, "raw capture after the feedback reset");
+    for (int k = 0; k < 8; k++)
+      read(CAPFB_BASE + 16'(k * 146), raw[k]);
+    first_sample = pa.sample_index(raw[0][13:0], released);
+    check(first_sample >= 0 && pa.sample_time(first_sample) > released &&
+          pa.sample_time(first_sample) < released + 300.0,
+          $sformatf("first word after the feedback reset was presented %0.1f ns after the releasing edge",
+                    first_sample >= 0 ? pa.sample_time(first_sample) - released : -1.0));
+    for (int k = 1; k < 8; k++)
+      check(raw[k] == raw_word(raw[0][13:0] + 14'(k * 146)),
+            $sformatf("raw word %0d is 0x%08h after 0x%08h", k * 146, raw[k], raw[0]));
   endtask
 
   // rst_n mid-traffic

@@ -40,6 +40,7 @@ module pa_adc_model (
   longint unsigned samples = 0;
   longint unsigned overranges = 0;
   logic [13:0] sample_log [LOG_SIZE];
+  realtime time_log [LOG_SIZE];
 
   logic [13:0] next_code;
   logic        next_ovr;
@@ -136,6 +137,18 @@ module pa_adc_model (
     code = 14'(rounded);
   endfunction
 
+  // newest logged sample with a given code presented after a given time, or -1
+  function automatic longint sample_index(input logic [13:0] code, input realtime after);
+    for (longint unsigned k = samples - 1; k + LOG_SIZE > samples && k > 0; k--)
+      if (time_log[k % LOG_SIZE] > after && sample_log[k % LOG_SIZE] == code)
+        return longint'(k);
+    return -1;
+  endfunction
+
+  function automatic realtime sample_time(input longint index);
+    return time_log[index % LOG_SIZE];
+  endfunction
+
   // sample on the sample clock, present after the data clock edge
   always @(posedge adc_sclk) begin
     case (mode)
@@ -154,6 +167,7 @@ module pa_adc_model (
     adc_data <= #(dclk_delay + data_delay) next_code;
     adc_ovr <= #(dclk_delay + data_delay) next_ovr;
     sample_log[samples % LOG_SIZE] = next_code;
+    time_log[samples % LOG_SIZE] = $realtime;
     samples++;
     if (next_ovr)
       overranges++;

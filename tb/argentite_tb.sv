@@ -1283,7 +1283,7 @@ module argentite_tb;
     longint amplitude_sum;
     longint phase_sum;
     logic [31:0] samples_before;
-    bit accepted [10];
+    bit accepted [14];
     bit seen_accept;
     longint unsigned release_edge;
     int low;
@@ -1353,7 +1353,9 @@ module argentite_tb;
       check(!seen_accept || accepted[k], $sformatf("frame %0d edges after the release dropped after an earlier one was taken", k));
       seen_accept |= accepted[k];
     end
-    check(accepted[6], "frame 6 bit clocks after the releasing write is taken");
+    // The write takes effect within the 40-cycle answer time (10 bit clocks)
+    // and the link domain leaves reset two bit clocks later.
+    check(accepted[12], "frame 12 bit clocks after the releasing write is taken");
     note($sformatf("frames taken from %0d edges after the write", first_true(accepted)));
   endtask
 

@@ -348,6 +348,18 @@ module argentite_tb;
     return envelope > 65535 ? 65535 : int'(envelope);
   endfunction
 
+  // stream of the exact and capture runs, with the model's outputs per slot
+  localparam int STREAM_SLOTS = 10000;
+  logic [31:0] stream_words [256];
+  logic [43:0] stream_table [16];
+  logic [95:0] stream_chain [STREAM_SLOTS];
+
+  initial begin
+    $readmemh("tests/cases/bench/stream_words.hex", stream_words);
+    $readmemh("tests/cases/bench/stream_table.hex", stream_table);
+    $readmemh("tests/cases/bench/stream_chain.hex", stream_chain);
+  end
+
   // sine of a 16-bit angle from the coarse table, as the RF synthesizer forms it
   logic [31:0] sine_segments [128];
 
@@ -1650,18 +1662,6 @@ module argentite_tb;
     end
     expect_read(RATE_STEP, '1, STEP_200K, "RATE_STEP unchanged by the loop");
   endtask
-
-  // stream of the exact and capture runs, with the model's outputs per slot
-  localparam int STREAM_SLOTS = 10000;
-  logic [31:0] stream_words [256];
-  logic [43:0] stream_table [16];
-  logic [95:0] stream_chain [STREAM_SLOTS];
-
-  initial begin
-    $readmemh("tests/cases/bench/stream_words.hex", stream_words);
-    $readmemh("tests/cases/bench/stream_table.hex", stream_table);
-    $readmemh("tests/cases/bench/stream_chain.hex", stream_chain);
-  end
 
   function automatic int chain_envelope(input int slot);
     return (slot < 0) ? 0 : int'(stream_chain[slot][31:16]);

@@ -16,6 +16,7 @@ EQ_REFERENCE = $(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(l
   --all-boxes --threads $(THREADS) -o $(1) $(foreach port,$(2),--remove-port $(port)) $(3)
 EQ_RUN = $(EQCHECK) --config
 EQ_JOB := tools/eqcheck_job.py
+EQ_NETLIST := tools/eqcheck_netlist.py
 
 # layout: one Tcl stage of OpenROAD commands
 # $(1): stage script, $(2): log file

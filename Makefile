@@ -116,9 +116,11 @@ test-check-floorplan: $(BUILD)/place/$(TOP).def
 EQ_DIR := $(BUILD)/eqcheck
 eqcheck: $(BUILD)/place/$(TOP).def
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call EQ_REFERENCE,$(EQ_DIR)/in/reference.v,,$(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 \
+	$(call EQ_REFERENCE,$(EQ_DIR)/reference.v,,$(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	cp $(BUILD)/place/$(TOP).v $(EQ_DIR)/in/netlist.v
+	$(PYTHON) $(EQ_NETLIST) $(EQ_DIR)/reference.v > $(EQ_DIR)/in/reference.v
+	cp $(EQ_DIR)/reference.v.boxes $(EQ_DIR)/in/reference.v.boxes
+	$(PYTHON) $(EQ_NETLIST) $(BUILD)/place/$(TOP).v > $(EQ_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(PYTHON) $(EQ_JOB) $(EQ_DIR) > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQ_RUN) job.yaml

@@ -533,7 +533,7 @@ module argentite_tb;
   logic [13:0] stream_delays [4] = '{14'h0000, 14'h0020, 14'h3FC0, 14'h3FE0};
   int capture_selects [3] = '{1, 2, 0};
   real offsets [2] = '{1.005, 0.995};
-  real rate_settle_us = 2500.0;
+  real rate_settle_us = 2000.0;
   real rate_window_us = 1000.0;
   real workload_window_us = 2000.0;
 
@@ -1052,6 +1052,34 @@ module argentite_tb;
       read(BINS_BASE + 16'(2 * (hot_bin + k) + 1), data);
       check(data[31:20] == 12'd0, $sformatf("neighbour bin %0d took %0d samples", hot_bin + k, data[31:20]));
     end
+
+    // a magnitude 100 above entry 156 belongs to bin 157, the nearest entry
+    start_link_constant(128 * hot_bin + 100, 0);
+    microseconds(link_latency_us);
+    measure_bin(hot_bin + 1, RUN | CORRECT, 30.0, count, amplitude_sum, phase_sum);
+    check(count > 40, $sformatf("magnitude %0d fills bin %0d: %0d samples", 128 * hot_bin + 100, hot_bin + 1, count));
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    check(data[31:20] == 12'd0, $sformatf("magnitude %0d fills bin %0d too: %0d samples",
+                                          128 * hot_bin + 100, hot_bin, data[31:20]));
+
+    // bin 0 takes magnitudes up to 63 and divides by a centre of 32; with
+    // accumulation stopped, the walk uses exactly the sums read here
+    note("update of bin 0");
+    start_link_constant(40, 0);
+    microseconds(link_latency_us);
+    measure_bin(0, RUN | CORRECT, 30.0, count, amplitude_sum, phase_sum);
+    check(count >= 16, $sformatf("bin 0 took %0d samples", count));
+    read(ACTIVE_BASE, active_entry);
+    expected = updated_entry(active_entry, 0, count, amplitude_sum, phase_sum, 64);
+    write(UPDATE, 32'h1);
+    wait_status(UPDATE_DONE, 1'b1, 500.0, "update walk of bin 0");
+    write(STATUS, 32'h1 << UPDATE_DONE);
+    expect_read(SHADOW_BASE, '1, count >= 16 ? expected : active_entry,
+                $sformatf("entry 0 after an update from %0d samples, mean amplitude error %0d", count,
+                          divide_round(amplitude_sum, count > 0 ? count : 1)));
+    start_link_constant(hot_value, 0);
+    microseconds(link_latency_us);
+    measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
 
     // update walk while the hot bin keeps filling (R1)
     note("update during accumulation");
@@ -1623,8 +1651,9 @@ module argentite_tb;
   endtask
 
   // Rate loop with the link 0.5% fast and then 0.5% slow (R4). The loop
-  // runs at kp 2 and ki 6, which settle in about 2 ms in the interpolator
-  // model against 10 ms at the reset values.
+  // runs at kp 2 and ki 6, whose mean step in the interpolator model is
+  // within 0.03% of the offset 2 ms after a step of 0.5% or 1%, against
+  // 10 ms at the reset values.
   task automatic run_rate_offset();
     logic [31:0] data;
     real ksps;

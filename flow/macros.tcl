@@ -41,6 +41,7 @@ set core_height [expr {double([$core dy]) / $dbu}]
 # Gaps between macro rows leave room for the logic that reads their pins,
 # and every macro column keeps a vertical channel of at least 40 um.
 set pin_gap 100.0
+set capture_pin_gap 140.0
 set table_channel 140.0
 
 # capture buffers along the south edge, pins up toward the ADC FIFO
@@ -49,7 +50,9 @@ put_macro u_capfb $edge_strip $capture_y MX
 put_macro u_capref [expr {$core_width - $east_strip - [macro_width u_capref]}] $capture_y MX
 
 # reference delay and bins in a south-west row above them, pins up
-set bins_row_y [expr {$capture_y + [macro_height u_capfb] + $pin_gap}]
+# The capture pins face u_bins across the widest gap, since the ADC FIFO,
+# the capture unit and the BIST buses all pass there.
+set bins_row_y [expr {$capture_y + [macro_height u_capfb] + $capture_pin_gap}]
 put_macro u_refdelay $edge_strip $bins_row_y MX
 set bins_x [expr {$edge_strip + [macro_width u_refdelay] + 2 * $halo + 40.0}]
 put_macro u_bins $bins_x $bins_row_y MX

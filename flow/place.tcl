@@ -39,6 +39,8 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {fanout cap slew} \
   -format full > $out/setup_paths.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end \
+  > $out/endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 check_setup -unconstrained_endpoints > $out/check_setup.rpt
 

@@ -168,8 +168,10 @@ Clock domains and resets
 
 A soft reset bit holds its domain in reset for as long as it reads 1. The
 other domains keep running: a link reset leaves the feedback path, the
-estimator and SPI working, and the outputs carry the zeros that the empty
-chain produces. No port accepts a transfer while the logic behind it is in
+estimator and SPI working. While the link is held in reset both outputs
+are muted at once, as on a fault (``STATUS`` [5] reads 1). After the
+release the forward chain carries zeros until the FIFO reaches its fill
+target, and the envelope ramps back up at ``RAMP_STEP``. No port accepts a transfer while the logic behind it is in
 reset: a frame that starts on the link, or an ADC sample that arrives, while
 its domain is held is dropped, and an SPI frame during ``rst_n`` does
 nothing. The first frame, sample or SPI access that starts in the first

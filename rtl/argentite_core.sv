@@ -418,6 +418,10 @@ module argentite_core #(
   logic hard_mute;
   logic rf_mute;
   logic env_at_zero;
+  logic mute_now;
+
+  // mute at once during BIST and while the link is held in reset
+  assign mute_now = bist_active | cfg_link_reset;
 
   output_control u_output_control (
     .clk            (clk),
@@ -425,7 +429,7 @@ module argentite_core #(
     .tx_mute        (tx_mute),
     .pa_fault       (pa_fault),
     .cfg_mute       (cfg_mute),
-    .bist_active    (bist_active),
+    .bist_active    (mute_now),
     .env_at_zero    (env_at_zero),
     .irq_pending    (irq_pending),
     .env_mute       (env_mute),

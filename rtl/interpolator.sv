@@ -37,6 +37,8 @@ module interpolator (
   endfunction
 
   // cycle within the slot, 0 at slot_start
+  // The counter waits at 0 after reset until the first slot_start, because
+  // the link reset can end in any cycle of the slot.
   logic [2:0] cycle;
   logic [4:0] at;
 
@@ -45,7 +47,7 @@ module interpolator (
       cycle <= '0;
     end else if (slot_start) begin
       cycle <= 3'd1;
-    end else begin
+    end else if (cycle != 3'd0) begin
       cycle <= cycle + 3'd1;
     end
   end

@@ -400,12 +400,6 @@ module argentite_tb;
     swap_tables();
   endtask
 
-  // write a whole shadow table from a generator: gain slope and phase curve
-  task automatic write_shadow(input int first, input int last, input logic [31:0] entries [512]);
-    for (int k = first; k <= last; k++)
-      write(SHADOW_BASE + 16'(k), entries[k]);
-  endtask
-
   task automatic start_link_constant(input int value_i, input int value_q);
     link.mode = 0;
     link.constant_i = 16'(value_i);
@@ -1013,7 +1007,7 @@ module argentite_tb;
     calibrate_delay(ctrl_bits);
   endtask
 
-  // estimator update, swap and bins (R1, bins centred on entries, swaps)
+  // estimator update, swap and bins
   task automatic run_update();
     logic [31:0] data;
     logic [31:0] active_entry;
@@ -1081,7 +1075,7 @@ module argentite_tb;
     microseconds(link_latency_us);
     measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
 
-    // update walk while the hot bin keeps filling (R1)
+    // update walk while the hot bin keeps filling
     note("update during accumulation");
     read(ACTIVE_BASE + 16'(hot_bin), active_entry);
     check(active_entry === UNITY_ENTRY, "active entry is unity after the fill");
@@ -1158,7 +1152,7 @@ module argentite_tb;
     check(real'(count) <= 3.125e-3 * (host.request_edge - pending_seen) - real'(loop_delay) + 4.0,
           $sformatf("hot bin holds %0d samples after a swap, %0d before it", count, count_before));
 
-    // the count saturates at 4,095 and the bin takes no more (R5)
+    // the count saturates at 4,095 and the bin takes no more
     note("count saturation");
     microseconds(1400.0);
     read_bin(hot_bin, count, amplitude_sum, phase_sum);
@@ -1313,7 +1307,7 @@ module argentite_tb;
     check(data[4:0] <= 5'd1, $sformatf("link FIFO holds %0d words after one frame", data[4:0]));
   endtask
 
-  // link soft reset alone, mid-traffic (R8)
+  // link soft reset alone, mid-traffic
   task automatic run_link_reset();
     logic [31:0] data;
     logic [13:0] pattern [64];
@@ -1399,7 +1393,7 @@ module argentite_tb;
     note($sformatf("frames taken from %0d edges after the write", first_true(accepted)));
   endtask
 
-  // feedback soft reset alone, mid-traffic (R8)
+  // feedback soft reset alone, mid-traffic
   task automatic run_fb_reset();
     logic [31:0] data;
     int count;
@@ -1650,7 +1644,7 @@ module argentite_tb;
     check(populated >= 8, $sformatf("%0d of the sampled bins populated", populated));
   endtask
 
-  // Rate loop with the link 0.5% fast and then 0.5% slow (R4). The loop
+  // Rate loop with the link 0.5% fast and then 0.5% slow. The loop
   // runs at kp 2 and ki 6, whose mean step in the interpolator model is
   // within 0.03% of the offset 2 ms after a step of 0.5% or 1%, against
   // 10 ms at the reset values.
@@ -1778,7 +1772,7 @@ module argentite_tb;
   endfunction
 
   // Forward chain against the model, sample by sample: envelope codes at
-  // delays 0, 0.5, 255 and 255.5 (R13) and the RF drive at a carrier of 0
+  // delays 0, 0.5, 255 and 255.5 and the RF drive at a carrier of 0
   task automatic run_exact();
     longint envelope_offset;
     longint rf_offset;
@@ -1793,12 +1787,6 @@ module argentite_tb;
     // delay 0 finds where the monitor stands in the model's stream
     envelope_offset = align_envelope(512, 14'h0);
     check(envelope_offset >= 0, "envelope codes at delay 0 follow the model");
-    if (envelope_offset < 0) begin
-      for (int k = 0; k < 64; k++)
-        $display("env %0d: %0d", env_count - 4000 + 62 * k, env_at(env_count - 4000 + 62 * k));
-      for (int k = 0; k < 24; k++)
-        $display("model slot %0d: %0d", (rf_count - 2048 - 22731) / 8 + k, expected_code((rf_count - 2048 - 22731) / 8 + k, 0));
-    end
     rf_offset = align_rf(2048);
     check(rf_offset >= 0, "RF drive at carrier 0 follows the model");
     note($sformatf("envelope monitor at model offset %0d, RF monitor at %0d", envelope_offset, rf_offset));

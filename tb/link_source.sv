@@ -15,7 +15,7 @@ module link_source (
   real sample_rate = 200.0e3;
   bit enabled = 1'b0;
 
-  // sample source: 0 constant, 1 pattern table, 2 tone, 3 random
+  // sample source: 0 constant, 1 pattern table, 2 tone
   int mode = 0;
   logic signed [15:0] constant_i = 16'sd0;
   logic signed [15:0] constant_q = 16'sd0;
@@ -24,9 +24,8 @@ module link_source (
   real tone_amplitude = 0.0;
   real tone_offset = 0.0;
   real tone_cycles_per_sample = 0.0;
-  int unsigned random_seed = 1;
 
-  // frames sent and the bit clock edge of each frame start
+  // frames sent, bit clock edges and the one-frame request
   longint unsigned frames_sent = 0;
   longint unsigned edges = 0;
   realtime last_edge_time = 0;
@@ -73,18 +72,8 @@ module link_source (
         value_q = tone_amplitude * $sin(angle);
         return {saturate(value_i), saturate(value_q)};
       end
-      default: return scramble(random_seed ^ 32'(frames_sent));
+      default: return '0;
     endcase
-  endfunction
-
-  // xorshift hash, the same in every simulator
-  function automatic logic [31:0] scramble(input logic [31:0] value);
-    logic [31:0] x;
-    x = value * 32'h9e3779b9 + 32'h7f4a7c15;
-    x ^= x << 13;
-    x ^= x >> 17;
-    x ^= x << 5;
-    return x;
   endfunction
 
   function automatic logic [15:0] saturate(input real value);

@@ -19,13 +19,14 @@ module pa_adc_model (
   realtime dclk_delay = 4ns;
   realtime data_delay = 2ns;
 
-  // source: 0 amplifier, 1 counter, 2 constant
+  // source: 0 amplifier, 1 counter
   int mode = 0;
-  logic [13:0] constant_code = '0;
   logic [13:0] counter = '0;
 
-  // amplifier curves by envelope code: output amplitude in converter
-  // steps at full RF drive, and phase in 1/65536 of a circle
+  // Amplifier curves by envelope code: output amplitude in converter steps
+  // at full RF drive, and phase in 1/65536 of a circle. A slope of 2 steps
+  // per code is the identity, because the demodulator gives 8 times the
+  // converter amplitude and an envelope code is a sixteenth of the magnitude.
   real am_gain [4096];
   int  am_phase [4096];
   real rf_full_scale = 8191.0;
@@ -35,10 +36,8 @@ module pa_adc_model (
   real rf_history [HISTORY];
   int  rf_newest = 0;
   int  envelope_code = 0;
-  bit  x_seen = 1'b0;
 
   longint unsigned samples = 0;
-  longint unsigned overranges = 0;
   logic [13:0] sample_log [LOG_SIZE];
   realtime time_log [LOG_SIZE];
 
@@ -70,29 +69,13 @@ module pa_adc_model (
     end
   endfunction
 
-  // load a curve written by the vector generator: gain and phase per line
-  task automatic load(input string path);
-    logic [47:0] table_words [4096];
-    $readmemh(path, table_words);
-    for (int k = 0; k < 4096; k++) begin
-      if ($isunknown(table_words[k]))
-        $error("pa_adc_model: %s has no entry %0d", path, k);
-      am_gain[k] = real'(table_words[k][47:16]) / 65536.0;
-      am_phase[k] = int'($signed(table_words[k][15:0]));
-    end
-  endtask
-
   // take the RF drive in the middle of its data window
   always @(negedge rfdac_clk) begin
-    if ($isunknown(rfdac_data))
-      x_seen = 1'b1;
     rf_newest = (rf_newest + 1) % HISTORY;
     rf_history[rf_newest] = $isunknown(rfdac_data) ? 0.0 : real'($signed(rfdac_data));
   end
 
   always @(negedge envdac_clk) begin
-    if ($isunknown(envdac_data))
-      x_seen = 1'b1;
     envelope_code = $isunknown(envdac_data) ? 0 : int'(envdac_data);
   end
 
@@ -151,26 +134,19 @@ module pa_adc_model (
 
   // sample on the sample clock, present after the data clock edge
   always @(posedge adc_sclk) begin
-    case (mode)
-      0: amplifier(next_code, next_ovr);
-      1: begin
-        next_code = counter;
-        next_ovr = 1'b0;
-        counter = counter + 14'd1;
-      end
-      default: begin
-        next_code = constant_code;
-        next_ovr = 1'b0;
-      end
-    endcase
+    if (mode == 1) begin
+      next_code = counter;
+      next_ovr = 1'b0;
+      counter = counter + 14'd1;
+    end else begin
+      amplifier(next_code, next_ovr);
+    end
     adc_dclk <= #(dclk_delay) 1'b1;
     adc_data <= #(dclk_delay + data_delay) next_code;
     adc_ovr <= #(dclk_delay + data_delay) next_ovr;
     sample_log[samples % LOG_SIZE] = next_code;
     time_log[samples % LOG_SIZE] = $realtime;
     samples++;
-    if (next_ovr)
-      overranges++;
   end
 
   always @(negedge adc_sclk)

@@ -23,10 +23,10 @@ module spi_host (
     mosi = 1'b0;
   end
 
-  // Send the first bit_count bits of bits (bit 63 first) and return what
-  // miso carried at each rising edge. The chip launches miso just after an
-  // edge, so it is sampled just before the next edge is driven.
-  // late_cs_ns moves the rise of cs_n closer to the last edge.
+  // Send bit_count bits, bit 63 first, and return what miso carried at each
+  // rising edge. The chip launches miso just after an edge, so the host
+  // samples it just before it drives the next one. A cs_rise of 0 or more
+  // raises cs_n that long after the last rising edge.
   task automatic frame(input logic [63:0] bits, input int bit_count, output logic [63:0] seen,
                        input realtime cs_rise = -1.0);
     seen = '0;

@@ -104,6 +104,7 @@ early: $(BUILD)/place/$(TOP).def
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place/$(TOP).def
+	@mkdir -p $(BUILD)/check
 	@STAGE=check BUILD=$(BUILD) CHECK_DB=$(BUILD)/place/$(TOP).odb \
 	  $(call PNR_RUN,scripts/check_floorplan.tcl,$(BUILD)/check/check.log) 2>&1 | grep "check floorplan"; \
 	  exit $${PIPESTATUS[0]}

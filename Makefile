@@ -87,14 +87,14 @@ $(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha
 $(1): $(BUILD)/$(1)/$(TOP).def
 endef
 
-$(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_swap.tcl flow/grid.tcl))
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/rfdac.tcl flow/scan_swap.tcl flow/grid.tcl))
 $(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
 $(eval $(call stage,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl))
 $(eval $(call stage,route,$(BUILD)/cts/$(TOP).def flow/route.tcl))
 
 # small picture of the placed design
 picture: $(BUILD)/place/$(TOP).def
-	DEF=$(BUILD)/place/$(TOP).def IMAGE=runs/placed.png RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=runs/placed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 

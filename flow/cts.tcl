@@ -68,8 +68,12 @@ estimate_parasitics -placement
 # them in the report below.
 set_false_path -to [get_ports {rfdac_data[*]}]
 
-# repair setup, then hold with margin for the SRAM inputs
+# Repair setup, then hold with margin for the SRAM inputs. One round of
+# hold repair was seen to leave a few ends short (RSZ-0064), so a second
+# round follows the legalization.
 repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

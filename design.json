@@ -110,7 +110,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -35,13 +35,13 @@ export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
 .PHONY: all ci synth floorplan place cts route early eqcheck check-floorplan picture \
-  test-check-floorplan east-strip clean FORCE
+  test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
 
 .DELETE_ON_ERROR:
 
-ci: synth place eqcheck early check-floorplan test-check-floorplan
+ci: synth place eqcheck early check-floorplan test-check-floorplan test-place-checks
 
 # Write the hash of a stage's inputs, and touch the stamp only when it
 # changes, so that stages follow content rather than dates.
@@ -112,6 +112,10 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 # the check must fail on a floorplan that breaks its rules
 test-check-floorplan: $(BUILD)/place/$(TOP).def
 	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_check_floorplan.sh
+
+# the placement checks must fail on a damaged design
+test-place-checks: $(BUILD)/place/$(TOP).def
+	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_place_checks.sh
 
 # equivalence of the placed netlist, with scan stitched, against the RTL
 EQ_DIR := $(BUILD)/eqcheck

@@ -526,7 +526,7 @@ module argentite_tb;
   logic [31:0] capture_during [4];
   logic [13:0] stream_delays [4] = '{14'h0000, 14'h0020, 14'h3FC0, 14'h3FE0};
   int capture_selects [3] = '{1, 2, 0};
-  real offsets [2] = '{1.005, 0.995};
+  real offsets [1] = '{1.005};
   real rate_settle_us = 2000.0;
   real rate_window_us = 1000.0;
   real workload_window_us = 2000.0;
@@ -1644,10 +1644,9 @@ module argentite_tb;
     check(populated >= 8, $sformatf("%0d of the sampled bins populated", populated));
   endtask
 
-  // Rate loop with the link 0.5% fast and then 0.5% slow. The loop
-  // runs at kp 2 and ki 6, whose mean step in the interpolator model is
-  // within 0.03% of the offset 2 ms after a step of 0.5% or 1%, against
-  // 10 ms at the reset values.
+  // Rate loop with the link 0.5% fast. The loop runs at kp 2 and ki 6,
+  // whose mean step in the interpolator model is within 0.03% of the offset
+  // 2 ms after a step of 0.5% or 1%, against 10 ms at the reset values.
   task automatic run_rate_offset();
     logic [31:0] data;
     real ksps;

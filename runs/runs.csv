@@ -5,3 +5,4 @@ place-1,2026-12-21,5157172,global and detailed placement (slow; ideal clocks),1.
 cts-1-spread,2026-12-21,03b3d24,clock tree with the RF DAC bank left to the placer (slow setup; fast hold),-0.64,-3.56,-0.07,n/a,n/a,n/a
 cts-1,2026-12-21,03b3d24,clock tree (slow setup; fast hold),0.09,0.000,-0.06,n/a,n/a,n/a
 route-1,2026-12-21,03b3d24,global route (both corners in one session),0.18,0.000,-0.07,7,n/a,n/a
+ci-1,2026-12-21,31ab310,synthesis to placement with equivalence and the floorplan and placement checks from a clean checkout (4 min),1.04,0.000,n/a,n/a,n/a,779960

@@ -10,6 +10,9 @@ from rect_to_polar import rect_to_polar
 UNITY_ENTRY = 0x80000000
 SLOT_CYCLES = 8
 
+# RECT_TO_POLAR_STAGES of the core, chosen at the first full synthesis
+STAGES = 13
+
 
 def sine_segments():
     """Base and slope of each coarse sine segment, as the RF synthesizer holds them."""
@@ -20,7 +23,7 @@ def unity_table():
     return [UNITY_ENTRY] * precorrector.TABLE_SIZE
 
 
-def forward(words, slots, table=None, correct=False, step=interpolator.DEFAULT_STEP, stages=16):
+def forward(words, slots, table=None, correct=False, step=interpolator.DEFAULT_STEP, stages=STAGES):
     """Interpolator, filter and precorrector outputs for each slot from the interpolator's start.
 
     words are the link words in order, I in [31:16] and Q in [15:0]. The
@@ -75,7 +78,7 @@ def rf_drive(phases, carrier_w=0):
     return samples
 
 
-def steady_magnitude(value_i, value_q, stages=16):
+def steady_magnitude(value_i, value_q, stages=STAGES):
     """Filtered magnitude and phase that a constant baseband settles to."""
     magnitude, phase = rect_to_polar(value_i, value_q, stages)
     return int(magnitude), int(phase)

@@ -1,6 +1,6 @@
 // Argentite-EXC core
 module argentite_core #(
-  parameter int RECT_TO_POLAR_STAGES = 16
+  parameter int RECT_TO_POLAR_STAGES = 13
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -110,13 +110,16 @@ the slot and emits a sample every cycle.
      -
      - 400
 
-The planned cells sum to about 34,200 at 16 CORDIC stages, against the
+The planned cells summed to about 34,200 at 16 CORDIC stages, against the
 mission's 31,000. ``RECT_TO_POLAR_STAGES`` sets both converters (accepted
-range 13 to 18, about 250 cells and one bit of phase per stage in each).
-It is chosen at the first full synthesis to come nearest 31,000 cells, and
-if the count is still off, this section states the corrected planned size.
-Nothing is padded or cut to reach it. The first synthesis count by unit is
-recorded in ``runs/``.
+range 13 to 18, about one bit of phase per stage). The first full
+synthesis (run ``synth-1``) counted 39,184 cells at 16 stages, and a stage
+turned out to cost about 190 cells in each converter. The stage count is
+therefore set to 13, the nearest the range allows, which gives 38,079
+cells (run ``synth-2``). The planned size is corrected to 38,100 cells.
+Nothing was padded or cut to reach it. The largest differences from the
+table above are the feedback demodulator (10,394 with its image-reject
+filter), the interpolator (6,401) and the forward converter (4,795).
 
 Clocks and modes
 ----------------

@@ -6,3 +6,4 @@ cts-1-spread,2026-12-21,03b3d24,clock tree with the RF DAC bank left to the plac
 cts-1,2026-12-21,03b3d24,clock tree (slow setup; fast hold),0.09,0.000,-0.06,n/a,n/a,n/a
 route-1,2026-12-21,03b3d24,global route (both corners in one session),0.18,0.000,-0.07,7,n/a,n/a
 ci-1,2026-12-21,31ab310,synthesis to placement with equivalence and the floorplan and placement checks from a clean checkout (4 min),1.04,0.000,n/a,n/a,n/a,779960
+synth-2,2026-12-21,5ca995a,synthesis (estimate of the layout; 13 converter stages),0.34,n/a,n/a,n/a,n/a,630841

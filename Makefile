@@ -34,14 +34,18 @@ SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci synth floorplan place cts route early eqcheck check-floorplan picture \
+.PHONY: all ci function synth floorplan place cts route early eqcheck check-floorplan picture \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
 
 .DELETE_ON_ERROR:
 
-ci: synth place eqcheck early check-floorplan test-check-floorplan test-place-checks
+ci: function synth place eqcheck early check-floorplan test-check-floorplan test-place-checks
+
+# sign-off's function checks: lock, design, testbench and mutants
+function:
+	$(SIGNOFF) run signoff/argentite.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Write the hash of a stage's inputs, and touch the stamp only when it
 # changes, so that stages follow content rather than dates.

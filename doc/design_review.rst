@@ -24,7 +24,8 @@ and the RTL.
      - serious
      - Accumulation pauses while the engine walks and dropped samples are
        counted; every flush clears the result register's valid bit.
-     - bench ``update``; estimator unit test
+     - bench ``update`` (hot bin during a walk, dropped count); estimator
+       unit test
    * - R2
      - The feedback NCO added the carrier word once per ADC sample (every
        20 ns), so at 1,000 kHz it ran at 500 kHz and the table was driven
@@ -32,7 +33,8 @@ and the RTL.
      - serious
      - The feedback NCO advances by 2W for each ADC sample taken from the
        FIFO.
-     - bench ``workload`` (identity PA, bins near zero); feedback unit test
+     - bench ``workload`` (identity PA at 540 kHz, bin means near zero);
+       feedback unit test
    * - R3
      - Magnitude 65,450 gives k = 511 and k+1 wrapped to entry 0, so peaks
        interpolated toward the zero-amplitude entry; filter overshoot could
@@ -40,7 +42,9 @@ and the RTL.
      - serious
      - Magnitude clamped to 0..65,535 after the filter; the second entry is
        min(k+1, 511), in the model too.
-     - precorrector and filter unit tests
+     - precorrector and filter unit tests; the chip's inputs cannot reach
+       magnitude 65,408 (full-scale I and Q give 46,341 plus filter
+       overshoot), so no bench run can
    * - R4
      - With crystals 100 ppm apart and a fixed step, the link FIFO gains or
        loses 20 samples a second and slips within 0.2 s.
@@ -56,8 +60,8 @@ and the RTL.
      - 12-bit count saturating at 4,095, 26-bit sums, 14-bit error clamp;
        ``u_bins`` cleared after reset and BIST; minimum count at least 1;
        estimator and envelope output wait for their delay memory.
-     - estimator unit test (saturation); gate-level runs from random and
-       all-ones memories
+     - bench ``update`` (count saturates at 4,095); estimator unit test;
+       gate-level runs from random and all-ones memories
    * - R6
      - BIST started while transmitting collides with precorrector reads and
        capture writes, and March words reach the outputs as gains.
@@ -73,7 +77,7 @@ and the RTL.
      - serious
      - Frame logic reset by ``rst_n`` or ``spi_cs_n`` high; request toggle
        and held words under ``rst_n`` only.
-     - bench ``spi_edges``; SPI unit test
+     - bench ``spi_edges`` and ``chip_reset``; SPI unit test
    * - R8
      - A link soft reset reset only the FIFO's write side, so the reader saw
        nine words and stale data; the ADC FIFO had the same fault.
@@ -115,8 +119,7 @@ and the RTL.
        with x[n].
      - minor
      - Reads before the write; the newest sample is kept in a register.
-     - envelope delay unit test at delays 0, 0 + fraction, 255, 255 +
-       fraction
+     - bench ``exact`` (delays 0, 0.5, 255, 255.5); envelope delay unit test
    * - R14
      - ``old - mu * mean`` on a multiplicative gain makes low bins converge
        about 500 times slower than top bins.
@@ -136,7 +139,8 @@ and the RTL.
      - serious
      - A low-pass FIR on I and Q between the CIC and the polar converter
        rejects the image for every medium-wave carrier.
-     - feedback unit test at 540 kHz, 1 MHz and 1.6 MHz
+     - bench ``workload`` (540 kHz); feedback unit test at 540 kHz, 1 MHz
+       and 1.6 MHz
    * - S2
      - Bins covered 128k to 128k+127 while entry k applies at 128k, so each
        bin's error depended on two entries and the table converged to a
@@ -144,18 +148,19 @@ and the RTL.
      - serious
      - Bins centred on entries: bin = min((magnitude + 64) >> 7, 511),
        divided by that entry's magnitude (32 for bin 0).
-     - estimator unit test and model convergence run
+     - bench ``update`` (a magnitude 100 above entry 156 lands in bin 157,
+       exact update of bin 0); estimator unit test and model convergence run
    * - S3
      - After an update the old table stays active until the swap, the bins
        keep learning the old error, and the next update applies it again.
      - serious
      - Every swap clears the bins and the result register without
        write-back; accumulation resumes after the loop delay.
-     - estimator unit test; bench ``update``
+     - bench ``update`` (swap clears a busy bin); estimator unit test
    * - S4
      - A swap during an update or fill puts unwritten entries on the air and
        reverses the engine's roles partway.
      - serious
      - A swap request is held until the update or fill ends, then applied
        at the next slot boundary.
-     - precorrector unit test; bench ``update``
+     - bench ``update`` (swap held during the walk); precorrector unit test

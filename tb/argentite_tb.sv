@@ -1776,6 +1776,9 @@ module argentite_tb;
     longint envelope_offset;
     longint rf_offset;
     logic [13:0] delay;
+    longint unsigned restart_index;
+    longint first_code;
+    int model_first;
 
     power_on();
     write(RAMP_STEP, 32'h80);
@@ -1801,6 +1804,36 @@ module argentite_tb;
     end
     if (rf_offset >= 0)
       check(align_rf(2048) == rf_offset, "RF drive still follows the model");
+
+    // The histories are cleared only by the stopped slots before a start,
+    // so after rst_n mid-traffic the stream must follow the model again
+    // from its first sample.
+    note("stream again after rst_n mid-traffic");
+    link.enabled = 1'b0;
+    microseconds(1.0);
+    rst_n = 1'b0;
+    #(200ns);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    cycles(600);
+    restart_index = env_count;
+    write(RAMP_STEP, 32'h80);
+    start_stream(RUN | CORRECT);
+    microseconds(130.0);
+    first_code = -1;
+    for (longint unsigned index = restart_index; index < env_count && first_code < 0; index++)
+      if (env_at(index) !== 12'd0)
+        first_code = longint'(index);
+    model_first = 0;
+    while (model_first < STREAM_SLOTS - 1 && expected_code(model_first, 14'h0) == 0)
+      model_first++;
+    check(first_code >= 0, "envelope present after the restart");
+    if (first_code >= 0)
+      check(envelope_mismatches(int'(env_count - longint'(restart_index)), first_code - model_first, 14'h0) == 0,
+            $sformatf("%0d of %0d envelope codes after rst_n differ from the model from its first sample",
+                      envelope_mismatches(int'(env_count - longint'(restart_index)), first_code - model_first, 14'h0),
+                      env_count - restart_index));
+    check(align_rf(2048) >= 0, "RF drive follows the model after rst_n");
   endtask
 
   // both capture buffers against the model and the ADC's own record
@@ -1815,7 +1848,9 @@ module argentite_tb;
     write(RAMP_STEP, 32'h80);
     write(CARRIER_W, 32'h0);
     write(IRQ_ENABLE, 32'h1 << CAPTURE_DONE);
+    // a counting converter 0.5% slow leaves the ADC FIFO empty now and then
     pa.mode = 1;
+    pa.own_period = 20.1ns;
     start_stream(RUN | CORRECT);
     microseconds(100.0);
 
@@ -1851,9 +1886,37 @@ module argentite_tb;
       write(STATUS, 32'h1 << CAPTURE_DONE);
     end
 
+    // The converter's clock stops twice during a raw capture, one sample
+    // apart, so that the ADC FIFO runs empty after an odd and an even count.
+    // The words around the stops must still be consecutive samples.
+    note("raw capture with the converter clock stopped");
+    write(STATUS, 32'h3FF);
+    write(CAPTURE, 32'h00000103);
+    microseconds(5.0);
+    pa.own_hold = 1'b1;
+    microseconds(1.0);
+    pa.run_samples(1);
+    microseconds(1.0);
+    pa.own_hold = 1'b0;
+    wait_status(CAPTURE_DONE, 1'b1, 150.0, "raw capture with the converter stopped");
+    for (int k = 0; k < 16; k++)
+      read(CAPFB_BASE + 16'(67 * k), feedback[k]);
+    for (int k = 1; k < 16; k++)
+      check(feedback[k] == raw_word(feedback[0][13:0] + 14'(67 * k)),
+            $sformatf("raw capture word %0d is 0x%08h after 0x%08h across the stops", 67 * k, feedback[k], feedback[0]));
+    expect_read(STATUS, 32'h1 << ADC_OVERFLOW, 32'h0, "no ADC FIFO overflow with the converter stopped");
+
     // no source on either side: done at once
     write(CAPTURE, 32'h00000133);
     expect_read(CAPTURE, 32'h30033, 32'h20033, "capture with no source is done at once");
+
+    // a converter faster than the feedback path fills the ADC FIFO
+    note("converter at 52.6 MS/s");
+    write(STATUS, 32'h3FF);
+    expect_read(STATUS, 32'h1 << ADC_OVERFLOW, 32'h0, "no ADC FIFO overflow at 49.75 MS/s");
+    pa.own_period = 19.0ns;
+    microseconds(10.0);
+    expect_read(STATUS, 32'h1 << ADC_OVERFLOW, 32'h1 << ADC_OVERFLOW, "ADC FIFO overflow at 52.6 MS/s");
   endtask
 
   // raw ADC capture word: overrange clear, sample bit 13 copied upward

@@ -132,8 +132,45 @@ module pa_adc_model (
     return time_log[index % LOG_SIZE];
   endfunction
 
-  // sample on the sample clock, present after the data clock edge
-  always @(posedge adc_sclk) begin
+  // A converter on a clock of its own runs asynchronous to adc_sclk, at a
+  // rate that can differ from 50 MS/s, so that the ADC FIFO runs empty or
+  // fills at times that no sample clock edge lines up with.
+  realtime own_period = 0ns;
+  logic    own_clock = 1'b0;
+  bit      own_hold = 1'b0;
+
+  always begin
+    wait (own_period > 0.0);
+    #(own_period / 2.0);
+    if (!own_hold)
+      own_clock = ~own_clock;
+  end
+
+  // let a held converter clock run for a number of samples, then hold it
+  task automatic run_samples(input int count);
+    own_hold = 1'b0;
+    repeat (count) @(posedge own_clock);
+    own_hold = 1'b1;
+  endtask
+
+  always @(posedge adc_sclk)
+    if (own_period == 0.0)
+      convert();
+
+  always @(negedge adc_sclk)
+    if (own_period == 0.0)
+      adc_dclk <= #(dclk_delay) 1'b0;
+
+  always @(posedge own_clock)
+    if (own_period > 0.0)
+      convert();
+
+  always @(negedge own_clock)
+    if (own_period > 0.0)
+      adc_dclk <= #(dclk_delay) 1'b0;
+
+  // sample, then present after the data clock edge
+  task automatic convert();
     if (mode == 1) begin
       next_code = counter;
       next_ovr = 1'b0;
@@ -147,9 +184,6 @@ module pa_adc_model (
     sample_log[samples % LOG_SIZE] = next_code;
     time_log[samples % LOG_SIZE] = $realtime;
     samples++;
-  end
-
-  always @(negedge adc_sclk)
-    adc_dclk <= #(dclk_delay) 1'b0;
+  endtask
 
 endmodule

@@ -1,0 +1,67 @@
+# Project checks: four-state outputs, phase latency, scan shift
+
+TEST_BUILD := build/verify
+TEST_THREADS ?= 4
+
+# kit models for the cells and pads that the RTL and netlists instantiate
+KIT_MODELS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach macro,$(MACROS),-v $(KIT)/sg13g2_sram/verilog/$(macro).v) \
+  -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_MODELS := tb/spi_host.sv tb/link_source.sv tb/pa_adc_model.sv
+
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+
+.PHONY: tests xcheck xcheck-rtl xcheck-synth test-xcheck latency latency-rtl latency-synth \
+  test-latency scan test-scan
+
+tests: xcheck test-xcheck latency test-latency scan test-scan
+
+xcheck latency scan test-xcheck test-latency test-scan xcheck-rtl xcheck-synth latency-rtl \
+  latency-synth: THREADS = $(TEST_THREADS)
+
+# $(1): log, $(2): what ran; passes on a last line of PASS
+define expect_pass
+	@grep -E '^(xcheck|latency|scan):' $(1) || true
+	@tail -n 3 $(1) | grep -qx PASS && echo "$(2): PASS" || { tail -n 20 $(1); echo "$(2): FAIL"; exit 1; }
+endef
+
+# $(1): log, $(2): what ran; passes when the check failed on its bad input
+define expect_fail
+	@grep -E '^(xcheck|latency|scan):' $(1) || true
+	@tail -n 3 $(1) | grep -qx FAIL && echo "$(2): FAIL as it must, PASS" || { tail -n 20 $(1); echo "$(2): did not fail, FAIL"; exit 1; }
+endef
+
+# four-state outputs after reset
+XCHECK_DIR := $(TEST_BUILD)/xcheck
+
+$(XCHECK_DIR)/rtl.f: design.json FORCE
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(RTL_FILES) $(KIT_MODELS) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv > $@
+
+$(XCHECK_DIR)/synth.f: FORCE
+	@mkdir -p $(XCHECK_DIR)
+	@test -s $(SYNTH_NETLIST) || { echo "xcheck: no synthesized netlist at $(SYNTH_NETLIST)"; exit 1; }
+	@printf '%s\n' $(SYNTH_NETLIST) $(KIT_MODELS) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv > $@
+
+xcheck-rtl: $(XCHECK_DIR)/rtl.f
+	@echo "xcheck: RTL"
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL) > $(XCHECK_DIR)/rtl.log 2>&1 || true
+	$(call expect_pass,$(XCHECK_DIR)/rtl.log,xcheck RTL)
+
+xcheck-synth: $(XCHECK_DIR)/synth.f
+	@echo "xcheck: synthesized netlist"
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/synth.log 2>&1 || true
+	$(call expect_pass,$(XCHECK_DIR)/synth.log,xcheck synthesized netlist)
+
+xcheck: xcheck-rtl xcheck-synth
+
+# the check must fail when reset never acts
+test-xcheck: $(XCHECK_DIR)/rtl.f
+	@echo "xcheck: bad case tests/cases/xcheck/no_reset.args"
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(shell cat tests/cases/xcheck/no_reset.args)) \
+	  > $(XCHECK_DIR)/no_reset.log 2>&1 || true
+	$(call expect_fail,$(XCHECK_DIR)/no_reset.log,xcheck without reset)

@@ -65,3 +65,39 @@ test-xcheck: $(XCHECK_DIR)/rtl.f
 	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(shell cat tests/cases/xcheck/no_reset.args)) \
 	  > $(XCHECK_DIR)/no_reset.log 2>&1 || true
 	$(call expect_fail,$(XCHECK_DIR)/no_reset.log,xcheck without reset)
+
+# phase latency of the whole chip, probed at its registers
+LATENCY_DIR := $(TEST_BUILD)/latency
+
+# $(1): name, $(2): design sources, $(3): probe source (rtl or a netlist)
+define latency_list
+$(LATENCY_DIR)/$(1)/files.f: FORCE
+	@mkdir -p $(LATENCY_DIR)/$(1)
+	@python3 tests/latency/probes.py $(3) $(LATENCY_DIR)/$(1)/probes.svh
+	@printf '%s\n' $(2) $(KIT_MODELS) tb/spi_host.sv tb/link_source.sv tests/latency/chip_latency_tb.sv \
+	  +incdir+$(LATENCY_DIR)/$(1) > $$@
+endef
+
+$(eval $(call latency_list,rtl,$(RTL_FILES),rtl))
+$(eval $(call latency_list,synth,$(SYNTH_NETLIST),$(SYNTH_NETLIST)))
+
+latency-rtl: $(LATENCY_DIR)/rtl/files.f
+	@echo "latency: chip RTL"
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL) > $(LATENCY_DIR)/rtl.log 2>&1 || true
+	$(call expect_pass,$(LATENCY_DIR)/rtl.log,latency RTL)
+
+latency-synth: $(LATENCY_DIR)/synth/files.f
+	@echo "latency: synthesized netlist"
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/synth.log 2>&1 || true
+	$(call expect_pass,$(LATENCY_DIR)/synth.log,latency synthesized netlist)
+
+# the two units alone, as before, and the whole chip
+latency: latency-rtl latency-synth
+	@tests/latency/run_phase_latency.sh
+
+# the test must fail with two registers after the RF probe
+test-latency: $(LATENCY_DIR)/rtl/files.f
+	@echo "latency: bad case tests/cases/latency/late_rf.args"
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(shell cat tests/cases/latency/late_rf.args)) \
+	  > $(LATENCY_DIR)/late_rf.log 2>&1 || true
+	$(call expect_fail,$(LATENCY_DIR)/late_rf.log,latency with two late registers)

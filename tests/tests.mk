@@ -101,3 +101,41 @@ test-latency: $(LATENCY_DIR)/rtl/files.f
 	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(shell cat tests/cases/latency/late_rf.args)) \
 	  > $(LATENCY_DIR)/late_rf.log 2>&1 || true
 	$(call expect_fail,$(LATENCY_DIR)/late_rf.log,latency with two late registers)
+
+# scan shift through every chain of the final netlist, else the placed one
+SCAN_DIR := $(TEST_BUILD)/scan
+SCAN_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
+
+# chain lengths from the netlist, held to the stitching step's record
+$(SCAN_DIR)/chains.args: FORCE
+	@mkdir -p $(SCAN_DIR)
+	@test -s $(SCAN_NETLIST) || { echo "scan: no placed or final netlist"; exit 1; }
+	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(BUILD)/place/place.log > $(SCAN_DIR)/chains.log \
+	  || { cat $(SCAN_DIR)/chains.log; echo "scan: FAIL"; exit 1; }
+	@grep -v '^+' $(SCAN_DIR)/chains.log
+	@tail -n 1 $(SCAN_DIR)/chains.log > $@
+
+# $(1): list file, $(2): netlist
+scan_list = printf '%s\n' $(2) $(KIT_MODELS) tests/scan/physical_cells.v tests/scan/scan_tb.sv > $(1)
+
+scan: $(SCAN_DIR)/chains.args
+	@echo "scan: shift simulation of $(SCAN_NETLIST)"
+	@$(call scan_list,$(SCAN_DIR)/netlist.f,$(SCAN_NETLIST))
+	@$(call SIM_RUN,$(SCAN_DIR)/netlist.f,scan_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS) $$(cat $<)) \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || true
+	$(call expect_pass,$(SCAN_DIR)/netlist.log,scan shift)
+
+# the shift must fail on each damaged copy
+test-scan: $(SCAN_DIR)/chains.args
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  echo "scan: bad case $$case"; \
+	  python3 tests/scan/damage.py $$case $(SCAN_NETLIST) $(SCAN_DIR)/$$name.v || exit 1; \
+	  $(call scan_list,$(SCAN_DIR)/$$name.f,$(SCAN_DIR)/$$name.v); \
+	  $(call SIM_RUN,$(SCAN_DIR)/$$name.f,scan_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS) $$(cat $<)) \
+	    > $(SCAN_DIR)/$$name.log 2>&1; \
+	  grep -E '^scan: (chain|envdac)' $(SCAN_DIR)/$$name.log; \
+	  tail -n 3 $(SCAN_DIR)/$$name.log | grep -qx FAIL \
+	    && echo "scan $$name: FAIL as it must, PASS" || { echo "scan $$name: did not fail, FAIL"; exit 1; }; \
+	done

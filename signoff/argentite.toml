@@ -59,3 +59,58 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pa_fault", "tx_mute"]
+to = ["u_core.u_output_control.u_pin_sync.meta"]
+reason = "mute and fault pins are asynchronous to the core and pass a two-flop synchronizer before output control reads them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.wr_gray", "u_core.u_link_fifo.rd_gray", "u_core.u_adc_fifo.wr_gray", "u_core.u_adc_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code change one bit per push or pop and cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.req_toggle", "u_core.u_reg_file.ack_toggle"]
+reason = "SPI request and acknowledge toggles change once per access and cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.overflow", "u_core.u_adc_capture.overflow"]
+reason = "sticky overflow levels stay set until their domain's reset and cross through two-flop synchronizers into the status register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+to = ["u_core.u_reg_file.held_write", "u_core.u_reg_file.held_addr", "u_core.u_reg_file.data_word"]
+reason = "SPI command, address and write word are held from before the request toggle changes until the next frame, and the core takes them on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.data_word"]
+to = ["u_core.u_spi_slave.shift"]
+reason = "the read word is held from before the acknowledge toggle changes, and the SPI side loads it only once its synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.g_word[*].word_q", "u_core.u_adc_fifo.g_word[*].word_q"]
+reason = "FIFO words are written before the Gray write pointer that shows them, and are read only while the synchronized pointer does"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI domain has no reset synchronizer because spi_sclk runs only inside frames and the frame logic is also held by spi_cs_n high, so rst_n is released while spi_sclk is idle when the host keeps to the frame protocol; a frame that rst_n releases midway writes nothing (bench run spi_edges)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the reset pin reaches every domain through its own reset synchronizer, asserted at once and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reg_file.cfg_link_reset", "u_core.u_reg_file.cfg_fb_reset"]
+reason = "link and feedback soft reset levels from the register map enter the reset synchronizers of their domains, like the reset pin"

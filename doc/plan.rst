@@ -373,5 +373,6 @@ it is fixed at RTL freeze from the placed cell area.
    :glob:
 
    interface
+   integration
    design_review
    units/*

@@ -1779,6 +1779,8 @@ module argentite_tb;
     longint unsigned restart_index;
     longint first_code;
     int model_first;
+    int low;
+    int high;
 
     power_on();
     write(RAMP_STEP, 32'h80);
@@ -1834,6 +1836,18 @@ module argentite_tb;
                       envelope_mismatches(int'(env_count - longint'(restart_index)), first_code - model_first, 14'h0),
                       env_count - restart_index));
     check(align_rf(2048) >= 0, "RF drive follows the model after rst_n");
+
+    // full-scale baseband at a gain near 2 clamps the envelope at its top code
+    note("full scale with a gain above unity");
+    fill_shadow();
+    for (int entry = 360; entry <= 364; entry++)
+      write(SHADOW_BASE + 16'(entry), 32'hFFFF0000);
+    swap_tables();
+    start_link_constant(32767, 32767);
+    microseconds(link_latency_us + 60.0);
+    envelope_range(64, low, high);
+    check(low == 4095 && high == 4095, $sformatf("envelope codes %0d to %0d at full scale and gain 0xFFFF, expected 4095",
+                                                 low, high));
   endtask
 
   // both capture buffers against the model and the ADC's own record

@@ -27,11 +27,11 @@ switch $step {
     puts "handoff: abstract LEF"
     write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
 
-    # Leave the core's filler cells and the bond pads out of the logical
-    # netlist. Neither has a logic function, the fillers number some
-    # 400,000, and the bond pads have no model in the kit.
+    # Leave the fillers, corner cells and bond pads out of the logical
+    # netlist. None has a logic function or a timing view, and the core
+    # fillers alone number some 400,000.
     puts "handoff: netlists"
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 bondpad_70x70} $handoff/$top.v
+    write_verilog -remove_cells {sg13g2_fill_* sg13g2_Filler* sg13g2_Corner bondpad_70x70} $handoff/$top.v
     write_verilog -include_pwr_gnd $handoff/${top}_power.v
   }
 

@@ -36,9 +36,9 @@ switch $step {
   }
 
   parasitics {
-    # This step runs in openroad, not the router's own tool, because only
-    # openroad has adjust_rc. openroad cannot read that tool's database,
-    # so it reads the final DEF, which was written before extraction.
+    # Run this step in plain openroad, because the layout tool lacks
+    # adjust_rc. openroad cannot read the layout tool's database, so it
+    # reads the final DEF instead.
     set corner $::env(CORNER)
     lassign [lrange $corners($corner) 3 5] resistance coupling ground
     read_views

@@ -8,6 +8,24 @@ synth = "build/flow/synth/argentite_chip.v"
 def = "build/flow/final/argentite_chip.def"
 gds = "build/flow/final/argentite_chip.gds"
 
+# Each rail is fed where a core supply pad meets its strap from the core
+# ring: on TopMetal2 for VDD, and on TopMetal2 (east and west) or TopMetal1
+# (north and south) for VSS.
+[power]
+sources.VDD = [["TopMetal2", 862.0, 2316.25], ["TopMetal2", 1153.0, 2316.25], ["TopMetal2", 1929.0, 2316.25],
+  ["TopMetal2", 377.0, 300.75], ["TopMetal2", 300.75, 1850.68]]
+sources.VSS = [["TopMetal1", 959.0, 2307.0], ["TopMetal1", 1258.0, 2307.0], ["TopMetal2", 2307.0, 2226.655],
+  ["TopMetal1", 474.0, 310.0], ["TopMetal2", 310.0, 1741.655]]
+
+# The kit's cell views with the pad cells and bond pads added, which a
+# routed DEF of a padded chip needs beside the cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -34,6 +52,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The 30 mA output pads drive the board's 8 pF, above the 2.6 pF and 1.2 ns
+# that their Liberty states, while their delay tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_rfdac_*/pad", "u_pad_envdac_*/pad", "u_pad_adc_sclk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "outside pins of the output pads into the board load of 8 pF, within the range of the pads' delay tables"
 
 # scan is stitched by the flow after global placement
 [[inserted]]
@@ -114,3 +138,19 @@ reason = "the reset pin reaches every domain through its own reset synchronizer,
 scheme = "reset"
 from = ["u_core.u_reg_file.cfg_link_reset", "u_core.u_reg_file.cfg_fb_reset"]
 reason = "link and feedback soft reset levels from the register map enter the reset synchronizers of their domains, like the reset pin"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text = ["default: begin"]
+reason = "the six states use codes 0 to 5 of three bits, and no input leads to codes 6 or 7"
+
+[[coverage.exclude]]
+module = "update_engine"
+text = ["default: begin"]
+reason = "the fourteen states use codes 0 to 13 of four bits, and no input leads to codes 14 or 15"
+
+[[coverage.exclude]]
+module = "mbist_collar"
+text = ["end else if (mismatch) begin"]
+reason = "a mismatch needs a faulty memory, and the simulation models of the macros have no faults; the unit bench tests/units/mbist_tb.sv injects them"

@@ -651,6 +651,13 @@ module argentite_tb;
     check(seen == '0, "write frame drives miso");
     expect_read(CARRIER_W, '1, 32'h55555555, "64-bit write frame");
 
+    // bits after the 64th are ignored
+    host.frame({8'h02, CARRIER_W, 32'h12121212, 8'h00}, 72, seen);
+    expect_read(CARRIER_W, '1, 32'h12121212, "72-bit write frame");
+    host.frame({8'h03, ID, 40'h0}, 72, seen);
+    check(seen[31:0] === ID_VALUE, $sformatf("72-bit read frame gave 0x%08h", seen[31:0]));
+    write(CARRIER_W, 32'h55555555);
+
     // back-to-back reads at the minimum gap
     host.cs_gap = 100ns;
     for (int k = 0; k < 4; k++)
@@ -1238,6 +1245,21 @@ module argentite_tb;
     wait_status(UPDATE_DONE, 1'b1, 500.0, "walk after a clear");
     write(STATUS, 32'h1 << UPDATE_DONE);
     expect_read(SHADOW_BASE + 16'(hot_bin), '1, active_hot, "walk after a clear copies the hot entry");
+
+    // window accesses during a fill: the fill waits for each
+    note("table window during a fill");
+    write(UPDATE, 32'h2);
+    read(SHADOW_BASE + 16'd300, data);
+    write(SHADOW_BASE + 16'd20, 32'h55556666);
+    write(SHADOW_BASE + 16'd500, 32'h77778888);
+    wait_status(UPDATE_DONE, 1'b1, 100.0, "fill with window traffic");
+    write(STATUS, 32'h1 << UPDATE_DONE);
+    check(data === UNITY_ENTRY, $sformatf("entry 300, unity before and after the fill, read 0x%08h during it", data));
+    expect_read(SHADOW_BASE + 16'd300, '1, UNITY_ENTRY, "entry 300 after a fill with window traffic");
+    expect_read(SHADOW_BASE + 16'd20, '1, 32'h55556666, "entry written after the fill passed it is kept");
+    read(SHADOW_BASE + 16'd500, data);
+    check(data === UNITY_ENTRY || data === 32'h77778888,
+          $sformatf("entry 500 written during the fill reads 0x%08h", data));
 
     // writes to read-only windows are refused
     note("refused writes");

@@ -31,10 +31,12 @@ module spi_host (
                        input realtime cs_rise = -1.0);
     seen = '0;
     cs_n = 1'b0;
+    // bits after the 64th are driven high
     for (int k = 0; k < bit_count; k++) begin
-      mosi = bits[63 - k];
+      mosi = (k < 64) ? bits[63 - k] : 1'b1;
       #(half_period);
-      seen[63 - k] = miso;
+      if (k < 64)
+        seen[63 - k] = miso;
       if (k < 32 && miso !== 1'b0)
         miso_errors++;
       sclk = 1'b1;

@@ -72,6 +72,56 @@ source flow/rfdac.tcl
 # Cut the rows under the macros and their halos, and block the halos too:
 # the row cutter was seen to leave a row whole across a halo.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Split by hand the rows that the cutter left whole: their Metal1 rails
+# would run across the macros and short to the macros' own Metal1.
+set halo_boxes {}
+foreach unit [array names macro] {
+  set box [$macro($unit) getBBox]
+  set margin [expr {int($halo * $dbu)}]
+  lappend halo_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set split 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set pieces [list [list [$row_box xMin] [$row_box xMax]]]
+  foreach box $halo_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y1 >= [$row_box yMax] || $y2 <= [$row_box yMin]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece start end
+      if {$x2 <= $start || $x1 >= $end} {
+        lappend kept $piece
+        continue
+      }
+      if {$x1 > $start} {
+        lappend kept [list $start [expr {$start + ($x1 - $start) / $site_width * $site_width}]]
+      }
+      if {$x2 < $end} {
+        lappend kept [list [expr {$start + ($x2 - $start + $site_width - 1) / $site_width * $site_width}] $end]
+      }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$row_box xMin] [$row_box xMax]]} continue
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$row_box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece start end
+    set sites [expr {($end - $start) / $site_width}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_part[incr index] $site $start $y $orient HORIZONTAL $sites $site_width
+  }
+  incr split
+}
+puts "floorplan: $split rows split at macros by hand"
 foreach unit [array names macro] {
   set box [$macro($unit) getBBox]
   create_blockage -region [list \
@@ -80,6 +130,16 @@ foreach unit [array names macro] {
     [expr {min([$box xMax] / double($dbu) + $halo, $core_x + $core_width)}] \
     [expr {min([$box yMax] / double($dbu) + $halo, $core_y + $core_height)}]]
 }
+
+# Limit the cell density at the lower west corner of the table column.
+# The table buses turn north there beside the register file's read
+# multiplexers, which the placer packs into the corner, and global
+# routing overflowed on the Metal2 and Metal4 tracks round it.
+set corner [$macro(u_table1) getBBox]
+set corner_x [expr {[$corner xMin] / double($dbu) - $halo}]
+set corner_y [expr {[$corner yMin] / double($dbu)}]
+create_blockage -region [list [expr {$corner_x - 100}] [expr {$corner_y - 80}] $corner_x [expr {$corner_y + 60}]] \
+  -max_density 45
 
 source flow/scan_swap.tcl
 source flow/grid.tcl

@@ -43,6 +43,7 @@ set core_height [expr {double([$core dy]) / $dbu}]
 set pin_gap 100.0
 set capture_pin_gap 140.0
 set table_channel 140.0
+set table_east_channel 40.0
 
 # capture buffers along the south edge, pins up toward the ADC FIFO
 set capture_y $edge_strip
@@ -54,7 +55,10 @@ put_macro u_capref [expr {$core_width - $east_strip - [macro_width u_capref]}] $
 # the capture unit and the BIST buses all pass there.
 set bins_row_y [expr {$capture_y + [macro_height u_capfb] + $capture_pin_gap}]
 put_macro u_refdelay $edge_strip $bins_row_y MX
-set bins_x [expr {$edge_strip + [macro_width u_refdelay] + 2 * $halo + 40.0}]
+# The channel between them carries the capture, FIFO and BIST nets north
+# across a row that Metal5 alone crosses, so it is wider than the least.
+set bins_channel 100.0
+set bins_x [expr {$edge_strip + [macro_width u_refdelay] + 2 * $halo + $bins_channel}]
 put_macro u_bins $bins_x $bins_row_y MX
 
 # envelope delay on the west side, pins up toward the envelope output
@@ -63,7 +67,10 @@ put_macro u_envdelay $edge_strip $envelope_y MX
 
 # Tables on the east side: table1 (MX) below and table0 (R0) above a
 # shared channel that holds the precorrector, both pin edges facing it.
-set table_x [expr {$core_width - $east_strip - [macro_width u_table1]}]
+# The east strip holds the RF DAC rows, so the tables stand a channel
+# west of it: the precorrector's phase and the table buses reach the RF
+# synthesizer below them that way as well as round their west side.
+set table_x [expr {$core_width - $east_strip - $table_east_channel - [macro_width u_table1]}]
 set table1_y [expr {$bins_row_y + [macro_height u_bins] + 2 * $pin_gap}]
 put_macro u_table1 $table_x $table1_y MX
 set table0_y [expr {$table1_y + [macro_height u_table1] + $table_channel}]

@@ -96,3 +96,29 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
 remove_io_rows
+
+# Move the signal ports from TopMetal2 to Metal5 of their bond pads. The
+# bond pad carries its pin from Metal2 to TopMetal2, and signals keep to
+# Metal5 and below; the supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $boxes]} continue
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus FIRM
+    incr moved
+  }
+}
+puts "pads: $moved signal ports moved to Metal5 of their bond pads"

@@ -10,52 +10,93 @@ set db [ord::get_db]
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5
 
-# The RF DAC registers and the forwarded clock's buffer hang on one leaf of
-# their own, so that the data and rfdac_clk leave the same edge. Give the
-# leaf its buffer in the east strip and build no tree below it.
+# The RF DAC registers and the forwarded clock's buffer hang on a trunk of
+# their own in the east strip, and no tree is built below it. The kit
+# allows a fanout of 8, so the trunk drives two leaves of seven registers,
+# the south and the north half of the bank, and the clock buffer itself.
+# The clock thus leaves one leaf buffer ahead of the data, which the data
+# window of the bank needs at the fast corner.
 set root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
-set leaf_net [odb::dbNet_create $block rfdac_clock_leaf]
-set leaf_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] u_rfdac_clock_leaf]
-[$leaf_buffer findITerm A] connect $root
-[$leaf_buffer findITerm X] connect $leaf_net
-set sum_x 0
-set sum_y 0
+set registers {}
+set clock_buffer ""
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch]} continue
-  set pin [expr {[string match *u_rfdac_clk_buffer [$inst getName]] ? "A" : "CLK"}]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] ne $root} continue
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $leaf_net
-  $inst setDoNotTouch 1
-  lassign [$inst getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-  lappend leaf_sinks [$inst getName]
-}
-if {[llength $leaf_sinks] != 15} {
-  error "cts: the RF DAC leaf has [llength $leaf_sinks] sinks, not 14 registers and the clock buffer"
-}
-$leaf_buffer setLocation [expr {$sum_x / 15}] [expr {$sum_y / 15}]
-$leaf_buffer setPlacementStatus PLACED
-foreach region [$block getRegions] {
-  if {[$region getName] eq "rfdac_strip"} {
-    [lindex [$region getGroups] 0] addInst $leaf_buffer
+  if {[string match *u_rfdac_clk_buffer [$inst getName]]} {
+    if {[[$inst findITerm A] getNet] eq $root} {
+      set clock_buffer $inst
+    }
+    continue
   }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $root} continue
+  lassign [$inst getLocation] x y
+  lappend registers [list $y $inst]
 }
-$leaf_buffer setDoNotTouch 1
-set_dont_touch rfdac_clock_leaf
+if {[llength $registers] != 14 || $clock_buffer eq ""} {
+  error "cts: the RF DAC bank has [llength $registers] registers on the root, not 14 and the clock buffer"
+}
+
+# move a kept pin onto a net of the bank's clock
+proc hang {inst pin net} {
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch 1
+}
+
+# place a buffer of the bank in the east strip's fence
+proc fence {inst x y} {
+  global block
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "rfdac_strip"} {
+      [lindex [$region getGroups] 0] addInst $inst
+    }
+  }
+  $inst setDoNotTouch 1
+}
+
+set trunk_net [odb::dbNet_create $block rfdac_clock_trunk]
+set trunk [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] u_rfdac_clock_trunk]
+[$trunk findITerm A] connect $root
+[$trunk findITerm X] connect $trunk_net
+hang $clock_buffer A $trunk_net
+lassign [$clock_buffer getLocation] trunk_x trunk_y
+fence $trunk $trunk_x $trunk_y
+
+set registers [lsort -integer -index 0 $registers]
+set leaf_nets [list $trunk_net]
+foreach half {south north} part [list [lrange $registers 0 6] [lrange $registers 7 end]] {
+  set leaf_net [odb::dbNet_create $block rfdac_clock_leaf_$half]
+  set leaf_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] u_rfdac_clock_leaf_$half]
+  [$leaf_buffer findITerm A] connect $trunk_net
+  [$leaf_buffer findITerm X] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $part {
+    set inst [lindex $entry 1]
+    hang $inst CLK $leaf_net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  fence $leaf_buffer [expr {$sum_x / 7}] [expr {$sum_y / 7}]
+  set_dont_touch rfdac_clock_leaf_$half
+  lappend leaf_nets $leaf_net
+}
+set_dont_touch rfdac_clock_trunk
 detailed_placement
 
 # Clock cells drive at most 8 pins, the kit's fanout limit.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -apply_ndr none
 
-# the leaf must still hold its 15 sinks alone
-set sinks [llength [$leaf_net getITerms]]
-if {$sinks != 16} {
-  error "cts: the RF DAC leaf net has [expr {$sinks - 1}] loads after the tree, not 15"
+# the trunk and the leaves must still hold their 3, 7 and 7 loads alone
+set held [lmap net $leaf_nets { expr {[llength [$net getITerms]] - 1} }]
+if {$held ne {3 7 7}} {
+  error "cts: the RF DAC trunk and leaves have $held loads after the tree, not 3 7 7"
 }
 
 # time behind the tree: port budgets now follow its mean arrival

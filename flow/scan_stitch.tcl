@@ -17,35 +17,70 @@ proc pad_net {pad pin name} {
 
 # net on a flop's output, made if nothing reads it yet
 proc output_net {inst} {
-  global block
+  global block db
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$inst getName]_scan]
     $iterm connect $net
+    return $net
+  }
+
+  # A clock divider's register drives a clock, whose net repair leaves
+  # alone, so its scan link could get no hold buffer. Tap it through a
+  # buffer of its own.
+  foreach load [$net getITerms] {
+    if {[string match *u_clk_*_buffer [[$load getInst] getName]] || [string match *u_adc_sclk_buffer [[$load getInst] getName]]} {
+      set tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] [$inst getName]_scan_tap]
+      set tapped [odb::dbNet_create $block [$inst getName]_scan]
+      [$tap findITerm A] connect $net
+      [$tap findITerm X] connect $tapped
+      lassign [$inst getLocation] x y
+      $tap setLocation $x $y
+      $tap setPlacementStatus PLACED
+      puts "scan stitch: [$inst getName] drives a clock; its scan link is tapped through a buffer"
+      return $tapped
+    }
   }
   return $net
 }
 
-# collect the scan flops with their places
+# find the registers of the divided envelope clock behind its mux
+set envelope_clock ""
+foreach inst [$block getInsts] {
+  if {[string match *u_clk_env_mux* [$inst getName]] && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    set envelope_clock [[$inst findITerm X] getNet]
+  }
+}
+if {$envelope_clock eq ""} {
+  error "scan stitch: no envelope clock mux found"
+}
+
+# collect the scan flops with their places, the envelope clock's apart
 set flops {}
+set envelope_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    if {[[$inst findITerm CLK] getNet] eq $envelope_clock} {
+      lappend envelope_flops [list $y $inst]
+    } else {
+      lappend flops [list $x $y $inst]
+    }
   }
 }
-set total [llength $flops]
-puts "scan stitch: $total scan flops in $chain_count chains"
+set total [expr {[llength $flops] + [llength $envelope_flops]}]
+puts "scan stitch: $total scan flops in $chain_count chains, [llength $envelope_flops] on the envelope clock"
 
 # Cut the core into columns of equal flop counts, and order each column
 # from south to north, snaking east and west in bands of 30 um.
 set band [expr {int(30 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set flops [lsort -integer -index 0 $flops]
+set skipped [llength $envelope_flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set first [expr {max($chain * $total / $chain_count - $skipped, 0)}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1 - $skipped}]
   set column {}
   foreach flop [lrange $flops $first $last] {
     lassign $flop x y inst
@@ -57,6 +92,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set column [lsort -integer -index 0 $column]
   lappend chains [lmap entry $column { lindex $entry 2 }]
 }
+
+# Start the west chain with the envelope clock's registers, which lie by
+# the envelope DAC pads. Its scan input is gated off in operation, so no
+# scan link then runs from the core clock into the divided clock, whose
+# later edge the Liberty view would check for hold on every scan input.
+set envelope_segment [lmap entry [lsort -integer -index 0 $envelope_flops] { lindex $entry 1 }]
+lset chains 0 [concat $envelope_segment [lindex $chains 0]]
 
 # A chain must not end on a synchronizer's first stage, whose output may
 # be metastable at capture: end it on the last flop that is none.

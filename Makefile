@@ -95,12 +95,84 @@ $(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl 
 $(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
 $(eval $(call stage,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl))
 $(eval $(call stage,route,$(BUILD)/cts/$(TOP).def flow/route.tcl))
+$(eval $(call stage,droute,$(BUILD)/route/$(TOP).def flow/droute.tcl))
+$(eval $(call stage,eco,$(BUILD)/droute/$(TOP).def flow/eco.tcl flow/hold.tcl))
+$(eval $(call stage,eco_shift_fast,$(BUILD)/eco/$(TOP).def flow/eco_shift_fast.tcl flow/hold.tcl constraints/shift.sdc))
+$(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_shift_slow.tcl flow/hold.tcl constraints/shift.sdc))
+$(eval $(call stage,final,$(BUILD)/eco_shift_slow/$(TOP).def flow/final.tcl))
+
+# GDS: cells, pads and macros streamed in, then seal ring and metal fill
+# in the top cell
+FINAL := $(BUILD)/final
+GDS := $(FINAL)/$(TOP).gds
+KLAYOUT ?= klayout
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(GDS): $(FINAL)/$(TOP).def flow/gds.py
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FINAL)/$(TOP).def -rd output=$(FINAL)/streamed.gds \
+	  > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
+	side=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) .*/\1/p' $(FINAL)/$(TOP).def); \
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$((side / 1000)) -rd height=$$((side / 1000)) \
+	  -rd input=$(FINAL)/streamed.gds -rd output=$(FINAL)/sealed.gds \
+	  > $(FINAL)/sealring.log 2>&1 || { tail -20 $(FINAL)/sealring.log; exit 1; }
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	  -rd output_file=$@ $(FINAL)/sealed.gds > $(FINAL)/fill.log 2>&1 || { tail -20 $(FINAL)/fill.log; exit 1; }
+	@test -s $@ || { echo "gds: no $@"; exit 1; }
+
+gds: $(GDS)
 
 # small picture of the placed design
 picture: $(BUILD)/place/$(TOP).def
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=runs/placed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+# timing of the final layout in each mode at each corner, one session each
+TIME_MODES := func shift bist
+timing: $(FINAL)/$(TOP).def scripts/time_corner.tcl
+	@mkdir -p $(BUILD)/time
+	@for corner in slow fast; do for mode in $(TIME_MODES); do \
+	  STAGE=time BUILD=$(BUILD) CORNER=$$corner MODE=$$mode TIMED_STAGE=final TREE_BUILT=1 \
+	    $(call PNR_RUN,scripts/time_corner.tcl,$(BUILD)/time/$$mode-$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/time/$$mode-$$corner.log; exit 1; }; \
+	  grep -E "^(worst|tns)" $(BUILD)/time/$$mode-$$corner.log | sed "s/^/timing: $$mode $$corner: /"; \
+	done; done
+
+# clock skew and insertion delay of the final layout, per clock, at each corner
+clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
+	@mkdir -p $(BUILD)/clock
+	@for corner in slow fast; do \
+	  STAGE=clock BUILD=$(BUILD) CORNER=$$corner TIMED_STAGE=final \
+	    $(call PNR_RUN,scripts/clock_report.tcl,$(BUILD)/clock/$$corner.log) > /dev/null 2>&1; \
+	  status=$$?; grep "clock report" $(BUILD)/clock/$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the report must fail on a design whose clocks have no tree
+test-clock-report: $(FINAL)/$(TOP).def
+	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_clock_report.sh
+
+# current density of the supply grid, from sign-off's IR check
+SIGNOFF_OUT := build/signoff/argentite
+current-density: $(FINAL)/$(TOP).def scripts/current_density.py
+	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL)/$(TOP).def \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+# the density check must fail on a grid that carries too much current
+test-current-density:
+	scripts/test_current_density.sh
+
+# Rebuild the chip to GDS, run the whole sign-off and then the project's
+# own checks on the layout; every one runs, and any failure fails.
+signoff: $(GDS)
+	@status=0; \
+	$(SIGNOFF) run signoff/argentite.toml || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory current-density || status=1; \
+	exit $$status
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place/$(TOP).def
@@ -140,4 +212,5 @@ east-strip:
 	$(PYTHON) flow/east_strip/summary.py $(BUILD)/east_strip/window.txt
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(EQ_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
+	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/final $(EQ_DIR)

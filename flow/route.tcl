@@ -9,14 +9,7 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set block [ord::get_db_block]
 
-# Signals stay on Metal2 to Metal5, the grid's straps above. Crowding
-# Metal2 slows detailed routing, so it keeps the most room free.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
+set_routing_values
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
 # report timing on the routes

@@ -50,6 +50,22 @@ proc read_corner_libraries {} {
   }
 }
 
+# read one corner alone, as sign-off times it, so that a divided or
+# forwarded clock keeps that corner's latency
+proc read_one_corner {corner} {
+  global kit macros
+  array set views {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  }
+  lassign $views($corner) cells pads memories
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+  foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
+  }
+}
+
 # wire values of the kit's flow
 proc set_wire_values {} {
   global platform
@@ -73,6 +89,16 @@ proc load_stage {previous {corners slow}} {
     read_corner_libraries
   }
   read_db $build/$previous/$top.odb
+}
+
+# Signals stay on Metal2 to Metal5, the grid's straps above. Crowding
+# Metal2 slows detailed routing, so it keeps the most room free.
+proc set_routing_values {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
 }
 
 set sdc constraints/func.sdc

@@ -1,0 +1,41 @@
+# Setup repair, fill and the final database, slow corner
+
+source flow/setup.tcl
+
+read_one_corner slow
+read_db $build/eco_shift_slow/$top.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+set block [ord::get_db_block]
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_false_path -to [get_ports {rfdac_data[*]}]
+
+# Repair setup at the slow corner on extracted wires, one round only: a
+# second round, which changes a few cells at a time, was seen to stop the
+# router with an internal error (LPN-0009).
+set rules $platform/rcx_patterns.rules
+repair_routed_timing -rounds 1 -skip_hold -skip_layers -extract_args [list -ext_model_file $rules]
+
+# Fill the rows with plain filler cells. Decap cells break the kit's
+# Metal1 spacing rule (M1.b) beside routed wires.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $out/antenna.rpt
+check_wiring
+detailed_route -check_only -output_drc $out/drc.rpt
+
+# Save before extraction, which drops the router's patches.
+save_stage
+
+# report on extracted wires, the RF DAC ports included
+unset_path_exceptions -to [get_ports {rfdac_data[*]}]
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min_max -to [get_ports {rfdac_data[*]}] -format end -group_path_count 14 > $out/rfdac.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold_paths.rpt

@@ -16,6 +16,9 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the reset inactive while it shifts, as the scan
+# protocol requires, so that no flop of a chain is cleared mid-shift.
+set_case_analysis 1 [get_ports rst_n]
 
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

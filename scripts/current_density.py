@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Current density of the supply grid against the technology LEF."""
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+
+def read_limits(path):
+    """DCCURRENTDENSITY AVERAGE of each layer: mA per um of width, or mA per cut."""
+    text = re.sub(r"#.*", "", open(path).read())
+    limits, kinds = {}, {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        kind = re.search(r"^\s*TYPE\s+(\w+)", body, re.M)
+        value = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", body, re.M)
+        if kind and value:
+            kinds[name] = kind.group(1).upper()
+            limits[name] = float(value.group(1))
+    if not limits:
+        sys.exit(f"current density: no DCCURRENTDENSITY in {path}")
+    return limits, kinds
+
+
+def read_grid(path, nets):
+    """Wires (layer, width, box) and vias (name, x, y) of the supply nets, and each via's cuts."""
+    text = open(path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    cuts = {}
+    vias_section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    if vias_section:
+        for name, body in re.findall(r"^\s*- (\S+)(.*?);", vias_section.group(1), re.M | re.S):
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
+            rects = re.findall(r"\+ RECT (\S+)", body)
+            if layers:
+                cuts[name] = (layers.group(2), int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1)
+            elif rects:
+                cut_layers = [layer for layer in rects if layer.lower().startswith(("via", "cont", "topvia"))]
+                cuts[name] = (cut_layers[0] if cut_layers else rects[0], max(1, len(cut_layers)))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
+    wires = defaultdict(list)
+    vias = defaultdict(list)
+    for block in re.split(r"\n\s*- ", "\n" + special)[1:]:
+        net = block.split()[0]
+        if net not in nets:
+            continue
+        for layer, width, rest in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(\d+)\s+(.*?)(?=\s+NEW\s|\s*;|$)", block, re.S):
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest)
+            via = re.search(r"\)\s+(\S+)\s*$", rest.strip())
+            if int(width) == 0 and via and points:
+                x, y = (int(value) for value in points[0])
+                vias[net].append((via.group(1), x / units, y / units))
+                continue
+            previous = None
+            for point in points:
+                x = previous[0] if point[0] == "*" else int(point[0])
+                y = previous[1] if point[1] == "*" else int(point[1])
+                if previous:
+                    half = int(width) / 2
+                    box = (min(previous[0], x) - half, min(previous[1], y) - half,
+                           max(previous[0], x) + half, max(previous[1], y) + half)
+                    wires[(net, layer)].append((int(width) / units, tuple(value / units for value in box)))
+                previous = (x, y)
+            if via and previous and via.group(1) in cuts:
+                vias[net].append((via.group(1), previous[0] / units, previous[1] / units))
+    return wires, vias, cuts
+
+
+def inside(point, box, slack=1e-3):
+    return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
+
+
+def read_segments(path):
+    """Rows of the solver's file: two nodes (layer, x, y) and the current in amperes."""
+    rows = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = [field.strip() for field in line.split(",")]
+            if not line.strip():
+                continue
+            try:
+                values = [float(field) for field in (fields[1], fields[2], fields[4], fields[5], fields[6])]
+            except (ValueError, IndexError):
+                if number == 1:
+                    continue
+                sys.exit(f"current density: {path} line {number} is not a segment: {line.strip()}")
+            rows.append((fields[0], (values[0], values[1]), fields[3], (values[2], values[3]), abs(values[4])))
+    if not rows:
+        sys.exit(f"current density: {path} holds no segment")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("currents", nargs="+", help="NET.current.csv files of the IR check")
+    arguments = parser.parse_args()
+
+    limits, kinds = read_limits(arguments.lef)
+    nets = {re.sub(r"\.current\.csv$", "", name.split("/")[-1]) for name in arguments.currents}
+    wires, vias, cuts = read_grid(arguments.def_file, nets)
+    print(f"current density: limits of {len(limits)} layers from {arguments.lef}")
+
+    failed = False
+    for path in arguments.currents:
+        net = re.sub(r"\.current\.csv$", "", path.split("/")[-1])
+        worst = {}
+        unmatched = 0
+        for layer, start, end_layer, end, amperes in read_segments(path):
+            milliamperes = amperes * 1e3
+            if layer == end_layer:
+                widths = [width for width, box in wires[(net, layer)] if inside(start, box) and inside(end, box)]
+                if not widths or layer not in limits:
+                    unmatched += 1
+                    continue
+                used, load = layer, milliamperes / max(widths)
+            else:
+                near = [(math.dist(start, (x, y)), name) for name, x, y in vias[net] if name in cuts]
+                near = [entry for entry in near if entry[0] < 0.5]
+                if not near:
+                    unmatched += 1
+                    continue
+                cut_layer, count = cuts[min(near)[1]]
+                if cut_layer not in limits:
+                    unmatched += 1
+                    continue
+                used, load = cut_layer, milliamperes / count
+            ratio = load / limits[used]
+            if ratio > worst.get(used, (0, 0))[0]:
+                worst[used] = (ratio, load, start)
+        for layer, (ratio, load, point) in sorted(worst.items()):
+            unit = "mA per cut" if kinds[layer] == "CUT" else "mA/um"
+            verdict = "FAIL" if ratio > 1 else "pass"
+            print(f"current density: {net} {layer:10s} {load:8.4f} {unit} of {limits[layer]:g} "
+                  f"({100 * ratio:5.1f}%) at ({point[0]:.2f}, {point[1]:.2f}) {verdict}")
+            failed |= ratio > 1
+        if unmatched:
+            print(f"current density: {net} FAIL: {unmatched} segments match no wire or via of the grid")
+            failed = True
+    print("current density: FAIL" if failed else "current density: pass")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

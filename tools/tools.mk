@@ -18,6 +18,10 @@ EQ_RUN = $(EQCHECK) --config
 EQ_JOB := tools/eqcheck_job.py
 EQ_NETLIST := tools/eqcheck_netlist.py
 
+# layout: procedures for the router's own steps, read by flow/setup.tcl
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # layout: one Tcl stage of OpenROAD commands
 # $(1): stage script, $(2): log file
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)

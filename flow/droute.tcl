@@ -23,6 +23,6 @@ global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verb
 # route, with bridges first and diodes where those do not serve.
 detailed_route -output_drc $out/drc.rpt -verbose 1
 check_antennas -report_file $out/antenna.rpt
-check_wiring
+check_routed_wiring
 
 save_stage

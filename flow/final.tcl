@@ -14,9 +14,9 @@ set_false_path -to [get_ports {rfdac_data[*]}]
 
 # Repair setup at the slow corner on extracted wires, one round only: a
 # second round, which changes a few cells at a time, was seen to stop the
-# router with an internal error (LPN-0009).
+# router with an internal error.
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -rounds 1 -skip_hold -skip_layers -extract_args [list -ext_model_file $rules]
+repair_on_routes $rules -rounds 1 -skip_hold
 
 # Fill the rows with plain filler cells. Decap cells break the kit's
 # Metal1 spacing rule (M1.b) beside routed wires.
@@ -24,15 +24,15 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
-check_wiring
-detailed_route -check_only -output_drc $out/drc.rpt
+check_routed_wiring
+check_routes $out/drc.rpt
 
 # Save before extraction, which drops the router's patches.
 save_stage
 
 # report on extracted wires, the RF DAC ports included
 unset_path_exceptions -to [get_ports {rfdac_data[*]}]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns

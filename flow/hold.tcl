@@ -27,7 +27,7 @@ if {$hold_mode eq "shift"} {
 
 # repair hold on extracted wires, routing each round
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -hold_margin 0.03 -skip_layers -extract_args [list -ext_model_file $rules]
+repair_on_routes $rules -hold_margin 0.03
 
 # Pad by hand the ends that repair left short (RSZ-0064), with a delay
 # cell in front of each, and route the touched nets again.
@@ -52,7 +52,7 @@ if {[llength $short]} {
 # Save before extraction, which drops the router's patches.
 save_stage
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold_paths.rpt

@@ -101,6 +101,9 @@ proc set_routing_values {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# steps of the router that OpenROAD names otherwise
+source $::env(PNR_HOOKS)
+
 set sdc constraints/func.sdc
 set threads $::env(THREADS)
 set_thread_count $threads

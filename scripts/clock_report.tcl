@@ -11,7 +11,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_values
 if {$timed in {droute eco eco_shift_fast eco_shift_slow final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

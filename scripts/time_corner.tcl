@@ -16,7 +16,7 @@ set_wire_values
 
 # extract routed stages, estimate the others
 if {$timed in {droute eco final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

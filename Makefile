@@ -214,3 +214,6 @@ east-strip:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
 	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/final $(EQ_DIR)
+
+# hand-off views
+include flow/handoff.mk

@@ -15,13 +15,13 @@ BENCH_MODELS := tb/spi_host.sv tb/link_source.sv tb/pa_adc_model.sv
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 
-.PHONY: tests xcheck xcheck-rtl xcheck-synth test-xcheck latency latency-rtl latency-synth \
-  test-latency scan test-scan
+.PHONY: tests xcheck xcheck-rtl xcheck-synth xcheck-final test-xcheck latency latency-rtl latency-synth \
+  latency-final test-latency scan test-scan
 
-tests: xcheck test-xcheck latency test-latency scan test-scan
+tests: xcheck xcheck-final test-xcheck latency latency-final test-latency scan test-scan
 
-xcheck latency scan test-xcheck test-latency test-scan xcheck-rtl xcheck-synth latency-rtl \
-  latency-synth: THREADS = $(TEST_THREADS)
+xcheck latency scan test-xcheck test-latency test-scan xcheck-rtl xcheck-synth xcheck-final latency-rtl \
+  latency-synth latency-final: THREADS = $(TEST_THREADS)
 
 # $(1): log, $(2): what ran; passes on a last line of PASS
 define expect_pass
@@ -57,6 +57,17 @@ xcheck-synth: $(XCHECK_DIR)/synth.f
 	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/synth.log 2>&1 || true
 	$(call expect_pass,$(XCHECK_DIR)/synth.log,xcheck synthesized netlist)
 
+$(XCHECK_DIR)/final.f: FORCE
+	@mkdir -p $(XCHECK_DIR)
+	@test -s $(FINAL_NETLIST) || { echo "xcheck: no final netlist at $(FINAL_NETLIST)"; exit 1; }
+	@printf '%s\n' $(FINAL_NETLIST) tests/scan/physical_cells.v $(KIT_MODELS) $(BENCH_MODELS) \
+	  tests/xcheck/xcheck_tb.sv > $@
+
+xcheck-final: $(XCHECK_DIR)/final.f
+	@echo "xcheck: final netlist"
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/final.log 2>&1 || true
+	$(call expect_pass,$(XCHECK_DIR)/final.log,xcheck final netlist)
+
 xcheck: xcheck-rtl xcheck-synth
 
 # the check must fail when reset never acts
@@ -80,6 +91,7 @@ endef
 
 $(eval $(call latency_list,rtl,$(RTL_FILES),rtl))
 $(eval $(call latency_list,synth,$(SYNTH_NETLIST),$(SYNTH_NETLIST)))
+$(eval $(call latency_list,final,$(FINAL_NETLIST) tests/scan/physical_cells.v,$(FINAL_NETLIST)))
 
 latency-rtl: $(LATENCY_DIR)/rtl/files.f
 	@echo "latency: chip RTL"
@@ -90,6 +102,11 @@ latency-synth: $(LATENCY_DIR)/synth/files.f
 	@echo "latency: synthesized netlist"
 	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/synth.log 2>&1 || true
 	$(call expect_pass,$(LATENCY_DIR)/synth.log,latency synthesized netlist)
+
+latency-final: $(LATENCY_DIR)/final/files.f
+	@echo "latency: final netlist"
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/final.log 2>&1 || true
+	$(call expect_pass,$(LATENCY_DIR)/final.log,latency final netlist)
 
 # the two units alone, as before, and the whole chip
 latency: latency-rtl latency-synth

@@ -1,0 +1,260 @@
+Verification
+============
+
+Argentite-EXC is verified at three levels. Each unit has its own testbench
+under ``tests/units``, which compares it with the bit-exact models in
+``model/``. The chip testbench in ``tb/`` drives the pins of
+``argentite_chip`` alone and checks what a host, a baseband source and a
+transmitter would see. A few project checks under ``tests/`` cover what the
+sign-off command does not: four-state outputs after reset, phase latency and
+scan shift. The sign-off command then runs the chip testbench on the RTL and
+on netlists, measures coverage and injects mutants.
+
+Chip testbench
+--------------
+
+The testbench (``tb/argentite_tb.sv``) runs once for each ``+test=`` entry
+in ``design.json``. Every run powers up with ``rst_n``, checks the
+identifier, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and a count of
+checks. A watchdog ends a run that has not finished after 20 ms of
+simulated time. Three models stand around the chip: an SPI host, a link
+source (constant, pattern table or tone, at any bit rate), and a power
+amplifier with its feedback converter. The converter samples on
+``adc_sclk`` or on a clock of its own, which can run at another rate and
+can be stopped, and it can replace the amplifier with a counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained 200 kS/s with every unit busy (captures, updates and swaps
+       every 16 reads). Measures ``FIGURE baseband_ksps``, holds the link
+       FIFO free of underflow and overflow, and, through an identity
+       amplifier, holds every populated bin's mean error near zero.
+   * - ``exact``
+     - Envelope codes sample by sample against the model at envelope
+       delays 0, 0.5, 255 and 255.5, and the RF drive at a carrier word of
+       0. After ``rst_n`` in mid-traffic the stream must follow the model
+       again from its first sample. Full-scale baseband at a table gain of
+       0xFFFF must hold the envelope at code 4095.
+   * - ``capture``
+     - Reference capture of each source against the model, raw feedback
+       capture from a counting converter 0.5% slow, raw capture across two
+       stops of the converter clock one sample apart, and the overflow flag
+       with the converter at 52.6 MS/s.
+   * - ``update``
+     - Bin centring, the exact update of bin 0, an update walk while the hot
+       bin fills (dropped samples counted), a swap held until the walk
+       ends, bins cleared on every swap, and count saturation at 4,095.
+   * - ``collisions``
+     - Bin reads during accumulation, table window reads and writes during
+       a walk and during a fill, a clear and an update in one write, refused
+       writes, window exchange on a swap, and capture reads during a
+       capture.
+   * - ``bist``
+     - BIST started mid-traffic: both outputs muted, windows read 0 and
+       refuse writes, all seven macros pass, ``FIGURE bist_cycles`` at most
+       25,000, ``irq`` on done, and traffic resumes with correction off.
+   * - ``mute_fault``
+     - Mute by pin and by register with monotonic ramps, RF muted after the
+       envelope, and the fault pin muting both outputs at once.
+   * - ``spi_edges``
+     - Reset values and field masks of every register, cut frames, chip
+       select rising right after the last edge, frames of 72 bits, unknown
+       commands, W1C and ``irq``, and frames around ``rst_n``.
+   * - ``link_reset``
+     - Link soft reset held in mid-traffic, the outputs returning to the
+       same RF sequence after release, and the first frame accepted after
+       the release.
+   * - ``fb_reset``
+     - Feedback soft reset held in mid-traffic, pairing kept after the
+       release, and the first converter word after the release.
+   * - ``chip_reset``
+     - ``rst_n`` in mid-traffic, a read that starts as it rises, register
+       reset values, bins cleared, tables kept, and the first frame on the
+       link after it.
+   * - ``rate_offset``
+     - The rate loop following a link 0.5% fast: rate within 0.3 kS/s, FIFO
+       fill 6 to 11 around the target of 8, no slip.
+
+You run the runs as sign-off does with ``signoff run
+signoff/argentite.toml --only design,bench --out DIR``. They take about
+25 s of processor time together in Verilator.
+
+Results
+-------
+
+These figures come from the sign-off runs named in the first column, on the
+RTL of this commit and the netlists that the flow wrote from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run (``--only``)
+     - Result
+     - Figures
+   * - ``design,bench``
+     - pass
+     - 12 of 12 runs, ``baseband_ksps`` 200.005, ``bist_cycles`` 20,508
+   * - ``coverage``
+     - pass
+     - lines 98.7% (2,016 of 2,043), branches 98.3% (915 of 931)
+   * - ``mutants``
+     - pass
+     - all 27 of 30 (bar 26), control 19 of 20 (bar 14)
+   * - ``gatesim``, synthesized netlist
+     - pass
+     - 12 of 12 runs from three random starts and from all ones
+   * - ``gatesim``, final netlist
+     - pass, see below
+     - 12 of 12 runs from three random starts and from all ones, with the
+       bond pad LEF named
+   * - ``crossings``, final layout
+     - pass, see below
+     - 14 of 14 items with the bond pad LEF named, one entry taken on its
+       reason
+
+Mutant survivors
+----------------
+
+Four mutants of the draw survive. Two others that survived an earlier bench
+are now caught: the inverted wrap bit of the ADC FIFO write pointer (108)
+by the raw capture across converter clock stops in ``capture``, and the
+resampler history that no longer clears while stopped (109) by the stream
+compared from its first sample after ``rst_n`` in ``exact``. The four left
+cannot be caught from the pins, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Why no pin shows it
+   * - 8
+     - ``u_envdelay.u_collar.compare_valid`` stuck at 0
+     - The collar never compares. Every macro model is fault-free, so a
+       correct collar never sees a mismatch either, and the BIST result is
+       the same. With the change made in a copy of ``mbist_collar.sv``
+       (every collar), the fault run of ``tests/units/mbist_tb.sv``, which
+       injects stuck bits, failed with 7 errors.
+   * - 15
+     - ``u_mixer.coarse_negate`` not reset
+     - After a reset the register carries a sign for one cycle in which the
+       sample beside it is reset to 0. The CIC adds a negated zero as its
+       inverse plus a carry in, which is zero, so no later value changes.
+       The mutant is equivalent at every output.
+   * - 28
+     - ``u_link_reset.held`` not reset
+     - The link domain's core-side reset then asserts at the next
+       ``clk_core`` edge instead of at once. When ``rst_n`` causes it, the
+       core domain is held in reset over the same edge, so nothing differs.
+       When ``SOFT_RESET.link`` causes it, the forward chain runs one cycle
+       longer, and in one case of eight the precorrector takes one more
+       sample. The outputs are muted by the register itself from the write
+       on. Only the RF drive in the first slots after the release, before
+       the chain's zeros arrive, depends on that last sample, and the
+       interface specification does not fix the write to a cycle (it is
+       answered within 40 cycles), so no testbench written from it can
+       tell the two apart.
+   * - 93
+     - ``if (timer != 3'd0)`` stuck at 1 for ``u_mbist_ctrl.fail``
+     - The controller never copies the collars' results into ``fail``, which
+       is cleared at start. With fault-free macros the results are all 0,
+       so the register reads the same. With the change made in a copy of
+       ``mbist_ctrl.sv``, the fault run of ``tests/units/mbist_tb.sv``
+       failed with 7 errors.
+
+Uncovered code
+--------------
+
+Three exclusions in ``signoff/argentite.toml`` take out code that no input
+reaches: the default arms of the BIST controller's and the update engine's
+state machines (unused state codes) and the collar's mismatch branch, which
+needs a faulty memory. Of what is left, these lines and branches are not
+reached by the chip runs. Each could be reached from the pins, and none is
+needed to pass the coverage bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - What reaches it
+   * - ``bin_accumulator.sv`` 167 to 179
+     - An abort of a bin job: a soft reset or swap landing during a
+       read-modify-write of ``u_bins``.
+   * - ``feedback_demod.sv`` 131, ``polar_filter.sv`` 148
+     - Magnitude clamps: feedback above full scale, and filter overshoot
+       above 65,535. The largest baseband magnitude is 46,341, so the
+       filter clamp needs overshoot of about 41%.
+   * - ``rate_loop.sv`` 77 to 96
+     - Clamps of the loop's sum: a link far outside the loop's range.
+   * - ``reference_delay.sv`` 105, 107
+     - Lag clamps: a ``LOOP_DELAY`` far from the path delay.
+   * - ``spi_slave.sv`` 82
+     - A read whose answer misses frame bit 31: an SPI clock far above
+       10 MHz.
+   * - ``update_engine.sv`` 252 to 340
+     - A table window access at the walk's write cycle, the last bin
+       populated, and gain steps and sums beyond their clamps.
+
+Project checks
+--------------
+
+Each check prints its progress and ends with ``PASS`` or ``FAIL``, and each
+was seen to fail on the bad input beside it. The targets are in
+``tests/tests.mk``, and the simulator command lines come from
+``tools/tools.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Target
+     - What it does
+     - Bad input, result
+   * - ``xcheck``
+     - Four-state simulation of the chip RTL and of the synthesized
+       netlist (``xcheck-final`` adds the final one): reset, traffic, unity
+       table and correction on. Every output (``irq``, ``spi_miso``, both
+       DAC clocks and data, ``adc_sclk``) must be known in every cycle from
+       200 ns after ``rst_n`` falls, over 152,453 samples. All three pass.
+     - ``tests/cases/xcheck/no_reset.args`` (reset never asserted): 760,895
+       of 975,653 samples unknown, first ``irq``, FAIL.
+   * - ``latency``
+     - Phase latency on the two units alone, on the chip RTL and on the
+       synthesized netlist (``tests/latency/README.rst``), and with
+       ``latency-final`` on the final netlist: 13 cycles at three carrier
+       words on all three, against the limit of 14.
+     - ``tests/cases/latency/late_rf.args`` (two registers after the RF
+       probe): 15 cycles, FAIL.
+   * - ``scan``
+     - Walks the six chains of the final netlist (else the placed one) from
+       ``adc_data[k]`` to ``envdac_data[k]``, holds their lengths (1,120 five
+       times and 1,121) to the stitching record, and shifts 1,421 random
+       bits through all six with ``test_mode`` and ``scan_en`` high. Every
+       output must be its own input delayed by the chain's length.
+     - ``tests/cases/scan/cut_chain.txt`` (flop 500 of chain 2 loses its
+       scan input) and ``swap_outputs.txt`` (chains 1 and 4 exchanged):
+       both FAIL, and the second reports which input each pin carries.
+
+Open items
+----------
+
+- The sign-off configuration names no LEF for ``bondpad_70x70``, which the
+  pad ring places, so ``gatesim`` on the final netlist and ``crossings`` on
+  the final layout stop at the layout export. With the platform's LEFs named
+  in a copy of the configuration under ``build/``, both pass. The miss
+  stands in ``tb/pending``.
+- The ``[[crossing]]`` entry for ``rst_n`` into the SPI frame logic is of
+  scheme ``other``: the SPI domain has no reset synchronizer, and its
+  release is taken on the frame protocol and not verified structurally.
+- ``xcheck`` has not been run on the placed netlist, only on the RTL and
+  on the synthesized and final netlists.
+- The gate-level runs and the netlist checks used the final netlist that
+  the flow wrote before these results. A later layout needs them again.

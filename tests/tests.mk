@@ -1,4 +1,4 @@
-# Project checks: four-state outputs, phase latency, scan shift
+# Project checks
 
 TEST_BUILD := build/verify
 TEST_THREADS ?= 4

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched netlist, walked from each scan input gate to its output mux"""
+"""Scan chains of a stitched netlist"""
 
 import re
 import sys

@@ -81,14 +81,16 @@ can be stopped, and it can replace the amplifier with a counter.
        fill 6 to 11 around the target of 8, no slip.
 
 You run the runs as sign-off does with ``signoff run
-signoff/argentite.toml --only design,bench --out DIR``. They take about
-25 s of processor time together in Verilator.
+signoff/argentite.toml --only design,bench --out DIR``. In the sign-off run
+recorded below they took 21 s of processor time together in Verilator.
 
 Results
 -------
 
 These figures come from the sign-off runs named in the first column, on the
-RTL of this commit and the netlists that the flow wrote from it.
+RTL of this commit and the netlists that the flow wrote from it. The bench
+and mutant figures are those of one run of ``--only
+lock,design,bench,mutants``.
 
 .. list-table::
    :header-rows: 1

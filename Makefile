@@ -217,3 +217,6 @@ clean:
 
 # hand-off views
 include flow/handoff.mk
+
+# project checks: four-state outputs, phase latency, scan shift
+include tests/tests.mk

@@ -375,4 +375,6 @@ it is fixed at RTL freeze from the placed cell area.
    interface
    integration
    design_review
+   verification
+   handoff
    units/*

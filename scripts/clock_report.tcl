@@ -52,8 +52,14 @@ foreach clock [all_clocks] {
       incr failures
       continue
     }
-    set low [expr {min($low, $early)}]
-    set high [expr {max($high, $late)}]
+    if {$early < $low} {
+      set low $early
+      set first [get_full_name $pin]
+    }
+    if {$late > $high} {
+      set high $late
+      set last [get_full_name $pin]
+    }
   }
   set skew [expr {$high - $low}]
   set limit [expr {0.1 * [get_property $clock period]}]
@@ -67,6 +73,7 @@ foreach clock [all_clocks] {
     incr failures
   }
   puts [format "clock report: %-11s %9d %9.3f %9.3f %9.3f %9.3f %s" $name [llength $pins] $low $high $skew $limit $verdict]
+  puts "clock report:   earliest $first, latest $last"
 }
 if {$failures} {
   puts "clock report: FAIL, $failures clocks"

@@ -107,6 +107,23 @@ The insertion delay counts from the clock port and holds about 1.5 ns
 ``slot[2]``, which the tree clocks early to balance ``clk_env`` behind
 it, so the spread among the other registers is smaller than the figure.
 
+Open items
+----------
+
+Sign-off reads one list of open items, and the project keeps it in
+``tb/pending``, whose one row (the export of the final layout stopping at
+``bondpad_70x70``) no longer fails: with ``[platform]`` naming the bond
+pad, gatesim passed 24 of 24 in this run. These rows belong in that list:
+
+.. code-block:: text
+
+   argentite:drc:rule/AFil.g   Activ covers 29.6% of the chip against at least 35%: the kit's filler.py ran with no_activ, since its Activ and poly step is too slow on this die; an own tiled Activ fill is open (first whole sign-off, runs/signoff-1.rst)
+   argentite:drc:rule/GFil.g   GatPoly covers 10.3% of the chip against at least 15%, for the same reason as AFil.g
+   argentite:drc:rule/M2Fil.h  Metal2 in 5 windows of 800 um over the macro rows is at 20.3% and more against at least 25%: the macros' own Metal2 is sparse and no fill goes inside them; the windows need fill or a floorplan with less macro area per window
+   argentite:drc:rule/M3Fil.h  Metal3 in 4 windows of 800 um over the macro rows is under 25%, for the same reason as M2Fil.h
+   argentite:drc:rule/M4Fil.h  Metal4 in 4 windows of 800 um over the macro rows is under 25%, for the same reason as M2Fil.h
+   argentite:drc:rule/M5Fil.h  Metal5 in 9 windows of 800 um is under 25%: over the macros it holds only the grid's straps (2 um each 20 um) and the signal routes, and the kit's fill leaves the macros' outlines empty
+
 What was not checked
 --------------------
 

@@ -8,4 +8,4 @@ route-1,2026-12-21,03b3d24,global route (both corners in one session),0.18,0.000
 ci-1,2026-12-21,31ab310,synthesis to placement with equivalence and the floorplan and placement checks from a clean checkout (4 min),1.04,0.000,n/a,n/a,n/a,779960
 synth-2,2026-12-21,5ca995a,synthesis (estimate of the layout; 13 converter stages),0.34,n/a,n/a,n/a,n/a,630841
 route-2,2026-12-21,1937980,global route on the 13-stage netlist with the channel beside u_bins at 100 um and the tables off the east strip (both corners in one session),0.00,-0.02,-0.12,1,n/a,1815159
-final-1,2026-12-21,a56be90,detailed route; hold repair for func (fast) and shift (fast and slow); one round of slow setup repair; fill (sign-off timing on extracted wires),0.036,0.000,0.055,1,0,1815159
+final-1,2026-12-21,a56be90,detailed route; hold repair for func (fast) and shift (fast and slow); one round of slow setup repair; fill (sign-off timing on extracted wires),0.036,0.000,0.055,1,0,1862193

@@ -56,10 +56,23 @@ the IR check's segment currents of this layout:
 Fixes and the last layout
 -------------------------
 
-``route-2.rst`` describes the fixes. On the last layout, built from a
-clean tree at the commit in ``runs.csv``, ``--only slack,electrical``
-passes every mode and corner, and ``--only routing`` (on the same scripts
-one step earlier) passes its six items:
+``route-2.rst`` describes the fixes. The last layout was built in
+``build/flow`` at the commit of the row ``final-1`` in ``runs.csv``.
+``--only slack,electrical`` passes every mode and corner on it, and
+``--only routing,antenna,grid,placement,macros`` passes all five:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  macros       23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   figures: setup_slack_ns=0.036 hold_slack_ns=0.055 placed_cells=45120
+            cell_area_um2=804841 utilisation_pct=51.8 wire_length_um=2.27e6 router_violations=0
+
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,10 @@ First whole sign-off
 
 ``signoff run signoff/argentite.toml`` ran whole on the first routed
 layout of the pass in ``route-2.rst``: every mode at the slow, typical and
-fast corners, DRC with the extra rules and density, and LVS. It took
-about an hour, most of it DRC (31 minutes for density alone) and LVS (50
-minutes). The layout then still had the single RF DAC leaf, the scan link
+fast corners, DRC with the extra rules and density, and LVS. After 95
+minutes every check but DRC had ended, and DRC was still running two
+parts of the extra rules and the main deck's last tiles, so the run gave
+no verdict line. LVS took 50 minutes, and DRC's density part 31. The layout then still had the single RF DAC leaf, the scan link
 from ``slot[2]``, the signal ports on TopMetal2 and no hold stage for
 shift. Those were fixed in the same pass and judged again with
 ``--only``; the figures of both are below.
@@ -40,8 +41,10 @@ Results
                       hold/shift/slow: tx_mute to u_pin_sync.meta[0]/D -1.56 ns, 9 ends
                       removal/shift/slow: rst_n to u_bb_reset.held/RESET_B -1.28 ns, 226 ends
    FAIL  routing      top_layer: 60 nets above Metal5 (the signal ports on the bond pads' TopMetal2)
-   FAIL  drc          density: Activ 29.6% (at least 35%), GatPoly 10.3% (at least 15%),
-                      and the window rules M2Fil.h to M5Fil.h
+   drc (unfinished)   density: Activ 29.6% (at least 35%), GatPoly 10.3% (at least 15%),
+                      and the window rules M2Fil.h to M5Fil.h (24 markers);
+                      no marker in the front end, the wells and extra parts 1, 2, 3 and 5;
+                      extra parts 0 and 4 and the rest of the main deck had not ended
 
 The project's own current density check (``make current-density``) read
 the IR check's segment currents of this layout:
@@ -141,7 +144,9 @@ What was not checked
 --------------------
 
 The whole sign-off was not repeated on the last layout: IR drop, DRC, LVS
-and the function checks there rest on the first layout. The fill leaves
+and the function checks there rest on the first layout, and DRC did not
+end even there. With ``[decks] extra_rules = false``, which a layout of
+over 10,000 cells allows, the next whole run should end sooner. The fill leaves
 Activ and GatPoly below their density limits, because the kit's fill
 script ran without its Activ step; an own tiled fill for them is open.
 The current density check leaves 40,000 to 50,000 solver edges a rail

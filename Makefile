@@ -43,9 +43,9 @@ all: place
 
 ci: function synth place eqcheck early check-floorplan test-check-floorplan test-place-checks
 
-# sign-off's function checks: lock, design, testbench and mutants
+# sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
-	$(SIGNOFF) run signoff/argentite.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/argentite.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Write the hash of a stage's inputs, and touch the stamp only when it
 # changes, so that stages follow content rather than dates.

@@ -307,8 +307,8 @@ pad ring's need and the core at 52% utilization, plus 320 um a side for
 the pad ring (180 um pad, 70 um bond pad, 70 um to the seal ring) and about
 40 um for the core ring and pin escape. With 1.06 mm2 of macros and an
 estimated 0.8 mm2 of cells after repair, the core is near 1.9 mm and the
-die near 2.6 mm; the pad ring alone needs 2.24 mm. The side is fixed at
-RTL freeze from the placed cell area.
+die near 2.6 mm; the pad ring alone needs 2.24 mm. The side was fixed at
+RTL freeze from the placed cell area (see below).
 
 The forward chain runs west to east. The tables sit at the east side, R0
 above and MX below a shared channel that holds the precorrector, so both
@@ -362,11 +362,23 @@ slow corner, against 0.4 ns of clock-to-output, on about 1,500 macro
 inputs. Delay cells are budgeted for it, and the hold-cell count is
 recorded for each run.
 
-Status
-------
+RTL freeze and die size
+-----------------------
 
-The RTL is not frozen. The die size above is the estimate from the plan;
-it is fixed at RTL freeze from the placed cell area.
+The RTL is frozen at commit ``5ca995a`` (the last change to ``rtl/``). A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The die was sized at freeze from the placed design (run ``route-2``).
+``flow/floorplan.tcl`` grows the synthesized cell area for scan flops and
+repair, adds the 1,057,353 um2 of macros, and takes the core side at 52%
+utilization: 1,896.4 um. The pad ring alone would allow a 1,520 um core
+and the widest macro row 1,811 um, so the area decides. Adding 320 um of
+pad ring and 40 um of core ring and pin escape on each edge gives a
+2,617 um square die (die_area_um2 = 6,848,689) with a 1,897 um core. The
+placed cells and macros fill 51.8% of the core (run ``final-1``). From the
+freeze on, the floorplan holds that outline and stops if the netlist
+outgrows it.
 
 .. toctree::
    :maxdepth: 1

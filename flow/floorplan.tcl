@@ -47,6 +47,15 @@ set core_by_macros [expr {2 * 685.49 + $edge_strip + $east_strip + $capture_gap}
 set core_side [expr {max($core_by_area, $core_by_pads, $core_by_macros)}]
 set die_side [expr {int(ceil($core_side + 2 * ($ring + $escape)))}]
 set margin [expr {$ring + $escape}]
+
+# hold the outline fixed at RTL freeze
+# The derivation above still runs, so a netlist that outgrows the frozen die
+# stops here instead of moving the pad ring.
+set frozen_die_side 2617
+if {$die_side > $frozen_die_side} {
+  error "floorplan: the netlist needs a $die_side um die, beyond the frozen $frozen_die_side um"
+}
+set die_side $frozen_die_side
 puts [format "floorplan: cells %.0f um2 (grown %.0f), macros %.0f um2" \
   $cell_area [expr {$cell_area * $growth}] $macro_area]
 puts [format "floorplan: core by area %.1f, by pads %.1f, by macro row %.1f um" \

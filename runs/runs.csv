@@ -10,3 +10,4 @@ synth-2,2026-12-21,5ca995a,synthesis (estimate of the layout; 13 converter stage
 route-2,2026-12-21,1937980,global route on the 13-stage netlist with the channel beside u_bins at 100 um and the tables off the east strip (both corners in one session),0.00,-0.02,-0.12,1,n/a,1815159
 final-1,2026-12-21,a56be90,detailed route; hold repair for func (fast) and shift (fast and slow); one round of slow setup repair; fill (sign-off timing on extracted wires),0.036,0.000,0.055,1,0,1862193
 signoff-1,2026-12-21,d28a083,whole sign-off of the first routed layout (every mode and corner; DRC unfinished after 95 min: 24 density markers so far; LVS and IR passed),0.204,0.000,-1.56,1,24,n/a
+signoff-2,2026-12-21,467e5ac,whole sign-off of the last layout (final-1): 28 checks pass with slack and LVS and IR 0.24%; DRC open on 6 fill density rules; record failed (no runs/signoff.csv),0.036,0.000,0.055,1,24,804840

@@ -34,14 +34,14 @@ SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early eqcheck check-floorplan picture \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
 
 .DELETE_ON_ERROR:
 
-ci: function synth place eqcheck early check-floorplan test-check-floorplan test-place-checks
+ci: function synth place equivalence early check-floorplan test-check-floorplan test-place-checks
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
@@ -194,8 +194,8 @@ test-place-checks: $(BUILD)/place/$(TOP).def
 	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_place_checks.sh
 
 # equivalence of the placed netlist, with scan stitched, against the RTL
-EQ_DIR := $(BUILD)/eqcheck
-eqcheck: $(BUILD)/place/$(TOP).def
+EQ_DIR := $(BUILD)/equivalence
+equivalence: $(BUILD)/place/$(TOP).def
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call EQ_REFERENCE,$(EQ_DIR)/reference.v,,$(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }

@@ -177,3 +177,8 @@ min = 199.9
 [[goal]]
 figure = "bench_bist_cycles"
 max = 25000
+
+# outline fixed at RTL freeze: a 2,617 um square die from 52% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6849000

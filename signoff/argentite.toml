@@ -3,10 +3,14 @@ include = "signoff/argentite.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/argentite_chip.v"
-def = "build/flow/final/argentite_chip.def"
-gds = "build/flow/final/argentite_chip.gds"
+synth = "$layout/synth/argentite_chip.v"
+def = "$layout/final/argentite_chip.def"
+gds = "$layout/final/argentite_chip.gds"
 
 # Each rail is fed where a core supply pad meets its strap from the core
 # ring: on TopMetal2 for VDD, and on TopMetal2 (east and west) or TopMetal1

@@ -99,7 +99,8 @@ $(eval $(call stage,droute,$(BUILD)/route/$(TOP).def flow/droute.tcl))
 $(eval $(call stage,eco,$(BUILD)/droute/$(TOP).def flow/eco.tcl flow/hold.tcl))
 $(eval $(call stage,eco_shift_fast,$(BUILD)/eco/$(TOP).def flow/eco_shift_fast.tcl flow/hold.tcl constraints/shift.sdc))
 $(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_shift_slow.tcl flow/hold.tcl constraints/shift.sdc))
-$(eval $(call stage,final,$(BUILD)/eco_shift_slow/$(TOP).def flow/final.tcl))
+$(eval $(call stage,eco_setup,$(BUILD)/eco_shift_slow/$(TOP).def flow/eco_setup.tcl))
+$(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
 
 # GDS: cells, pads and macros streamed in, then seal ring and metal fill
 # in the top cell
@@ -213,7 +214,7 @@ east-strip:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/final $(EQ_DIR)
+	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/eco_setup $(BUILD)/final $(EQ_DIR)
 
 # hand-off views
 include flow/handoff.mk

@@ -210,16 +210,15 @@ module reg_file (
   end
 
   // The word carries the write data to the table port and then the read
-  // data back to the SPI slave. It is loaded at the end of every access,
-  // writes included, because the slave takes it only after a read.
+  // data back to the SPI slave, which reads it only after a read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_word <= '0;
     end else if (start) begin
       data_word <= req_wdata;
-    end else if (finish_now) begin
+    end else if (finish_now && !held_write) begin
       data_word <= register_rdata;
-    end else if (window_complete) begin
+    end else if (window_complete && !held_write) begin
       data_word <= window_rdata;
     end
   end

@@ -97,7 +97,7 @@ module spi_slave (
     if (!rst_n) begin
       req_addr  <= '0;
       req_write <= 1'b0;
-    end else if (at_address) begin
+    end else if (at_address && (is_read || is_write)) begin
       req_addr  <= shift_in[15:0];
       req_write <= is_write;
     end

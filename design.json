@@ -76,7 +76,8 @@
       "tb/spi_host.sv",
       "tb/link_source.sv",
       "tb/pa_adc_model.sv",
-      "tb/argentite_tb.sv"
+      "tb/argentite_tb.sv",
+      "tb/proof_rules.sv"
     ],
     "inc": [],
     "data": [

@@ -245,6 +245,98 @@ was seen to fail on the bad input beside it. The targets are in
        scan input) and ``swap_outputs.txt`` (chains 1 and 4 exchanged):
        both FAIL, and the second reports which input each pin carries.
 
+Removed terms
+-------------
+
+Commit 17534d6 removed five terms from the SPI slave and the register
+file. Its message says that the unit testbenches showed these terms change
+no output. That overstates the evidence. No test had been run for that
+purpose. The terms were removed because no test told them apart, and two of
+them do change a unit output. A commit message cannot be amended, so the
+correction stands here. The "about 1,675 cells" of that message is the size
+of both units together. An untimed synthesis of each unit alone gives 1,689
+cells at 17534d6^, 1,672 at 17534d6 and 1,677 once the two terms were
+restored.
+
+Each unit at 17534d6^ was proved against the unit now, at its own ports,
+with the equivalence checker in its sequential mode. Both sides start from a
+two-tick reset, every input is free afterwards, and every output must agree
+in every tick. ``tests/proofs/README.rst`` describes the method and how you
+run it (``make -f tools/proofs.mk proofs`` and ``test-proofs``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Unit
+     - Term removed in 17534d6
+     - Result
+   * - SPI slave
+     - ``req_addr`` and ``req_write`` loaded only in read and write frames
+     - Refuted. A frame with another command (0x00 or 0xFF in the
+       counterexamples) that reaches frame bit 23 reloads both words.
+       The chip testbench sends such commands, so no input rule applies.
+       Restored in 9fa1ae9.
+   * - SPI slave
+     - ``spi_miso`` gated by counter range 32 to 63, not by bit 5
+     - Equivalent. The counter stops at 64.
+   * - Register file
+     - Response word left unchanged at the end of a write
+     - Refuted. After a write ``rsp_rdata`` and ``tbl_wdata`` carried the
+       register's old value, or the table's read data, instead of the
+       write data.
+       Restored in 9fa1ae9.
+   * - Register file
+     - Shadow and active table windows decoded apart
+     - Equivalent. The single decode covers 0x1000 to 0x13FF as before,
+       so no address aliases.
+   * - Register file
+     - Window acknowledges taken only while their request is high
+     - Equivalent under the input rule below.
+
+Neither refuted difference reaches the chip pins, because the register file
+copies the held words within 4 core cycles of the toggle and the SPI slave
+loads the response word only in a read frame. This was reasoned, not proved.
+The proofs hold at the unit ports, and the terms were restored for that
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Proof (``build/proofs``)
+     - Result
+     - Input rule
+   * - ``spi_slave-17534d6``
+     - equivalent, 0.6 s
+     - none
+   * - ``reg_file-17534d6``
+     - equivalent, 0.8 s
+     - ``tbl_ack``, ``bin_ack`` and ``cap_ack`` are each high only while
+       their own request is high
+
+A second job of each proof compares the synthesized netlist with the
+current RTL (0.3 s and 1.0 s), so that synthesis is not a link of the claim.
+Each proof fails on its bad-input cases in ``tests/cases/proofs``. Among them
+are the two refuted terms removed again, a term put back wrong (request
+words loaded on ``is_read && is_write``, ``spi_miso`` on bits 32 to 47, the
+table window decoded over 2 KiB), and ``tbl_ack`` without its rule.
+
+The acknowledge rule is asserted in the chip testbench by
+``tb/proof_rules.sv``, which is bound to every ``reg_file``. In the sign-off
+run ``proof-bench-head`` (``--only bench`` on a clean export of e50da1f) all
+12 runs pass with the assertions. Nine runs acknowledge at least one window,
+and ``collisions`` reaches all three. The run ``proof-bench`` in the working
+tree showed the same, except that ``bist`` failed on an unfinished change to
+the testbench's macro models, which the rule does not touch. Flattened
+netlists have no ``reg_file`` instance, so the rule is not checked in
+gate-level runs. The assertions fail on a table acknowledge with no request
+(``tests/cases/proofs/stray_ack_tb.sv``).
+
+The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
+``estimator``) has no removal in its history. Its files were added whole in
+230653c and have not changed since, so there was nothing to prove.
+
 Open items
 ----------
 

@@ -1,5 +1,37 @@
 // Argentite-EXC chip testbench
 `timescale 1ns/1ps
+
+// read faults for the macro models in tb/sram_models.sv
+package sram_faults;
+  // wrapper instances in the order of the BIST fail bits
+  string macros [7] = '{"u_table0", "u_table1", "u_bins", "u_refdelay", "u_envdelay", "u_capref", "u_capfb"};
+
+  int target = -1;
+  bit on_port_b = 1'b0;
+  int bit_index = 0;
+  bit stuck_at = 1'b0;
+
+  // model ports that found their macro, by macro and port
+  int ports [7][2] = '{default: '{default: 0}};
+  int strays = 0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int k = 0; k + part.len() <= text.len(); k++)
+      if (text.substr(k, k + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The wrapper instance keeps its name in the RTL and in the flattened
+  // netlists, so the model finds its macro in its own path.
+  function automatic int macro_index(input string place);
+    foreach (macros[k])
+      if (contains(place, {".", macros[k], "."}))
+        return k;
+    return -1;
+  endfunction
+endpackage
+
 module argentite_tb;
 
   // register map
@@ -819,6 +851,60 @@ module argentite_tb;
     write(CTRL, RUN);
     read_bin(bin, count, amplitude_sum, phase_sum);
     check(count < 400, $sformatf("bin %0d holds %0d samples after BIST", bin, count));
+
+    run_bist_faults(bist_cycles);
+  endtask
+
+  // one stuck read bit per macro, in the order of the BIST fail bits
+  bit fault_ports [7] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+  int fault_bits [7] = '{3, 17, 63, 0, 9, 20, 31};
+  bit fault_levels [7] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  int macro_ports [7] = '{2, 2, 1, 1, 1, 2, 2};
+
+  task automatic arm_fault(input int index);
+    if (index >= 0) begin
+      sram_faults::on_port_b = fault_ports[index];
+      sram_faults::bit_index = fault_bits[index];
+      sram_faults::stuck_at = fault_levels[index];
+    end
+    sram_faults::target = index;
+    cycles(1);
+  endtask
+
+  // BIST again with a faulty macro each time: only its fail bit may be set
+  task automatic run_bist_faults(input int clean_cycles);
+    logic [31:0] data;
+    realtime start;
+
+    // every macro port must find its macro, or the faults would miss
+    check(sram_faults::strays == 0, $sformatf("%0d macro ports found no macro name in their path", sram_faults::strays));
+    foreach (macro_ports[k])
+      check(sram_faults::ports[k][0] + sram_faults::ports[k][1] == macro_ports[k],
+            $sformatf("%s has %0d ports that take read faults, expected %0d (are the macro models of tb/sram_models.sv in use?)",
+                      sram_faults::macros[k], sram_faults::ports[k][0] + sram_faults::ports[k][1], macro_ports[k]));
+
+    foreach (sram_faults::macros[k]) begin
+      arm_fault(k);
+      note($sformatf("BIST with %s port %s read bit %0d stuck at %0b", sram_faults::macros[k],
+                     fault_ports[k] ? "B" : "A", fault_bits[k], fault_levels[k]));
+      write(BIST, 32'h1);
+      start = $realtime;
+      forever begin
+        read(BIST, data);
+        if (data[9] || $realtime - start > 400.0e3)
+          break;
+      end
+      $display("BIST with %s stuck: BIST reads 0x%08h", sram_faults::macros[k], data);
+      check(data[9] === 1'b1 && data[8] === 1'b0, $sformatf("BIST done with %s stuck", sram_faults::macros[k]));
+      check(data[22:16] === 7'(1 << k),
+            $sformatf("fail bits 0x%02h with %s stuck, expected 0x%02h", data[22:16], sram_faults::macros[k], 7'(1 << k)));
+      expect_read(BIST_CYCLES, 32'hFFFF, 32'(clean_cycles), $sformatf("BIST_CYCLES with %s stuck", sram_faults::macros[k]));
+      expect_read(STATUS, (32'h1 << BIST_DONE) | (32'h1 << BIST_BUSY), 32'h1 << BIST_DONE,
+                  $sformatf("STATUS BIST done with %s stuck", sram_faults::macros[k]));
+      check(irq === 1'b1, $sformatf("irq on BIST done with %s stuck", sram_faults::macros[k]));
+      write(STATUS, 32'h1 << BIST_DONE);
+      arm_fault(-1);
+    end
   endtask
 
   // mute pin, mute bit and fault pin

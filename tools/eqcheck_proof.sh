@@ -44,7 +44,7 @@ check() {
   status=$?
   end=$(date +%s.%N)
   printf 'proof %s: job %s exit %d after %.1f s: %s\n' "$name" "$job" "$status" \
-    "$(echo "$end - $start" | bc)" "$(grep -o 'Verdict: .*' "$out/$job.out" | tail -1)"
+    "$(awk -v from="$start" -v to="$end" 'BEGIN { print to - from }')" "$(grep -o 'Verdict: .*' "$out/$job.out" | tail -1)"
   if [ "$status" = 1 ]; then
     $PYTHON tools/eqcheck_proof_trace.py "$out/proof.json" "$out/$job-report.json" "$out/$job.vcd"
   fi

@@ -1,39 +1,42 @@
 # Hand-off views
 
-HANDOFF := build/handoff
-HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF ?= build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FROM := $(BUILD)/final
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift bist
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/setup.tcl
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM)/$(TOP).,def odb gds)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM)/$(TOP).,def odb) $(GDS)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v
-HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF_VIEWS) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc)
+HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
+  $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/timing.txt
+
+# sign-off's reports of the same layout, for the comparisons
+SIGNOFF_REPORTS ?= build/signoff/argentite
 
 # $(1): step, $(2): corner
-HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) CORNER=$(2) BUILD=$(BUILD) STAGE=handoff
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) HANDOFF_FROM=$(HANDOFF_FROM) CORNER=$(2) BUILD=$(HANDOFF) STAGE=work
 
-.PHONY: handoff
+.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare
 
-handoff: $(HANDOFF)/MANIFEST
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+handoff: $(HANDOFF)/MANIFEST handoff-gds
+	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST in $(HANDOFF)"
 
 # The final layout is read by path only, so that the hand-off never starts
 # the layout stages. Its hash stands in for the files' dates.
 $(HANDOFF_WORK)/final.sha: FORCE
 	@for file in $(HANDOFF_LAYOUT); do \
-	  test -s $$file || { echo "handoff: no $$file, run the layout to the final stage first"; exit 1; }; \
+	  test -s $$file || { echo "handoff: no $$file, run the layout to the final stage and make gds first"; exit 1; }; \
 	done
-	@test $(HANDOFF_FROM)/$(TOP).gds -nt $(HANDOFF_FROM)/$(TOP).def \
-	  || { echo "handoff: $(HANDOFF_FROM)/$(TOP).gds is older than the final DEF, stream it again"; exit 1; }
 	$(call stamp,$@,$(HANDOFF_LAYOUT),)
 
 # abstract and netlists
 $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/final.sha $(HANDOFF_SCRIPTS)
 	@echo "handoff: abstract and netlists"
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF_WORK)
 	@$(call HANDOFF_ENV,views) $(call PNR_RUN,flow/handoff.tcl,$(HANDOFF_WORK)/views.log) > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	@for file in $(HANDOFF_VIEWS); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
@@ -41,29 +44,113 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/final.sha $(HANDOFF_SCRIPTS)
 # Parasitics per corner, in openroad: see flow/handoff.tcl.
 $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_WORK)/final.sha $(HANDOFF_SCRIPTS)
 	@echo "handoff: parasitics $*"
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $@
 	@$(call HANDOFF_ENV,parasitics,$*) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	  flow/handoff.tcl > $(HANDOFF_WORK)/parasitics-$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/parasitics-$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/parasitics-$*.log
 	@test -s $@ || { echo "handoff: no $@"; exit 1; }
 
-# timing model per corner, on that corner's parasitics
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef constraints/func.sdc $(HANDOFF_SCRIPTS)
+# constraints of each mode, with sign-off's helper resolved on the layout
+$(HANDOFF_SDC) &: $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) $(HANDOFF_SCRIPTS)
+	@echo "handoff: constraints"
+	@$(call HANDOFF_ENV,constraints) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/handoff.tcl > $(HANDOFF_WORK)/constraints.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/constraints.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/constraints.log
+	@for file in $(HANDOFF_SDC); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+
+# timing model per corner, each in a session of its own
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)
 	@echo "handoff: timing model $*"
 	@rm -f $@
 	@$(call HANDOFF_ENV,model,$*) $(call PNR_RUN,flow/handoff.tcl,$(HANDOFF_WORK)/model-$*.log) > /dev/null 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model-$*.log; exit 1; }
-	@grep -E "^(worst|tns|driving)" $(HANDOFF_WORK)/model-$*.log | sed "s/^/handoff: $* /"
+	@grep -E "^(handoff|worst|tns)" $(HANDOFF_WORK)/model-$*.log | sed "s/^/handoff: $* /"
 	@test -s $@ || { echo "handoff: no $@"; exit 1; }
 
+# The handed-off files as a new user reads them: the netlist, the cells'
+# Liberty, one corner's SPEF and func.sdc in a fresh timer. Then the model
+# alone, in a shell netlist, against the same port constraints.
+$(HANDOFF_WORK)/slacks_%.done: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC) \
+  scripts/handoff_try.tcl
+	@for view in netlist model; do \
+	  echo "handoff: $$view timing at $*"; \
+	  HANDOFF=$(HANDOFF) CORNER=$* VIEW=$$view $(STA) -no_init -no_splash -threads $(THREADS) -exit \
+	    scripts/handoff_try.tcl > $(HANDOFF_WORK)/try-$$view-$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/try-$$view-$*.log; exit 1; }; \
+	  test -s $(HANDOFF_WORK)/$${view}_$*.txt || { echo "handoff: no $(HANDOFF_WORK)/$${view}_$*.txt"; exit 1; }; \
+	done
+	@touch $@
+
+# slacks and port figures against sign-off's
+$(HANDOFF)/timing.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slacks_$(corner).done) \
+  scripts/handoff_compare.py
+	$(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_REPORTS) --work $(HANDOFF_WORK) \
+	  $(HANDOFF_CORNERS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# The comparison must fail on a port slack moved off sign-off's: each case
+# line names a corner, a port, setup or hold, and the change in ns.
+test-handoff-compare: $(HANDOFF)/timing.txt
+	@for case in tests/cases/handoff/*.txt; do \
+	  echo "compare: bad case $$case"; \
+	  rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad; \
+	  cp $(HANDOFF_WORK)/netlist_*.txt $(HANDOFF_WORK)/model_*.txt $(HANDOFF_WORK)/bad/; \
+	  grep -v '^#' $$case | while read corner port side change; do \
+	    column=$$([ $$side = setup ] && echo 3 || echo 4); \
+	    awk -v port="$$port" -v column=$$column -v change=$$change \
+	      '$$1 == "port" && $$2 == port { $$column = sprintf("%.4f", $$column + change) } { print }' \
+	      $(HANDOFF_WORK)/netlist_$$corner.txt > $(HANDOFF_WORK)/bad/netlist_$$corner.txt; \
+	  done; \
+	  if $(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_REPORTS) --work $(HANDOFF_WORK)/bad \
+	    $(HANDOFF_CORNERS) > $(HANDOFF_WORK)/bad/timing.txt; then \
+	    echo "compare $$case: did not fail, FAIL"; exit 1; \
+	  else grep -E "DIFFERS|FAIL" $(HANDOFF_WORK)/bad/timing.txt; echo "compare $$case: FAIL as it must, PASS"; fi; \
+	done
+
+# GDS as the gds target streamed, sealed and filled it
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/final.sha
 	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FROM)/$(TOP).gds $@
+	cp $(GDS) $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/gds_layers.txt: $(HANDOFF)/$(TOP).gds scripts/gds_layers.py
+	$(KLAYOUT) -zz -r scripts/gds_layers.py -rd gds=$< -rd definition=$(HANDOFF_FROM)/$(TOP).def -rd output=$@ > $(HANDOFF_WORK)/gds_layers.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/gds_layers.log; exit 1; }
+	@cat $@
+
+# Every fill layer must be in the GDS. The check comes last, so that the
+# other views are written even when it fails.
+handoff-gds: $(HANDOFF)/gds_layers.txt $(HANDOFF)/MANIFEST
+	@if grep -q "^missing" $<; then grep "^missing" $< | sed "s/^/handoff: GDS /"; \
+	  echo "handoff: GDS: FAIL"; exit 1; fi
+	@echo "handoff: GDS: seal ring, every fill layer and every cell present"
+
+# pad list from the final DEF, held to the committed table
+$(HANDOFF)/pinout.rst: $(HANDOFF_WORK)/final.sha scripts/pinout.py doc/pinout.rst
+	$(PYTHON) scripts/pinout.py --def $(HANDOFF_FROM)/$(TOP).def --check doc/pinout.rst --output $@
+
+# Write the committed table anew, after a change to the pad ring.
+pinout-doc: $(HANDOFF_WORK)/final.sha
+	$(PYTHON) scripts/pinout.py --def $(HANDOFF_FROM)/$(TOP).def --output doc/pinout.rst
+
+# the check must fail on a moved and on a swapped pad
+test-pinout: $(HANDOFF_WORK)/final.sha
+	@for case in tests/cases/pinout/*.txt; do \
+	  echo "pinout: bad case $$case"; \
+	  if $(PYTHON) scripts/pinout.py --def $(HANDOFF_FROM)/$(TOP).def --damage $$case --check doc/pinout.rst \
+	    --output $(HANDOFF_WORK)/pinout_damaged.rst; then \
+	    echo "pinout $$case: did not fail, FAIL"; exit 1; \
+	  else echo "pinout $$case: FAIL as it must, PASS"; fi; \
+	done
+
+# chain order of the final netlist
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(TOP).v scripts/scan_order.py tests/scan/chains.py
+	$(PYTHON) scripts/scan_order.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^#" $@
 
 # List every file with its hash, so that sha256sum -c checks the folder.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)

@@ -76,8 +76,7 @@
       "tb/spi_host.sv",
       "tb/link_source.sv",
       "tb/pa_adc_model.sv",
-      "tb/argentite_tb.sv",
-      "tb/proof_rules.sv"
+      "tb/argentite_tb.sv"
     ],
     "inc": [],
     "data": [

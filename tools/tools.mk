@@ -25,6 +25,9 @@ export PNR_HOOKS
 # layout: one Tcl stage of OpenROAD commands
 # $(1): stage script, $(2): log file
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+# the same for the project's test scripts, which add the log and script
+PNR_COMMAND := $(LAYPNR) -no_init -no_splash -exit
+export PNR_COMMAND
 
 # simulator: four-state run of a file list
 # $(1): file list, $(2): top module, $(3): further words (seed, plusargs)

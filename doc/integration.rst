@@ -1,100 +1,234 @@
 Integration notes
 =================
 
-This guide is for the board and system engineers who put Argentite-EXC
-into a transmitter. The pins, registers and memory windows are specified
-in :doc:`interface`; here you find what the chip expects around it and the
-order in which you bring it up.
+Argentite-EXC sits between the baseband source, the transmitter's RF and
+envelope DACs, a feedback ADC on the transmitter output, and a host on SPI.
+This guide gives what the chip expects from the board around it and the
+order in which you bring it up. The pins and package are listed in
+:doc:`pinout`, the registers and what each port does in :doc:`interface`,
+and the test modes in :doc:`test`. Timing figures are from the whole
+sign-off of the final layout, run ``signoff-2``, unless another run is
+named.
 
 Board
 -----
 
+Every output is a 30 mA pad and was timed into a lumped load of 8 pF,
+traces included, with no termination. Keep each output net below that load.
+A series resistor or a longer line adds delay that was not timed, which
+matters most on the RF DAC bank. Inputs are 3.3 V CMOS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Interface
+     - Timing at the pins
+     - Worst setup slack (slow)
+     - Worst hold slack (fast)
+   * - RF DAC, ``rfdac_data[13:0]`` against ``rfdac_clk``
+     - data changes 0.5 to 3.5 ns after the rising edge
+     - 0.036 ns
+     - 0.055 ns
+   * - Envelope DAC, ``envdac_data[11:0]`` against ``envdac_clk``
+     - data valid 32 ns before the next rising edge
+     - 44.632 ns
+     - 0.199 ns
+   * - ADC, ``adc_data[13:0]``, ``adc_ovr`` against ``adc_dclk``
+     - valid 9 ns after the rising edge at the latest, held 0 ns
+     - 2.491 ns
+     - 2.246 ns
+   * - Link, ``bb_frame``, ``bb_i``, ``bb_q`` against ``bb_clk``
+     - valid 16 ns after the rising edge at the latest, held 0 ns
+     - 9.257 ns
+     - 2.341 ns
+   * - SPI, ``spi_mosi``, ``spi_cs_n``, ``spi_miso`` against ``spi_sclk``
+     - 50 ns each way
+     - 40.742 ns
+     - 0.273 ns
+
+The RF DAC bank leaves almost no margin: 36 ps of setup at the slow
+corner and 55 ps of hold at the fast corner. The data registers and the
+clock's output pad hang on one clock leaf, so route ``rfdac_clk`` and
+``rfdac_data[13:0]`` as one length-matched bus to the converter, with equal
+loads. The envelope DAC data and clock are both launched by the envelope
+clock, so they move together.
+
+The ADC is clocked from ``adc_sclk`` (``clk_core`` divided by 2, 50 MHz)
+and returns its data clock on ``adc_dclk``. The demodulator takes at most
+one sample every second core cycle, so an ADC on a clock of its own, even
+0.5% fast, overflows the 8-word ADC FIFO and sets ``STATUS`` [2]. The chip
+testbench's run ``capture`` shows the overflow flag with the converter at
+52.6 MS/s.
+
+``test_mode`` and ``scan_en`` must be tied low on a transmitter board.
+
+Supplies and power-up
+---------------------
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
-   * - Core supply
-     - 1.2 V nominal on the five VDD and VSS pads (1.08 V to 1.32 V).
-   * - IO supply
-     - 3.3 V on the five IOVDD and IOVSS pads. Two IOVDD and two IOVSS pads
-       flank the RF DAC bank; decouple them next to the package.
-   * - Output loads
-     - 8 pF at most on every output, traces included.
+   * - Supply
+     - Nominal
+     - Timed range
+     - Pads
+   * - ``VDD``, ``VSS`` (core)
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - five each
+   * - ``IOVDD``, ``IOVSS`` (pads)
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - five each
+
+Two ``IOVDD`` and two ``IOVSS`` pads flank the RF DAC bank (pins 41, 42,
+58 and 59). Decouple them next to the package, because the 15 outputs of
+that bank switch together every 10 ns. The chip draws 102.2 mW at the
+typical corner in the chip testbench's workload (58.2 mW of it in the
+pads), with a static drop of 0.24% on each core rail.
+
+The design adds no rule on the order of the core and IO supplies. Hold
+``rst_n`` low until both supplies are within range and ``clk_core`` runs. Memories
+power up with random contents, and nothing read from one reaches an output
+before it has been written.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 48
+
+   * - Clock
+     - Source
+     - Frequency
+     - Relation
    * - ``clk_core``
-     - 100 MHz, the transmitter's reference. The RF DAC data are timed
-       against ``rfdac_clk``, which the chip forwards in phase, so route
-       ``rfdac_clk`` and ``rfdac_data[13:0]`` as one matched bus.
-   * - ADC
-     - Clock the converter from ``adc_sclk`` (``clk_core`` divided by 2)
-       and return its data clock on ``adc_dclk``. The demodulator takes at
-       most one sample every second core cycle, so an ADC running on a
-       clock of its own, even 0.5% fast, overflows the ADC FIFO.
-   * - Baseband link
-     - 24.576 MHz bit clock, one frame per sample, up to 200 kS/s. The
-       source may run up to 0.5% off the nominal rate when the rate loop
-       is on.
-   * - SPI
-     - Mode 0, up to 10 MHz, at least 100 ns of ``spi_cs_n`` high between
-       frames.
-   * - ``test_mode``, ``scan_en``
-     - Tie low on a transmitter board.
+     - pin, the transmitter's reference
+     - 100 MHz
+     - Clocks everything not listed below, and every memory.
+   * - ``rfdac_clk``
+     - ``clk_core`` forwarded
+     - 100 MHz
+     - In phase with ``clk_core``; one RF drive sample a cycle.
+   * - ``envdac_clk``
+     - ``clk_core`` divided by 8
+     - 12.5 MHz
+     - One envelope sample a cycle, on the forward chain's sample slot.
+   * - ``adc_sclk``
+     - ``clk_core`` divided by 2
+     - 50 MHz
+     - ADC sample clock; no data is timed against it.
+   * - ``adc_dclk``
+     - pin, from the ADC
+     - 50 MHz
+     - Asynchronous to ``clk_core``; crosses through the ADC FIFO.
+   * - ``bb_clk``
+     - pin, from the baseband source
+     - 24.576 MHz
+     - Asynchronous; crosses through the 16-word link FIFO. The source may
+       run up to 0.5% off nominal when the rate loop is on.
+   * - ``spi_sclk``
+     - pin, from the host
+     - up to 10 MHz
+     - Asynchronous; mode 0, runs only inside frames, and ``spi_cs_n``
+       must stay high at least 100 ns between frames.
+
+Resets
+------
+
+``rst_n`` resets every domain at once and is released in each domain by
+its own synchronizer on the second edge of its clock, so each interface
+clock must run for its domain to leave reset. The host can reset the link
+and the feedback path alone through ``SOFT_RESET``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Domain
+     - Reset by
+     - Effect
+   * - core (``clk_core``)
+     - ``rst_n``
+     - Every core register and the register map to reset values. Memory
+       contents are kept, and ``u_bins`` is cleared by hardware in 512
+       cycles after the release.
+   * - link (``bb_clk`` and its core side)
+     - ``rst_n``, ``SOFT_RESET`` [0]
+     - Deserializer, both sides of the link FIFO, interpolator and rate
+       loop. Both outputs are muted while it is held, and the forward chain
+       carries zeros until the FIFO reaches its fill target again.
+   * - feedback (``adc_dclk`` and its core side)
+     - ``rst_n``, ``SOFT_RESET`` [1]
+     - ADC registers, both sides of the ADC FIFO, demodulator and the
+       estimator's sample counts. Accumulation resumes once the reference
+       delay memory has been filled again.
+   * - SPI frame (``spi_sclk``)
+     - ``rst_n``, ``spi_cs_n`` high
+     - Bit counter and shift register. The request toggle and held words
+       are reset by ``rst_n`` alone, so a frame cut short writes nothing.
+
+No port accepts a transfer while its logic is in reset, and the first
+frame, sample or SPI access that starts in the first cycle after a reset
+ends is accepted. The chip testbench's runs ``chip_reset``, ``link_reset``
+and ``fb_reset`` apply each reset in mid-traffic.
 
 Bring-up
 --------
 
-After power-up and ``rst_n`` every memory holds random data and both
-outputs are muted. A typical sequence is:
-
-#. Release ``rst_n`` with ``clk_core`` running. ``u_bins`` is cleared by
-   hardware within 512 cycles.
+#. Apply both supplies with ``rst_n`` low, then start ``clk_core``, the
+   ADC's data clock and the baseband bit clock.
+#. Release ``rst_n``. Both outputs stay muted and correction is off.
 #. Read ``ID`` (0x41524731) to check the SPI path.
-#. Optionally run BIST: write 1 to ``BIST`` [0], wait for ``STATUS`` [8]
-   (about 20,500 cycles) and check that ``BIST`` [22:16] reads 0.
+#. Optionally run the memory BIST (:doc:`test`): write 1 to ``BIST`` [0],
+   wait 20,508 cycles or for ``STATUS`` [8], and check that ``BIST``
+   [22:16] reads 0.
 #. Write ``CARRIER_W`` for the station's carrier, ``RATE_STEP`` for the
-   source rate (the reset value is 200 kS/s), ``ENV_DELAY`` for the
-   transmitter's path difference, and ``RAMP_STEP``.
-#. Load a table: write 1 to ``UPDATE`` [1] (unity fill of the shadow) or
-   write the 512 entries through the shadow window, then write 1 to
-   ``UPDATE`` [2] to swap it in. Only then set ``CTRL.correct_en``.
-#. Start the baseband source, then set ``CTRL.run`` and, if the source is
-   not locked to ``clk_core``, ``CTRL.loop_en``. The envelope ramps up at
-   ``RAMP_STEP`` once the envelope delay memory has been filled.
+   source rate (the reset value gives 200 kS/s), ``ENV_DELAY`` for the
+   transmitter's path difference between envelope and RF, and
+   ``RAMP_STEP``.
+#. Load a table: write 1 to ``UPDATE`` [1] for a unity table in the shadow
+   copy, or write its 512 entries through the shadow window, then write 1
+   to ``UPDATE`` [2] to swap it in. Only then set ``CTRL.correct_en``.
+#. Start the baseband source, then set ``CTRL.run``, and ``CTRL.loop_en``
+   if the source is not locked to ``clk_core``. The envelope ramps up at
+   ``RAMP_STEP`` once its delay memory has been filled (256 samples).
 
-The rate loop's reset gains settle in about 10 ms. For a source within a
-few hundred ppm of nominal, ``RATE_LOOP`` proportional and integral shifts
-of 7 and 15 reduce the ripple of the step about sevenfold; for a source
-0.5% off, shifts of 2 and 6 were used in the testbench's rate run.
+With its reset gains the rate loop settles in about 10 ms. For a source
+within a few hundred ppm of nominal, proportional and integral shifts of 7
+and 15 in ``RATE_LOOP`` reduce the ripple of the step. For a source 0.5%
+off, the chip testbench's run ``rate_offset`` uses shifts of 2 and 6
+(``RATE_LOOP`` = 0x862) and holds the FIFO fill between 6 and 11 words.
 
 Adaptive correction
 -------------------
 
-The estimator compares the demodulated feedback with the delayed
-reference. Before it can learn, you calibrate two settings:
+The estimator compares the demodulated feedback with the delayed reference
+and learns a new table in the shadow copy. Two settings come first:
 
 ``FB_PHASE``
   The RF and feedback NCOs start from separate resets, so the phase of the
   feedback against the reference depends on when each reset ended. Set
-  ``FB_PHASE`` again after every core or feedback reset, for example by
-  reading the bin phase sums with correction off and subtracting their
-  mean.
+  ``FB_PHASE`` again after every core or feedback reset, for example from
+  the mean of the bin phase sums read with correction off.
 
 ``LOOP_DELAY``
-  The delay from the reference to the feedback, in 3.125 MS/s samples
-  (the testbench's loop measures 10 to 11). Change it only with
-  ``CTRL.estimate_en`` at 0.
+  The delay from reference to feedback in 3.125 MS/s samples, set by the
+  transmitter and the board. Change it only with ``CTRL.estimate_en`` at 0.
 
 A learning cycle is then:
 
 #. Set ``CTRL.estimate_en`` and let the bins fill.
-#. Write 1 to ``UPDATE`` [0]. The engine writes ``old - mu x error`` into
-   the shadow table for every bin with at least the minimum count and
-   copies the other entries. Feedback samples that arrive meanwhile are
-   counted in ``DROPPED``.
+#. Write 1 to ``UPDATE`` [0]. The update engine writes
+   ``old - mu x error`` into the shadow table for every bin with at least
+   the minimum count of ``EST_CFG`` and copies the other entries. Feedback
+   samples that arrive meanwhile are counted in ``DROPPED``.
 #. Wait for ``STATUS`` [6], then write 1 to ``UPDATE`` [2]. The swap takes
    effect at the next sample slot, clears the bins without write-back, and
-   accumulation resumes after ``LOOP_DELAY`` samples, so errors measured
-   with the old table are never applied to the new one.
+   accumulation resumes after ``LOOP_DELAY`` samples, so an error measured
+   with the old table is never applied to the new one.
 
 A swap requested while an update or fill runs waits until it ends. Change
 ``EST_CFG`` and ``LOOP_DELAY`` only between updates.
@@ -103,18 +237,19 @@ Mute and fault
 --------------
 
 ``tx_mute`` and ``CTRL.mute`` ramp the envelope down at ``RAMP_STEP`` and
-mute the RF drive once the envelope reaches zero. ``pa_fault``, a link soft
-reset and BIST mute both outputs at once. ``STATUS`` [5] reads 1 while the
-RF drive is muted, and ``STATUS`` [4] follows the synchronized
-``pa_fault``.
+mute the RF drive once the envelope has reached zero, so the carrier is
+never cut while the envelope is high. ``pa_fault``, a held link soft reset
+and memory BIST mute both outputs at once, without a ramp. Both pins pass
+two-flop synchronizers: hold each level for at least two ``clk_core``
+cycles, since a shorter pulse may be missed. ``STATUS`` [5] reads 1 while the RF drive is muted, and
+``STATUS`` [4] follows the synchronized ``pa_fault``. The chip testbench's
+run ``mute_fault`` covers both paths.
 
-Test
-----
+Test access
+-----------
 
-Memory BIST is started over SPI and runs on the functional clock; see
-``doc/units/bist.rst``. Scan uses six chains that enter on
-``adc_data[5:0]`` and leave on ``envdac_data[5:0]`` with ``test_mode`` and
-``scan_en`` high; shift at up to 25 MHz on ``clk_core``. The 14 RF DAC
-output registers are not on a chain, because a scan flop's longer
-clock-to-output does not fit the RF DAC window; they drive their pads
-directly, so a tester observes what they capture.
+Scan and memory BIST are described in :doc:`test`. Scan needs
+``test_mode`` and ``scan_en`` and borrows ``adc_data[5:0]`` as scan inputs
+and ``envdac_data[5:0]`` as scan outputs, so a tester must reach those
+pins. Memory BIST needs only SPI and ``clk_core``, and can run on the
+transmitter board with both outputs muted while it runs.

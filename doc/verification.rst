@@ -322,16 +322,19 @@ are the two refuted terms removed again, a term put back wrong (request
 words loaded on ``is_read && is_write``, ``spi_miso`` on bits 32 to 47, the
 table window decoded over 2 KiB), and ``tbl_ack`` without its rule.
 
-The acknowledge rule is asserted in the chip testbench by
-``tb/proof_rules.sv``, which is bound to every ``reg_file``. In the sign-off
-run ``proof-bench-head`` (``--only bench`` on a clean export of e50da1f) all
-12 runs pass with the assertions. Nine runs acknowledge at least one window,
-and ``collisions`` reaches all three. The run ``proof-bench`` in the working
-tree showed the same, except that ``bist`` failed on an unfinished change to
-the testbench's macro models, which the rule does not touch. Flattened
-netlists have no ``reg_file`` instance, so the rule is not checked in
-gate-level runs. The assertions fail on a table acknowledge with no request
-(``tests/cases/proofs/stray_ack_tb.sv``).
+The acknowledge rule is asserted by ``tb/proof_rules.sv``, which is bound
+to every ``reg_file``. Sign-off's design check refuses a bench file that
+binds inside the design (``bench/inside``), so the assertions are not in the
+bench files of ``design.json``. ``make -f tools/proofs.mk proof-bench``
+instead runs all 12 runs of the chip testbench with the assertions bound in,
+in a four-state simulation, and all 12 pass (1 min 43 s). Nine runs
+acknowledge at least one window, and ``collisions`` reaches all three. The
+sign-off run ``proof-bench-head`` (``--only bench`` on a clean export of
+e50da1f, while the bind was still listed) gave the same in Verilator, and
+``proof-gatesim-head`` passed 24 of 24 gate-level items with the bind
+compiled in. Flattened netlists have no ``reg_file`` instance, so the rule
+is not checked at gate level. The assertions fail on a table acknowledge
+with no request (``tests/cases/proofs/stray_ack_tb.sv``).
 
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
 ``estimator``) has no removal in its history. Its files were added whole in

@@ -71,16 +71,16 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC) $(HANDOFF_SCRIP
 	@test -s $@ || { echo "handoff: no $@"; exit 1; }
 
 # The handed-off files as a new user reads them: the netlist, the cells'
-# Liberty, one corner's SPEF and func.sdc in a fresh timer. Then the model
-# alone, in a shell netlist, against the same port constraints.
+# Liberty, one corner's SPEF and each mode's SDC in a fresh timer. Then the
+# model alone, in a shell netlist, against the port constraints of func.
 $(HANDOFF_WORK)/slacks_%.done: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC) \
   scripts/handoff_try.tcl
-	@for view in netlist model; do \
-	  echo "handoff: $$view timing at $*"; \
-	  HANDOFF=$(HANDOFF) CORNER=$* VIEW=$$view $(STA) -no_init -no_splash -threads $(THREADS) -exit \
-	    scripts/handoff_try.tcl > $(HANDOFF_WORK)/try-$$view-$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/try-$$view-$*.log; exit 1; }; \
-	  test -s $(HANDOFF_WORK)/$${view}_$*.txt || { echo "handoff: no $(HANDOFF_WORK)/$${view}_$*.txt"; exit 1; }; \
+	@for session in netlist:func netlist:shift netlist:bist model:func; do \
+	  view=$${session%:*}; mode=$${session#*:}; \
+	  echo "handoff: $$view timing of $$mode at $*"; \
+	  HANDOFF=$(HANDOFF) CORNER=$* VIEW=$$view MODE=$$mode $(STA) -no_init -no_splash -threads $(THREADS) -exit \
+	    scripts/handoff_try.tcl > $(HANDOFF_WORK)/try-$$view-$$mode-$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/try-$$view-$$mode-$*.log; exit 1; }; \
 	done
 	@touch $@
 

@@ -95,8 +95,8 @@ def main():
     arguments = parser.parse_args()
 
     failures = 0
-    print(f"# func mode: sign-off ({arguments.signoff}) against the handed-off netlist, SPEF and SDC,")
-    print("# and against the timing model alone; slacks in ns, written by scripts/handoff_compare.py")
+    print(f"# sign-off ({arguments.signoff}) against the handed-off netlist, SPEF and SDC in every mode,")
+    print("# and against the timing model alone in func; slacks in ns, written by scripts/handoff_compare.py")
     for corner in arguments.corners:
         signoff_worst, signoff_ports = read_signoff(arguments.signoff, corner)
         netlist_worst, netlist_ports = read_own(os.path.join(arguments.work, f"netlist_{corner}.txt"))
@@ -107,8 +107,22 @@ def main():
             difference = netlist_worst[side] - signoff_worst[side]
             verdict = "agrees" if abs(difference) <= NETLIST_TOLERANCE_NS else "DIFFERS"
             failures += verdict != "agrees"
-            print(f"worst {corner} {side} sign-off {signoff_worst[side]:.4f} netlist {netlist_worst[side]:.4f} "
+            print(f"worst {corner} func {side} sign-off {signoff_worst[side]:.4f} netlist {netlist_worst[side]:.4f} "
                   f"({difference * 1000:+.1f} ps) {verdict}")
+
+        # the other modes' worst slack
+        for mode in ("shift", "bist"):
+            own, _ = read_own(os.path.join(arguments.work, f"netlist_{mode}_{corner}.txt"))
+            figures = json.load(open(os.path.join(arguments.signoff, "report.json")))["figures"]
+            for side in ("setup", "hold"):
+                key = f"{side}_slack_{mode}_{corner}_ns"
+                if key not in figures:
+                    sys.exit(f"compare: no figure {key} in sign-off's report")
+                difference = own[side] - figures[key]
+                verdict = "agrees" if abs(difference) <= NETLIST_TOLERANCE_NS else "DIFFERS"
+                failures += verdict != "agrees"
+                print(f"worst {corner} {mode} {side} sign-off {figures[key]:.4f} netlist {own[side]:.4f} "
+                      f"({difference * 1000:+.1f} ps) {verdict}")
 
         # every port that sign-off reports, netlist against sign-off
         compared = 0

@@ -43,7 +43,8 @@ proc port_slacks {file} {
 
 if {$view eq "netlist"} {
   # the handed-off netlist with the views that sign-off reads
-  puts "handoff: netlist, Liberty, SPEF and func.sdc at $corner"
+  set mode $::env(MODE)
+  puts "handoff: netlist, Liberty, SPEF and $mode.sdc at $corner"
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
   foreach macro $::env(MACROS) {
@@ -51,13 +52,21 @@ if {$view eq "netlist"} {
   }
   read_verilog $handoff/$top.v
   link_design $top
-  read_sdc $handoff/func.sdc
+  read_sdc $handoff/$mode.sdc
   read_spef $handoff/${top}_$corner.spef
   report_worst_slack -max -digits 4
   report_worst_slack -min -digits 4
   report_tns -digits 4
-  port_slacks $work/netlist_$corner.txt
-  puts "handoff: netlist slacks at $corner in $work/netlist_$corner.txt"
+  set name [expr {$mode eq "func" ? "netlist_$corner" : "netlist_${mode}_$corner"}]
+  if {$mode eq "func"} {
+    port_slacks $work/$name.txt
+  } else {
+    set result [open $work/$name.txt w]
+    puts $result "worst setup [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $result "worst hold [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    close $result
+  }
+  puts "handoff: $mode slacks at $corner in $work/$name.txt"
   exit
 }
 

@@ -250,13 +250,14 @@ Removed terms
 
 Commit 17534d6 removed five terms from the SPI slave and the register
 file. Its message says that the unit testbenches showed these terms change
-no output. That overstates the evidence. No test had been run for that
-purpose. The terms were removed because no test told them apart, and two of
-them do change a unit output. A commit message cannot be amended, so the
-correction stands here. The "about 1,675 cells" of that message is the size
-of both units together. An untimed synthesis of each unit alone gives 1,689
-cells at 17534d6^, 1,672 at 17534d6 and 1,677 once the two terms were
-restored.
+no output. That overstates the evidence. The terms were removed because no
+test told them apart, which says nothing about the outputs, and two of them
+do change a unit output. The unit testbenches pass on the units both with
+and without these two terms, so they cannot tell them apart either. A
+commit message cannot be amended, so the correction stands here. The "about
+1,675 cells" of that message is the size of both units together. An untimed
+synthesis of each unit alone (in ``build/proofs``) gives 1,689 cells at
+17534d6^, 1,672 at 17534d6 and 1,677 once the two terms were restored.
 
 Each unit at 17534d6^ was proved against the unit now, at its own ports,
 with the equivalence checker in its sequential mode. Both sides start from a

@@ -17,15 +17,6 @@ if {$hold_mode ne "shift"} {
   set_false_path -to [get_ports {rfdac_data[*]}]
 }
 
-# Sign-off takes the nets between the input ports and their pads for
-# about 0.2 pF, where this session extracts 1.85 pF with the bond pads'
-# metal, so in sign-off the pads are faster and the tester's inputs reach
-# their first flops up to 2.1 ns earlier in shift. Ask the inputs for that
-# much more hold here.
-if {$hold_mode eq "shift"} {
-  set_input_delay -clock clk_core -min [expr {$hold_corner eq "slow" ? -2.3 : -1.3}] [all_inputs -no_clocks]
-}
-
 # repair hold on extracted wires, routing each round
 set rules $platform/rcx_patterns.rules
 repair_on_routes $rules -hold_margin 0.03
@@ -38,21 +29,11 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_c
 }
 puts "hold: [llength $short] ends left short after repair"
 
-# The mute and fault pins reach their synchronizers with the least delay
-# of all inputs, and sign-off finds them up to 0.7 ns short in shift even
-# with the margin above, so their first flops get four delay cells more.
-set extra {}
-if {[info exists hold_extra_pins]} {
-  foreach pin [get_pins $hold_extra_pins] {
-    lappend extra {*}[lrepeat 4 [get_full_name $pin]]
-  }
-  puts "hold: [llength $extra] delay cells before [llength [get_pins $hold_extra_pins]] synchronizer inputs"
-}
-if {[llength $short] || [llength $extra]} {
+if {[llength $short]} {
   global_route -start_incremental
   set index 0
   set padded {}
-  foreach pin [concat $short $extra] {
+  foreach pin $short {
     lappend padded [insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $pin] \
       -buffer_name hold_pad_${hold_mode}_$index -net_name hold_pad_${hold_mode}_$index]
     incr index

@@ -183,6 +183,10 @@ def write_table(rows, path, side, source):
     counts = {}
     for row in rows.values():
         counts[row[3]] = counts.get(row[3], 0) + 1
+    east = sorted(int(row[0]) for row in rows.values() if row[1] == "east")
+    data = [int(row[0]) for row in rows.values() if row[4].startswith("rfdac_")]
+    flanking = [pin for pin in east if rows[pin][4] in ("IOVDD", "IOVSS")
+                and (pin < min(data) or pin > max(data))]
     with open(path, "w") as handle:
         handle.write("Pad list and pinout\n===================\n\n")
         handle.write(
@@ -198,7 +202,9 @@ def write_table(rows, path, side, source):
             "die, and every bond pad is 70 by 70 um.\n\n")
         handle.write(
             "Inputs are 3.3 V CMOS. Outputs are 30 mA pads, each for a board load of 8 pF at most. The\n"
-            "signal pads run from the IO supply and meet the core at its supply.\n\n")
+            "signal pads run from the IO supply and meet the core at its supply. The IO supply pads\n"
+            f"on pins {', '.join(str(pin) for pin in flanking)} flank the RF DAC bank (pins {min(data)} to "
+            f"{max(data)}).\n\n")
         handle.write(".. table:: Pads by package pin\n\n")
         for row in [rule, line(COLUMNS), rule] + [line(rows[pin]) for pin in sorted(rows)] + [rule]:
             handle.write(("   " + row).rstrip() + "\n")
@@ -245,6 +251,7 @@ def main():
     parser.add_argument("--damage", help="case file that moves or swaps pads before the check")
     arguments = parser.parse_args()
 
+    committed = read_table(arguments.check) if arguments.check else None
     print(f"pinout: reading {arguments.def_file}")
     side, components, nets = read_def(arguments.def_file)
     if arguments.damage:
@@ -259,8 +266,8 @@ def main():
     write_table(rows, arguments.output, side, source)
     print(f"pinout: wrote {arguments.output}")
 
-    if arguments.check:
-        differences = compare(rows, read_table(arguments.check))
+    if committed is not None:
+        differences = compare(rows, committed)
         for text in differences:
             print("pinout: " + text)
         if differences:

@@ -173,6 +173,56 @@ All logic is rising-edge. Setup is closed at the slow corner (1.08 V,
 125 C), hold at the slow and fast corners, with 0.3 ns setup and 50 ps
 hold uncertainty and 5% on-chip variation.
 
+Clock skew
+~~~~~~~~~~
+
+The clock tree balances every register of a clock, with two groups of
+sinks apart. The divider register of ``clk_env`` (``slot[2]`` in
+``clock_control``) drives that clock's branch, so the tree builder clocks
+it early by the branch's delay. The 14 RF DAC output registers hang on
+their own trunk with the forwarded clock's buffer, placed for the data
+window at the pins. ``make clock-report`` lists both groups with their
+arrival and bounds the skew among the other registers of each clock.
+
+The shortest paths between registers are the scan links from one flop's
+``Q`` to the next flop's ``SCD``, with no logic between. Such a link meets
+hold without a delay cell while the skew, with the derates on the part of
+the tree that the two registers do not share, stays within its clock to
+output time plus its hold time, less the hold uncertainty. The derates
+take 10% of the unshared tree, which is at most the latest arrival less
+the arrival behind the root buffer. The figures are from the layout of
+run ``timing-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Fast
+   * - Clock to output on a scan link, early derate
+     - 0.316
+     - 0.137
+   * - Hold time of ``SCD``
+     - -0.235
+     - -0.096
+   * - Margin of a direct link, less 0.05 of uncertainty
+     - 0.50
+     - 0.18
+   * - Latest arrival less the arrival behind the root buffer
+     - 2.34 - 0.57
+     - 0.97 - 0.19
+   * - Derates, 10% of that
+     - 0.18
+     - 0.08
+   * - Skew limit
+     - 0.30
+     - 0.10
+
+At slow the limit also bounds what skew can take from a setup path, 3% of
+the period. The same run measured 0.142 ns at slow and 0.071 ns at fast
+on ``clk_core`` (5,899 registers), with the divider 0.47 ns and 0.18 ns
+ahead of them.
+
 Memories
 --------
 

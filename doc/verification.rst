@@ -337,6 +337,17 @@ compiled in. Flattened netlists have no ``reg_file`` instance, so the rule
 is not checked at gate level. The assertions fail on a table acknowledge
 with no request (``tests/cases/proofs/stray_ack_tb.sv``).
 
+The restored response-word term moves one mutant of the draw. In the
+sign-off run ``proof-mutants`` (``--only design,bench,mutants`` on 6bb3113,
+with the chip testbench as of d0f77a3^, whose ``bist`` run passes without
+the new macro models) the benches catch 27 of 30 mutants over all modules
+and 18 of 20 in control logic. Mutant 99 (``reg_write`` inverted in
+``write_update``) now survives. It turns a write to ``UPDATE`` into command
+pulses in the idle cycles that follow, from the write data that the response
+word now keeps, until the next access. At 17534d6 the word held the
+register's read value there, which has no command bits, so the mutant issued
+no command at all and was caught. No testbench has been improved for it yet.
+
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
 ``estimator``) has no removal in its history. Its files were added whole in
 230653c and have not changed since, so there was nothing to prove.

@@ -338,7 +338,7 @@ is not checked at gate level. The assertions fail on a table acknowledge
 with no request (``tests/cases/proofs/stray_ack_tb.sv``).
 
 The restored response-word term moves one mutant of the draw. In the
-sign-off run ``proof-mutants`` (``--only design,bench,mutants`` on 6bb3113,
+sign-off run ``proof-mutants`` (``--only design,bench,mutants`` on 01b1ec2,
 with the chip testbench as of d0f77a3^, whose ``bist`` run passes without
 the new macro models) the benches catch 27 of 30 mutants over all modules
 and 18 of 20 in control logic. Mutant 99 (``reg_write`` inverted in

@@ -423,8 +423,10 @@ GDS
 The GDS is the one that ``make gds`` writes: the cells, pads, bond pads and
 macros streamed from the final DEF, the kit's seal ring, and fill.
 ``gds_layers.txt`` records what the hand-off found in it, and ``make
-handoff`` fails when the seal ring, a fill layer or a placed cell is
-missing. The GDS of ``final-1`` holds the seal ring, every component of
+handoff`` fails when the seal ring or a fill layer is missing, or when the
+cells placed in the GDS differ from the final DEF's components. The cell
+count fails, as it must, against the components of another layout
+(``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of ``final-1`` holds the seal ring, every component of
 the DEF, and fill on Metal1 to Metal5, TopMetal1 and TopMetal2, but no
 Activ or GatPoly fill, so ``make handoff`` fails its GDS check on it.
 

@@ -196,11 +196,13 @@ Bring-up
    if the source is not locked to ``clk_core``. The envelope ramps up at
    ``RAMP_STEP`` once its delay memory has been filled (256 samples).
 
-With its reset gains the rate loop settles in about 10 ms. For a source
-within a few hundred ppm of nominal, proportional and integral shifts of 7
-and 15 in ``RATE_LOOP`` reduce the ripple of the step. For a source 0.5%
-off, the chip testbench's run ``rate_offset`` uses shifts of 2 and 6
-(``RATE_LOOP`` = 0x862) and holds the FIFO fill between 6 and 11 words.
+With its reset gains the rate loop settles in about 10 ms, by the model
+run ``python3 model/interpolator.py loop``. For a source within a few
+hundred ppm of nominal, proportional and integral shifts of 7 and 15 in
+``RATE_LOOP`` cut the ripple of the step about sevenfold in the same model
+run. For a source 0.5% off, the chip testbench's run ``rate_offset`` uses
+shifts of 2 and 6 (``RATE_LOOP`` = 0x862) and holds the FIFO fill between
+6 and 11 words.
 
 Adaptive correction
 -------------------

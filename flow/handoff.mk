@@ -20,7 +20,7 @@ SIGNOFF_REPORTS ?= build/signoff/argentite
 # $(1): step, $(2): corner
 HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) HANDOFF_FROM=$(HANDOFF_FROM) CORNER=$(2) BUILD=$(HANDOFF) STAGE=work
 
-.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare
+.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare test-handoff-gds
 
 handoff: $(HANDOFF)/MANIFEST handoff-gds
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST in $(HANDOFF)"
@@ -127,6 +127,17 @@ handoff-gds: $(HANDOFF)/gds_layers.txt $(HANDOFF)/MANIFEST
 	@if grep -q "^missing" $<; then grep "^missing" $< | sed "s/^/handoff: GDS /"; \
 	  echo "handoff: GDS: FAIL"; exit 1; fi
 	@echo "handoff: GDS: seal ring, every fill layer and every cell present"
+
+# The GDS check must fail against the components of another layout.
+test-handoff-gds: $(HANDOFF)/$(TOP).gds
+	@echo "gds layers: bad case tests/cases/handoff/other_layout.def"
+	@$(KLAYOUT) -zz -r scripts/gds_layers.py -rd gds=$< -rd definition=tests/cases/handoff/other_layout.def \
+	  -rd output=$(HANDOFF_WORK)/gds_layers_other.txt > $(HANDOFF_WORK)/gds_layers_other.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/gds_layers_other.log; exit 1; }
+	@grep "^missing cells" $(HANDOFF_WORK)/gds_layers_other.txt | head -3
+	@grep -q "^missing cells:" $(HANDOFF_WORK)/gds_layers_other.txt \
+	  && echo "gds layers other_layout.def: FAIL as it must, PASS" \
+	  || { echo "gds layers other_layout.def: did not fail, FAIL"; exit 1; }
 
 # pad list from the final DEF, held to the committed table
 $(HANDOFF)/pinout.rst: $(HANDOFF_WORK)/final.sha scripts/pinout.py doc/pinout.rst

@@ -50,7 +50,9 @@ with open(definition) as handle:
             match = component.match(line)
             if match:
                 listed[match.group(1)] += 1
-differing = [master for master in listed if placed[master] != listed[master]]
+library = re.compile(r"^(sg13g2_|RM_IHPSG13_|bondpad_)")
+masters = set(listed) | {master for master in placed if library.match(master)}
+differing = [master for master in masters if placed[master] != listed[master]]
 for master in sorted(differing):
     lines.append(f"missing cells {master}: {listed[master]} in the DEF, {placed[master]} in the GDS")
 lines.append(f"{'missing' if differing else 'present'} cells: {sum(listed.values())} components of the DEF "

@@ -32,8 +32,8 @@ Test pins
      - 1 to shift, 0 for the capture cycle.
    * - ``rst_n``
      - 78
-     - Clears every flop at once while low, in test mode without a
-       synchronizer. Held at 1 while you shift and capture.
+     - Clears every flop that has a reset at once while low, in test
+       mode without a synchronizer. Held at 1 while you shift and capture.
    * - ``clk_core``
      - 73
      - The only clock in test mode, at most 25 MHz.
@@ -66,7 +66,8 @@ Protocol
 #. Set ``test_mode`` to 1 and keep it there. Start ``clk_core`` at 25 MHz or
    slower.
 #. Pulse ``rst_n`` low, then hold it at 1. The shift constraints assume it
-   high, and a low ``rst_n`` during shift clears every chain.
+   high, and a low ``rst_n`` during shift clears every flop that has a
+   reset, which breaks the chains' contents.
 #. Set ``scan_en`` to 1 and shift 1,121 cycles, the length of the longest
    chain. Drive each scan input 0 to 10 ns after a rising edge of
    ``clk_core``, and strobe each scan output in the last 10 ns before the
@@ -138,7 +139,7 @@ The figures below are from that file for the final layout of run
      - ``u_interpolator.h1_q[9][11]``
 
 Instance names are under ``u_core``. The six chains hold all 6,721 scan
-flops. Repair put inverters on some scan links (between 10 and 26 on a
+flops. The layout's repair put inverters on some scan links (between 10 and 26 on a
 chain), always an even number from scan in to scan out, so a bit leaves a
 chain with the value it entered. A flop in the middle may hold the
 complement of the bit that reached it: the third column of

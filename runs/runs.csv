@@ -11,3 +11,6 @@ route-2,2026-12-21,1937980,global route on the 13-stage netlist with the channel
 final-1,2026-12-21,a56be90,detailed route; hold repair for func (fast) and shift (fast and slow); one round of slow setup repair; fill (sign-off timing on extracted wires),0.036,0.000,0.055,1,0,1862193
 signoff-1,2026-12-21,d28a083,whole sign-off of the first routed layout (every mode and corner; DRC unfinished after 95 min: 24 density markers so far; LVS and IR passed),0.204,0.000,-1.56,1,24,n/a
 signoff-2,2026-12-21,467e5ac,whole sign-off of the last layout (final-1): 28 checks pass with slack and LVS and IR 0.24%; DRC open on 6 fill density rules; record failed (no runs/signoff.csv),0.036,0.000,0.055,1,24,804840
+timing-1,2026-12-21,20f0245,final layout before the RTL change of 9fa1ae9 (sign-off slack and electrical; the flow read its port nets at 1.85 pF),0.036,0.000,0.055,1,0,804841
+timing-2,2026-12-21,d743d19,final layout with the shift hold margins of a56be90 (sign-off slack: pa_fault bound missed; flow up to 3.2 ns off sign-off),-1.185,-2.250,0.033,1,0,799348
+timing-4,2026-12-21,ea9e256,final layout with port nets and corners timed as sign-off and no extra shift hold (sign-off slack and electrical pass; flow within 17 ps of sign-off on every worst path),0.031,0.000,0.059,1,0,795284

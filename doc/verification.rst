@@ -349,8 +349,16 @@ register's read value there, which has no command bits, so the mutant issued
 no command at all and was caught. No testbench has been improved for it yet.
 
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
-``estimator``) has no removal in its history. Its files were added whole in
-230653c and have not changed since, so there was nothing to prove.
+``estimator``) also lost terms after hand-made mutants survived, but inside
+the commit that added its RTL (230653c). Its files have not changed since,
+so git holds no earlier form to prove against, and that proof is open. Two
+comments in the RTL state the reasoning that such a removal rests on. The
+update engine shares one output select between the window and the walk,
+because a window acknowledge never falls in the walk's write cycle, which
+the RTL asserts as ``window_ack_apart_from_write``. The reference delay
+reads the reference after a write because writes are at least 8 cycles
+apart. A proof of either needs the removed form, which the history does not
+have.
 
 Open items
 ----------

@@ -349,10 +349,11 @@ register's read value there, which has no command bits, so the mutant issued
 no command at all and was caught. No testbench has been improved for it yet.
 
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
-``estimator``) also lost terms after hand-made mutants survived, but inside
-the commit that added its RTL (230653c). Its files have not changed since,
-so git holds no earlier form to prove against, and that proof is open. Two
-comments in the RTL state the reasoning that such a removal rests on. The
+``estimator``) is recorded as having lost terms after hand-made mutants
+survived, but that happened before the commit that added its RTL (230653c).
+Its files have not changed since, so git holds no earlier form to prove
+against, and that proof is open. Two comments in its RTL give reasoning of
+this kind, and may mark such terms. The
 update engine shares one output select between the window and the walk,
 because a window acknowledge never falls in the walk's write cycle, which
 the RTL asserts as ``window_ack_apart_from_write``. The reference delay

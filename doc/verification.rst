@@ -353,13 +353,12 @@ The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
 survived, but that happened before the commit that added its RTL (230653c).
 Its files have not changed since, so git holds no earlier form to prove
 against, and that proof is open. Two comments in its RTL give reasoning of
-this kind, and may mark such terms. The
-update engine shares one output select between the window and the walk,
-because a window acknowledge never falls in the walk's write cycle, which
-the RTL asserts as ``window_ack_apart_from_write``. The reference delay
-reads the reference after a write because writes are at least 8 cycles
-apart. A proof of either needs the removed form, which the history does not
-have.
+this kind, and may mark such terms. The update engine shares one output
+select between the window and the walk, because a window acknowledge never
+falls in the walk's write cycle, which the RTL asserts as
+``window_ack_apart_from_write``. The reference delay reads the reference
+after a write because writes are at least 8 cycles apart. A proof of either
+needs the removed form, which the history does not have.
 
 Open items
 ----------

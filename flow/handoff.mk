@@ -14,7 +14,8 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc)
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
   $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/timing.txt
 
-# sign-off's reports of the same layout, for the comparisons
+# sign-off's reports of the same layout, for the comparisons; the
+# comparison fails when they judged another final DEF
 SIGNOFF_REPORTS ?= build/signoff/argentite
 
 # $(1): step, $(2): corner
@@ -88,7 +89,7 @@ $(HANDOFF_WORK)/slacks_%.done: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_%.spef $(HANDO
 $(HANDOFF)/timing.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slacks_$(corner).done) \
   scripts/handoff_compare.py
 	$(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_REPORTS) --work $(HANDOFF_WORK) \
-	  $(HANDOFF_CORNERS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	  --def $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_CORNERS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
@@ -106,7 +107,7 @@ test-handoff-compare: $(HANDOFF)/timing.txt
 	      $(HANDOFF_WORK)/netlist_$$corner.txt > $(HANDOFF_WORK)/bad/netlist_$$corner.txt; \
 	  done; \
 	  if $(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_REPORTS) --work $(HANDOFF_WORK)/bad \
-	    $(HANDOFF_CORNERS) > $(HANDOFF_WORK)/bad/timing.txt; then \
+	    --def $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_CORNERS) > $(HANDOFF_WORK)/bad/timing.txt; then \
 	    echo "compare $$case: did not fail, FAIL"; exit 1; \
 	  else grep -E "DIFFERS|FAIL" $(HANDOFF_WORK)/bad/timing.txt; echo "compare $$case: FAIL as it must, PASS"; fi; \
 	done

@@ -2,6 +2,7 @@
 """Hand-off slacks against sign-off's"""
 
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -92,7 +93,21 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("corners", nargs="+")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the views were made from")
     arguments = parser.parse_args()
+
+    # sign-off's run must have judged the same layout
+    digest = hashlib.sha256()
+    with open(arguments.def_file, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    report = os.path.join(arguments.signoff, "report.json")
+    if not os.path.exists(report):
+        sys.exit(f"compare: no {report}")
+    judged = json.load(open(report)).get("inputs", {})
+    if digest.hexdigest() not in judged.values():
+        print(f"compare: {report} judged another layout than {arguments.def_file}: FAIL")
+        sys.exit(1)
 
     failures = 0
     print(f"# sign-off ({arguments.signoff}) against the handed-off netlist, SPEF and SDC in every mode,")

@@ -29,7 +29,8 @@ corner, four timing sessions on the handed-off files. With two jobs of one
 thread (``make -j2 THREADS=1``) it took 7.5 minutes. It also compares
 its slacks with those of the last whole sign-off, in
 ``build/signoff/argentite`` (``SIGNOFF_REPORTS``), so run it after a whole
-sign-off of the same layout.
+sign-off of the same layout. The comparison fails when that sign-off
+judged another final DEF.
 
 .. list-table::
    :header-rows: 1

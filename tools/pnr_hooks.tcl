@@ -2,7 +2,7 @@
 
 # Extract the routed wires at the loaded corner and give them to timing at
 # once. Resistance comes from the LEF, whose vias have 20 ohm a cut as in
-# sign-off; the rules give them 2. The extraction also prices the metal of
+# sign-off; without it a via read 2 ohm. The extraction also prices the metal of
 # pins, which on the nets between ports and pads (no routed wire, only the
 # overlapping port, pad and bond pad pins) comes to 1.62 pF a pad.
 # Sign-off leaves those nets bare, so read them bare over the result.
@@ -13,8 +13,8 @@ proc extract_for_timing {rules} {
 
 # Repair on the routed chip: repair, route and extract again, keeping
 # only the rounds that gain. Arguments go to the repair as they are.
-# The repair extracts on its own between rounds, so wrap the extraction
-# for the call, so that every round sees the port nets bare.
+# The repair extracts on its own between rounds. Wrap the extraction for
+# the call, so that every round sees the port nets bare.
 proc repair_on_routes {rules args} {
   rename ::extract_parasitics ::extract_with_pin_metal
   proc ::extract_parasitics {args} {

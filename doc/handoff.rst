@@ -267,15 +267,15 @@ own tables take the input slew instead. Those sessions' slacks, without
 the driving cells, are within 0.3 ps of sign-off's.
 
 The model leaves out every path exception with ``-to`` or ``-through``,
-fourteen in ``func.sdc``:
-
-- ``set_max_delay 10.0 -to [get_ports irq]`` and
-  ``set_false_path -hold -to [get_ports irq]``, so ``irq`` is an ordinary
-  clock-to-output arc, which no output delay constrains;
-- the ``set_max_delay 10.0 -ignore_clock_latency`` bound and the
-  ``set_false_path -hold`` of each direction of the three crossings
-  (``bb_clk``, ``adc_dclk`` and ``spi_sclk`` with ``clk_core``), twelve
-  lines. These paths stay inside the chip, so no port arc changes.
+fourteen lines of ``func.sdc``. Two are the bound and the hold waiver of
+``irq`` (``set_max_delay 10.0 -to [get_ports irq]`` and ``set_false_path
+-hold -to [get_ports irq]``), so ``irq`` becomes an ordinary
+clock-to-output arc, which no output delay constrains. The other twelve are
+the ``set_max_delay 10.0 -ignore_clock_latency`` bound and the
+``set_false_path -hold`` of each direction of the three crossings
+(``bb_clk``, ``adc_dclk`` and ``spi_sclk`` with ``clk_core``). Those paths
+stay inside the chip, so no port arc changes. The model step lists each
+dropped line in its log (``work/model-<corner>.log``).
 
 The model's arcs are written without the 5% derate. To check them,
 ``scripts/handoff_try.tcl`` puts the model alone in a shell netlist and

@@ -354,14 +354,12 @@ either side of every change of BIST_EN, as the macro datasheet requires.
 Traffic and outputs
 ~~~~~~~~~~~~~~~~~~~
 
-While BIST runs:
-
-- both outputs are muted at once, as on a fault, and ``STATUS`` [5] reads 1;
-- ``CTRL.correct_en`` is cleared, and the estimator, capture and table
-  reads stop before any macro changes mode;
-- every memory window read over SPI returns 0, and every memory window
-  write is refused and sets ``STATUS`` [9];
-- the register map and SPI work as usual, so you can poll ``BIST``.
+While BIST runs, both outputs are muted at once, as on a fault, and
+``STATUS`` [5] reads 1. ``CTRL.correct_en`` is cleared, and the estimator,
+capture and table reads stop before any macro changes mode. Every memory
+window read over SPI returns 0, and every memory window write is refused
+and sets ``STATUS`` [9]. The register map and SPI work as usual, so you
+can poll ``BIST``.
 
 When BIST ends, the mute is released and traffic resumes. Correction stays
 off until you load a table and set ``CTRL.correct_en`` again, because the

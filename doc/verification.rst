@@ -347,6 +347,8 @@ pulses in the idle cycles that follow, from the write data that the response
 word now keeps, until the next access. At 17534d6 the word held the
 register's read value there, which has no command bits, so the mutant issued
 no command at all and was caught. No testbench has been improved for it yet.
+Coverage of the restored RTL (sign-off run ``proof-coverage``, same export)
+is unchanged at 98.7% of lines and 98.3% of branches.
 
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
 ``estimator``) is recorded as having lost terms after hand-made mutants

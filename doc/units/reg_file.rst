@@ -121,8 +121,8 @@ time, every window responder must acknowledge within 38 cycles.
 The response word and the write data word are one register. It holds the
 write data from the copy until the access ends, and the read data from then
 until the next copy. ``tbl_wdata`` and ``rsp_rdata`` are both driven from
-it. It is loaded at the end of writes too, with a value that nothing uses,
-because the SPI slave takes it only after a read.
+it. A write leaves it unchanged, and the SPI slave reads it only after a
+read.
 
 Address decoding
 ----------------

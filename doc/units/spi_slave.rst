@@ -113,11 +113,10 @@ when ``spi_cs_n`` rises.
      -
      - ``req_wdata`` is loaded, ``req_toggle`` changes
 
-``req_addr`` and ``req_write`` are loaded at frame bit 23 of every frame,
-also with other commands, but only the two edges named above change
-``req_toggle``. A write frame that ends before the edge of frame bit 55
-therefore leaves the toggle alone, the core performs no access and the
-frame writes nothing. Once that edge has passed,
+``req_addr`` and ``req_write`` are loaded at frame bit 23 of read and write
+frames only. A write frame that ends before the edge of frame bit 55 may
+change them but never ``req_toggle``, so the core performs no access and
+the frame writes nothing. Once that edge has passed,
 ``spi_cs_n`` may rise at any time after its hold time and the write still
 takes place, because the toggle and the held words are outside the frame
 reset. A read frame that ends after bit 23 has still issued its read, which

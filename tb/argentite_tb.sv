@@ -875,6 +875,8 @@ module argentite_tb;
   task automatic run_bist_faults(input int clean_cycles);
     logic [31:0] data;
     realtime start;
+    int busy_reads;
+    int busy_unclear;
 
     // every macro port must find its macro, or the faults would miss
     check(sram_faults::strays == 0, $sformatf("%0d macro ports found no macro name in their path", sram_faults::strays));
@@ -889,12 +891,27 @@ module argentite_tb;
                      fault_ports[k] ? "B" : "A", fault_bits[k], fault_levels[k]));
       write(BIST, 32'h1);
       start = $realtime;
+      busy_reads = 0;
+      busy_unclear = 0;
       forever begin
         read(BIST, data);
         if (data[9] || $realtime - start > 400.0e3)
           break;
+        if (data[8]) begin
+          busy_reads++;
+          if (data[22:16] !== 7'd0) begin
+            if (busy_unclear == 0)
+              note($sformatf("BIST busy reads 0x%08h", data));
+            busy_unclear++;
+          end
+        end
       end
       $display("BIST with %s stuck: BIST reads 0x%08h", sram_faults::macros[k], data);
+
+      // A start clears the last result, so no fail bit shows while busy.
+      check(busy_reads > 0 && busy_unclear == 0,
+            $sformatf("%0d of %0d reads while busy with %s stuck show fail bits", busy_unclear, busy_reads,
+                      sram_faults::macros[k]));
       check(data[9] === 1'b1 && data[8] === 1'b0, $sformatf("BIST done with %s stuck", sram_faults::macros[k]));
       check(data[22:16] === 7'(1 << k),
             $sformatf("fail bits 0x%02h with %s stuck, expected 0x%02h", data[22:16], sram_faults::macros[k], 7'(1 << k)));

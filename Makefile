@@ -27,7 +27,8 @@ endif
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# the cells' Liberty of the flow platform, which layout and sign-off read too
+SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -74,7 +75,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # layout stages: each reads the one before from its database
-FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/setup.tcl constraints/func.sdc tools/tools.mk tools/pnr_hooks.tcl
 
 # $(1): stage, $(2): its inputs
 define stage
@@ -102,15 +103,18 @@ $(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_s
 $(eval $(call stage,eco_setup,$(BUILD)/eco_shift_slow/$(TOP).def flow/eco_setup.tcl))
 $(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
 
-# GDS: cells, pads and macros streamed in, then seal ring and metal fill
-# in the top cell
+# GDS: cells, pads and macros streamed in, then the seal ring, the kit's
+# top metal fill and the own fill of Activ, GatPoly and Metal1 to Metal5,
+# all in the top cell
 FINAL := $(BUILD)/final
 GDS := $(FINAL)/$(TOP).gds
 KLAYOUT ?= klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(GDS): $(FINAL)/$(TOP).def flow/gds.py
+FILL_PARTS := activ Metal1 Metal2 Metal3 Metal4 Metal5
+
+$(GDS): $(FINAL)/$(TOP).def flow/gds.py flow/fill.py flow/fill_merge.py
 	@rm -f $@
 	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FINAL)/$(TOP).def -rd output=$(FINAL)/streamed.gds \
 	  > $(FINAL)/gds.log 2>&1 || { tail -20 $(FINAL)/gds.log; exit 1; }
@@ -119,8 +123,18 @@ $(GDS): $(FINAL)/$(TOP).def flow/gds.py
 	  -rd width=$$((side / 1000)) -rd height=$$((side / 1000)) \
 	  -rd input=$(FINAL)/streamed.gds -rd output=$(FINAL)/sealed.gds \
 	  > $(FINAL)/sealring.log 2>&1 || { tail -20 $(FINAL)/sealring.log; exit 1; }
-	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$@ $(FINAL)/sealed.gds > $(FINAL)/fill.log 2>&1 || { tail -20 $(FINAL)/fill.log; exit 1; }
+	$(KLAYOUT_KIT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(FINAL)/topfilled.gds $(FINAL)/sealed.gds > $(FINAL)/topfill.log 2>&1 \
+	  || { tail -20 $(FINAL)/topfill.log; exit 1; }
+	@pids=""; for part in $(FILL_PARTS); do \
+	  $(KLAYOUT) -b -r flow/fill.py -rd input=$(FINAL)/sealed.gds -rd part=$$part \
+	    -rd output=$(FINAL)/fill_$$part.gds > $(FINAL)/fill_$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(FILL_PARTS); do grep "^fill:" $(FINAL)/fill_$$part.log | tail -1; done; \
+	test $$status -eq 0 || { echo "gds: a fill part failed"; exit 1; }
+	$(KLAYOUT) -b -r flow/fill_merge.py -rd input=$(FINAL)/topfilled.gds \
+	  -rd parts="$(foreach part,$(FILL_PARTS),$(FINAL)/fill_$(part).gds)" -rd output=$@ \
+	  > $(FINAL)/fill_merge.log 2>&1 || { tail -20 $(FINAL)/fill_merge.log; exit 1; }
 	@test -s $@ || { echo "gds: no $@"; exit 1; }
 
 gds: $(GDS)
@@ -154,7 +168,7 @@ clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
 
 # the report must fail on a design whose clocks have no tree
 test-clock-report: $(FINAL)/$(TOP).def
-	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_clock_report.sh
+	BUILD=$(BUILD) scripts/test_clock_report.sh
 
 # current density of the supply grid, from sign-off's IR check
 SIGNOFF_OUT := build/signoff/argentite
@@ -188,11 +202,11 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 
 # the check must fail on a floorplan that breaks its rules
 test-check-floorplan: $(BUILD)/place/$(TOP).def
-	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_check_floorplan.sh
+	BUILD=$(BUILD) scripts/test_check_floorplan.sh
 
 # the placement checks must fail on a damaged design
 test-place-checks: $(BUILD)/place/$(TOP).def
-	LAYPNR=$(LAYPNR) BUILD=$(BUILD) scripts/test_place_checks.sh
+	BUILD=$(BUILD) scripts/test_place_checks.sh
 
 # equivalence of the placed netlist, with scan stitched, against the RTL
 EQ_DIR := $(BUILD)/equivalence
@@ -221,3 +235,6 @@ include flow/handoff.mk
 
 # project checks: four-state outputs, phase latency, scan shift
 include tests/tests.mk
+
+# proofs of the terms removed from the SPI slave and the register file
+include tools/proofs.mk

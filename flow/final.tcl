@@ -14,9 +14,10 @@ set_false_path -to [get_ports {rfdac_data[*]}]
 
 set rules $platform/rcx_patterns.rules
 
-# Fill the rows with plain filler cells. Decap cells break the kit's
+# Fill the rows with the kit's filler cells, widest first: the wide ones
+# carry the most Activ and GatPoly fill. Decap cells break the kit's
 # Metal1 spacing rule (M1.b) beside routed wires.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt

@@ -42,7 +42,16 @@ set edge_strip 60.0
 set east_strip 80.0
 set halo 20.0
 set capture_gap 300.0
-set core_by_macros [expr {2 * 685.49 + $edge_strip + $east_strip + $capture_gap}]
+set capture_width 0.0
+foreach inst [$block getInsts] {
+  if {[string match *.u_capref.* [$inst getName]]} {
+    set capture_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+}
+if {$capture_width == 0.0} {
+  error "floorplan: no capture buffer macro found"
+}
+set core_by_macros [expr {2 * $capture_width + $edge_strip + $east_strip + $capture_gap}]
 
 set core_side [expr {max($core_by_area, $core_by_pads, $core_by_macros)}]
 set die_side [expr {int(ceil($core_side + 2 * ($ring + $escape)))}]

@@ -11,7 +11,7 @@ for case in "$cases"/*.tcl; do
   expect=$(sed -n 's/^# expect: //p' "$case")
   echo "test check floorplan: $name, expecting $expect"
   STAGE=check CHECK_CASE=$case CHECK_DB=${BUILD:-build/flow}/place/$TOP.odb \
-    $LAYPNR -no_init -no_splash -exit scripts/check_floorplan.tcl > "$log/$name.log" 2>&1
+    $PNR_COMMAND scripts/check_floorplan.tcl > "$log/$name.log" 2>&1
   status=$?
   if [ $status -eq 0 ]; then
     echo "test check floorplan: $name MISSED: the check passed"

@@ -6,7 +6,7 @@ case=tests/cases/place/damage.tcl
 out=${BUILD:-build/flow}/place_test
 mkdir -p "$out"
 echo "test place checks: $case"
-STAGE=place_test $LAYPNR -no_init -no_splash -exit -log "$out/place_test.log" "$case" > /dev/null 2>&1
+STAGE=place_test $PNR_COMMAND -log "$out/place_test.log" "$case" > /dev/null 2>&1
 if [ $? -eq 0 ]; then
   echo "test place checks: MISSED: the checks passed"
   exit 1

@@ -18,7 +18,7 @@ FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 .PHONY: tests xcheck xcheck-rtl xcheck-synth xcheck-final test-xcheck latency latency-rtl latency-synth \
   latency-final test-latency scan test-scan
 
-tests: xcheck xcheck-final test-xcheck latency latency-final test-latency scan test-scan
+tests: xcheck xcheck-final test-xcheck latency latency-final test-latency scan test-scan proofs test-proofs proof-bench
 
 xcheck latency scan test-xcheck test-latency test-scan xcheck-rtl xcheck-synth xcheck-final latency-rtl \
   latency-synth latency-final: THREADS = $(TEST_THREADS)

@@ -1,0 +1,174 @@
+# Fill of the sealed chip
+#
+# klayout -b -r flow/fill.py -rd input=SEALED.gds -rd part=PART -rd output=PART.gds
+#
+# PART is activ (Activ and GatPoly) or one of Metal1 to Metal5; each part
+# runs on its own and writes only its fill, into a top cell of the chip's
+# name, which flow/fill_merge.py adds to the chip.
+#
+# Activ and GatPoly fill go only where no cell stands: in the band between
+# core and pad ring, in the macro halos and in the channels without rows.
+# Metal fill goes on Metal1 to Metal5 around the wires, outside the pads,
+# and on Metal1 to Metal4 outside the macros, whose outlines block those
+# layers. Every fill shape is an instance in the top cell.
+import time
+
+import pya
+
+start = time.time()
+
+
+def report(message):
+    print(f"fill: {time.time() - start:6.1f} s  {message}", flush=True)
+
+
+layout = pya.Layout()
+layout.read(globals()["input"])
+top = layout.top_cell()
+dbu = layout.dbu
+part = globals()["part"]
+report(f"read {globals()['input']}, top cell {top.name}, part {part}")
+
+# the fill goes into a layout of its own
+fill_layout = pya.Layout()
+fill_layout.dbu = dbu
+fill_top = fill_layout.create_cell(top.name)
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def area(region):
+    return region.area() * dbu * dbu
+
+
+# outlines of the top's instances, by kind
+macros = pya.Region()
+pads = pya.Region()
+cells = pya.Region()
+for inst in top.each_inst():
+    name = inst.cell.name
+    if name.startswith("VIA") or "_VIA" in name or name == "sealring":
+        continue
+    box = inst.bbox()
+    cells.insert(box)
+    if name.startswith("RM_IHPSG13"):
+        macros.insert(box)
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(box)
+for region in (macros, pads, cells):
+    region.merge()
+report(f"outlines: macros {area(macros):,.0f} um2, pads {area(pads):,.0f} um2, all cells {area(cells):,.0f} um2")
+
+# Keep fill 4 um inside the seal ring's inner edge.
+seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+seal.merge()
+inside = seal.holes()
+inside.merge()
+if inside.is_empty():
+    raise SystemExit("fill: no seal ring found")
+inside = inside.sized(-um(4.0))
+report(f"inside the seal ring: {area(inside):,.0f} um2")
+
+
+# Flatten a layer's shapes, every datatype given, leaving out the cells
+# whose outlines the fill keeps clear of anyway.
+def shapes(number, datatypes, skipped=()):
+    region = pya.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        iterator = top.begin_shapes_rec(index)
+        for pattern in skipped:
+            iterator.unselect_cells(pattern)
+        region.insert(iterator)
+    region.merge()
+    return region
+
+
+# one fill cell of a few boxes, each (layer, datatype, half width, half height)
+def fill_cell(name, boxes):
+    cell = fill_layout.create_cell(name)
+    for number, datatype, half_width, half_height in boxes:
+        cell.shapes(fill_layout.layer(number, datatype)).insert(
+            pya.Box(-um(half_width), -um(half_height), um(half_width), um(half_height)))
+    return cell
+
+
+# Place a fill cell on a square grid of the given pitch over a region and
+# return what it left unfilled.
+def place(region, cell, pitch):
+    half = um(pitch / 2)
+    footprint = pya.Box(-half, -half, half, half)
+    step = um(pitch)
+    parts = pya.Region()
+    polygons = pya.Region()
+    fill_top.fill_region(region, cell.cell_index(), footprint, pya.Vector(step, 0), pya.Vector(0, step),
+                    pya.Point(0, 0), parts, pya.Vector(0, 0), polygons)
+    count = sum(parent.child_inst().cell_inst.size() for parent in cell.each_parent_inst())
+    report(f"{cell.name}: {count:,} placed")
+    return parts + polygons
+
+
+# Activ and GatPoly: squares of Activ with a smaller square of GatPoly on
+# each, 2 um from any cell outline. Only the cells hold NWell and devices.
+if part == "activ":
+    feol_region = inside - cells.sized(um(2.0))
+    report(f"Activ and GatPoly fill region: {area(feol_region):,.0f} um2")
+    active_cell = fill_cell("ARG_FILL_ACTIV", [(1, 22, 1.7, 1.7), (5, 22, 1.5, 1.5)])
+    place(feol_region, active_cell, 5.0)
+
+# Metal1 to Metal5: 1.2 um squares on a 1.8 um pitch, each at least 0.6 um
+# from drawn metal of that layer, which keeps the kit's wide-metal spacing
+# beside the straps and rings. The die is filled in tiles of 100 pitches
+# whose edges fall on the squares' footprints, so no square is lost at a
+# tile edge and each tile's region stays small.
+pitch = 1.8
+tile = 100 * pitch
+tiles = []
+die = top.bbox()
+for y in range(0, die.top, um(tile)):
+    for x in range(0, die.right, um(tile)):
+        tiles.append(pya.Box(x, y, x + um(tile), y + um(tile)))
+metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+no_metal_fill = shapes(160, [0])
+if part not in metal_layers and part != "activ":
+    raise SystemExit(f"fill: unknown part {part}")
+for name, number in metal_layers.items():
+    if name != part:
+        continue
+    allowed = inside - pads.sized(um(1.0)) - no_metal_fill
+    if number != 67:
+        allowed -= macros.sized(um(1.0))
+    if number == 8:
+        allowed -= cells.sized(um(0.5))
+    skipped = ["sg13g2_*", "bondpad*"] + (["RM_IHPSG13*"] if number != 67 else [])
+    indexes = [layout.find_layer(number, datatype) for datatype in (0, 2, 23)]
+    indexes = [index for index in indexes if index is not None]
+    square = fill_cell(f"ARG_FILL_{name.upper()}", [(number, 22, 0.6, 0.6)])
+    half = um(pitch / 2)
+    footprint = pya.Box(-half, -half, half, half)
+    placed = 0
+    for box in tiles:
+        region = allowed & pya.Region(box)
+        if region.is_empty():
+            continue
+        drawn = pya.Region()
+        search = box.enlarged(um(2.0), um(2.0))
+        for index in indexes:
+            iterator = top.begin_shapes_rec_touching(index, search)
+            for pattern in skipped:
+                iterator.unselect_cells(pattern)
+            drawn.insert(iterator)
+        region -= drawn.sized(um(0.3))
+        fill_top.fill_region(region, square.cell_index(), footprint, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
+                        pya.Point(half, half))
+    placed = sum(parent.child_inst().cell_inst.size() for parent in square.each_parent_inst())
+    report(f"{name}: {placed:,} squares, {placed * pitch * pitch / 1e6 * (1.2 / pitch) ** 2:.3f} mm2 of fill")
+
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+fill_layout.write(globals()["output"], save)
+report(f"wrote {globals()['output']}")

@@ -439,4 +439,6 @@ outgrows it.
    design_review
    verification
    handoff
+   test
+   pinout
    units/*

@@ -58,6 +58,9 @@ can be stopped, and it can replace the amplifier with a counter.
      - BIST started mid-traffic: both outputs muted, windows read 0 and
        refuse writes, all seven macros pass, ``FIGURE bist_cycles`` at most
        25,000, ``irq`` on done, and traffic resumes with correction off.
+       Then seven more BIST runs, each with one read bit stuck in one
+       macro, in which only that macro's fail bit may read 1 (see BIST
+       fault runs below).
    * - ``mute_fault``
      - Mute by pin and by register with monotonic ramps, RF muted after the
        envelope, and the fault pin muting both outputs at once.
@@ -82,7 +85,79 @@ can be stopped, and it can replace the amplifier with a counter.
 
 You run the runs as sign-off does with ``signoff run
 signoff/argentite.toml --only design,bench --out DIR``. In the sign-off run
-recorded below they took 21 s of processor time together in Verilator.
+``bist-faults`` they took 27 s of processor time together in Verilator.
+
+BIST fault runs
+---------------
+
+The macros are simulated by ``tb/sram_models.sv``. Each model wraps the
+PDK's behavioural core of its macro and passes every read port through a
+stage that can hold one bit at 0 or 1. The testbench arms that stage
+through the package ``sram_faults`` at the top of ``tb/argentite_tb.sv``,
+because sign-off's design check refuses a bench that forces or binds inside
+the design (``bench/inside``), while a macro model may read a package of
+the bench. Each model finds its macro by the wrapper instance in its own
+path (``u_envdelay``, for example), which the flattened netlists keep, so
+the same runs work on the RTL and on both netlists. Before the first fault
+the run checks that all eleven read ports of the seven macros have found
+their macro, so a fault cannot miss without a failed check.
+
+The sign-off configuration must name ``tb/sram_models.sv`` and the PDK's
+two behavioural core files as the ``model`` of each of the five macros.
+With the PDK's own models the ``bist`` run fails at that first check, and
+every fault run then reads 0x00000200 (14 of 67 checks failed in a direct
+simulator run of d0f77a3 with the PDK's models).
+
+After the fault-free BIST, the ``bist`` run starts BIST seven more times
+with one fault armed each time, in the order of the fail bits, and polls
+``BIST`` (0x13) until done. Each macro then reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Macro
+     - Stuck read bit
+     - ``BIST`` reads
+     - Fail bit set
+   * - ``u_table0``
+     - port A, bit 3 at 1
+     - 0x00010200
+     - 16
+   * - ``u_table1``
+     - port B, bit 17 at 0
+     - 0x00020200
+     - 17
+   * - ``u_bins``
+     - port A, bit 63 at 1
+     - 0x00040200
+     - 18
+   * - ``u_refdelay``
+     - port A, bit 0 at 0
+     - 0x00080200
+     - 19
+   * - ``u_envdelay``
+     - port A, bit 9 at 1
+     - 0x00100200
+     - 20
+   * - ``u_capref``
+     - port B, bit 20 at 0
+     - 0x00200200
+     - 21
+   * - ``u_capfb``
+     - port A, bit 31 at 1
+     - 0x00400200
+     - 22
+
+In every one of the seven, done ([9]) reads 1, busy ([8]) reads 0 and
+exactly one fail bit is set. ``BIST_CYCLES`` reads 20,508, as in the
+fault-free run, ``STATUS`` [8] is set with [21] clear, and ``irq`` is high
+until ``STATUS`` [8] is cleared. Every read of ``BIST`` while busy must
+show no fail bit (0x00000100), since a start clears the last result. The
+interface specification (Register map, ``BIST``) does not state that clear
+yet, so this one check rests on the RTL and not on the specification.
+These values come from the ``bist`` run of ``bist-faults`` on the RTL, and
+the synthesized and final netlists read the same from all four starts.
 
 Results
 -------

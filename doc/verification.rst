@@ -85,7 +85,7 @@ can be stopped, and it can replace the amplifier with a counter.
 
 You run the runs as sign-off does with ``signoff run
 signoff/argentite.toml --only design,bench --out DIR``. In the sign-off run
-``bist-faults`` they took 27 s of processor time together in Verilator.
+``bist-faults`` they took 24 s of processor time together in Verilator.
 
 BIST fault runs
 ---------------
@@ -162,34 +162,38 @@ the synthesized and final netlists read the same from all four starts.
 Results
 -------
 
-These figures come from the sign-off runs named in the first column, on the
-RTL of this commit and the netlists that the flow wrote from it. The bench
-and mutant figures are those of one run of ``--only
-lock,design,bench,mutants``.
+The bench, coverage, mutant and gate-level figures come from the sign-off
+run ``bist-faults``: ``--only bench,gatesim,mutants,coverage`` at commit
+6e5a366, on the synthesized and final netlists of the last routed layout
+(``-D layout=build/flow_ref``), with ``tb/sram_models.sv`` named as the
+macros' model in a copy of the configuration. The run ``bist-design``
+(``--only design``, same configuration and commit) passed 14 of 14 items,
+``bench/inside`` among them. The crossings figure is that of the earlier
+run on the final layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 18 60
 
-   * - Run (``--only``)
+   * - Check
      - Result
      - Figures
-   * - ``design,bench``
+   * - ``bench``
      - pass
-     - 12 of 12 runs, ``baseband_ksps`` 200.005, ``bist_cycles`` 20,508
+     - 12 of 12 runs, ``baseband_ksps`` 200.005, ``bist_cycles`` 20,508,
+       seven of seven BIST fault runs in ``bist``
    * - ``coverage``
      - pass
      - lines 98.7% (2,016 of 2,043), branches 98.3% (915 of 931)
    * - ``mutants``
      - pass
-     - all 27 of 30 (bar 26), control 19 of 20 (bar 14)
+     - all 28 of 30 (bar 26), control 19 of 20 (bar 14)
    * - ``gatesim``, synthesized netlist
      - pass
      - 12 of 12 runs from three random starts and from all ones
    * - ``gatesim``, final netlist
-     - pass, see below
-     - 12 of 12 runs from three random starts and from all ones, with the
-       bond pad LEF named
+     - pass
+     - 12 of 12 runs from three random starts and from all ones
    * - ``crossings``, final layout
      - pass, see below
      - 14 of 14 items with the bond pad LEF named, one entry taken on its
@@ -198,12 +202,27 @@ lock,design,bench,mutants``.
 Mutant survivors
 ----------------
 
-Four mutants of the draw survive. Two others that survived an earlier bench
-are now caught: the inverted wrap bit of the ADC FIFO write pointer (108)
-by the raw capture across converter clock stops in ``capture``, and the
-resampler history that no longer clears while stopped (109) by the stream
-compared from its first sample after ``rst_n`` in ``exact``. The four left
-cannot be caught from the pins, for these reasons.
+Three mutants of the draw survive in ``bist-faults``. Four others that
+survived earlier benches are now caught:
+
+- the inverted wrap bit of the ADC FIFO write pointer (108), by the raw
+  capture across converter clock stops in ``capture``;
+- the resampler history that no longer clears while stopped (109), by the
+  stream compared from its first sample after ``rst_n`` in ``exact``;
+- ``u_envdelay.u_collar.compare_valid`` stuck at 0 (8), by the BIST fault
+  run of ``u_envdelay`` in ``bist``, where ``BIST`` reads 0x00000200 instead
+  of 0x00100200;
+- the case match of ``DRAIN`` stuck at 1 in the logic of
+  ``u_mbist_ctrl.fail`` (93, reported at ``if (timer != 3'd0)``), by the
+  reads of ``BIST`` while busy in ``bist``. The register then loses its
+  clear at start and follows the collars during the port B march, so while
+  busy it shows the previous run's fail bits and then the collars' own,
+  although the result at done is the same. In the ``u_table0`` fault run
+  15 of 31 reads while busy gave 0x00010100.
+
+Mutants 15 and 28 cannot be caught from the pins, for the reasons in the
+table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
+9fa1ae9, and has not been analysed yet.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +231,6 @@ cannot be caught from the pins, for these reasons.
    * - Mutant
      - Change
      - Why no pin shows it
-   * - 8
-     - ``u_envdelay.u_collar.compare_valid`` stuck at 0
-     - The collar never compares. Every macro model is fault-free, so a
-       correct collar never sees a mismatch either, and the BIST result is
-       the same. With the change made in a copy of ``mbist_collar.sv``
-       (every collar), the fault run of ``tests/units/mbist_tb.sv``, which
-       injects stuck bits, failed with 7 errors.
    * - 15
      - ``u_mixer.coarse_negate`` not reset
      - After a reset the register carries a sign for one cycle in which the
@@ -238,13 +250,10 @@ cannot be caught from the pins, for these reasons.
        interface specification does not fix the write to a cycle (it is
        answered within 40 cycles), so no testbench written from it can
        tell the two apart.
-   * - 93
-     - ``if (timer != 3'd0)`` stuck at 1 for ``u_mbist_ctrl.fail``
-     - The controller never copies the collars' results into ``fail``, which
-       is cleared at start. With fault-free macros the results are all 0,
-       so the register reads the same. With the change made in a copy of
-       ``mbist_ctrl.sv``, the fault run of ``tests/units/mbist_tb.sv``
-       failed with 7 errors.
+   * - 99
+     - ``reg_write`` inverted in ``write_update`` of ``u_reg_file``
+     - Not analysed yet. Its last run in ``bist-faults`` was ``update``,
+       which passed.
 
 Uncovered code
 --------------

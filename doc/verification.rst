@@ -222,7 +222,7 @@ survived earlier benches are now caught:
 
 Mutants 15 and 28 cannot be caught from the pins, for the reasons in the
 table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
-9fa1ae9, and has not been analysed yet.
+9fa1ae9, and has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,15 @@ table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
        tell the two apart.
    * - 99
      - ``reg_write`` inverted in ``write_update`` of ``u_reg_file``
-     - Not analysed yet. Its last run in ``bist-faults`` was ``update``,
-       which passed.
+     - Not answered yet. From the RTL, the ``UPDATE`` commands are then
+       issued in every cycle without a register write while the last
+       frame's address ends in 0x10, so a write of ``UPDATE`` repeats its
+       commands until the next frame, and a read of such an address can
+       issue the commands held in its data. With the change made in a copy
+       of ``reg_file.sv``, ``update``, ``collisions``, ``workload`` and
+       ``spi_edges`` still pass. A run that leaves the link idle for a
+       while after a swap request and then checks that exactly one swap
+       took place is the likely test.
 
 Uncovered code
 --------------

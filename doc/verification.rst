@@ -258,7 +258,7 @@ table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
        commands until the next frame, and a read of such an address can
        issue the commands held in its data. With the change made in a copy
        of ``reg_file.sv``, ``update``, ``collisions``, ``workload`` and
-       ``spi_edges`` still pass. A run that leaves the link idle for a
+       ``spi_edges`` still pass. A run that sends no frame for a
        while after a swap request and then checks that exactly one swap
        took place is the likely test.
 

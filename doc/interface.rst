@@ -357,7 +357,9 @@ read as 0.
      - 0
      - Write 1 to [0] to start. Reads give [8] busy, [9] done, [22:16] fail
        by macro: ``u_table0``, ``u_table1``, ``u_bins``, ``u_refdelay``,
-       ``u_envdelay``, ``u_capref``, ``u_capfb``.
+       ``u_envdelay``, ``u_capref``, ``u_capfb``. A start clears [9] and
+       [22:16]. The fail bits read 0 until the last march ends and then
+       hold that run's result until the next start.
    * - 0x14
      - ``BIST_CYCLES``
      - RO

@@ -563,6 +563,14 @@ module argentite_tb;
   real rate_window_us = 1000.0;
   real workload_window_us = 2000.0;
 
+  // quiet SPI after an UPDATE write, ten times a 512-entry fill
+  real quiet_us = 50.0;
+  real swap_quiet_us [3] = '{20.0, 27.3, 34.9};
+
+  // A clear sweeps all 512 bins before the hot bin counts again, which
+  // costs 16 samples at 3.125 MS/s, and the pipeline holds a few more.
+  real clear_allowance = 24.0;
+
   int cut_points [5] = '{1, 8, 24, 40, 54};
   logic [7:0] other_commands [4] = '{8'h00, 8'h01, 8'h04, 8'hFF};
 
@@ -1319,6 +1327,54 @@ module argentite_tb;
     first_count = int'(data[31:20]);
     read(BINS_BASE + 16'(2 * hot_bin + 1), data);
     check(first_count >= second_count && int'(data[31:20]) == first_count, "bin stable once stopped");
+
+    // Each UPDATE write acts once. SPI stays quiet after every write here, so
+    // that a command repeated until the next frame shows at that frame.
+    note("one action per UPDATE write");
+    write(UPDATE, 32'h2);
+    microseconds(quiet_us);
+    read(STATUS, data);
+    check(data[FILL_BUSY] === 1'b0 && data[UPDATE_DONE] === 1'b1,
+          $sformatf("one fill, then idle for %0.0f us: STATUS reads 0x%08h", quiet_us, data));
+    write(STATUS, 32'h1 << UPDATE_DONE);
+
+    // swaps after quiet spells of different lengths
+    foreach (swap_quiet_us[k]) begin
+      read(STATUS, data);
+      level = data[ACTIVE_TABLE];
+      write(UPDATE, 32'h4);
+      microseconds(swap_quiet_us[k]);
+      read(STATUS, data);
+      check(data[ACTIVE_TABLE] !== 1'(level) && data[SWAP_PENDING] === 1'b0,
+            $sformatf("one swap, then idle for %0.0f us: active table %0b to %0b, pending %0b", swap_quiet_us[k],
+                      level, data[ACTIVE_TABLE], data[SWAP_PENDING]));
+    end
+
+    // a clear empties the bins once and accumulation goes on
+    write(CTRL, RUN | CORRECT | ESTIMATE);
+    microseconds(30.0);
+    write(UPDATE, 32'h8);
+    first_time = host.request_edge;
+    microseconds(quiet_us);
+    read(BINS_BASE + 16'(2 * hot_bin + 1), data);
+    first_count = int'(data[31:20]);
+    note($sformatf("hot bin took %0d samples in the %0.1f us after a clear", first_count,
+                   (host.request_edge - first_time) / 1000.0));
+    check(real'(first_count) >= 3.125e-3 * (host.request_edge - first_time) - clear_allowance,
+          $sformatf("hot bin took %0d samples in the %0.1f us after one clear", first_count,
+                    (host.request_edge - first_time) / 1000.0));
+    write(CTRL, RUN | CORRECT);
+
+    // shadow entry 16 shares the low address bits of UPDATE
+    read(STATUS, data);
+    level = data[ACTIVE_TABLE];
+    write(SHADOW_BASE + 16'h0010, 32'h8000000F);
+    microseconds(quiet_us);
+    read(STATUS, data);
+    check(data[ACTIVE_TABLE] === 1'(level) && data[UPDATE_DONE] === 1'b0 && data[21:17] === 5'd0,
+          $sformatf("shadow entry 16 written, then idle: STATUS reads 0x%08h", data));
+    expect_read(SHADOW_BASE + 16'h0010, '1, 32'h8000000F, "shadow entry 16");
+    write(SHADOW_BASE + 16'h0010, UNITY_ENTRY);
 
     // table port B: the walk against window reads and writes
     note("table window during a walk");

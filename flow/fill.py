@@ -8,9 +8,10 @@
 #
 # Activ and GatPoly fill go only where no cell stands: in the band between
 # core and pad ring, in the macro halos and in the channels without rows.
-# Metal fill goes on Metal1 to Metal5 around the wires, outside the pads,
-# and on Metal1 to Metal4 outside the macros, whose outlines block those
-# layers. Every fill shape is an instance in the top cell.
+# Metal fill goes on Metal1 to Metal5 around the wires and the pad cells'
+# own metal, outside the bond pads, and on Metal1 to Metal4 outside the
+# macros, whose outlines block those layers. Every fill shape is an
+# instance in the top cell.
 import time
 
 import pya
@@ -44,8 +45,10 @@ def area(region):
 
 
 # outlines of the top's instances, by kind
+pad_cells = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"]
 macros = pya.Region()
 pads = pya.Region()
+bond_pads = pya.Region()
 cells = pya.Region()
 for inst in top.each_inst():
     name = inst.cell.name
@@ -55,11 +58,14 @@ for inst in top.each_inst():
     cells.insert(box)
     if name.startswith("RM_IHPSG13"):
         macros.insert(box)
-    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
         pads.insert(box)
-for region in (macros, pads, cells):
+    elif name.startswith("bondpad"):
+        bond_pads.insert(box)
+for region in (macros, pads, bond_pads, cells):
     region.merge()
-report(f"outlines: macros {area(macros):,.0f} um2, pads {area(pads):,.0f} um2, all cells {area(cells):,.0f} um2")
+report(f"outlines: macros {area(macros):,.0f} um2, pads {area(pads):,.0f} um2, bond pads {area(bond_pads):,.0f} um2, "
+       f"all cells {area(cells):,.0f} um2")
 
 # Keep fill 4 um inside the seal ring's inner edge.
 seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
@@ -120,37 +126,41 @@ if part == "activ":
     active_cell = fill_cell("ARG_FILL_ACTIV", [(1, 22, 1.7, 1.7), (5, 22, 1.5, 1.5)])
     place(feol_region, active_cell, 5.0)
 
-# Metal1 to Metal5: 1.2 um squares on a 1.8 um pitch, each at least 0.6 um
-# from drawn metal of that layer, which keeps the kit's wide-metal spacing
-# beside the straps and rings. The die is filled in tiles of 100 pitches
+# Metal1 to Metal5: squares on a square grid, each at least 0.5 um from
+# drawn metal of that layer, which keeps the kit's wide-metal spacing beside
+# the straps and rings. Metal1 and Metal2 take smaller squares, which fit
+# between the cells' own Metal1 and the dense Metal2 routes in the rows. The die is filled in tiles of 100 pitches
 # whose edges fall on the squares' footprints, so no square is lost at a
 # tile edge and each tile's region stays small.
-pitch = 1.8
-tile = 100 * pitch
-tiles = []
-die = top.bbox()
-for y in range(0, die.top, um(tile)):
-    for x in range(0, die.right, um(tile)):
-        tiles.append(pya.Box(x, y, x + um(tile), y + um(tile)))
-metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+metal_layers = {"Metal1": (8, 1.0, 1.4), "Metal2": (10, 1.0, 1.3), "Metal3": (30, 1.2, 1.8),
+                "Metal4": (50, 1.2, 1.8), "Metal5": (67, 1.2, 1.8)}
 no_metal_fill = shapes(160, [0])
 if part not in metal_layers and part != "activ":
     raise SystemExit(f"fill: unknown part {part}")
-for name, number in metal_layers.items():
+die = top.bbox()
+for name, (number, size, pitch) in metal_layers.items():
     if name != part:
         continue
-    allowed = inside - pads.sized(um(1.0)) - no_metal_fill
+    tile = um(100 * pitch)
+    tiles = [pya.Box(x, y, x + tile, y + tile) for y in range(0, die.top, tile) for x in range(0, die.right, tile)]
+    allowed = inside - bond_pads.sized(um(1.0)) - no_metal_fill
     if number != 67:
         allowed -= macros.sized(um(1.0))
-    if number == 8:
-        allowed -= cells.sized(um(0.5))
-    skipped = ["sg13g2_*", "bondpad*"] + (["RM_IHPSG13*"] if number != 67 else [])
+
+    # The rows' cells hold Metal1 of their own, so Metal1 fill keeps clear
+    # of it; they hold no higher metal. The pad cells' metal counts on
+    # every layer, since the fill also goes between it.
+    skipped = ["bondpad*"]
+    if number != 8:
+        skipped.append("sg13g2_*")
+    if number != 67:
+        skipped.append("RM_IHPSG13*")
     indexes = [layout.find_layer(number, datatype) for datatype in (0, 2, 23)]
     indexes = [index for index in indexes if index is not None]
-    square = fill_cell(f"ARG_FILL_{name.upper()}", [(number, 22, 0.6, 0.6)])
+    square = fill_cell(f"ARG_FILL_{name.upper()}", [(number, 22, size / 2, size / 2)])
     half = um(pitch / 2)
     footprint = pya.Box(-half, -half, half, half)
-    placed = 0
+    halo = um(0.5 - (pitch - size) / 2)
     for box in tiles:
         region = allowed & pya.Region(box)
         if region.is_empty():
@@ -161,12 +171,14 @@ for name, number in metal_layers.items():
             iterator = top.begin_shapes_rec_touching(index, search)
             for pattern in skipped:
                 iterator.unselect_cells(pattern)
+            for pattern in pad_cells:
+                iterator.select_cells(pattern)
             drawn.insert(iterator)
-        region -= drawn.sized(um(0.3))
+        region -= drawn.sized(halo)
         fill_top.fill_region(region, square.cell_index(), footprint, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
-                        pya.Point(half, half))
+                             pya.Point(half, half))
     placed = sum(parent.child_inst().cell_inst.size() for parent in square.each_parent_inst())
-    report(f"{name}: {placed:,} squares, {placed * pitch * pitch / 1e6 * (1.2 / pitch) ** 2:.3f} mm2 of fill")
+    report(f"{name}: {placed:,} squares of {size} um, {placed * size * size / 1e6:.3f} mm2 of fill")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

@@ -182,11 +182,14 @@ test-current-density:
 
 # Rebuild the chip to GDS, run the whole sign-off and then the project's
 # own checks on the layout; every one runs, and any failure fails.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: $(GDS)
 	@status=0; \
-	$(SIGNOFF) run signoff/argentite.toml || status=1; \
+	$(SIGNOFF) run signoff/argentite.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory xcheck-final latency-final scan || status=1; \
 	exit $$status
 
 # sign-off's early checks on the placed design

@@ -1,6 +1,6 @@
 # Fill figures of a chip GDS
 #
-# klayout -b -r scripts/fill_figures.py -rd gds=CHIP.gds [-rd windows=1]
+# klayout -b -r scripts/fill_figures.py -rd gds=CHIP.gds [-rd windows=all|"X,Y X,Y ..."]
 #
 # Prints, for the die and for each 800 um density window, how much is
 # macro, cell rows and free area, and the density of each fill layer.
@@ -107,13 +107,16 @@ side_x = die.width() * dbu
 side_y = die.height() * dbu
 header = "window (um)          macro%  rows%  free%  " + "  ".join(f"{name:>7s}" for name in LAYERS)
 print(f"fill figures: {header}")
-for y in starts(side_y):
-    for x in starts(side_x):
-        box = pya.Box(int(x / dbu), int(y / dbu), int((x + WINDOW) / dbu), int((y + WINDOW) / dbu))
-        window = pya.Region(box)
-        window_area = WINDOW * WINDOW
-        shares = [100 * area(regions[name] & window) / window_area for name in ("macro", "row")]
-        shares.append(100 * area(free & window) / window_area)
-        densities = [100 * layer_area(number, datatypes, box) / window_area for number, datatypes in LAYERS.values()]
-        print(f"fill figures: ({x:6.0f},{y:6.0f})  " + "  ".join(f"{value:5.1f}" for value in shares) + "  "
-              + "  ".join(f"{value:7.1f}" for value in densities), flush=True)
+if globals()["windows"] == "all":
+    corners = [(x, y) for y in starts(side_y) for x in starts(side_x)]
+else:
+    corners = [tuple(float(value) for value in corner.split(",")) for corner in globals()["windows"].split()]
+for x, y in corners:
+    box = pya.Box(int(x / dbu), int(y / dbu), int((x + WINDOW) / dbu), int((y + WINDOW) / dbu))
+    window = pya.Region(box)
+    window_area = WINDOW * WINDOW
+    shares = [100 * area(regions[name] & window) / window_area for name in ("macro", "row")]
+    shares.append(100 * area(free & window) / window_area)
+    densities = [100 * layer_area(number, datatypes, box) / window_area for number, datatypes in LAYERS.values()]
+    print(f"fill figures: ({x:6.0f},{y:6.0f})  " + "  ".join(f"{value:5.1f}" for value in shares) + "  "
+          + "  ".join(f"{value:7.1f}" for value in densities), flush=True)

@@ -295,8 +295,10 @@ fail bit, and the run still takes 20,508 cycles:
    * - ``u_capfb``
      - 0x00400200
 
-These values follow from the register map. The chip testbench run that
-injects a macro fault and reads them is [RUN NAME TO BE FILLED IN]. The
+These values follow from the register map, and the chip testbench reads
+exactly them: its ``bist`` run repeats BIST seven times with one read bit
+of one macro held stuck, and checks over SPI that only that macro's fail
+bit is set (sign-off run ``bist-faults``, on RTL and on both netlists). The
 unit testbench ``tests/units/mbist_tb.sv`` injects faults into each collar
 in its ``fault`` test.
 

@@ -50,10 +50,11 @@ can be stopped, and it can replace the amplifier with a counter.
        bin fills (dropped samples counted), a swap held until the walk
        ends, bins cleared on every swap, and count saturation at 4,095.
    * - ``collisions``
-     - Bin reads during accumulation, table window reads and writes during
-       a walk and during a fill, a clear and an update in one write, refused
-       writes, window exchange on a swap, and capture reads during a
-       capture.
+     - Bin reads during accumulation, exactly one action for each
+       ``UPDATE`` write while SPI stays quiet after it, table window reads
+       and writes during a walk and during a fill, a clear and an update in
+       one write, refused writes, window exchange on a swap, and capture
+       reads during a capture.
    * - ``bist``
      - BIST started mid-traffic: both outputs muted, windows read 0 and
        refuse writes, all seven macros pass, ``FIGURE bist_cycles`` at most
@@ -85,7 +86,7 @@ can be stopped, and it can replace the amplifier with a counter.
 
 You run the runs as sign-off does with ``signoff run
 signoff/argentite.toml --only design,bench --out DIR``. In the sign-off run
-``bist-faults`` they took 24 s of processor time together in Verilator.
+``mutant99`` they took 26 s of processor time together in Verilator.
 
 BIST fault runs
 ---------------
@@ -102,8 +103,8 @@ the same runs work on the RTL and on both netlists. Before the first fault
 the run checks that all eleven read ports of the seven macros have found
 their macro, so a fault cannot miss without a failed check.
 
-The sign-off configuration must name ``tb/sram_models.sv`` and the PDK's
-two behavioural core files as the ``model`` of each of the five macros.
+The sign-off configuration names ``tb/sram_models.sv`` and the PDK's two
+behavioural core files as the ``model`` of each of the five macros.
 With the PDK's own models the ``bist`` run fails at that first check, and
 every fault run then reads 0x00000200 (14 of 67 checks failed in a direct
 simulator run of d0f77a3 with the PDK's models).
@@ -153,23 +154,72 @@ In every one of the seven, done ([9]) reads 1, busy ([8]) reads 0 and
 exactly one fail bit is set. ``BIST_CYCLES`` reads 20,508, as in the
 fault-free run, ``STATUS`` [8] is set with [21] clear, and ``irq`` is high
 until ``STATUS`` [8] is cleared. Every read of ``BIST`` while busy must
-show no fail bit (0x00000100), since a start clears the last result. The
-interface specification (Register map, ``BIST``) does not state that clear
-yet, so this one check rests on the RTL and not on the specification.
-These values come from the ``bist`` run of ``bist-faults`` on the RTL, and
-the synthesized and final netlists read the same from all four starts.
+show no fail bit (0x00000100), since a start clears the last result
+(interface specification, Register map, ``BIST``). These values come from
+the ``bist`` run of ``mutant99`` on the RTL, and the synthesized and final
+netlists pass the same checks from all four starts.
+
+One action per UPDATE write
+---------------------------
+
+A write of ``UPDATE`` must start each command whose bit it sets once, and
+nothing more may follow from it while SPI stays quiet. ``collisions`` tests
+this before its walk tests. After each write below it sends no frame for
+the time given, so that a command still repeating would show at the next
+frame, which reads ``STATUS`` or a bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Write
+     - SPI quiet
+     - Then
+   * - ``UPDATE`` = 0x2 (fill)
+     - 50 us
+     - ``STATUS`` [19] reads 0 and [6] reads 1.
+   * - ``UPDATE`` = 0x4 (swap), three times
+     - 20, 27.3 and 34.9 us
+     - ``STATUS`` [16] has changed and [17] reads 0 after each.
+   * - ``UPDATE`` = 0x8 (clear), estimation on
+     - 50 us
+     - The hot bin holds at least 3.125 samples per microsecond since the
+       write, less 24.
+   * - Shadow entry 16 (0x1010) = 0x8000000F
+     - 50 us
+     - ``STATUS`` [16] is unchanged, [6] and [21:17] read 0, and the entry
+       reads back.
+
+Shadow entry 16 is written because its address ends in the same five bits
+as ``UPDATE``. The three swaps wait for different times, so that a table
+that swaps again at every slot cannot end on the expected side in all
+three. Two of the figures are taken
+from the RTL, because the interface specification does not give them. The
+50 us is ten times a fill of 512 entries at one a cycle. The allowance of
+24 samples covers the clear's sweep of 512 cycles, in which the hot bin
+takes no sample (16 at 3.125 MS/s), and the pipeline. On the RTL the hot
+bin took 148 samples in the 52.6 us after the clear, 16 fewer than the
+rate gives (``collisions`` of ``mutant99``).
+
+With the register file of mutant 99 (``reg_write`` inverted in
+``write_update``) in a copy of the RTL, ``collisions`` at 2a1f9a6 fails 7
+of its 32 checks in a direct four-state simulator run (in
+``build/bench_m99``), one or more in each row of the table. ``STATUS`` reads 0x00090040 after the fill, since fills restart
+as each ends, [17] reads 1 after all three swaps, the hot bin holds no
+sample after the clear, and the write of entry 16 starts a walk and a swap
+(``STATUS`` 0x00070040) and is overwritten. The same copy passes the
+``collisions`` and ``update`` runs of the testbench before this test.
 
 Results
 -------
 
 The bench, coverage, mutant and gate-level figures come from the sign-off
-run ``bist-faults``: ``--only bench,gatesim,mutants,coverage`` at commit
-6e5a366, on the synthesized and final netlists of the last routed layout
-(``-D layout=build/flow_ref``), with ``tb/sram_models.sv`` named as the
-macros' model in a copy of the configuration. The run ``bist-design``
-(``--only design``, same configuration and commit) passed 14 of 14 items,
-``bench/inside`` among them. The crossings figure is that of the earlier
-run on the final layout.
+run ``mutant99``: ``--only bench,gatesim,mutants,coverage`` at commit
+2a1f9a6 with the configuration as committed, on the synthesized and final
+netlists of an earlier routed layout (``-D layout=build/flow_ref``). The
+run ``mutant99-design`` (``--only design``, same commit) passed 14 of 14
+items, ``bench/inside`` among them. The crossings figure comes from the
+whole sign-off run of the run record "Whole sign-off of the last layout".
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +234,10 @@ run on the final layout.
        seven of seven BIST fault runs in ``bist``
    * - ``coverage``
      - pass
-     - lines 98.7% (2,016 of 2,043), branches 98.3% (915 of 931)
+     - lines 98.7% (2,018 of 2,045), branches 98.3% (917 of 933)
    * - ``mutants``
      - pass
-     - all 28 of 30 (bar 26), control 19 of 20 (bar 14)
+     - all 28 of 30 (bar 26), control 20 of 20 (bar 14)
    * - ``gatesim``, synthesized netlist
      - pass
      - 12 of 12 runs from three random starts and from all ones
@@ -196,14 +246,13 @@ run on the final layout.
      - 12 of 12 runs from three random starts and from all ones
    * - ``crossings``, final layout
      - pass, see below
-     - 14 of 14 items with the bond pad LEF named, one entry taken on its
-       reason
+     - 14 of 14 items, one entry taken on its reason
 
 Mutant survivors
 ----------------
 
-Three mutants of the draw survive in ``bist-faults``. Four others that
-survived earlier benches are now caught:
+Two mutants of the draw survive in ``mutant99``. Five others that survived
+earlier benches are now caught:
 
 - the inverted wrap bit of the ADC FIFO write pointer (108), by the raw
   capture across converter clock stops in ``capture``;
@@ -218,11 +267,15 @@ survived earlier benches are now caught:
   clear at start and follows the collars during the port B march, so while
   busy it shows the previous run's fail bits and then the collars' own,
   although the result at done is the same. In the ``u_table0`` fault run
-  15 of 31 reads while busy gave 0x00010100.
+  15 of 31 reads while busy gave 0x00010100;
+- ``reg_write`` inverted in ``write_update`` of ``u_reg_file`` (99), by the
+  single action of each ``UPDATE`` write in ``collisions``. The commands
+  of a write to ``UPDATE`` then repeat in every cycle until the next SPI
+  frame starts, and a window write whose low five address bits match
+  ``UPDATE`` (0x1010, for example) issues the commands in its data.
 
 Mutants 15 and 28 cannot be caught from the pins, for the reasons in the
-table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
-9fa1ae9, and has no test yet.
+table.
 
 .. list-table::
    :header-rows: 1
@@ -250,27 +303,18 @@ table. Mutant 99 is new to the draw, since ``reg_file.sv`` changed in
        interface specification does not fix the write to a cycle (it is
        answered within 40 cycles), so no testbench written from it can
        tell the two apart.
-   * - 99
-     - ``reg_write`` inverted in ``write_update`` of ``u_reg_file``
-     - Not answered yet. From the RTL, the ``UPDATE`` commands are then
-       issued in every cycle without a register write while the last
-       frame's address ends in 0x10, so a write of ``UPDATE`` repeats its
-       commands until the next frame, and a read of such an address can
-       issue the commands held in its data. With the change made in a copy
-       of ``reg_file.sv``, ``update``, ``collisions``, ``workload`` and
-       ``spi_edges`` still pass. A run that sends no frame for a
-       while after a swap request and then checks that exactly one swap
-       took place is the likely test.
 
 Uncovered code
 --------------
 
-Three exclusions in ``signoff/argentite.toml`` take out code that no input
+Two exclusions in ``signoff/argentite.toml`` take out code that no input
 reaches: the default arms of the BIST controller's and the update engine's
-state machines (unused state codes) and the collar's mismatch branch, which
-needs a faulty memory. Of what is left, these lines and branches are not
-reached by the chip runs. Each could be reached from the pins, and none is
-needed to pass the coverage bar.
+state machines (unused state codes). The collar's mismatch branch is no
+longer excluded. The BIST fault runs in ``bist`` reach it, and it is not
+among the points that ``mutant99`` lists as uncovered. The lines and
+branches below are the ones that the chip runs of ``mutant99`` do not
+reach. Each could be reached from the
+pins, and none is needed to pass the coverage bar.
 
 .. list-table::
    :header-rows: 1
@@ -433,12 +477,12 @@ sign-off run ``proof-mutants`` (``--only design,bench,mutants`` on 01b1ec2,
 with the chip testbench as of d0f77a3^, whose ``bist`` run passes without
 the new macro models) the benches catch 27 of 30 mutants over all modules
 and 18 of 20 in control logic. Mutant 99 (``reg_write`` inverted in
-``write_update``) now survives. It turns a write to ``UPDATE`` into command
+``write_update``) then survived. It turns a write to ``UPDATE`` into command
 pulses in the idle cycles that follow, from the write data that the response
 word now keeps, until the next access. At 17534d6 the word held the
 register's read value there, which has no command bits, so the mutant issued
-no command at all and was caught. No testbench has been improved for it yet.
-Coverage of the restored RTL (sign-off run ``proof-coverage``, same export)
+no command at all and was caught. The ``collisions`` run now catches it
+again (see One action per UPDATE write). Coverage of the restored RTL (sign-off run ``proof-coverage``, same export)
 is unchanged at 98.7% of lines and 98.3% of branches.
 
 The estimator (``bin_accumulator``, ``update_engine``, ``reference_delay``,
@@ -456,15 +500,16 @@ needs the removed form, which the history does not have.
 Open items
 ----------
 
-- The sign-off configuration names no LEF for ``bondpad_70x70``, which the
-  pad ring places, so ``gatesim`` on the final netlist and ``crossings`` on
-  the final layout stop at the layout export. With the platform's LEFs named
-  in a copy of the configuration under ``build/``, both pass. The miss
-  stands in ``tb/pending``.
 - The ``[[crossing]]`` entry for ``rst_n`` into the SPI frame logic is of
   scheme ``other``: the SPI domain has no reset synchronizer, and its
   release is taken on the frame protocol and not verified structurally.
 - ``xcheck`` has not been run on the placed netlist, only on the RTL and
   on the synthesized and final netlists.
-- The gate-level runs and the netlist checks used the final netlist that
-  the flow wrote before these results. A later layout needs them again.
+- The gate-level runs of ``mutant99`` used the netlists in
+  ``build/flow_ref``, a frozen copy of an earlier routed layout, and the
+  netlist checks used the final netlist that the flow wrote before them. A
+  later layout needs both again.
+- The interface specification does not state that one ``UPDATE`` write
+  acts once, how long a fill takes, or how long a clear of ``u_bins`` by
+  ``UPDATE`` [3] takes. ``collisions`` checks all three (see One action per
+  UPDATE write).

@@ -336,7 +336,13 @@ read as 0.
      - Write 1 to [0] to start an update, [1] to start a unity fill of the
        shadow table, [2] to request a swap, [3] to clear ``u_bins``. Reads
        give [16] active table, [17] swap pending, [18] update busy, [19]
-       fill busy.
+       fill busy. Each write starts every command whose bit is 1 once, and
+       nothing more follows from it however long SPI stays idle. A write to
+       any other address, a table entry included, starts no command. A
+       unity fill writes the 512 shadow entries in 512 cycles, plus a cycle
+       for each SPI table access during it. A clear sweeps the 512 bins in
+       512 cycles, as after reset, and feedback samples that arrive during
+       the sweep are not accumulated.
    * - 0x11
      - ``DROPPED``
      - RO

@@ -132,8 +132,8 @@ if part == "activ":
 # between the cells' own Metal1 and the dense Metal2 routes in the rows. The die is filled in tiles of 100 pitches
 # whose edges fall on the squares' footprints, so no square is lost at a
 # tile edge and each tile's region stays small.
-metal_layers = {"Metal1": (8, 1.0, 1.4), "Metal2": (10, 1.0, 1.3), "Metal3": (30, 1.2, 1.8),
-                "Metal4": (50, 1.2, 1.8), "Metal5": (67, 1.2, 1.8)}
+metal_layers = {"Metal1": (8, 1.0, 1.4), "Metal2": (10, 1.0, 1.3), "Metal3": (30, 1.0, 1.3),
+                "Metal4": (50, 1.0, 1.3), "Metal5": (67, 1.0, 1.3)}
 no_metal_fill = shapes(160, [0])
 if part not in metal_layers and part != "activ":
     raise SystemExit(f"fill: unknown part {part}")

@@ -45,11 +45,16 @@ def area(region):
 
 
 # outlines of the top's instances, by kind
-pad_cells = ["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*"]
 macros = pya.Region()
 pads = pya.Region()
 bond_pads = pya.Region()
 cells = pya.Region()
+# The masters of each kind, which the metal fill leaves out of its search
+# where their outlines keep the fill away anyway. A pad's own subcells have
+# names like a row cell's, so the masters are taken by index.
+macro_masters = set()
+bond_pad_masters = set()
+row_masters = set()
 for inst in top.each_inst():
     name = inst.cell.name
     if name.startswith("VIA") or "_VIA" in name or name == "sealring":
@@ -58,10 +63,14 @@ for inst in top.each_inst():
     cells.insert(box)
     if name.startswith("RM_IHPSG13"):
         macros.insert(box)
+        macro_masters.add(inst.cell_index)
     elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
         pads.insert(box)
     elif name.startswith("bondpad"):
         bond_pads.insert(box)
+        bond_pad_masters.add(inst.cell_index)
+    else:
+        row_masters.add(inst.cell_index)
 for region in (macros, pads, bond_pads, cells):
     region.merge()
 report(f"outlines: macros {area(macros):,.0f} um2, pads {area(pads):,.0f} um2, bond pads {area(bond_pads):,.0f} um2, "
@@ -150,11 +159,12 @@ for name, (number, size, pitch) in metal_layers.items():
     # The rows' cells hold Metal1 of their own, so Metal1 fill keeps clear
     # of it; they hold no higher metal. The pad cells' metal counts on
     # every layer, since the fill also goes between it.
-    skipped = ["bondpad*"]
+    skipped = set(bond_pad_masters)
     if number != 8:
-        skipped.append("sg13g2_*")
+        skipped |= row_masters
     if number != 67:
-        skipped.append("RM_IHPSG13*")
+        skipped |= macro_masters
+    skipped = sorted(skipped)
     indexes = [layout.find_layer(number, datatype) for datatype in (0, 2, 23)]
     indexes = [index for index in indexes if index is not None]
     square = fill_cell(f"ARG_FILL_{name.upper()}", [(number, 22, size / 2, size / 2)])
@@ -169,10 +179,7 @@ for name, (number, size, pitch) in metal_layers.items():
         search = box.enlarged(um(2.0), um(2.0))
         for index in indexes:
             iterator = top.begin_shapes_rec_touching(index, search)
-            for pattern in skipped:
-                iterator.unselect_cells(pattern)
-            for pattern in pad_cells:
-                iterator.select_cells(pattern)
+            iterator.unselect_cells(skipped)
             drawn.insert(iterator)
         region -= drawn.sized(halo)
         fill_top.fill_region(region, square.cell_index(), footprint, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),

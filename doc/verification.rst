@@ -506,10 +506,9 @@ Open items
 - ``xcheck`` has not been run on the placed netlist, only on the RTL and
   on the synthesized and final netlists.
 - The gate-level runs of ``mutant99`` used the netlists in
-  ``build/flow_ref``, a frozen copy of an earlier routed layout, and the
-  netlist checks used the final netlist that the flow wrote before them. A
-  later layout needs both again.
-- The interface specification does not state that one ``UPDATE`` write
-  acts once, how long a fill takes, or how long a clear of ``u_bins`` by
-  ``UPDATE`` [3] takes. ``collisions`` checks all three (see One action per
-  UPDATE write).
+  ``build/flow_ref``, a frozen copy of an earlier routed layout. The whole
+  sign-off of the final layout (run record "Whole sign-off of the final
+  layout") ran the same bench on that layout's netlists again.
+- The estimator's terms were removed before its RTL was first committed,
+  so no earlier version exists to prove them against; that removal rests
+  on reasoning alone.

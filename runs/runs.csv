@@ -14,3 +14,6 @@ signoff-2,2026-12-21,467e5ac,whole sign-off of the last layout (final-1): 28 che
 timing-1,2026-12-21,20f0245,final layout before the RTL change of 9fa1ae9 (sign-off slack and electrical; the flow read its port nets at 1.85 pF),0.036,0.000,0.055,1,0,804841
 timing-2,2026-12-21,d743d19,final layout with the shift hold margins of a56be90 (sign-off slack: pa_fault bound missed; flow up to 3.2 ns off sign-off),-1.185,-2.250,0.033,1,0,799348
 timing-4,2026-12-21,ea9e256,final layout with port nets and corners timed as sign-off and no extra shift hold (sign-off slack and electrical pass; flow within 17 ps of sign-off on every worst path),0.031,0.000,0.059,1,0,795284
+drc-fill-1,2026-12-21,51aa02a,sign-off DRC of the layout with the own fill (metal outside rows and pads): Metal1 and Metal2 under their global minimum,n/a,n/a,n/a,n/a,6,n/a
+drc-fill-2,2026-12-21,5e906f7,sign-off DRC with metal fill in the rows and pads: 2685 fill squares too close to pad subcell metal and one Metal3 window at 24.8%,n/a,n/a,n/a,n/a,2686,n/a
+drc-fill-4,2026-12-21,6cdd85b,sign-off DRC with Metal3 to Metal5 in 1 um squares and pad subcells kept clear: every rule and every density rule pass,n/a,n/a,n/a,n/a,0,n/a

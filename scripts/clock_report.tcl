@@ -36,9 +36,21 @@ set limit [dict get {slow 0.30 fast 0.10} $corner]
 # forwarded clock's buffer, placed for the data window at the pins.
 set apart {}
 set divider_input [get_pins -of_objects [get_cells -hierarchical *u_clk_env_buffer] -filter "direction == input"]
-foreach driver [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction == output"] {
-  foreach pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "is_register_clock"] {
-    dict set apart [get_full_name $pin] "divider of clk_env, early by the delay of the clk_env branch"
+
+# Walk back from the branch buffer through any buffers that the tree
+# builder put on the divider's output, to the divider register.
+for {set level 0} {$level < 8 && [llength $divider_input]} {incr level} {
+  set drivers [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction == output"]
+  set divider_input {}
+  foreach driver $drivers {
+    set cell [get_cells -of_objects $driver]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]
+    foreach pin $clock_pins {
+      dict set apart [get_full_name $pin] "divider of clk_env, early by the delay of the clk_env branch"
+    }
+    if {![llength $clock_pins]} {
+      set divider_input [get_pins -of_objects $cell -filter "direction == input"]
+    }
   }
 }
 foreach net [get_nets -quiet {rfdac_clock_leaf_*}] {

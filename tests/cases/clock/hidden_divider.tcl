@@ -1,5 +1,4 @@
-# A buffer between the clk_env divider and its clock buffer, so that the divider is no longer found apart
+# The clk_env branch buffer under another name, so that the divider is no longer found apart
 # expect: FAIL: 14 sinks clocked apart found
-set pin [get_pins -hierarchical *u_clk_env_buffer/A]
-insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name hidden_divider -net_name hidden_divider
-estimate_parasitics -placement
+set branch_buffer [[ord::get_db_block] findInst {u_core.u_clock_control.u_clk_env_buffer}]
+$branch_buffer rename hidden_branch_buffer

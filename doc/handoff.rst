@@ -7,8 +7,9 @@ layout: the GDS, an abstract LEF, the logical and power netlists, SPEF and
 a Liberty timing model for each corner, the SDC of each mode, the pinout
 and the scan chain order, with a manifest of checksums. The views are build
 outputs and are never committed. The figures below are from the views of
-the final layout of run ``final-1`` (final DEF with SHA-256 beginning
-``cac94b02``), the layout that sign-off run ``signoff-2`` judged.
+the final layout of run ``signoff-3`` (clean checkout of ``6cdd85b``,
+final DEF with SHA-256 beginning ``b4e504d2``), the layout that sign-off
+judged in that run.
 
 Making the views
 ----------------
@@ -172,7 +173,7 @@ Slack against sign-off
 Each corner's handed-off netlist, SPEF and SDC were read into a fresh
 OpenSTA session, as a new user would read them, and each mode was timed.
 ``scripts/handoff_compare.py`` holds the results to sign-off's figures of
-``signoff-2`` and to its slack at every port that it reports, within 5 ps,
+``signoff-3`` and to its slack at every port that it reports, within 5 ps,
 and fails otherwise. It fails, as it must, on the case in
 ``tests/cases/handoff/`` (``make test-handoff-compare``).
 
@@ -187,43 +188,55 @@ and fails otherwise. It fails, as it must, on the case in
      - Hold, hand-off
    * - slow
      - ``func``, ``bist``
-     - 0.0362
-     - 0.0362
-     - 0.2261
-     - 0.2261
+     - 0.0316
+     - 0.0316
+     - 0.2020
+     - 0.2020
    * - slow
      - ``shift``
-     - 1.6241
-     - 1.6241
-     - 0.2261
-     - 0.2261
+     - 1.6946
+     - 1.6946
+     - 0.2020
+     - 0.2020
    * - typical
      - ``func``, ``bist``
-     - 1.2421
-     - 1.2421
-     - 0.1250
-     - 0.1250
+     - 1.2375
+     - 1.2375
+     - 0.0984
+     - 0.0984
    * - typical
      - ``shift``
-     - 4.8911
-     - 4.8911
-     - 0.1251
-     - 0.1251
+     - 4.9326
+     - 4.9326
+     - 0.0984
+     - 0.0984
    * - fast
      - ``func``, ``bist``
-     - 1.8651
-     - 1.8651
-     - 0.0547
-     - 0.0547
+     - 1.8610
+     - 1.8610
+     - 0.0256
+     - 0.0256
    * - fast
      - ``shift``
-     - 6.5204
-     - 6.5204
-     - 0.0639
-     - 0.0639
+     - 6.5374
+     - 6.5374
+     - 0.0257
+     - 0.0257
 
-Slacks are in ns. Every difference is under 0.1 ps, and the 94 port slacks
-of ``func`` agree at every corner. There are no hold misses.
+Slacks are in ns, and every worst slack agrees within 0.1 ps. Of the 94
+port slacks of ``func``, 93 agree at every corner. The setup slack at
+``tx_mute`` does not: sign-off reads 4.752, 6.604 and 7.656 ns at slow,
+typical and fast, the handed-off files 6.436, 7.744 and 8.498 ns, so the
+comparison fails and ``make handoff`` stops before it writes the manifest.
+``tx_mute`` is one of the three inputs timed from the register clock pin
+nearest the mean arrival of ``clk_core`` (see Constraints). Sign-off picks
+that pin at each corner on its own, and on this layout it picked a collar
+register of ``u_table0`` at slow and a converter register at fast, while
+the hand-off picked one pin with all three corners loaded. The handed-off
+figure is therefore the more optimistic one for ``tx_mute``; use
+sign-off's until the hand-off writes one ``func.sdc`` per corner. Why
+``rst_n`` and ``pa_fault``, timed from the same pin, agree was not found
+out. There are no hold misses.
 
 The first session of this comparison read the kit's own standard-cell
 Liberty and missed sign-off's figures at the slow corner by 6.6 ps in setup
@@ -243,14 +256,16 @@ Constraints
 and ``pa_fault`` to the register clock pin nearest the mean arrival of
 ``clk_core``. The hand-off evaluates it once on the final layout with all
 three corners loaded, as the helper intends, and writes the result in its
-place, so the handed-off SDC needs no helper. For ``final-1`` it is::
+place, so the handed-off SDC needs no helper. For the layout of
+``signoff-3`` it is::
 
     set_input_delay -clock clk_core -reference_pin \
-      [get_pins {u_core.u_polar_filter.phase[7][1]$_DFF_PN0_/CLK}] 0.0 $async_inputs
+      [get_pins {u_core.u_feedback_demod.u_polar.g_pair[1].y_q[19]$_DFF_P_/CLK}] 0.0 $async_inputs
 
 Sign-off evaluates the helper at one corner at a time and picks a pin per
-corner. Both pins lie near the mean, and the three inputs have a full cycle
-of budget, so every slack above agrees. The handed-off ``func.sdc`` and
+corner, so the one pin of the hand-off cannot match every corner. On this
+layout that moves the slack at ``tx_mute`` (see Slack against sign-off);
+the three inputs keep more than 4.7 ns of their 10 ns bound either way. The handed-off ``func.sdc`` and
 ``shift.sdc`` also set ``set_propagated_clock [all_clocks]``, since the
 clock trees are built. ``bist.sdc`` reads ``func.sdc`` from its own folder,
 so keep the two together.
@@ -376,12 +391,15 @@ same corner (ns):
      - 0.1993
      - none
 
-The ADC, link and SPI arcs agree with sign-off within 12 ps. Two groups do
-not:
+The table holds the figures of the first hand-off run, on layout
+``final-1``. On the layout of ``signoff-3`` the ADC, link and SPI arcs again
+agree with sign-off within 12 ps, and the RF DAC arcs differ by 74 to
+182 ps. Two groups do not agree:
 
 RF DAC
-  The model is pessimistic by 79 to 190 ps and shows a hold miss of 24 ps at
-  the fast corner that the chip does not have. The data arcs and the
+  The model is pessimistic by 74 to 182 ps and shows a hold miss of 15 ps
+  at the fast corner that the chip does not have (``final-1``: 79 to 190
+  ps and 24 ps). The data arcs and the
   ``rfdac_clk`` arc run from ``clk_core`` as separate arcs, so a timer can
   no longer remove the pessimism of the clock path that they share inside
   the chip. Sign-off credits 262, 165 and 109 ps of clock reconvergence
@@ -427,9 +445,11 @@ macros streamed from the final DEF, the kit's seal ring, and fill.
 handoff`` fails when the seal ring or a fill layer is missing, or when the
 cells placed in the GDS differ from the final DEF's components. The cell
 count fails, as it must, against the components of another layout
-(``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of ``final-1`` holds the seal ring, every component of
-the DEF, and fill on Metal1 to Metal5, TopMetal1 and TopMetal2, but no
-Activ or GatPoly fill, so ``make handoff`` fails its GDS check on it.
+(``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of
+the layout of ``signoff-3`` holds the seal ring, all 168,681 components of
+the DEF, and fill on every layer: Activ and GatPoly (35,276 squares each),
+Metal1 to Metal5 (0.99 to 2.0 million squares each), TopMetal1 and
+TopMetal2.
 
 What the views leave out
 ------------------------

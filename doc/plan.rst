@@ -117,6 +117,8 @@ synthesis (run ``synth-1``) counted 39,184 cells at 16 stages, and a stage
 turned out to cost about 190 cells in each converter. The stage count is
 therefore set to 13, the nearest the range allows, which gives 38,079
 cells (run ``synth-2``). The planned size is corrected to 38,100 cells.
+With the two terms that ``9fa1ae9`` restored and the flow platform's cell
+Liberty, synthesis gives 37,485 cells (run ``signoff-3``).
 Nothing was padded or cut to reach it. The largest differences from the
 table above are the feedback demodulator (10,394 with its image-reject
 filter), the interpolator (6,401) and the forward converter (4,795).
@@ -426,7 +428,7 @@ utilization: 1,896.4 um. The pad ring alone would allow a 1,520 um core
 and the widest macro row 1,811 um, so the area decides. Adding 320 um of
 pad ring and 40 um of core ring and pin escape on each edge gives a
 2,617 um square die (die_area_um2 = 6,848,689) with a 1,897 um core. The
-placed cells and macros fill 51.8% of the core (run ``final-1``). From the
+placed cells and macros fill 51.4% of the core (run ``signoff-3``). From the
 freeze on, the floorplan holds that outline and stops if the netlist
 outgrows it.
 

@@ -117,9 +117,9 @@ synthesis (run ``synth-1``) counted 39,184 cells at 16 stages, and a stage
 turned out to cost about 190 cells in each converter. The stage count is
 therefore set to 13, the nearest the range allows, which gives 38,079
 cells (run ``synth-2``). The planned size is corrected to 38,100 cells.
-With the two terms that ``9fa1ae9`` restored and the flow platform's cell
-Liberty, synthesis gives 37,485 cells (run ``signoff-3``).
-Nothing was padded or cut to reach it. The largest differences from the
+Nothing was padded or cut to reach it. With the two terms that ``9fa1ae9``
+restored and the flow platform's cell Liberty, synthesis gives 37,485
+cells (run ``signoff-3``). The largest differences from the
 table above are the feedback demodulator (10,394 with its image-reject
 filter), the interpolator (6,401) and the forward converter (4,795).
 

@@ -15,8 +15,8 @@ record says where that differs from a fresh build of the release commit.
    signoff/argentite.toml --release --out build/signoff/release-1.0`` ran
    (75 minutes). The build was therefore not made again from
    an empty folder for this step.
-#. ``make -j2 THREADS=1 handoff`` ran on the same build before the release
-   run, against the reports of ``signoff-3``.
+#. ``make -j2 THREADS=1 handoff`` ran on the same build beside the release
+   run (11 minutes), against the reports of ``signoff-3``.
 
 Results
 -------

@@ -10,7 +10,7 @@ HANDOFF_LAYOUT := $(addprefix $(HANDOFF_FROM)/$(TOP).,def odb) $(GDS)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_power.v
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode).sdc)
+HANDOFF_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
   $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/timing.txt
 
@@ -53,17 +53,19 @@ $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_WORK)/final.sha $(HANDOFF_SCRIPTS)
 	@grep "^handoff:" $(HANDOFF_WORK)/parasitics-$*.log
 	@test -s $@ || { echo "handoff: no $@"; exit 1; }
 
-# constraints of each mode, with sign-off's helper resolved on the layout
-$(HANDOFF_SDC) &: $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) $(HANDOFF_SCRIPTS)
-	@echo "handoff: constraints"
-	@$(call HANDOFF_ENV,constraints) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-	  flow/handoff.tcl > $(HANDOFF_WORK)/constraints.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/constraints.log; exit 1; }
-	@grep "^handoff:" $(HANDOFF_WORK)/constraints.log
-	@for file in $(HANDOFF_SDC); do test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+# constraints of each mode at each corner, with sign-off's helper resolved
+# on the layout with that corner alone loaded, as sign-off resolves it
+$(HANDOFF)/func_%.sdc $(HANDOFF)/shift_%.sdc $(HANDOFF)/bist_%.sdc: $(HANDOFF)/$(TOP)_%.spef $(wildcard constraints/*.sdc) \
+  $(HANDOFF_SCRIPTS)
+	@echo "handoff: constraints $*"
+	@$(call HANDOFF_ENV,constraints,$*) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/handoff.tcl > $(HANDOFF_WORK)/constraints-$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/constraints-$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/constraints-$*.log
+	@for mode in $(HANDOFF_MODES); do test -s $(HANDOFF)/$${mode}_$*.sdc || { echo "handoff: no $(HANDOFF)/$${mode}_$*.sdc"; exit 1; }; done
 
 # timing model per corner, each in a session of its own
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/func_%.sdc $(HANDOFF_SCRIPTS)
 	@echo "handoff: timing model $*"
 	@rm -f $@
 	@$(call HANDOFF_ENV,model,$*) $(call PNR_RUN,flow/handoff.tcl,$(HANDOFF_WORK)/model-$*.log) > /dev/null 2>&1 \
@@ -74,8 +76,8 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDC) $(HANDOFF_SCRIP
 # The handed-off files as a new user reads them: the netlist, the cells'
 # Liberty, one corner's SPEF and each mode's SDC in a fresh timer. Then the
 # model alone, in a shell netlist, against the port constraints of func.
-$(HANDOFF_WORK)/slacks_%.done: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC) \
-  scripts/handoff_try.tcl
+$(HANDOFF_WORK)/slacks_%.done: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_%.lib \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode)_%.sdc) scripts/handoff_try.tcl
 	@for session in netlist:func netlist:shift netlist:bist model:func; do \
 	  view=$${session%:*}; mode=$${session#*:}; \
 	  echo "handoff: $$view timing of $$mode at $*"; \

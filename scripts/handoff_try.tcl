@@ -29,9 +29,13 @@ proc port_slacks {file} {
   foreach {port side} $ports {
     set line "port $port"
     foreach delay {max min} {
+      # one path per path group comes back, in the groups' order: a port
+      # that ends paths in two groups (a register and a dangling pin under
+      # a path delay) needs the least of them
       set paths [find_timing_paths $side [get_ports $port] -path_delay $delay]
       if {[llength $paths]} {
-        append line [format " %.4f" [get_property [lindex $paths 0] slack]]
+        set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+        append line [format " %.4f" $slack]
       } else {
         append line " none"
       }
@@ -44,7 +48,7 @@ proc port_slacks {file} {
 if {$view eq "netlist"} {
   # the handed-off netlist with the views that sign-off reads
   set mode $::env(MODE)
-  puts "handoff: netlist, Liberty, SPEF and $mode.sdc at $corner"
+  puts "handoff: netlist, Liberty, SPEF and ${mode}_$corner.sdc at $corner"
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
   foreach macro $::env(MACROS) {
@@ -52,7 +56,7 @@ if {$view eq "netlist"} {
   }
   read_verilog $handoff/$top.v
   link_design $top
-  read_sdc $handoff/$mode.sdc
+  read_sdc $handoff/${mode}_$corner.sdc
   read_spef $handoff/${top}_$corner.spef
   report_worst_slack -max -digits 4
   report_worst_slack -min -digits 4
@@ -71,7 +75,7 @@ if {$view eq "netlist"} {
 }
 
 # The model alone: one instance of the chip's cell in a shell netlist,
-# timed against the port constraints of func.sdc. Inner clocks and pins
+# timed against the port constraints of the corner's func SDC. Inner clocks and pins
 # are not in the model, so the envelope DAC clock is made on its port
 # from clk_core, and the asynchronous inputs count from clk_core itself.
 puts "handoff: timing model alone at $corner"
@@ -111,7 +115,7 @@ close $shell
 read_verilog $work/shell_$corner.v
 link_design shell
 
-set source [open $handoff/func.sdc]
+set source [open $handoff/func_$corner.sdc]
 set text [read $source]
 close $source
 regsub {create_generated_clock -name clk_env[^\n]*\n[^\n]*\n} $text {} text

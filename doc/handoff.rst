@@ -4,12 +4,16 @@ Hand-off views
 Argentite-EXC is handed over as one flat chip of 2,617 by 2,617 um with its
 80 pads and seal ring. ``make handoff`` writes every view from the final
 layout: the GDS, an abstract LEF, the logical and power netlists, SPEF and
-a Liberty timing model for each corner, the SDC of each mode, the pinout
+a Liberty timing model for each corner, the SDC of each mode at each
+corner, the pinout
 and the scan chain order, with a manifest of checksums. The views are build
-outputs and are never committed. The figures below are from the views of
-the final layout of run ``signoff-3`` (clean checkout of ``6cdd85b``,
-final DEF with SHA-256 beginning ``b4e504d2``), the layout that sign-off
-judged in that run.
+outputs and are never committed. The figures below are from the views that
+``make handoff`` wrote in release 1.0 (``runs/release-1.0.rst``): a clean
+checkout of ``12ed4ba`` with an empty build folder, after ``make signoff``
+(run ``signoff-4``) and the release run (``release-1.0``) had passed on
+the same build. Its final DEF (SHA-256 beginning ``b4e504d2``) is the one
+that sign-off judged in those runs, and byte for byte that of
+``signoff-3``.
 
 Making the views
 ----------------
@@ -24,10 +28,11 @@ output folder::
     make handoff BUILD=build/flow HANDOFF=build/handoff
     cd build/handoff && sha256sum -c MANIFEST
 
-``make handoff`` runs one session for the abstract and netlists, three
-extractions, one for the constraints, three timing models and, at each
-corner, four timing sessions on the handed-off files. With two jobs of one
-thread (``make -j2 THREADS=1``) it took 7.5 minutes. It also compares
+``make handoff`` runs one session for the abstract and netlists and, at
+each corner, an extraction, a constraints session, a timing model and four
+timing sessions on the handed-off files. In release 1.0, with three jobs
+of four threads (``make -j3 THREADS=4 handoff``), it took 3 minutes 19
+seconds. It also compares
 its slacks with those of the last whole sign-off, in
 ``build/signoff/argentite`` (``SIGNOFF_REPORTS``), so run it after a whole
 sign-off of the same layout. The comparison fails when that sign-off
@@ -42,7 +47,7 @@ judged another final DEF.
      - Size
    * - ``argentite_chip.gds``
      - Layout with seal ring and fill, as ``make gds`` wrote it
-     - 134 MB
+     - 119 MB
    * - ``gds_layers.txt``
      - Seal ring, fill shapes per layer and placed cells found in the GDS
      - 1 kB
@@ -51,28 +56,29 @@ judged another final DEF.
      - 32 kB
    * - ``argentite_chip.v``
      - Logical netlist, without supplies
-     - 9.8 MB
+     - 9.5 MB
    * - ``argentite_chip_power.v``
      - Netlist with supply connections and every physical cell
-     - 35 MB
+     - 18 MB
    * - ``argentite_chip_<corner>.spef``
      - Extracted parasitics, one file per corner
-     - 55 MB each
+     - 48 MB each
    * - ``argentite_chip_<corner>.lib``
      - Timing model of the chip, one file per corner
-     - 129 kB each
-   * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``
-     - Constraints by mode, resolved on the layout
-     - under 6 kB
+     - 128 kB each
+   * - ``func_<corner>.sdc``, ``shift_<corner>.sdc``,
+       ``bist_<corner>.sdc``
+     - Constraints by mode for each corner, resolved on the layout
+     - under 6 kB each
    * - ``pinout.rst``
      - Pad list and pinout, as in :doc:`pinout`
      - 13 kB
    * - ``scan_chains.txt``
      - Order of every flop on the six scan chains
-     - 385 kB
+     - 384 kB
    * - ``timing.txt``
      - Slacks of the handed-off files against sign-off's
-     - 6 kB
+     - 5 kB
    * - ``MANIFEST``
      - SHA-256 of every file above
      -
@@ -114,10 +120,10 @@ The scripts are ``flow/handoff.tcl``, ``flow/handoff.mk`` and the helpers in
    * - SDC
      - each mode's file from ``constraints/`` with ``at_mean_arrival``
        resolved and ``set_propagated_clock`` added
-     - final DEF with all three SPEF
-     - all three at once
+     - final DEF with the corner's SPEF
+     - one session each
    * - Liberty
-     - ``read_sdc`` of ``func.sdc`` without ``set_driving_cell``,
+     - ``read_sdc`` of the corner's ``func`` SDC without ``set_driving_cell``,
        ``read_spef``, ``write_timing_model``
      - final database
      - one session each
@@ -173,8 +179,8 @@ Slack against sign-off
 Each corner's handed-off netlist, SPEF and SDC were read into a fresh
 OpenSTA session, as a new user would read them, and each mode was timed.
 ``scripts/handoff_compare.py`` holds the results to sign-off's figures of
-``signoff-3`` and to its slack at every port that it reports, within 5 ps,
-and fails otherwise. It fails, as it must, on the case in
+the same layout and to its slack at every port that it reports, within
+5 ps, and fails otherwise. It fails, as it must, on the case in
 ``tests/cases/handoff/`` (``make test-handoff-compare``).
 
 .. list-table::
@@ -223,63 +229,69 @@ and fails otherwise. It fails, as it must, on the case in
      - 0.0257
      - 0.0257
 
-Slacks are in ns, and every worst slack agrees within 0.1 ps. Of the 94
-port slacks of ``func``, 93 agree at every corner. The setup slack at
-``tx_mute`` does not: sign-off reads 4.752, 6.604 and 7.656 ns at slow,
-typical and fast, the handed-off files 6.436, 7.744 and 8.498 ns, so the
-comparison fails and ``make handoff`` stops before it writes the manifest.
-``tx_mute`` is one of the three inputs timed from the register clock pin
-nearest the mean arrival of ``clk_core`` (see Constraints). Sign-off picks
-that pin at each corner on its own, and on this layout it picked a collar
-register of ``u_table0`` at slow and a converter register at fast, while
-the hand-off picked one pin with all three corners loaded. The handed-off
-figure is therefore the more optimistic one for ``tx_mute``; use
-sign-off's until the hand-off writes one ``func.sdc`` per corner. Why
-``rst_n`` and ``pa_fault``, timed from the same pin, agree was not found
-out. There are no hold misses.
+Slacks are in ns. Every worst slack agrees within 0.1 ps, and all 94 port
+slacks of ``func`` agree within 5 ps at every corner. There are no hold
+misses.
 
-The first session of this comparison read the kit's own standard-cell
-Liberty and missed sign-off's figures at the slow corner by 6.6 ps in setup
-(0.0296 ns) and 18.7 ps in hold (0.2074 ns), with the same paths. The same
-session with sign-off's own SPEF gave the same figures, so the parasitics
-were not the cause. The kit's file is a later revision (0.1.4) of the
-flow platform's (0.1.3), which sign-off reads, and its cells' capacitances
-and delays differ slightly. The hand-off now reads the platform's file.
-The layout flow reads the kit's revision, so its own reports can differ
-from sign-off's by as much.
+An earlier hand-off of the same layout read ``tx_mute``'s setup slack
+0.8 to 1.7 ns more optimistic than sign-off and stopped before the
+manifest. There were two causes, and both are fixed:
+
+- Its SDC resolved ``at_mean_arrival`` once with all three corners loaded
+  and so gave one reference pin for all of them, where sign-off, which
+  times one corner at a time, picks a pin per corner (see Constraints).
+  The pins differ, but each lies near the mean arrival, so this moved
+  the three asynchronous inputs by under 1 ps.
+- The larger cause was in the hand-off's own timing session.
+  ``find_timing_paths -from`` a port returns one path per path group, and
+  the session took the first. ``tx_mute`` ends two kinds of path under
+  its ``set_max_delay``: the synchronizer's first flop and an antenna
+  diode's input, which has no arcs onward and so ends a path of its own,
+  in another group. The first path returned was the diode's (6.436 ns at
+  the slow corner), not the synchronizer's (4.752 ns, sign-off's figure).
+  The session now takes the least slack over all returned paths.
+  ``rst_n`` and ``pa_fault`` have no such diode, which is why they agreed.
 
 Constraints
 -----------
 
-``func.sdc`` sources sign-off's helper by an absolute path for
-``at_mean_arrival``, which refers the input delay of ``rst_n``, ``tx_mute``
-and ``pa_fault`` to the register clock pin nearest the mean arrival of
-``clk_core``. The hand-off evaluates it once on the final layout with all
-three corners loaded, as the helper intends, and writes the result in its
-place, so the handed-off SDC needs no helper. For the layout of
-``signoff-3`` it is::
+``constraints/func.sdc`` sources sign-off's helper by an absolute path for
+``at_mean_arrival``, which refers the input delay of ``rst_n``,
+``tx_mute`` and ``pa_fault`` to the register clock pin nearest the mean
+arrival of ``clk_core``. The hand-off evaluates it on the final layout
+once per corner, each in a session that loads that corner alone with its
+SPEF, as sign-off does, and writes the result in its place. Each mode is
+therefore written once per corner, ``<mode>_<corner>.sdc``, and none needs
+the helper. The pins picked on the final layout, the same that sign-off
+picked at each corner::
+
+    slow_1p08V_125C  u_core.u_table0.u_collar.read_data[10]$_DFF_P_/CLK
+    typ_1p20V_25C    u_core.u_rf_synth.slope[4]$_DFF_PN0_/CLK
+    fast_1p32V_m40C  u_core.u_fwd_polar.gain_low[20]$_DFF_P_/CLK
+
+as in::
 
     set_input_delay -clock clk_core -reference_pin \
-      [get_pins {u_core.u_feedback_demod.u_polar.g_pair[1].y_q[19]$_DFF_P_/CLK}] 0.0 $async_inputs
+      [get_pins {u_core.u_table0.u_collar.read_data[10]$_DFF_P_/CLK}] 0.0 $async_inputs
 
-Sign-off evaluates the helper at one corner at a time and picks a pin per
-corner, so the one pin of the hand-off cannot match every corner. On this
-layout that moves the slack at ``tx_mute`` (see Slack against sign-off);
-the three inputs keep more than 4.7 ns of their 10 ns bound either way. The handed-off ``func.sdc`` and
-``shift.sdc`` also set ``set_propagated_clock [all_clocks]``, since the
-clock trees are built. ``bist.sdc`` reads ``func.sdc`` from its own folder,
-so keep the two together.
+Time each corner with its own files. The ``shift`` files of the three
+corners differ only in their header, since ``shift`` has no
+``at_mean_arrival``. Every handed-off SDC also sets
+``set_propagated_clock [all_clocks]``, since the clock trees are built.
+``bist_<corner>.sdc`` reads ``func_<corner>.sdc`` from its own folder, so
+keep them together.
 
 Timing model
 ------------
 
 The model is the whole chip with its pads as one cell, for board-level and
 top-level timing of the functional mode. Each corner's model is written in a
-session of its own that loads that corner alone. The SDC it is written from
-is ``func.sdc`` without its ``set_driving_cell`` line, because the model
-would count the board's driver into every arc from the clock port, and its
-own tables take the input slew instead. Those sessions' slacks, without
-the driving cells, are within 0.3 ps of sign-off's.
+session of its own that loads that corner alone, so that a fast model
+cannot take the slow corner's delays. The SDC it is written from is the
+corner's ``func`` SDC without its ``set_driving_cell`` line, because the
+model would count the board's driver into every arc from the clock port,
+and its own tables take the input slew instead. Those sessions' slacks,
+without the driving cells, are within 0.3 ps of sign-off's.
 
 The model leaves out every path exception with ``-to`` or ``-through``,
 fourteen lines of ``func.sdc``. Two are the bound and the hold waiver of
@@ -294,118 +306,54 @@ dropped line in its log (``work/model-<corner>.log``).
 
 The model's arcs are written without the 5% derate. To check them,
 ``scripts/handoff_try.tcl`` puts the model alone in a shell netlist and
-times it with the port constraints and derates of ``func.sdc``, as a top
-level would. The worst slack of each port group against sign-off's for the
-same corner (ns):
+times it with the port constraints and derates of the corner's ``func``
+SDC, as a top level would. The worst slack of each port group against
+sign-off's for the same corner, in ns, from ``timing.txt`` (lines of
+``model``, the envelope DAC's left out, see below):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 12 12 12 12 12 12
+.. code-block:: text
 
-   * - Ports
-     - Check
-     - Slow, sign-off
-     - Slow, model
-     - Typical, sign-off
-     - Typical, model
-     - Fast, sign-off
-     - Fast, model
-   * - RF DAC
-     - setup
-     - 0.0362
-     - -0.1522
-     - 1.2421
-     - 1.1222
-     - 1.8651
-     - 1.7860
-   * -
-     - hold
-     - 1.4283
-     - 1.2384
-     - 0.5601
-     - 0.4438
-     - 0.0547
-     - -0.0243
-   * - ADC
-     - setup
-     - 2.4905
-     - 2.4895
-     - 5.5988
-     - 5.5931
-     - 7.3092
-     - 7.3097
-   * -
-     - hold
-     - 5.2971
-     - 5.3007
-     - 3.3042
-     - 3.3070
-     - 2.2462
-     - 2.2474
-   * - Link
-     - setup
-     - 9.2571
-     - 9.2566
-     - 14.9866
-     - 14.9805
-     - 18.1472
-     - 18.1472
-   * -
-     - hold
-     - 5.6069
-     - 5.6049
-     - 3.4763
-     - 3.4765
-     - 2.3414
-     - 2.3409
-   * - SPI
-     - setup
-     - 40.7422
-     - 40.7411
-     - 44.1740
-     - 44.1680
-     - 46.0531
-     - 46.0534
-   * -
-     - hold
-     - 0.7556
-     - 0.7676
-     - 0.4473
-     - 0.4583
-     - 0.2730
-     - 0.2759
-   * - Envelope DAC
-     - setup
-     - 44.6316
-     - none
-     - 45.8004
-     - none
-     - 46.4214
-     - none
-   * -
-     - hold
-     - 1.3501
-     - none
-     - 0.5767
-     - none
-     - 0.1993
-     - none
+   corner           ports   check  sign-off   model
+   slow_1p08V_125C  RF DAC  setup    0.0316  -0.1493  differs by -181 ps
+                            hold     1.4324   1.2500  differs by -182 ps
+                    ADC     setup    5.9599   5.9602  agrees
+                            hold     1.7062   1.7121  agrees
+                    link    setup   16.3729  16.3729  agrees
+                            hold     1.0371   1.0355  agrees
+                    SPI     setup   42.7017  42.7029  agrees
+                            hold     1.1852   1.2053  agrees
+   typ_1p20V_25C    RF DAC  setup    1.2375   1.1240  differs by -114 ps
+                            hold     0.5645   0.4546  differs by -110 ps
+                    ADC     setup    7.7524   7.7470  agrees
+                            hold     1.0450   1.0480  agrees
+                    link    setup   19.4158  19.4105  agrees
+                            hold     0.6123   0.6118  agrees
+                    SPI     setup   45.3874  45.3896  agrees
+                            hold     0.6947   0.7122  agrees
+   fast_1p32V_m40C  RF DAC  setup    1.8610   1.7875  differs by -74 ps
+                            hold     0.0588  -0.0147  differs by -74 ps
+                    ADC     setup    8.7527   8.7528  agrees
+                            hold     0.7008   0.7016  agrees
+                    link    setup   21.0982  21.0987  agrees
+                            hold     0.3950   0.3946  agrees
+                    SPI     setup   46.7303  46.7301  agrees
+                            hold     0.4111   0.4179  agrees
 
-The table holds the figures of the first hand-off run, on layout
-``final-1``. On the layout of ``signoff-3`` the ADC, link and SPI arcs again
-agree with sign-off within 12 ps, and the RF DAC arcs differ by 74 to
-182 ps. Two groups do not agree:
+The ADC, link and SPI arcs agree with sign-off within 25 ps (the
+comparison's bound for the model). Two groups do not agree:
 
 RF DAC
-  The model is pessimistic by 74 to 182 ps and shows a hold miss of 15 ps
-  at the fast corner that the chip does not have (``final-1``: 79 to 190
-  ps and 24 ps). The data arcs and the
-  ``rfdac_clk`` arc run from ``clk_core`` as separate arcs, so a timer can
-  no longer remove the pessimism of the clock path that they share inside
-  the chip. Sign-off credits 262, 165 and 109 ps of clock reconvergence
-  pessimism on these paths at the slow, typical and fast corners, and the
-  differences follow it. Judge the RF DAC window from the netlist and SPEF,
-  or from sign-off, and not from the model.
+  The model is pessimistic by 74 to 182 ps and shows a setup miss of
+  149 ps at the slow corner and a hold miss of 15 ps at the fast corner
+  that the chip does not have. The data arcs and the ``rfdac_clk`` arc
+  run from ``clk_core`` as separate arcs, so a timer can no longer remove
+  the pessimism of the clock path that they share inside the chip.
+  Sign-off credits 254, 158 and 103 ps of clock reconvergence pessimism
+  on the worst RF DAC paths at the slow, typical and fast corners
+  (``timing/func/<corner>/setup.rpt``); the model's differences are about
+  0.7 of that at each corner, and the remainder was not traced. Judge the
+  RF DAC window from the netlist and SPEF, or from sign-off, and not from
+  the model.
 
 Envelope DAC
   The model has no arc to ``envdac_clk``. That clock is generated on an
@@ -446,7 +394,7 @@ handoff`` fails when the seal ring or a fill layer is missing, or when the
 cells placed in the GDS differ from the final DEF's components. The cell
 count fails, as it must, against the components of another layout
 (``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of
-the layout of ``signoff-3`` holds the seal ring, all 168,681 components of
+release 1.0 holds the seal ring, all 168,681 components of
 the DEF, and fill on every layer: Activ and GatPoly (35,276 squares each),
 Metal1 to Metal5 (0.99 to 2.0 million squares each), TopMetal1 and
 TopMetal2.
@@ -477,4 +425,4 @@ Parasitics
 
 Timing model
   Functional mode only, with the limits above at the RF and envelope DAC
-  banks. Scan shift is timed from ``shift.sdc`` with the netlist.
+  banks. Scan shift is timed from ``shift_<corner>.sdc`` with the netlist.

@@ -7,8 +7,8 @@ This guide gives what the chip expects from the board around it and the
 order in which you bring it up. The pins and package are listed in
 :doc:`pinout`, the registers and what each port does in :doc:`interface`,
 and the test modes in :doc:`test`. Timing figures are from the whole
-sign-off of the final layout, run ``signoff-2``, unless another run is
-named.
+sign-off of the released layout, run ``release-1.0`` (commit
+``12ed4ba``), unless another run is named.
 
 Board
 -----
@@ -28,27 +28,27 @@ matters most on the RF DAC bank. Inputs are 3.3 V CMOS.
      - Worst hold slack (fast)
    * - RF DAC, ``rfdac_data[13:0]`` against ``rfdac_clk``
      - data changes 0.5 to 3.5 ns after the rising edge
-     - 0.036 ns
-     - 0.055 ns
+     - 0.032 ns
+     - 0.059 ns
    * - Envelope DAC, ``envdac_data[11:0]`` against ``envdac_clk``
      - data valid 32 ns before the next rising edge
-     - 44.632 ns
-     - 0.199 ns
+     - 44.568 ns
+     - 0.243 ns
    * - ADC, ``adc_data[13:0]``, ``adc_ovr`` against ``adc_dclk``
      - valid 9 ns after the rising edge at the latest, held 0 ns
-     - 2.491 ns
-     - 2.246 ns
+     - 5.960 ns
+     - 0.701 ns
    * - Link, ``bb_frame``, ``bb_i``, ``bb_q`` against ``bb_clk``
      - valid 16 ns after the rising edge at the latest, held 0 ns
-     - 9.257 ns
-     - 2.341 ns
+     - 16.373 ns
+     - 0.395 ns
    * - SPI, ``spi_mosi``, ``spi_cs_n``, ``spi_miso`` against ``spi_sclk``
      - 50 ns each way
-     - 40.742 ns
-     - 0.273 ns
+     - 42.702 ns
+     - 0.411 ns
 
-The RF DAC bank leaves almost no margin: 36 ps of setup at the slow
-corner and 55 ps of hold at the fast corner. The data registers and the
+The RF DAC bank leaves almost no margin: 32 ps of setup at the slow
+corner and 59 ps of hold at the fast corner. The data registers and the
 clock's output pad hang on one clock leaf, so route ``rfdac_clk`` and
 ``rfdac_data[13:0]`` as one length-matched bus to the converter, with equal
 loads. The envelope DAC data and clock are both launched by the envelope
@@ -84,7 +84,7 @@ Supplies and power-up
 
 Two ``IOVDD`` and two ``IOVSS`` pads flank the RF DAC bank (pins 41, 42,
 58 and 59). Decouple them next to the package, because the 15 outputs of
-that bank switch together every 10 ns. The chip draws 102.2 mW at the
+that bank switch together every 10 ns. The chip draws 100.8 mW at the
 typical corner in the chip testbench's workload (58.2 mW of it in the
 pads), with a static drop of 0.24% on each core rail.
 

@@ -88,8 +88,8 @@ The chains are stitched by location after global placement, in columns
 across the core, and chain 0 starts with the envelope DAC's output
 registers next to their pads. ``make handoff`` walks the chains of the
 final netlist and writes the order of every flop to ``scan_chains.txt``.
-The figures below are from that file for the final layout of run
-``final-1``.
+The figures below are from that file as ``make handoff`` wrote it for the
+released layout (run ``release-1.0``, commit ``12ed4ba``).
 
 .. list-table::
    :header-rows: 1
@@ -105,41 +105,41 @@ The figures below are from that file for the final layout of run
      - ``adc_data[0]``
      - ``envdac_data[0]``
      - 1,120
-     - ``u_envelope_delay.envdac_data[5]``
-     - ``u_fwd_polar.g_pair[4].y_q[11]``
+     - ``u_envelope_delay.envdac_data[6]``
+     - ``u_fwd_polar.g_pair[3].x_q[10]``
    * - 1
      - ``adc_data[1]``
      - ``envdac_data[1]``
      - 1,120
-     - ``u_feedback_demod.u_filter.ring[20][5]``
-     - ``u_link_fifo.g_word[3].word_q[7]``
+     - ``u_feedback_demod.u_filter.product[24]``
+     - ``u_interpolator.f_i[0][10]``
    * - 2
      - ``adc_data[2]``
      - ``envdac_data[2]``
      - 1,120
-     - ``u_feedback_demod.u_filter.ring[16][15]``
-     - ``u_link_fifo.g_word[10].word_q[24]``
+     - ``u_feedback_demod.u_filter.ring[18][12]``
+     - ``u_interpolator.h1_i[5][13]``
    * - 3
      - ``adc_data[3]``
      - ``envdac_data[3]``
      - 1,120
-     - ``u_feedback_demod.u_filter.ring[6][6]``
-     - ``u_link_fifo.g_word[8].word_q[11]``
+     - ``u_feedback_demod.u_filter.ring[12][13]``
+     - ``u_interpolator.h1_i[8][13]``
    * - 4
      - ``adc_data[4]``
      - ``envdac_data[4]``
      - 1,120
-     - ``u_feedback_demod.u_filter.ring[10][2]``
-     - ``u_interpolator.h1_q[2][11]``
+     - ``u_feedback_demod.u_filter.ring[12][5]``
+     - ``u_link_fifo.g_word[8].word_q[12]``
    * - 5
      - ``adc_data[5]``
      - ``envdac_data[5]``
      - 1,121
-     - ``u_feedback_demod.u_filter.ring[4][4]``
-     - ``u_interpolator.h1_q[9][11]``
+     - ``u_feedback_demod.u_filter.ring[9][0]``
+     - ``u_link_fifo.g_word[8].word_q[6]``
 
 Instance names are under ``u_core``. The six chains hold all 6,721 scan
-flops. The layout's repair put inverters on some scan links (between 10 and 26 on a
+flops. The layout's repair put inverters on some scan links (between 6 and 22 on a
 chain), always an even number from scan in to scan out, so a bit leaves a
 chain with the value it entered. A flop in the middle may hold the
 complement of the bit that reached it: the third column of
@@ -192,10 +192,12 @@ Capture rules
 Scan shift is simulated by ``make scan`` (``tests/scan``), which shifts
 1,421 random bits through all six chains and checks that each output is its
 own input delayed by the chain's length. It fails, as it must, on a chain
-cut at flop 500 of chain 2 and on two chains' outputs exchanged. The same
-testbench, given the chain lengths that ``tests/scan/chains.py`` read from
-the handed-off netlist of ``final-1``, passed on that netlist: every chain
-shifted 301 or 302 bits end to end with no inversion. Capture was not
+cut at flop 500 of chain 2 and on two chains' outputs exchanged. In run
+``signoff-4`` (``make signoff`` on a clean checkout of ``12ed4ba``, the
+released layout) it read the chain lengths from the final netlist with
+``tests/scan/chains.py`` (1,120 flops on chains 0 to 4 and 1,121 on
+chain 5, 6,721 of 6,721 scan flops) and passed on that netlist: every
+chain shifted 301 or 302 bits end to end with no inversion. Capture was not
 simulated, and no test patterns were generated.
 
 Memory BIST
@@ -239,7 +241,7 @@ BIST is started by one SPI write and read back by SPI reads (frames as in
 A run takes 20,508 ``clk_core`` cycles from the edge that takes the start
 request to done (205.08 us at 100 MHz), against the specification's limit
 of 25,000. This is the figure ``bist_cycles`` of the chip testbench's run
-``bist`` in sign-off run ``signoff-2``, and the unit testbench
+``bist`` in sign-off runs ``signoff-4`` and ``release-1.0``, and the unit testbench
 ``tests/units/mbist_tb.sv`` measures the same count.
 
 Results
@@ -298,7 +300,9 @@ fail bit, and the run still takes 20,508 cycles:
 These values follow from the register map, and the chip testbench reads
 exactly them: its ``bist`` run repeats BIST seven times with one read bit
 of one macro held stuck, and checks over SPI that only that macro's fail
-bit is set (sign-off run ``bist-faults``, on RTL and on both netlists). The
+bit is set (bench run ``bist`` in ``signoff-4`` and ``release-1.0``, on
+RTL and, in sign-off's gate simulation, on the synthesized and final
+netlists). The
 unit testbench ``tests/units/mbist_tb.sv`` injects faults into each collar
 in its ``fault`` test.
 
@@ -376,12 +380,12 @@ BIST is timed as its own mode, ``bist``, which reads the functional
 constraints under that name with the same port budgets. The collars and
 both ports of every macro have the same timing arcs whether BIST_EN is set
 or not, so the functional and BIST paths into the macros are timed together
-in both modes at 100 MHz. In sign-off run ``signoff-2`` the ``bist`` mode's
-worst setup slack is 0.036 ns (slow corner, an RF DAC output) and its worst
-hold slack 0.055 ns (fast corner), as in ``func``. The worst hold path at
-the typical corner is a BIST address into port B of ``u_table0``
-(0.125 ns).
+in both modes at 100 MHz. In sign-off run ``release-1.0`` the ``bist``
+mode's worst setup slack is 0.032 ns (slow corner, ``rfdac_data[6]``) and
+its worst hold slack 0.026 ns (fast corner, the read address of
+``u_refdelay``'s port A), as in ``func``.
 
 Scan shift is timed as the mode ``shift`` at 25 MHz, with ``test_mode``,
-``scan_en`` and ``rst_n`` held at 1. In ``signoff-2`` its worst setup
-slack is 1.624 ns (slow) and its worst hold slack 0.064 ns (fast).
+``scan_en`` and ``rst_n`` held at 1. In ``release-1.0`` its worst setup
+slack is 1.695 ns (slow, ``adc_sclk``) and its worst hold slack 0.026 ns
+(fast, the same ``u_refdelay`` address).

@@ -18,4 +18,6 @@ drc-fill-1,2026-12-21,51aa02a,sign-off DRC of the layout with the own fill (meta
 drc-fill-2,2026-12-21,5e906f7,sign-off DRC with metal fill in the rows and pads: 2685 fill squares too close to pad subcell metal and one Metal3 window at 24.8%,n/a,n/a,n/a,n/a,2686,n/a
 drc-fill-4,2026-12-21,6cdd85b,sign-off DRC with Metal3 to Metal5 in 1 um squares and pad subcells kept clear: every rule and every density rule pass,n/a,n/a,n/a,n/a,0,n/a
 signoff-3,2026-12-21,6cdd85b,whole sign-off with --record from a clean checkout: SIGNOFF PASS (28 checks; DRC with every density rule; LVS 26 of 26; IR 0.24%),0.032,0.000,0.026,0,0,790131
-release-1.0,2026-12-21,3a44aec,sign-off with the release bars on the layout of signoff-3: SIGNOFF PASS (29 checks; record within 2%),0.032,0.000,0.026,0,0,790131
+release-trial,2026-12-21,3a44aec,sign-off with the release bars on the build of signoff-3 moved to 3a44aec (not an empty build): SIGNOFF PASS (29 checks; record within 2%); superseded by release-1.0,0.032,0.000,0.026,0,0,790131
+signoff-4,2026-12-21,12ed4ba,make signoff from a clean checkout with an empty build: SIGNOFF PASS (29 checks; record within 2%); clock report and current density and xcheck and latency and scan pass; final DEF identical to signoff-3,0.032,0.000,0.026,0,0,790131
+release-1.0,2026-12-21,12ed4ba,sign-off with the release bars on the build of signoff-4 then make handoff: SIGNOFF PASS (29 checks; nothing open; record within 2%); hand-off compare PASS and MANIFEST written,0.032,0.000,0.026,0,0,790131

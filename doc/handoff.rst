@@ -399,6 +399,12 @@ the DEF, and fill on every layer: Activ and GatPoly (35,276 squares each),
 Metal1 to Metal5 (0.99 to 2.0 million squares each), TopMetal1 and
 TopMetal2.
 
+The metal fill of this GDS breaks the kit's filler-space rule (M1Fil.b to
+M5Fil.b, 0.42 um), which only the kit's extra rules check and sign-off
+leaves out at this size: its 1.0 um squares stand 0.3 um apart, 0.4 um on
+Metal1 (``runs/drc-extra-1.rst``). Do not send this GDS to a foundry
+before its fill is drawn again on a wider grid.
+
 What the views leave out
 ------------------------
 

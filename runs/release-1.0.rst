@@ -109,7 +109,11 @@ What was not checked
 --------------------
 
 The kit's extra DRC rules (``[decks] extra_rules = false``, as sign-off
-allows above 10,000 cells; sign-off notes that they were not run).
+allows above 10,000 cells; sign-off notes that they were not run). Run
+once afterwards on this build (``runs/drc-extra-1.rst``), they find the
+metal fill's squares closer than the kit's filler-space minimum, 14.3
+million markers, so the released GDS needs new fill before it goes to a
+foundry.
 
 The earlier release run
 -----------------------

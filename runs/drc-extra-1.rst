@@ -14,9 +14,10 @@ release they were run once, as run ``drc-extra-1``:
   command at 49 GB, after the kit's decks had finished, while it read
   their markers. The run gave no verdict, and it counts as failed.
 
-The kit's decks had written their logs and marker files before that. Of
-the six parts of the extra rules, five report no marker. The sixth
-reports 14,277,524, every one of them a filler-space rule:
+The kit's decks had written their logs and marker files before that.
+Sign-off runs the extra rules in six parts, ``drc/extra0`` to
+``extra5``. The first five report no marker; ``extra5`` reports
+14,277,524, every one of them a filler-space rule:
 
 .. code-block:: text
 
@@ -43,11 +44,44 @@ why ``drc-fill-4``, ``signoff-3``, ``signoff-4`` and ``release-1.0``
 passed. The released GDS therefore breaks a rule of the kit, and needs
 new fill before it goes to a foundry.
 
-Next step
----------
+Next step: trial ``drc-extra-2``
+--------------------------------
 
-A grid of at least 1.42 um clears the rule. A trial with 1.45 um on every
-metal layer was started after this run, on a scratch copy; its fill has
-914,833 to 1,602,619 squares per layer (from 991,607 to 1,996,402), which
-lowers each layer's fill by 8 to 20%. Whether its density and every extra
-rule pass, and a new release with the new fill, are open.
+A grid of at least 1.42 um clears the rule. In a scratch checkout of
+``12ed4ba`` on a build with the same final DEF, ``flow/fill.py`` was
+changed in one line, the grid of every metal layer to 1.45 um (squares
+0.45 um apart), ``make gds`` drew the fill again, and the same ``signoff
+run --only drc`` with ``extra_rules = true`` ran on it (2026-12-21 23:59
+UTC on). Neither change is committed. The fill then has 914,833 (Metal1)
+to 1,602,619 (Metal2) squares per layer, against 991,607 to 1,996,402,
+and the kit's density deck reports (its log, without the time stamps):
+
+.. code-block:: text
+
+   Activ      Density % = 37.00%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 17.49%  [Min = 15.00%]
+   Metal1     Density % = 40.28%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 40.87%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 50.30%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 51.76%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 52.56%  [Min = 35.00%,  Max = 60.00%]
+
+Counted in their marker files: density 0, the main deck's front end 0,
+wells 0, back end 1,076 (all Pad.fR, where a bond pad meets its I/O cell,
+which sign-off notes and does not count, as in ``release-1.0``), and the
+extra rules' ``extra1`` to ``extra5``, the filler rules among them, 0.
+
+``extra0`` reports no marker either, and sign-off's drc check passed
+(run ended 2026-12-22 01:08 UTC, 4,135 s for the check):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4135 s
+   SIGNOFF PARTIAL argentite-extra (not signed off): 1 passed; not run: lock, design, bench, [...]
+
+So the 1.45 um grid clears every extra rule and keeps every density rule.
+That was a DRC of the GDS alone: LVS, IR and the rest were not run on it.
+
+Open: the fill change itself, then ``make signoff`` and a new release
+with the new fill, and whether to set ``extra_rules = true`` in the
+configuration, which lengthens every whole run.

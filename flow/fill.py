@@ -135,14 +135,16 @@ if part == "activ":
     active_cell = fill_cell("ARG_FILL_ACTIV", [(1, 22, 1.7, 1.7), (5, 22, 1.5, 1.5)])
     place(feol_region, active_cell, 5.0)
 
-# Metal1 to Metal5: squares on a square grid, each at least 0.5 um from
-# drawn metal of that layer, which keeps the kit's wide-metal spacing beside
-# the straps and rings. Metal1 and Metal2 take smaller squares, which fit
-# between the cells' own Metal1 and the dense Metal2 routes in the rows. The die is filled in tiles of 100 pitches
-# whose edges fall on the squares' footprints, so no square is lost at a
-# tile edge and each tile's region stays small.
-metal_layers = {"Metal1": (8, 1.0, 1.4), "Metal2": (10, 1.0, 1.3), "Metal3": (30, 1.0, 1.3),
-                "Metal4": (50, 1.0, 1.3), "Metal5": (67, 1.0, 1.3)}
+# Metal1 to Metal5: 1 um squares on a square grid of 1.45 um, each at
+# least 0.5 um from drawn metal of that layer, which keeps the kit's
+# wide-metal spacing beside the straps and rings. Neighbouring squares
+# stand 0.45 um apart, above the kit's filler space of 0.42 um (M1Fil.b to
+# M5Fil.b in its extra rules); the earlier grid of 1.3 um (1.4 on Metal1)
+# left 0.3 um and broke that rule. The die is filled in tiles of 100
+# pitches whose edges fall on the squares' footprints, so no square is lost
+# at a tile edge and each tile's region stays small.
+metal_layers = {"Metal1": (8, 1.0, 1.45), "Metal2": (10, 1.0, 1.45), "Metal3": (30, 1.0, 1.45),
+                "Metal4": (50, 1.0, 1.45), "Metal5": (67, 1.0, 1.45)}
 no_metal_fill = shapes(160, [0])
 if part not in metal_layers and part != "activ":
     raise SystemExit(f"fill: unknown part {part}")

@@ -167,8 +167,9 @@ module = "update_engine"
 text = ["default: begin"]
 reason = "the fourteen states use codes 0 to 13 of four bits, and no input leads to codes 14 or 15"
 
-# The extra rules on a die of this size did not finish within 95 minutes of
-# the first whole run; the release bars leave them out above 10,000 cells
-# too, and the main deck with density still runs.
+# The kit's extra rules run in every whole run (about 70 minutes beside
+# the main deck on this die; they once found the metal fill's squares too
+# close, see flow/fill.py). The release bars leave them out above 10,000
+# cells, so the whole run before a release is the one that judges them.
 [decks]
-extra_rules = false
+extra_rules = true

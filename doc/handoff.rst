@@ -8,12 +8,13 @@ a Liberty timing model for each corner, the SDC of each mode at each
 corner, the pinout
 and the scan chain order, with a manifest of checksums. The views are build
 outputs and are never committed. The figures below are from the views that
-``make handoff`` wrote in release 1.0 (``runs/release-1.0.rst``): a clean
-checkout of ``12ed4ba`` with an empty build folder, after ``make signoff``
-(run ``signoff-4``) and the release run (``release-1.0``) had passed on
+``make handoff`` wrote in release 1.1 (``runs/release-1.1.rst``): a clean
+checkout of ``fadacef`` with an empty build folder, after ``make signoff``
+(run ``signoff-5``) and the release run (``release-1.1``) had passed on
 the same build. Its final DEF (SHA-256 beginning ``b4e504d2``) is the one
 that sign-off judged in those runs, and byte for byte that of
-``signoff-3``.
+``signoff-3`` and of release 1.0; only the GDS's metal fill differs from
+release 1.0's hand-off.
 
 Making the views
 ----------------
@@ -30,8 +31,8 @@ output folder::
 
 ``make handoff`` runs one session for the abstract and netlists and, at
 each corner, an extraction, a constraints session, a timing model and four
-timing sessions on the handed-off files. In release 1.0, with three jobs
-of four threads (``make -j3 THREADS=4 handoff``), it took 3 minutes 19
+timing sessions on the handed-off files. In release 1.1, with three jobs
+of four threads (``make -j3 THREADS=4 handoff``), it took 2 minutes 21
 seconds. It also compares
 its slacks with those of the last whole sign-off, in
 ``build/signoff/argentite`` (``SIGNOFF_REPORTS``), so run it after a whole
@@ -47,7 +48,7 @@ judged another final DEF.
      - Size
    * - ``argentite_chip.gds``
      - Layout with seal ring and fill, as ``make gds`` wrote it
-     - 119 MB
+     - 118 MB
    * - ``gds_layers.txt``
      - Seal ring, fill shapes per layer and placed cells found in the GDS
      - 1 kB
@@ -394,16 +395,18 @@ handoff`` fails when the seal ring or a fill layer is missing, or when the
 cells placed in the GDS differ from the final DEF's components. The cell
 count fails, as it must, against the components of another layout
 (``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of
-release 1.0 holds the seal ring, all 168,681 components of
-the DEF, and fill on every layer: Activ and GatPoly (35,276 squares each),
-Metal1 to Metal5 (0.99 to 2.0 million squares each), TopMetal1 and
+release 1.1 holds the seal ring, all 168,681 components of the DEF, and
+fill on every layer: Activ and GatPoly (35,276 squares each), Metal1 to
+Metal5 (914,833 to 1,602,619 squares of 1 um each), TopMetal1 and
 TopMetal2.
 
-The metal fill of this GDS breaks the kit's filler-space rule (M1Fil.b to
-M5Fil.b, 0.42 um), which only the kit's extra rules check and sign-off
-leaves out at this size: its 1.0 um squares stand 0.3 um apart, 0.4 um on
-Metal1 (``runs/drc-extra-1.rst``). Do not send this GDS to a foundry
-before its fill is drawn again on a wider grid.
+The metal fill stands on a 1.45 um grid, so its squares are 0.45 um apart,
+above the kit's filler space of 0.42 um (M1Fil.b to M5Fil.b). Sign-off run
+``signoff-5`` judged this GDS file with the kit's main deck, its density
+rules and its extra rules, and found no marker apart from the Pad.fR
+markers where a bond pad meets its I/O cell, which it notes and does not
+count. Release 1.0's GDS, with the metal fill on a 1.3 um grid, broke the
+filler-space rule (``runs/drc-extra-1.rst``) and is replaced.
 
 What the views leave out
 ------------------------

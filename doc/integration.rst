@@ -7,8 +7,8 @@ This guide gives what the chip expects from the board around it and the
 order in which you bring it up. The pins and package are listed in
 :doc:`pinout`, the registers and what each port does in :doc:`interface`,
 and the test modes in :doc:`test`. Timing figures are from the whole
-sign-off of the released layout, run ``release-1.0`` (commit
-``12ed4ba``), unless another run is named.
+sign-off of the released layout, run ``release-1.1`` (commit
+``fadacef``), unless another run is named.
 
 Board
 -----

@@ -89,7 +89,7 @@ across the core, and chain 0 starts with the envelope DAC's output
 registers next to their pads. ``make handoff`` walks the chains of the
 final netlist and writes the order of every flop to ``scan_chains.txt``.
 The figures below are from that file as ``make handoff`` wrote it for the
-released layout (run ``release-1.0``, commit ``12ed4ba``).
+released layout (run ``release-1.1``, commit ``fadacef``).
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ Scan shift is simulated by ``make scan`` (``tests/scan``), which shifts
 1,421 random bits through all six chains and checks that each output is its
 own input delayed by the chain's length. It fails, as it must, on a chain
 cut at flop 500 of chain 2 and on two chains' outputs exchanged. In run
-``signoff-4`` (``make signoff`` on a clean checkout of ``12ed4ba``, the
+``signoff-5`` (``make signoff`` on a clean checkout of ``fadacef``, the
 released layout) it read the chain lengths from the final netlist with
 ``tests/scan/chains.py`` (1,120 flops on chains 0 to 4 and 1,121 on
 chain 5, 6,721 of 6,721 scan flops) and passed on that netlist: every
@@ -241,7 +241,7 @@ BIST is started by one SPI write and read back by SPI reads (frames as in
 A run takes 20,508 ``clk_core`` cycles from the edge that takes the start
 request to done (205.08 us at 100 MHz), against the specification's limit
 of 25,000. This is the figure ``bist_cycles`` of the chip testbench's run
-``bist`` in sign-off runs ``signoff-4`` and ``release-1.0``, and the unit testbench
+``bist`` in sign-off runs ``signoff-5`` and ``release-1.1``, and the unit testbench
 ``tests/units/mbist_tb.sv`` measures the same count.
 
 Results
@@ -300,7 +300,7 @@ fail bit, and the run still takes 20,508 cycles:
 These values follow from the register map, and the chip testbench reads
 exactly them: its ``bist`` run repeats BIST seven times with one read bit
 of one macro held stuck, and checks over SPI that only that macro's fail
-bit is set (bench run ``bist`` in ``signoff-4`` and ``release-1.0``, on
+bit is set (bench run ``bist`` in ``signoff-5`` and ``release-1.1``, on
 RTL and, in sign-off's gate simulation, on the synthesized and final
 netlists). The
 unit testbench ``tests/units/mbist_tb.sv`` injects faults into each collar
@@ -380,12 +380,12 @@ BIST is timed as its own mode, ``bist``, which reads the functional
 constraints under that name with the same port budgets. The collars and
 both ports of every macro have the same timing arcs whether BIST_EN is set
 or not, so the functional and BIST paths into the macros are timed together
-in both modes at 100 MHz. In sign-off run ``release-1.0`` the ``bist``
+in both modes at 100 MHz. In sign-off run ``release-1.1`` the ``bist``
 mode's worst setup slack is 0.032 ns (slow corner, ``rfdac_data[6]``) and
 its worst hold slack 0.026 ns (fast corner, the read address of
 ``u_refdelay``'s port A), as in ``func``.
 
 Scan shift is timed as the mode ``shift`` at 25 MHz, with ``test_mode``,
-``scan_en`` and ``rst_n`` held at 1. In ``release-1.0`` its worst setup
+``scan_en`` and ``rst_n`` held at 1. In ``release-1.1`` its worst setup
 slack is 1.695 ns (slow, ``adc_sclk``) and its worst hold slack 0.026 ns
 (fast, the same ``u_refdelay`` address).

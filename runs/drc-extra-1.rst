@@ -82,6 +82,7 @@ extra rules' ``extra1`` to ``extra5``, the filler rules among them, 0.
 So the 1.45 um grid clears every extra rule and keeps every density rule.
 That was a DRC of the GDS alone: LVS, IR and the rest were not run on it.
 
-Open: the fill change itself, then ``make signoff`` and a new release
-with the new fill, and whether to set ``extra_rules = true`` in the
-configuration, which lengthens every whole run.
+The fill change and ``extra_rules = true`` were committed as ``fadacef``,
+and release 1.1 was made from it (``runs/release-1.1.rst``): in its
+``make signoff`` (run ``signoff-5``) the extra rules and every density
+rule passed on the new fill, with the same densities as above.

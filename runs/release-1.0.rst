@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+Release 1.0 is replaced by release 1.1 (``runs/release-1.1.rst``), whose
+metal fill passes the kit's filler-space rule that this release's GDS
+breaks (see What was not checked, below).
+
 Release 1.0 is commit ``12ed4ba``. Its three steps ran one after the
 other on a clean checkout of that commit, with an empty build folder, on
 2026-12-21 (machine times, UTC):

@@ -23,3 +23,5 @@ signoff-4,2026-12-21,12ed4ba,make signoff from a clean checkout with an empty bu
 release-1.0,2026-12-21,12ed4ba,sign-off with the release bars on the build of signoff-4 then make handoff: SIGNOFF PASS (29 checks; nothing open; record within 2%); hand-off compare PASS and MANIFEST written,0.032,0.000,0.026,0,0,790131
 drc-extra-1,2026-12-21,12ed4ba,the kit's extra DRC rules on the released layout (scratch configuration with extra_rules = true): sign-off stopped for memory with no verdict; the decks report 14277524 filler-space markers (M1Fil.b to M5Fil.b) and nothing else,n/a,n/a,n/a,n/a,14277524,n/a
 drc-extra-2,2026-12-22,12ed4ba,trial (not committed): metal fill grid 1.45 um in flow/fill.py and sign-off drc with extra_rules = true on the same final DEF: drc PASS (extra rules and every density rule; Metal1-5 40.3-52.6%),n/a,n/a,n/a,n/a,0,n/a
+signoff-5,2026-12-22,fadacef,make signoff from a clean checkout with an empty build and the kit's extra DRC rules: SIGNOFF PASS (29 checks; record within 2%; extra rules and every density rule 0 markers with the metal fill on a 1.45 um grid); clock report and current density and xcheck and latency and scan pass; final DEF identical to signoff-3,0.032,0.000,0.026,0,0,790131
+release-1.1,2026-12-22,fadacef,sign-off with the release bars on the build of signoff-5 then make handoff: SIGNOFF PASS (29 checks; nothing open; record within 2%); hand-off compare PASS and MANIFEST written; replaces release-1.0,0.032,0.000,0.026,0,0,790131

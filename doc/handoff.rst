@@ -351,10 +351,19 @@ RF DAC
   the pessimism of the clock path that they share inside the chip.
   Sign-off credits 254, 158 and 103 ps of clock reconvergence pessimism
   on the worst RF DAC paths at the slow, typical and fast corners
-  (``timing/func/<corner>/setup.rpt``); the model's differences are about
-  0.7 of that at each corner, and the remainder was not traced. Judge the
-  RF DAC window from the netlist and SPEF, or from sign-off, and not from
-  the model.
+  (``timing/func/<corner>/setup.rpt`` and ``hold.rpt`` of ``signoff-5``).
+  Part of that credit lies ahead of the chip: the board's driving cell
+  on ``clk_core``, whose late and early delays differ by 79, 49 and
+  30 ps in those reports. A timer of the model still shares that part
+  between the two arcs, since both start at the model's ``clk_core``
+  pin, and credits exactly 79.4, 48.5 and 30.0 ps
+  (``scripts/model_crpr.tcl`` on the hand-off of release 1.1, run by hand
+  at each corner). What it cannot credit is the clock path inside the
+  chip, from the ``clk_core`` pad to ``u_rfdac_clock_trunk``: 175, 110 and
+  73 ps. The model's own tables account for the rest, 0.2 to 7.4 ps
+  (for the slow setup path, its data arrives 2.4 ps later and its
+  ``rfdac_clk`` 3.4 ps earlier than in sign-off's report). Judge the RF DAC window from the netlist
+  and SPEF, or from sign-off, and not from the model.
 
 Envelope DAC
   The model has no arc to ``envdac_clk``. That clock is generated on an

@@ -241,3 +241,6 @@ include tests/tests.mk
 
 # proofs of the terms removed from the SPI slave and the register file
 include tools/proofs.mk
+
+# release 1.1 rebuilt from the checkout, the ECO's start
+include flow/start.mk

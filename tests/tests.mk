@@ -143,12 +143,22 @@ scan: $(SCAN_DIR)/chains.args
 	  > $(SCAN_DIR)/netlist.log 2>&1 || true
 	$(call expect_pass,$(SCAN_DIR)/netlist.log,scan shift)
 
-# the shift must fail on each damaged copy
+# The shift must fail on each damaged copy. A case that says "expect chains"
+# damages a spare flop, which the shift never sees, so the chain check must
+# fail on it instead, naming the spare flop.
 test-scan: $(SCAN_DIR)/chains.args
 	@for case in $(SCAN_CASES); do \
 	  name=$$(basename $$case .txt); \
 	  echo "scan: bad case $$case"; \
 	  python3 tests/scan/damage.py $$case $(SCAN_NETLIST) $(SCAN_DIR)/$$name.v || exit 1; \
+	  if grep -qE '^expect +chains' $$case; then \
+	    python3 tests/scan/chains.py $(SCAN_DIR)/$$name.v > $(SCAN_DIR)/$$name.log 2>&1 \
+	      && { echo "scan $$name: did not fail, FAIL"; exit 1; }; \
+	    grep '^scan: spare flop' $(SCAN_DIR)/$$name.log \
+	      || { tail -n 3 $(SCAN_DIR)/$$name.log; echo "scan $$name: failed without naming a spare flop, FAIL"; exit 1; }; \
+	    echo "scan $$name: FAIL as it must, PASS"; \
+	    continue; \
+	  fi; \
 	  $(call scan_list,$(SCAN_DIR)/$$name.f,$(SCAN_DIR)/$$name.v); \
 	  $(call SIM_RUN,$(SCAN_DIR)/$$name.f,scan_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS) $$(cat $<)) \
 	    > $(SCAN_DIR)/$$name.log 2>&1; \

@@ -10,6 +10,12 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 # cells that repair may put on a scan connection
 PASSING = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
 INVERTING = re.compile(r"^sg13g2_inv_")
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
+# spare flops: each pin on the tie output that holds it inactive
+SPARE_PREFIX = "spare_"
+SPARE_TIES = {"CLK": ("sg13g2_tielo", "L_LO"), "SCE": ("sg13g2_tielo", "L_LO"),
+              "SCD": ("sg13g2_tielo", "L_LO"), "D": ("sg13g2_tielo", "L_LO"),
+              "RESET_B": ("sg13g2_tiehi", "L_HI")}
 
 
 def read(path):
@@ -57,16 +63,60 @@ def successor(net, instances, readers, chain):
     return []
 
 
+def bare(name):
+    """Instance name without the escape of the netlist."""
+    return name.lstrip("\\")
+
+
+def tie_outputs(instances):
+    """Nets on a tie cell's output as net -> (instance, cell, pin)."""
+    ties = {}
+    for name, (cell, connections) in instances.items():
+        for wanted_cell, pin in SPARE_TIES.values():
+            if cell == wanted_cell and connections.get(pin):
+                ties[connections[pin]] = (name, cell, pin)
+    return ties
+
+
+def pin_counts(instances):
+    """Number of instance pins on each net."""
+    counts = {}
+    for _, connections in instances.values():
+        for net in connections.values():
+            if net:
+                counts[net] = counts.get(net, 0) + 1
+    return counts
+
+
+def spare_faults(name, instances, ties, counts):
+    """Faults of one spare flop's connections, and the ties that hold it."""
+    connections = instances[name][1]
+    faults = []
+    holders = []
+    for pin, (cell, output) in SPARE_TIES.items():
+        net = connections.get(pin, "")
+        tie = ties.get(net)
+        if tie is None or tie[1] != cell:
+            faults.append(f"scan: spare flop {bare(name)}: {pin} on {net or 'nothing'}, not on a {cell} {output}")
+        else:
+            holders.append(f"{pin} {bare(tie[0])}")
+    output = connections.get("Q", "")
+    if output and counts.get(output, 0) > 1:
+        faults.append(f"scan: spare flop {bare(name)}: Q on {output}, which reaches other pins")
+    return faults, holders
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: chains.py NETLIST [STITCH_LOG]")
     path = sys.argv[1]
     print(f"scan: reading {path}")
     instances, readers = read(path)
-    flops = sum(1 for cell, _ in instances.values() if cell.startswith("sg13g2_sdfrbp"))
+    flops = sorted(name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell))
+    spares = [name for name in flops if bare(name).startswith(SPARE_PREFIX)]
     lengths = []
     parities = []
-    seen = set()
+    seen = {}
     for chain in range(CHAINS):
         gate = f"u_scan_in_gate_{chain}"
         if gate not in instances:
@@ -84,16 +134,30 @@ def main():
                 break
             if name in seen:
                 sys.exit(f"scan: chain {chain} runs into {name} a second time")
-            seen.add(name)
+            seen[name] = chain
             length += 1
             net = instances[name][1].get("Q", "")
         print(f"scan: chain {chain} holds {length} flops from adc_data[{chain}] to envdac_data[{chain}],"
               f" {inversions} inverters")
         lengths.append(length)
         parities.append(inversions % 2)
-    print(f"scan: {sum(lengths)} of {flops} scan flops on the chains")
-    if sum(lengths) != flops:
-        sys.exit("scan: not every scan flop is on a chain")
+
+    # spare flops: on no chain, every input on a tie
+    ties = tie_outputs(instances)
+    counts = pin_counts(instances)
+    faults = []
+    for name in spares:
+        if name in seen:
+            faults.append(f"scan: spare flop {bare(name)} is on chain {seen[name]}")
+        found, holders = spare_faults(name, instances, ties, counts)
+        faults += found
+        print(f"scan: spare {bare(name)} {instances[name][0]}, {', '.join(holders) or 'no pin tied'}")
+    print(f"scan: {len(spares)} spare flops ({SPARE_PREFIX}*)")
+    print(f"scan: {sum(lengths)} flops on the chains and {len(spares)} spare flops of {len(flops)} scan flops")
+    if faults:
+        sys.exit("\n".join(faults))
+    if sum(lengths) + len(spares) != len(flops):
+        sys.exit("scan: not every scan flop is on a chain or spare")
 
     # the stitching step's own record must agree
     if len(sys.argv) == 3:

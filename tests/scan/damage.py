@@ -22,8 +22,22 @@ def reconnect(text, instance, pin, net):
     """Text with one pin of one instance moved to another net."""
     start = re.search(r"\s" + re.escape(instance) + r"\s*\(", text).start()
     end = text.index(";", start)
-    body = re.sub(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]*)\s*\)", f".{pin}({net} )", text[start:end], count=1)
+    body, count = re.subn(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]*)\s*\)", lambda _: f".{pin}({net} )",
+                          text[start:end], count=1)
+    # add a pin that the netlist left out as open
+    if count == 0:
+        closing = body.rindex(")")
+        body = body[:closing] + f",\n    .{pin}({net} )" + body[closing:]
     return text[:start] + body + text[end:]
+
+
+def first_spare(instances, source):
+    """Name of the first spare flop by name."""
+    spares = sorted(name for name, (cell, _) in instances.items()
+                    if chains.SCAN_FLOP.match(cell) and chains.bare(name).startswith(chains.SPARE_PREFIX))
+    if not spares:
+        sys.exit(f"scan: no spare flop in {source} to damage")
+    return spares[0]
 
 
 def main():
@@ -49,6 +63,28 @@ def main():
             text = reconnect(text, f"u_scan_out_mux_{first}", "A1", nets[1])
             text = reconnect(text, f"u_scan_out_mux_{second}", "A1", nets[0])
             print(f"scan: case {case}: scan outputs of chains {first} and {second} exchanged")
+        elif words[0] == "untie":
+            # a spare flop's pin moved onto the same pin's net of the first flop of chain 0
+            pin = words[1]
+            spare = first_spare(instances, source)
+            flop = flop_of(instances, readers, 0, 1)
+            net = instances[flop][1][pin]
+            text = reconnect(text, spare, pin, net)
+            print(f"scan: case {case}: {pin} of {chains.bare(spare)} moved onto {net}, {pin} of {flop}")
+        elif words[0] == "join":
+            # a spare flop put into a chain after a flop
+            chain, position = int(words[1]), int(words[2])
+            spare = first_spare(instances, source)
+            before = flop_of(instances, readers, chain, position)
+            after = flop_of(instances, readers, chain, position + 1)
+            link = f"{chains.bare(spare)}_scan_link"
+            text = reconnect(text, spare, "SCD", instances[before][1]["Q"])
+            text = reconnect(text, spare, "Q", link)
+            text = reconnect(text, after, "SCD", link)
+            print(f"scan: case {case}: {chains.bare(spare)} put into chain {chain} after flop {position}")
+        elif words[0] == "expect":
+            # read by the make rule: which check must fail
+            continue
         else:
             sys.exit(f"scan: unknown step '{line.strip()}' in {case}")
     with open(output, "w") as handle:

@@ -12,7 +12,8 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
-  $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/timing.txt
+  $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/spare_cells.txt \
+  $(HANDOFF)/revision_ties.txt $(HANDOFF)/timing.txt
 
 # sign-off's reports of the same layout, for the comparisons; the
 # comparison fails when they judged another final DEF
@@ -163,6 +164,19 @@ test-pinout: $(HANDOFF_WORK)/final.sha
 # chain order of the final netlist
 $(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(TOP).v scripts/scan_order.py tests/scan/chains.py
 	$(PYTHON) scripts/scan_order.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^#" $@
+
+# spare cells of the final layout
+$(HANDOFF)/spare_cells.txt: $(HANDOFF_WORK)/final.sha scripts/spare_list.py
+	$(PYTHON) scripts/spare_list.py $(HANDOFF_FROM)/$(TOP).def > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^#" $@
+
+# revision register's tie pairs and jumpers of the final layout
+$(HANDOFF)/revision_ties.txt: $(HANDOFF_WORK)/final.sha scripts/revision_ties.py scripts/spare_list.py
+	$(PYTHON) scripts/revision_ties.py --lef $(TECH_LEF) --lef $(dir $(TECH_LEF))sg13g2_stdcell.lef \
+	  $(HANDOFF_FROM)/$(TOP).def > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "^#" $@
 

@@ -25,6 +25,8 @@ export PNR_HOOKS
 # layout: one Tcl stage of OpenROAD commands
 # $(1): stage script, $(2): log file
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+# the same at a pinned thread count, $(1), for the ECO's stages
+PNR_RUN_AT = $(LAYPNR) -no_init -no_splash -threads $(1) -exit -log $(3) $(2)
 # the same for the project's test scripts, which add the log and script
 PNR_COMMAND := $(LAYPNR) -no_init -no_splash -exit
 export PNR_COMMAND

@@ -35,7 +35,7 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture eco_change final \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
@@ -101,7 +101,47 @@ $(eval $(call stage,eco,$(BUILD)/droute/$(TOP).def flow/eco.tcl flow/hold.tcl))
 $(eval $(call stage,eco_shift_fast,$(BUILD)/eco/$(TOP).def flow/eco_shift_fast.tcl flow/hold.tcl constraints/shift.sdc))
 $(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_shift_slow.tcl flow/hold.tcl constraints/shift.sdc))
 $(eval $(call stage,eco_setup,$(BUILD)/eco_shift_slow/$(TOP).def flow/eco_setup.tcl))
+
+# Release 1.1's last stage builds the ECO's start (START_BUILD=1, see
+# flow/start.mk). Release 1.2's final layout is the ECO on that start:
+# the new synthesis gives the patch, and no start cell moves.
+ifeq ($(START_BUILD),1)
 $(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
+else
+ECO_THREADS := 8
+SPARE_PITCH := 280
+SPARE_REACH := 150
+ECO_DIR := $(BUILD)/eco_change
+ECO_INPUTS := $(SYNTH_NETLIST) build/start/flow/final/$(TOP).def flow/eco_change.tcl scripts/eco_patch.py $(FLOW_COMMON)
+
+$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) start FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(SPARE_PITCH) $(SPARE_REACH))
+
+$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
+	@echo "flow: eco_change"
+	@rm -f $@
+	$(PYTHON) scripts/eco_patch.py $(SYNTH_NETLIST) > $(ECO_DIR)/patch.txt
+	START_DB=build/start/flow/final/$(TOP).odb ECO_PATCH=$(ECO_DIR)/patch.txt SPARE_PITCH=$(SPARE_PITCH) \
+	  SPARE_REACH=$(SPARE_REACH) STAGE=eco_change BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),flow/eco_change.tcl,$(ECO_DIR)/eco_change.log) > /dev/null 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco_change.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/eco_change.log
+	@test -s $@ || { echo "flow: eco_change wrote no DEF"; exit 1; }
+
+$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def flow/eco_finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(ECO_DIR)/$(TOP).def flow/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
+	@echo "flow: final"
+	@rm -f $@
+	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),flow/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
+	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
+
+eco_change: $(ECO_DIR)/$(TOP).def
+final: $(BUILD)/final/$(TOP).def
+endif
 
 # GDS: cells, pads and macros streamed in, then the seal ring, the kit's
 # top metal fill and the own fill of Activ, GatPoly and Metal1 to Metal5,

@@ -161,6 +161,17 @@ def pair_window(pair, sizes):
             max(item[2] for item in corners), max(item[3] for item in corners))
 
 
+def distance(first, second):
+    """Gap between two boxes, 0 where they touch."""
+    return max(0.0, first[0] - second[2], second[0] - first[2]) + max(0.0, first[1] - second[3], second[1] - first[3])
+
+
+def collinear(shape, stub):
+    """Whether a wire lies on the track of a stub, along or across the row."""
+    return (abs(shape[1] - stub[1]) < 1e-6 and abs(shape[3] - stub[3]) < 1e-6) or \
+        (abs(shape[0] - stub[0]) < 1e-6 and abs(shape[2] - stub[2]) < 1e-6)
+
+
 def overlaps(first, second):
     """Whether two boxes share area."""
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
@@ -187,6 +198,14 @@ def damage(ties, nets, case):
             for net in nets.values():
                 if any(TIES.match(name) and int(TIES.match(name).group(1)) == bit for name, _ in net["pins"]):
                     net["pins"] = [pin for pin in net["pins"] if not pin[0].startswith(READ_PREFIX)]
+        elif words[0] == "short":
+            # the bit's net drawn over the unused tie's wires as well
+            of_bit = [net for net in nets.values()
+                      if any(TIES.match(name) and int(TIES.match(name).group(1)) == bit for name, _ in net["pins"])]
+            bit_net = next(net for net in of_bit if any(name.startswith(READ_PREFIX) for name, _ in net["pins"]))
+            for net in of_bit:
+                if net is not bit_net:
+                    bit_net["shapes"] += net["shapes"]
         elif words[0] == "drop":
             del ties[bit]["lo"]
         else:
@@ -276,21 +295,38 @@ def main():
                           f" {' '.join(name + '/' + pin for name, pin in nets[stub_net]['pins'])}")
             continue
 
-        # the unused tie's stub gives the layer, on which a jumper of the bit's
-        # net lies over the pair
+        # The unused tie's stub gives the layer and the track. On that track
+        # the bit net's wire nearest that stub is the landing, and the jumper
+        # is the one other wire that overlaps the landing.
         stub_layers = [layer for layer, _, _ in nets[stub_net]["shapes"]]
         if not stub_layers:
             faults.append(f"revision ties: bit {bit}: no stub on net {stub_net}")
             continue
         layer = max(stub_layers, key=order.index)
-        window = pair_window(ties[bit], sizes)
-        jumper = [shape for shape_layer, shape, kind in nets[bit_net]["shapes"]
-                  if shape_layer == layer and shape and kind != "via" and overlaps(shape, window)]
-        if not jumper:
-            faults.append(f"revision ties: bit {bit}: no {layer} shape of net {bit_net} over the tie pair")
+        stubs = [shape for shape_layer, shape, _ in nets[stub_net]["shapes"] if shape_layer == layer and shape]
+        bit_shapes = [shape for shape_layer, shape, _ in nets[bit_net]["shapes"] if shape_layer == layer and shape]
+        if any(overlaps(stub, shape) for stub in stubs for shape in bit_shapes):
+            faults.append(f"revision ties: bit {bit}: net {stub_net} of the unused tie touches net {bit_net}"
+                          f" on {layer}")
             continue
-        jumper_box = (min(shape[0] for shape in jumper), min(shape[1] for shape in jumper),
-                      max(shape[2] for shape in jumper), max(shape[3] for shape in jumper))
+        window = pair_window(ties[bit], sizes)
+        wires = [shape for shape_layer, shape, kind in nets[bit_net]["shapes"]
+                 if shape_layer == layer and kind == "wire" and overlaps(shape, window)]
+        jumpers = []
+        stub_wires = [shape for shape_layer, shape, kind in nets[stub_net]["shapes"]
+                      if shape_layer == layer and kind == "wire"]
+        for stub in stub_wires:
+            track = [shape for shape in wires if collinear(shape, stub)]
+            if not track:
+                continue
+            landing = min(track, key=lambda shape: distance(shape, stub))
+            jumpers += [shape for shape in track
+                        if shape != landing and overlaps(shape, landing) and shape not in jumpers]
+        if len(jumpers) != 1:
+            faults.append(f"revision ties: bit {bit}: {len(jumpers)} jumpers of net {bit_net}"
+                          f" on the stub's {layer} track")
+            continue
+        jumper_box = jumpers[0]
         value |= VALUE[chosen] << bit
         rows.append((bit, VALUE[chosen], ties[bit]["hi"], ties[bit]["lo"], layer, jumper_box, bit_net))
     if faults:

@@ -11,7 +11,8 @@ KINDS = {
     "aoi21": "sg13g2_a21oi_1", "buf": "sg13g2_buf_1", "flop": "sg13g2_sdfrbpq_1",
     "tielo0": "sg13g2_tielo", "tielo1": "sg13g2_tielo", "tielo2": "sg13g2_tielo", "tiehi": "sg13g2_tiehi",
 }
-SPARE = re.compile(r"^spare_(c\d+_r\d+)_(\w+)$")
+# group: grid column and row (c03_r05), or a group added later (e01)
+SPARE = re.compile(r"^spare_(\w+)_([a-z]+\d*)$")
 
 
 def unescape(name):
@@ -99,7 +100,8 @@ def main():
         if sorted(kinds) != sorted(KINDS):
             faults.append(f"spare list: group {group} holds {' '.join(sorted(kinds))}")
     if faults:
-        sys.exit("\n".join(faults + ["spare list: FAIL"]))
+        shown = faults[:20] + [f"spare list: {len(faults) - 20} faults more"] * (len(faults) > 20)
+        sys.exit("\n".join(shown + ["spare list: FAIL"]))
     print(f"spare list: {len(spares)} spare cells in {len(groups)} groups", file=sys.stderr)
 
     print(f"# spare cells of {path}, written by scripts/spare_list.py")

@@ -89,21 +89,21 @@ def pin_counts(instances):
 
 
 def spare_faults(name, instances, ties, counts):
-    """Faults of one spare flop's connections, and the ties that hold it."""
+    """Faults of one spare flop's connections, and the ties that hold its pins."""
     connections = instances[name][1]
     faults = []
-    holders = []
+    holders = {}
     for pin, (cell, output) in SPARE_TIES.items():
         net = connections.get(pin, "")
         tie = ties.get(net)
         if tie is None or tie[1] != cell:
             faults.append(f"scan: spare flop {bare(name)}: {pin} on {net or 'nothing'}, not on a {cell} {output}")
         else:
-            holders.append(f"{pin} {bare(tie[0])}")
+            holders.setdefault(bare(tie[0]), []).append(pin)
     output = connections.get("Q", "")
     if output and counts.get(output, 0) > 1:
         faults.append(f"scan: spare flop {bare(name)}: Q on {output}, which reaches other pins")
-    return faults, holders
+    return faults, ", ".join(f"{' '.join(pins)} on {tie}" for tie, pins in holders.items())
 
 
 def main():
@@ -151,7 +151,7 @@ def main():
             faults.append(f"scan: spare flop {bare(name)} is on chain {seen[name]}")
         found, holders = spare_faults(name, instances, ties, counts)
         faults += found
-        print(f"scan: spare {bare(name)} {instances[name][0]}, {', '.join(holders) or 'no pin tied'}")
+        print(f"scan: spare {bare(name)} {instances[name][0]}, {holders or 'no pin tied'}")
     print(f"scan: {len(spares)} spare flops ({SPARE_PREFIX}*)")
     print(f"scan: {sum(lengths)} flops on the chains and {len(spares)} spare flops of {len(flops)} scan flops")
     if faults:

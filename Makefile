@@ -35,7 +35,7 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture eco_change final \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures eco_change final \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
@@ -184,6 +184,17 @@ picture: $(BUILD)/place/$(TOP).def
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=runs/placed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+# pictures of the final layout: the die, and the revision ties with their
+# Metal3 stubs and jumpers, 50 um square at 0.05 um a pixel
+ECO_AREA := 1160 1400 1210 1450
+pictures: $(FINAL)/$(TOP).def
+	DEF=$(FINAL)/$(TOP).def IMAGE=runs/routed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/picture.log; exit 1; }
+	DEF=$(FINAL)/$(TOP).def IMAGE=runs/eco_region.png RESOLUTION=0.05 AREA="$(ECO_AREA)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/draw.tcl >> $(FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/picture.log; exit 1; }
 
 # timing of the final layout in each mode at each corner, one session each
 TIME_MODES := func shift bist

@@ -36,7 +36,7 @@ proc filler {inst} {
 set start_cells {}
 foreach inst [$block getInsts] {
   if {[filler $inst]} continue
-  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 puts "eco: start holds [dict size $start_cells] cells besides fillers"
 
@@ -377,14 +377,11 @@ proc make_group {group x y} {
     place_cells [list $inst] $x $y
   }
   dict for {tie loads} $group_ties {
-    set net [new_net spare_${group}_$tie]
+    set net [new_net spare_${group}_${tie}_out]
     [[dict get $members $tie] findITerm [expr {$tie eq "tiehi" ? "L_HI" : "L_LO"}]] connect $net
     foreach {kind pin} $loads {
       [[dict get $members $kind] findITerm $pin] connect $net
     }
-  }
-  dict for {kind inst} $members {
-    $inst setDoNotTouch 1
   }
   dict set groups $group [list $x $y]
 }
@@ -495,6 +492,33 @@ puts "eco: [dict size $groups] spare groups ($grid_groups on the grid, $extra ad
 puts [format "eco: worst distance from a logic cell to a spare group %.1f um (%s), %d of %d cells beyond %.0f um" \
   [expr {$worst / $dbu}] $worst_cell $beyond [expr {[llength $logic] / 3}] [expr {$reach / $dbu}]]
 
+# Repair slew, load and fanout on the changed nets alone: every other
+# net is held as it was signed off.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $created_nets $name]} {
+    dict set changed $name 1
+  }
+}
+foreach item $pins {
+  lassign $item name pin kind target
+  dict set changed [[[[$block findInst [db_name $name]] findITerm $pin] getNet] getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco: [dict size $changed] changed nets repaired alone"
+
 # Legalise with every start cell fixed; none may move.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -514,12 +538,20 @@ dict for {name place} $planned {
     puts "eco: legalised $name from $place to $now"
   }
 }
+set resized 0
 dict for {name place} $start_cells {
   set inst [$block findInst $name]
-  lassign $place x y orient status
+  if {$inst eq "NULL"} {
+    error "eco: start cell $name removed"
+  }
+  lassign $place x y orient status cell
   $inst setPlacementStatus $status
   if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
     error "eco: start cell $name moved"
+  }
+  if {[[$inst getMaster] getName] ne $cell} {
+    puts "eco: $name resized from $cell to [[$inst getMaster] getName]"
+    incr resized
   }
 }
 global_connect
@@ -541,8 +573,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $group]
 }
 close $list
-set added [expr {[llength $new_cells] + $spare_count}]
-puts "eco: cells added $added, removed 0, moved 0"
+set added [expr {[llength [$block getInsts]] - [dict size $start_cells]}]
+puts "eco: cells added $added, removed 0, moved 0, resized $resized"
 write_db $out/placed.odb
 
 # Give each tie pair three stubs on Metal3, over its cells on the track
@@ -737,6 +769,13 @@ dict for {bit kinds} $stubs {
     [expr {min($from, $to) / double($dbu)}] [expr {max($from, $to) / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $jumpers
+
+# Keep the spare cells from later repairs.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 check_routed_wiring
 check_routes $out/drc_check.rpt

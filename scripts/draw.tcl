@@ -11,6 +11,10 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-# draw cells and macros without the supply grid
-save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} \
+# draw cells and macros without the supply grid, the whole die or an area
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -resolution $::env(RESOLUTION) {*}$area -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $::env(IMAGE)

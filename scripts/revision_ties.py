@@ -14,6 +14,10 @@ TIES = re.compile(r"^u_core\.u_reg_file\.u_revision_ties\.g_bit\[(\d+)\]\.u_(hi|
 READ_PREFIX = "u_core.u_reg_file.u_revision_read."
 OUTPUT = {"hi": "L_HI", "lo": "L_LO"}
 VALUE = {"hi": 1, "lo": 0}
+# how far the jumper's metal may reach past the tie pair along its track
+REACH_UM = 1.0
+# rounding of coordinates in microns
+EPSILON = 1e-6
 
 
 def read_lef(paths):
@@ -79,8 +83,8 @@ def connections(words):
 
 
 def wiring(words, widths, via_layers, scale, special):
-    """Shapes of a net's routing as (layer, box in microns or None, kind),
-    kind being wire, rect or via."""
+    """Shapes of a net's routing as (layer, box in microns, kind), kind
+    being wire, rect or via, a via's box being its point."""
     shapes = []
     index = 0
     while index < len(words):
@@ -128,7 +132,7 @@ def wiring(words, widths, via_layers, scale, special):
                 index += 1 if word in ("VIRTUAL", "TAPER") else 2
             else:
                 for via_layer in via_layers.get(word, []):
-                    shapes.append((via_layer, None, "via"))
+                    shapes.append((via_layer, box([last[0], last[1], last[0], last[1]], scale), "via"))
                 index += 1
     return shapes
 
@@ -149,10 +153,10 @@ def box(corners, scale):
     return (min(x0, x1) / scale, min(y0, y1) / scale, max(x0, x1) / scale, max(y0, y1) / scale)
 
 
-def pair_window(pair, sizes):
-    """Box over both cells of a tie pair, in microns."""
+def pair_window(cells, sizes):
+    """Box over placed cells, in microns."""
     corners = []
-    for _, cell, (x, y, orient) in pair.values():
+    for _, cell, (x, y, orient) in cells:
         width, height = sizes.get(cell, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -161,15 +165,36 @@ def pair_window(pair, sizes):
             max(item[2] for item in corners), max(item[3] for item in corners))
 
 
-def distance(first, second):
-    """Gap between two boxes, 0 where they touch."""
-    return max(0.0, first[0] - second[2], second[0] - first[2]) + max(0.0, first[1] - second[3], second[1] - first[3])
+def runs(shapes):
+    """Boxes around the groups of shapes that overlap one another."""
+    merged = []
+    for shape in sorted(shapes):
+        if merged and overlaps(merged[-1], shape):
+            last = merged[-1]
+            merged[-1] = (min(last[0], shape[0]), min(last[1], shape[1]), max(last[2], shape[2]),
+                          max(last[3], shape[3]))
+        else:
+            merged.append(shape)
+    return merged
 
 
-def collinear(shape, stub):
-    """Whether a wire lies on the track of a stub, along or across the row."""
-    return (abs(shape[1] - stub[1]) < 1e-6 and abs(shape[3] - stub[3]) < 1e-6) or \
-        (abs(shape[0] - stub[0]) < 1e-6 and abs(shape[2] - stub[2]) < 1e-6)
+def collinear(shape, stub, along):
+    """Whether a wire lies on the track of a stub that runs along x, or else along y."""
+    if along:
+        return abs(shape[1] - stub[1]) < EPSILON and abs(shape[3] - stub[3]) < EPSILON
+    return abs(shape[0] - stub[0]) < EPSILON and abs(shape[2] - stub[2]) < EPSILON
+
+
+def free_end(wire, shapes):
+    """Whether one end of a wire of default extension touches no other shape."""
+    half = min(wire[2] - wire[0], wire[3] - wire[1]) / 2
+    if wire[2] - wire[0] >= wire[3] - wire[1]:
+        ends = [(wire[0] + half, (wire[1] + wire[3]) / 2), (wire[2] - half, (wire[1] + wire[3]) / 2)]
+    else:
+        ends = [((wire[0] + wire[2]) / 2, wire[1] + half), ((wire[0] + wire[2]) / 2, wire[3] - half)]
+    return any(not any(shape != wire and shape[0] - EPSILON <= x <= shape[2] + EPSILON
+                       and shape[1] - EPSILON <= y <= shape[3] + EPSILON for shape in shapes)
+               for x, y in ends)
 
 
 def overlaps(first, second):
@@ -295,9 +320,11 @@ def main():
                           f" {' '.join(name + '/' + pin for name, pin in nets[stub_net]['pins'])}")
             continue
 
-        # The unused tie's stub gives the layer and the track. On that track
-        # the bit net's wire nearest that stub is the landing, and the jumper
-        # is the one other wire that overlaps the landing.
+        # The unused tie's stub gives the layer and the track: it is that
+        # net's wire with an open end, where the router's wires to it end on
+        # others. The jumper is the bit net's metal on that track that runs
+        # from the landing over the chosen tie's middle and stays over the
+        # pair, within REACH_UM for the router's own wire to the chosen tie.
         stub_layers = [layer for layer, _, _ in nets[stub_net]["shapes"]]
         if not stub_layers:
             faults.append(f"revision ties: bit {bit}: no stub on net {stub_net}")
@@ -309,19 +336,21 @@ def main():
             faults.append(f"revision ties: bit {bit}: net {stub_net} of the unused tie touches net {bit_net}"
                           f" on {layer}")
             continue
-        window = pair_window(ties[bit], sizes)
+        window = pair_window(ties[bit].values(), sizes)
+        middle = pair_window([ties[bit][chosen]], sizes)
         wires = [shape for shape_layer, shape, kind in nets[bit_net]["shapes"]
                  if shape_layer == layer and kind == "wire" and overlaps(shape, window)]
         jumpers = []
-        stub_wires = [shape for shape_layer, shape, kind in nets[stub_net]["shapes"]
-                      if shape_layer == layer and kind == "wire"]
-        for stub in stub_wires:
-            track = [shape for shape in wires if collinear(shape, stub)]
-            if not track:
-                continue
-            landing = min(track, key=lambda shape: distance(shape, stub))
-            jumpers += [shape for shape in track
-                        if shape != landing and overlaps(shape, landing) and shape not in jumpers]
+        stub_shapes = [shape for shape_layer, shape, _ in nets[stub_net]["shapes"] if shape_layer == layer]
+        for stub in [shape for shape_layer, shape, kind in nets[stub_net]["shapes"]
+                     if shape_layer == layer and kind == "wire" and free_end(shape, stub_shapes)]:
+            along = stub[2] - stub[0] >= stub[3] - stub[1]
+            low, high = (0, 2) if along else (1, 3)
+            centre = (middle[low] + middle[high]) / 2
+            for run in runs([shape for shape in wires if collinear(shape, stub, along)]):
+                if run[low] <= centre <= run[high] and run[low] >= window[low] - REACH_UM \
+                        and run[high] <= window[high] + REACH_UM and run not in jumpers:
+                    jumpers.append(run)
         if len(jumpers) != 1:
             faults.append(f"revision ties: bit {bit}: {len(jumpers)} jumpers of net {bit_net}"
                           f" on the stub's {layer} track")
@@ -335,6 +364,7 @@ def main():
 
     print(f"# revision ties of {path}, written by scripts/revision_ties.py")
     print(f"# the layout gives 0x{value:04x}")
+    print("# jumper: the bit net's metal on the stub layer's track, from the landing to the tie that the bit takes")
     print("# bit value tiehi x_um y_um orient tielo x_um y_um orient layer jumper_x0 jumper_y0 jumper_x1 jumper_y1 net")
     for bit, bit_value, high, low, layer, jumper_box, bit_net in rows:
         places = " ".join(f"{name} {place[0]:.2f} {place[1]:.2f} {place[2]}" for name, _, place in (high, low))

@@ -16,5 +16,11 @@ set area {}
 if {[info exists ::env(AREA)]} {
   set area [list -area $::env(AREA)]
 }
-save_image -resolution $::env(RESOLUTION) {*}$area -display_option {Nets/Power false} \
+set hidden {}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  foreach layer $::env(HIDDEN_LAYERS) {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
+}
+save_image -resolution $::env(RESOLUTION) {*}$area {*}$hidden -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} $::env(IMAGE)

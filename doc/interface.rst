@@ -371,6 +371,14 @@ read as 0.
      - RO
      - 0
      - [15:0] cycles from start to done of the last BIST run.
+   * - 0x15
+     - ``REVISION``
+     - RO
+     - 0x00000200
+     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0200 in
+       release 1.2. Each bit is set by a pair of tie cells and a jumper on
+       one metal layer, so a metal-only change can alter it. Before release
+       1.2, address 0x15 was unused and read 0.
 
 Memory windows
 --------------

@@ -497,6 +497,70 @@ falls in the walk's write cycle, which the RTL asserts as
 after a write because writes are at least 8 cycles apart. A proof of either
 needs the removed form, which the history does not have.
 
+REVISION register
+-----------------
+
+Release 1.2 adds the read-only ``REVISION`` register at 0x15, which reads
+0x00000200. Every run of the chip testbench now reads it after ``ID`` at
+power-on. ``spi_edges`` writes 0xFFFFFFFF to it and reads 0x200 again, then
+writes ``CARRIER_W`` with bit 9 clear and reads it back, because the
+revision bits are added to the response word and must not reach the next
+write's word. It also reads the unused addresses one bit away from 0x15,
+and ``bist`` reads table and bin word 0x15 while BIST runs, all expecting 0.
+The register file's unit testbench checks the same reads and passes
+(``reg_file_tb: PASS``).
+
+The figures below come from the sign-off run ``hA/function`` (under
+``/var/cache/argentite``, ``--only lock,design,bench,mutants,coverage
+-j 4`` on ff13cda with the testbench of de73029) and, for the synthesized
+netlist, ``hA/gatesim`` (``--only gatesim``, with the netlist of ``make
+synth`` in ``hA/flow``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Check
+     - Result
+     - Figures
+   * - ``bench``
+     - pass
+     - 12 of 12 runs, ``baseband_ksps`` 200.005, ``bist_cycles`` 20,508,
+       28.1 s of simulation for the 12 runs
+   * - ``coverage``
+     - pass
+     - lines 98.7% (2,023 of 2,050), branches 98.3% (920 of 936)
+   * - ``mutants``
+     - pass
+     - all 28 of 30 (bar 26), control 20 of 20 (bar 14)
+   * - ``gatesim``, synthesized netlist
+     - pass
+     - 12 of 12 runs from three random starts and from all ones
+   * - ``gatesim``, final netlist
+     - error, not run
+     - ``hA/flow`` holds no layout, so the item failed on the missing DEF
+
+One mutant of the draw lies in the new code, number 3 (``held_addr ==
+16'h0015`` stuck at 0 in ``u_revision_read.load``), and the read of
+``REVISION`` after power-on catches it. The survivors are now numbered 16
+and 29. They are mutants 15 and 28 of the table above, renumbered because
+mutant 3 joined the draw.
+
+Each new check was seen to fail on a copy of ``rtl/reg_file.sv``, built
+with the bench's own build command in ``hA/probes``. With the release 1.1
+register file, ``spi_edges`` fails 2 of 98 checks (``REVISION after
+reset`` and ``REVISION ignores writes`` read 0). With the revision load held
+on after the decode cycle, the response word keeps bit 9 into the next write
+and ``spi_edges`` fails 1 of 98 (``write right after a REVISION read`` reads
+0xFFFFFFFF). The unit testbench fails on both copies as well.
+
+With ``held_write`` taken out of the revision load, all 12 runs pass. A
+write to 0x15 then sets bit 9 of the response word after its decode cycle,
+but the next access loads the word again before any read or write uses it,
+and the table port takes the word only while ``tbl_req`` is high, which a
+register address never raises. No pin shows that change. This was reasoned,
+not proved.
+
 Open items
 ----------
 

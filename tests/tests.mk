@@ -123,12 +123,14 @@ test-latency: $(LATENCY_DIR)/rtl/files.f
 SCAN_DIR := $(TEST_BUILD)/scan
 SCAN_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
+# The final layout is the ECO on the start, which stitched the chains.
+SCAN_RECORD = $(if $(wildcard $(FINAL_NETLIST)),build/start/flow/place/place.log,$(BUILD)/place/place.log)
 
 # chain lengths from the netlist, held to the stitching step's record
 $(SCAN_DIR)/chains.args: FORCE
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "scan: no placed or final netlist"; exit 1; }
-	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(BUILD)/place/place.log > $(SCAN_DIR)/chains.log \
+	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) > $(SCAN_DIR)/chains.log \
 	  || { cat $(SCAN_DIR)/chains.log; echo "scan: FAIL"; exit 1; }
 	@grep -v '^+' $(SCAN_DIR)/chains.log
 	@tail -n 1 $(SCAN_DIR)/chains.log > $@

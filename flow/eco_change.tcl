@@ -559,7 +559,7 @@ check_placement -verbose
 
 # Write the spare list and the counts.
 set list [open $out/spares.txt w]
-puts $list "# spare cells placed by flow/eco_edit.tcl: instance cell x_um y_um orient group"
+puts $list "# spare cells placed by flow/eco_change.tcl: instance cell x_um y_um orient group"
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -568,7 +568,9 @@ foreach inst [$block getInsts] {
 }
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
   lassign [$inst getLocation] x y
-  regexp {^spare_(c\d+_r\d+)_} [$inst getName] -> group
+  if {![regexp {^spare_(c\d+_r\d+|e\d+)_} [$inst getName] -> group]} {
+    error "eco: spare instance [$inst getName] names no group"
+  }
   puts $list [format "%s %s %.2f %.2f %s %s" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $group]
 }

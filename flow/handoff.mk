@@ -22,7 +22,7 @@ SIGNOFF_REPORTS ?= build/signoff/argentite
 # $(1): step, $(2): corner
 HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) HANDOFF_FROM=$(HANDOFF_FROM) CORNER=$(2) BUILD=$(HANDOFF) STAGE=work
 
-.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare test-handoff-gds
+.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare test-handoff-gds test-handoff-ties
 
 handoff: $(HANDOFF)/MANIFEST handoff-gds
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST in $(HANDOFF)"
@@ -179,6 +179,17 @@ $(HANDOFF)/revision_ties.txt: $(HANDOFF_WORK)/final.sha scripts/revision_ties.py
 	  $(HANDOFF_FROM)/$(TOP).def > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "^#" $@
+
+# The tie list must fail on a bit with both ties, none, no reading gate or
+# a net drawn over the unused stub.
+test-handoff-ties: $(HANDOFF_WORK)/final.sha
+	@for case in tests/cases/handoff/revision_*.case; do \
+	  echo "revision ties: bad case $$case"; \
+	  if $(PYTHON) scripts/revision_ties.py --lef $(TECH_LEF) --lef $(dir $(TECH_LEF))sg13g2_stdcell.lef \
+	    --damage $$case $(HANDOFF_FROM)/$(TOP).def > $(HANDOFF_WORK)/revision_ties_damaged.txt; then \
+	    echo "revision ties $$case: did not fail, FAIL"; exit 1; \
+	  else echo "revision ties $$case: FAIL as it must, PASS"; fi; \
+	done
 
 # List every file with its hash, so that sha256sum -c checks the folder.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)

@@ -417,6 +417,95 @@ markers where a bond pad meets its I/O cell, which it notes and does not
 count. Release 1.0's GDS, with the metal fill on a 1.3 um grid, broke the
 filler-space rule (``runs/drc-extra-1.rst``) and is replaced.
 
+Spare cells and revision ties
+-----------------------------
+
+Release 1.2 was made by an ECO on release 1.1's routed layout, and it
+carries what a later change needs to be made in metal alone.
+``spare_cells.txt`` lists every spare instance with its cell, place,
+orientation and group, and ``revision_ties.txt`` lists the 16 tie pairs of
+the ``REVISION`` register with the value that each bit reads, the places of
+both ties, the stub layer, the jumper's box and the bit's net. Both are
+written from the final DEF, and ``make handoff`` fails when the layout has
+no spare cells, not exactly 16 tie pairs, or a bit whose net holds no tie or
+both.
+
+There are 73 spare groups of 15 cells, 1,095 cells in all. 32 groups stand
+on a square grid of 280 um over the core, each at the free place nearest
+its grid point, and 41 more were added where a logic cell was still farther
+than 150 um from every group (in the channels beside the macros and along
+the core's edge). Every logic cell then lies within 149.9 um of a group.
+The RF DAC fence takes no spare cells. A group holds these cells, with all
+inputs on its own tie cells (at most eight loads each, Liberty's fanout
+limit) and all outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Inputs tied to
+   * - ``nand2``, ``nor2``, ``inv0``, ``inv1``, ``and2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1`` (two),
+       ``sg13g2_and2_1``
+     - ``tielo0``
+   * - ``or2``, ``mux2``, ``xor2``, ``buf``
+     - ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_buf_1``
+     - ``tielo1``
+   * - ``aoi21``, ``flop``
+     - ``sg13g2_a21oi_1``, ``sg13g2_sdfrbpq_1``
+     - ``tielo2``, and ``tiehi`` for the flop's ``RESET_B``
+
+An instance is named ``spare_<group>_<name>``, where the group is
+``c<column>_r<row>`` on the grid or ``e<number>`` for the added ones. The
+spare flop's ``CLK``, ``D``, ``SCE`` and ``SCD`` are held low and its
+``RESET_B`` high, so it is on no scan chain and no clock tree, and
+:doc:`test` lists it with the flops on no chain.
+
+Each bit of ``REVISION`` has its own pair of tie cells,
+``u_core.u_reg_file.u_revision_ties.g_bit[N].u_hi`` and ``.u_lo``, side by
+side in one row. The 16 pairs stand in two columns in the register file's
+rows at 1,168 to 1,196 um by 1,404 to 1,442 um, away from the
+density-capped corner beside the read multiplexer. Each tie's output comes
+up to Metal3 on the track nearest the row's middle, and the bit's net,
+which the revision gates read, reaches Metal3 on the same track between
+the two. A Metal3 jumper joins the bit's landing to the chosen tie. The
+other tie keeps a short Metal3 stub of its own, for the layer's minimum
+area, with nothing else on its net.
+
+Making a metal-only change
+--------------------------
+
+A later fix is made on this layout without touching the base layers.
+
+1. Flip a revision bit on Metal3 alone. Cut the jumper between the
+   landing and the present tie, and draw the same wire from the landing to
+   the other tie's stub. In the database the other tie's output pin joins
+   the bit's net and the present tie's pin gets a net of its own. Give the
+   freed stub a Metal3 wire of at least 0.8 um for minimum area. The
+   metal field is bits 7 to 0.
+2. Wire a fix from spare cells. Take a spare gate's inputs off its tie net,
+   connect them and its output to the logic, and route only the nets that
+   changed: ``global_route -start_incremental``, the edits, ``odb::dbWire_destroy``
+   on every net whose pins changed, ``global_route -end_incremental`` and
+   ``detailed_route``. No cell moves and none is added. A spare flop's
+   clock then joins the tree's nearest leaf net, which changes the tree.
+3. Prove it. Synthesize the changed RTL, which gives the equivalence
+   check's reference, and run sign-off with ``[frozen]`` starting at this
+   release's final DEF and ``keep = ["base_layers", "pins", "pin_order",
+   "outline"]``. The base_layers item fails when any cell or fill square of
+   a base layer differs from the start. A spare cell that was used is no
+   longer spare, so the spare cell list of the next hand-off shrinks.
+
+The ECO that made this release is ``flow/eco_change.tcl``. It reads the
+start, which ``make start`` rebuilds from release 1.1's sources and checks
+against release 1.1's final DEF, takes the revision gates from the new
+synthesis by name (``scripts/eco_patch.py``), places the new cells in free
+sites with every start cell locked, repairs slew, load and fanout on the
+changed nets alone and routes the changed nets incrementally.
+``flow/eco_finish.tcl`` puts the fillers back.
+
 What the views leave out
 ------------------------
 

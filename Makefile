@@ -186,14 +186,14 @@ picture: $(BUILD)/place/$(TOP).def
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
 # pictures of the final layout: the die, and the revision ties with their
-# Metal3 stubs and jumpers alone, 24 um square at 0.024 um a pixel
-ECO_AREA := 1168 1404 1192 1428
+# Metal3 stubs and jumpers, the other metals hidden: 36 by 46 um at 0.046 um a pixel
+ECO_AREA := 1164 1400 1200 1446
 ECO_HIDDEN := Metal2 Metal4 Metal5 TopMetal1 TopMetal2 Via3 Via4 TopVia1 TopVia2
 pictures: $(FINAL)/$(TOP).def
 	DEF=$(FINAL)/$(TOP).def IMAGE=runs/routed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
-	DEF=$(FINAL)/$(TOP).def IMAGE=runs/eco_region.png RESOLUTION=0.024 AREA="$(ECO_AREA)" HIDDEN_LAYERS="$(ECO_HIDDEN)" \
+	DEF=$(FINAL)/$(TOP).def IMAGE=runs/eco_region.png RESOLUTION=0.046 AREA="$(ECO_AREA)" HIDDEN_LAYERS="$(ECO_HIDDEN)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/draw.tcl >> $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
 

@@ -161,9 +161,23 @@ Flops on no chain
        window. They stay plain flops, so they cannot be loaded, but each
        drives its pad through a fixed delay line, so what it captures shows
        on ``rfdac_data`` after every edge.
+   * - ``spare_<group>_flop``, 73 flops (one in each spare group)
+     - Spare cells for a later metal-only change (:doc:`handoff`, "Spare
+       cells and revision ties"). Each is an ``sg13g2_sdfrbpq_1`` with
+       ``CLK``, ``D``, ``SCE`` and ``SCD`` on its group's ``sg13g2_tielo``
+       and ``RESET_B`` on its ``sg13g2_tiehi``, and ``Q`` open. It is on no
+       clock tree and holds no state that a pattern could read.
 
 Those are the only flops that no chain reaches. The clock gates are
-latches, not flops, and the SRAM macros hold no scan cells.
+latches, not flops, and the SRAM macros hold no scan cells. The scan check
+(``tests/scan/chains.py``) counts the flops named ``spare_*`` apart from
+the chains: it fails when one of them sits on a chain, or when its clock,
+reset, scan enable or scan input is not on the tie output that holds it
+inactive. It fails, as it must, on a netlist where the first spare flop's clock
+is joined to the clock net of a chain's flop and on one where it is
+stitched into chain 3 (``tests/cases/scan``, ``make test-scan``).
+``scan_chains.txt`` lists the spare flops, with the 14 RF DAC flops, among
+the 87 flops on no chain.
 
 Capture rules
 ~~~~~~~~~~~~~

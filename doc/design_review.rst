@@ -164,3 +164,71 @@ and the RTL.
      - A swap request is held until the update or fill ends, then applied
        at the next slot boundary.
      - bench ``update`` (swap held during the walk); precorrector unit test
+
+Release 1.2 ECO plan
+--------------------
+
+The plan for release 1.2's functional ECO (the ``REVISION`` register and
+the spare cells, made on release 1.1's routed layout) was reviewed by
+reading it against sign-off's documented checks and the project's own
+scan check, before the ECO stages were written. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Closed by
+   * - E1
+     - Sign-off's ``[frozen]`` check ignores physical cells, so an
+       ``except`` entry for fillers matches nothing and fails; every spare
+       flop is a new clock sink and fails ``clock_tree``; ``[[allow]]``
+       rows for ties and spares would match no structure finding and fail.
+     - Every spare instance is named ``spare_*``; ``[frozen]`` keeps
+       placement, pins, pin order, outline and clock tree with
+       ``except = ["spare_*"]`` and its reason, no filler entry and no
+       allow rows.
+     - ``signoff/argentite.toml``; ``frozen`` passed 6 of 6 items in
+       ``signoff-6`` and ``release-1.2`` (``runs/release-1.2.rst``)
+   * - E2
+     - The project's scan check counted every scan flop of the final
+       netlist, so the spare flops, off the chains, failed it inside
+       ``make signoff``.
+     - The check counts the flops named ``spare_*`` apart and holds their
+       clock, reset, scan enable and scan input on ties; :doc:`test` lists
+       them among the flops on no chain.
+     - ``make scan`` passed in ``signoff-6``; ``make test-scan`` fails on a
+       spare flop with its clock joined to a clock net and on one stitched
+       into a chain
+   * - E3
+     - A start rebuilt from git history fails in a shallow or exported
+       checkout, and one rebuilt by the tree's own flow would synthesize
+       the new RTL.
+     - The RTL change is committed also as ``eco/revision.diff``, reversed
+       on a copy of ``rtl/`` in the build folder, built by the release's
+       stages at 8 threads, and the copy's files and the start's final DEF
+       are checked against ``eco/start.sha256``; a mismatch stops the
+       build and prints both hashes.
+     - ``make start`` in ``signoff-6`` (start DEF equal to release 1.1's);
+       ``make test-start`` (in CI) fails on a touched copy, a missing and
+       an extra source and a wrong DEF
+   * - E4
+     - A revision bit wired by one Via1 needs new vias and a reroute to
+       flip, and the planned site beside the read multiplexer is the
+       floorplan's crowded corner.
+     - Both tie outputs come up to Metal3 stubs and a Metal3 jumper
+       selects the bit; the 16 pairs stand in the register file's rows
+       where the ECO found the least cell area, away from that corner.
+     - ``revision_ties.txt`` of ``make handoff`` on release 1.2 (16 bits,
+       0x0200); ``make test-handoff-ties`` fails on four damaged ties
+   * - E5
+     - With the ECO's own netlist as ``files.synth``, ``equiv`` compares
+       the layout only with its own input, and the ``rtl`` check's random
+       cycles practically never read address 0x15.
+     - ``files.synth`` is the synthesis of the new RTL; the chip bench
+       (``power_on``, ``spi_edges``) and the register file's unit bench
+       read ``REVISION``.
+     - ``equiv`` and ``rtl`` passed in ``signoff-6``; bench 12 of 12 on the
+       RTL and both netlists in ``signoff-6``

@@ -184,6 +184,13 @@ the same layout and to its slack at every port that it reports, within
 5 ps, and fails otherwise. It fails, as it must, on the case in
 ``tests/cases/handoff/`` (``make test-handoff-compare``).
 
+The table gives release 1.2's hand-off (``make handoff`` after
+``signoff-6`` and ``release-1.2``, ``runs/release-1.2.rst``); release
+1.1's differed only in the shift mode's setup slack, by at most 0.3 ps.
+Model figures elsewhere in this document are release 1.1's; release 1.2's
+``timing.txt`` gives the same model differences (RF DAC -181/-182 ps at
+slow, -114/-110 ps at typical).
+
 .. list-table::
    :header-rows: 1
 
@@ -201,8 +208,8 @@ the same layout and to its slack at every port that it reports, within
      - 0.2020
    * - slow
      - ``shift``
-     - 1.6946
-     - 1.6946
+     - 1.6943
+     - 1.6943
      - 0.2020
      - 0.2020
    * - typical
@@ -213,8 +220,8 @@ the same layout and to its slack at every port that it reports, within
      - 0.0984
    * - typical
      - ``shift``
-     - 4.9326
-     - 4.9326
+     - 4.9325
+     - 4.9325
      - 0.0984
      - 0.0984
    * - fast
@@ -225,8 +232,8 @@ the same layout and to its slack at every port that it reports, within
      - 0.0256
    * - fast
      - ``shift``
-     - 6.5374
-     - 6.5374
+     - 6.5373
+     - 6.5373
      - 0.0257
      - 0.0257
 

@@ -510,11 +510,9 @@ and ``bist`` reads table and bin word 0x15 while BIST runs, all expecting 0.
 The register file's unit testbench checks the same reads and passes
 (``reg_file_tb: PASS``).
 
-The figures below come from the sign-off run ``hA/function`` (under
-``/var/cache/argentite``, ``--only lock,design,bench,mutants,coverage
--j 4`` on ff13cda with the testbench of de73029) and, for the synthesized
-netlist, ``hA/gatesim`` (``--only gatesim``, with the netlist of ``make
-synth`` in ``hA/flow``).
+The figures below come from sign-off run ``signoff-6`` (``make signoff``
+on a clean checkout of ``5b2ddbc``, release 1.2), and the release run
+``release-1.2`` on the same build gave the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -526,19 +524,16 @@ synth`` in ``hA/flow``).
    * - ``bench``
      - pass
      - 12 of 12 runs, ``baseband_ksps`` 200.005, ``bist_cycles`` 20,508,
-       28.1 s of simulation for the 12 runs
+       21.3 s of RTL simulation
    * - ``coverage``
      - pass
      - lines 98.7% (2,023 of 2,050), branches 98.3% (920 of 936)
    * - ``mutants``
      - pass
      - all 28 of 30 (bar 26), control 20 of 20 (bar 14)
-   * - ``gatesim``, synthesized netlist
+   * - ``gatesim``, synthesized and final netlists
      - pass
-     - 12 of 12 runs from three random starts and from all ones
-   * - ``gatesim``, final netlist
-     - error, not run
-     - ``hA/flow`` holds no layout, so the item failed on the missing DEF
+     - 12 of 12 runs on each, from three random starts and from all ones
 
 One mutant of the draw lies in the new code, number 3 (``held_addr ==
 16'h0015`` stuck at 0 in ``u_revision_read.load``), and the read of
@@ -547,7 +542,7 @@ and 29. They are mutants 15 and 28 of the table above, renumbered because
 mutant 3 joined the draw.
 
 Each new check was seen to fail on a copy of ``rtl/reg_file.sv``, built
-with the bench's own build command in ``hA/probes``. With the release 1.1
+with the bench's own build command in a scratch folder. With the release 1.1
 register file, ``spi_edges`` fails 2 of 98 checks (``REVISION after
 reset`` and ``REVISION ignores writes`` read 0). With the revision load held
 on after the decode cycle, the response word keeps bit 9 into the next write

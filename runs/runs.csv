@@ -25,3 +25,5 @@ drc-extra-1,2026-12-21,12ed4ba,the kit's extra DRC rules on the released layout 
 drc-extra-2,2026-12-22,12ed4ba,trial (not committed): metal fill grid 1.45 um in flow/fill.py and sign-off drc with extra_rules = true on the same final DEF: drc PASS (extra rules and every density rule; Metal1-5 40.3-52.6%),n/a,n/a,n/a,n/a,0,n/a
 signoff-5,2026-12-22,fadacef,make signoff from a clean checkout with an empty build and the kit's extra DRC rules: SIGNOFF PASS (29 checks; record within 2%; extra rules and every density rule 0 markers with the metal fill on a 1.45 um grid); clock report and current density and xcheck and latency and scan pass; final DEF identical to signoff-3,0.032,0.000,0.026,0,0,790131
 release-1.1,2026-12-22,fadacef,sign-off with the release bars on the build of signoff-5 then make handoff: SIGNOFF PASS (29 checks; nothing open; record within 2%); hand-off compare PASS and MANIFEST written; replaces release-1.0,0.032,0.000,0.026,0,0,790131
+signoff-6,2026-12-22,5b2ddbc,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build: release 1.2 ECO on the rebuilt release 1.1 start (start DEF equal to release 1.1's); SIGNOFF PASS (29 checks; frozen 6/6; record written; extra rules and every density rule 0 markers); clock report and current density and xcheck and latency and scan (73 spare flops apart) pass,0.032,0.000,0.026,0,0,804202
+release-1.2,2026-12-22,5b2ddbc,sign-off with the release bars on the build of signoff-6 then make handoff: SIGNOFF PASS (30 checks; frozen among them; nothing open; record within 2%); hand-off compare PASS and MANIFEST written with spare cell and revision tie lists,0.032,0.000,0.026,0,0,804202

@@ -42,11 +42,15 @@ all: place
 
 .DELETE_ON_ERROR:
 
-ci: function synth place equivalence early check-floorplan test-check-floorplan test-place-checks test-start
+ci: function synth place equivalence early check-floorplan test-check-floorplan test-place-checks test-releases function-1.3
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
 	$(SIGNOFF) run signoff/argentite.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# the same for the newest release's copy, without mutants and coverage
+function-1.3: release-1.3-src
+	$(SIGNOFF) run signoff/argentite-1.3.toml --only lock,design,bench --out build/signoff/function-1.3
 
 # Write the hash of a stage's inputs, and touch the stamp only when it
 # changes, so that stages follow content rather than dates.
@@ -102,46 +106,89 @@ $(eval $(call stage,eco_shift_fast,$(BUILD)/eco/$(TOP).def flow/eco_shift_fast.t
 $(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_shift_slow.tcl flow/hold.tcl constraints/shift.sdc))
 $(eval $(call stage,eco_setup,$(BUILD)/eco_shift_slow/$(TOP).def flow/eco_setup.tcl))
 
-# Release 1.1's last stage builds the ECO's start (START_BUILD=1, see
-# flow/start.mk). Release 1.2's final layout is the ECO on that start:
-# the new synthesis gives the patch, and no start cell moves.
-ifeq ($(START_BUILD),1)
-$(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
-else
+# The base is release 1.1's layout. Each later release is an ECO on the
+# final layout of the release before it, built from a patched copy of the
+# sources (flow/releases.mk sets RELEASE, BUILD and RTL_FILES).
+RELEASE ?= base
 ECO_THREADS := 8
+
+ifeq ($(RELEASE),base)
+$(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
+endif
+
+# Release 1.2: the new synthesis gives the patch, spare cells and revision
+# ties are added, and no start cell moves.
+ifeq ($(RELEASE),1.2)
 SPARE_PITCH := 280
 SPARE_REACH := 150
+ECO_START := build/flow/final/$(TOP)
 ECO_DIR := $(BUILD)/eco_change
-ECO_INPUTS := $(SYNTH_NETLIST) build/start/flow/final/$(TOP).def flow/eco_change.tcl scripts/eco_patch.py $(FLOW_COMMON)
+ECO_SCRIPTS := eco/release-1.2
+ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_change.tcl scripts/eco_patch.py $(FLOW_COMMON)
 
-$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) start FORCE
+$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(SPARE_PITCH) $(SPARE_REACH))
 
 $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
 	@echo "flow: eco_change"
 	@rm -f $@
 	$(PYTHON) scripts/eco_patch.py $(SYNTH_NETLIST) > $(ECO_DIR)/patch.txt
-	START_DB=build/start/flow/final/$(TOP).odb ECO_PATCH=$(ECO_DIR)/patch.txt SPARE_PITCH=$(SPARE_PITCH) \
+	START_DB=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.txt SPARE_PITCH=$(SPARE_PITCH) \
 	  SPARE_REACH=$(SPARE_REACH) STAGE=eco_change BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),flow/eco_change.tcl,$(ECO_DIR)/eco_change.log) > /dev/null 2>&1 \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_change.tcl,$(ECO_DIR)/eco_change.log) > /dev/null 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco_change.log; exit 1; }
 	@grep "^eco:" $(ECO_DIR)/eco_change.log
 	@test -s $@ || { echo "flow: eco_change wrote no DEF"; exit 1; }
 
-$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def flow/eco_finish.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$@,$(ECO_DIR)/$(TOP).def flow/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
+$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
 
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
 	@echo "flow: final"
 	@rm -f $@
 	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),flow/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
 	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
 	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
 
 eco_change: $(ECO_DIR)/$(TOP).def
-final: $(BUILD)/final/$(TOP).def
 endif
+
+# Release 1.3: metal only. Spare cells of release 1.2 take the new
+# function, so no cell is added, removed or moved.
+ifeq ($(RELEASE),1.3)
+ECO_START := build/release-1.2/flow/final/$(TOP)
+ECO_DIR := $(BUILD)/eco_metal
+ECO_SCRIPTS := eco/release-1.3
+ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_metal.tcl $(FLOW_COMMON)
+
+$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS))
+
+$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
+	@echo "flow: eco_metal"
+	@rm -f $@
+	START_DB=$(ECO_START).odb STAGE=eco_metal BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_metal.tcl,$(ECO_DIR)/eco_metal.log) > /dev/null 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco_metal.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/eco_metal.log
+	@test -s $@ || { echo "flow: eco_metal wrote no DEF"; exit 1; }
+
+$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
+	@echo "flow: final"
+	@rm -f $@
+	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
+	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
+
+eco_metal: $(ECO_DIR)/$(TOP).def
+endif
+
+final: $(BUILD)/final/$(TOP).def
 
 # GDS: cells, pads and macros streamed in, then the seal ring, the kit's
 # top metal fill and the own fill of Activ, GatPoly and Metal1 to Metal5,
@@ -223,7 +270,7 @@ test-clock-report: $(FINAL)/$(TOP).def
 	BUILD=$(BUILD) scripts/test_clock_report.sh
 
 # current density of the supply grid, from sign-off's IR check
-SIGNOFF_OUT := build/signoff/argentite
+SIGNOFF_OUT ?= build/signoff/argentite
 current-density: $(FINAL)/$(TOP).def scripts/current_density.py
 	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) --def $(FINAL)/$(TOP).def \
 	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
@@ -232,17 +279,57 @@ current-density: $(FINAL)/$(TOP).def scripts/current_density.py
 test-current-density:
 	scripts/test_current_density.sh
 
-# Rebuild the chip to GDS, run the whole sign-off and then the project's
-# own checks on the layout; every one runs, and any failure fails.
-# SIGNOFF_FLAGS takes --record or --release.
+# the base and the releases built on it
+include flow/releases.mk
+
+# Rebuild the base and every release to GDS, run the whole sign-off of
+# each and then the project's own checks on its layout; every one runs,
+# and any failure fails. SIGNOFF_FLAGS takes --record or --release, and
+# SIGNOFF_JOBS sign-off runs go side by side.
 SIGNOFF_FLAGS ?=
-signoff: $(GDS)
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RUNS := base $(RELEASES)
+signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/argentite.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory current-density || status=1; \
-	$(MAKE) --no-print-directory xcheck-final latency-final scan || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)) || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "signoff $$run:"; grep -E "^(SIGNOFF|PASS|FAIL)" build/signoff/$$run.log | tail -n 1; \
+	  grep -E ": (PASS|FAIL)$$|report: .*(PASS|FAIL)|check: (PASS|FAIL)" build/signoff/$$run-own.log | sed 's/^/  /'; \
+	done; \
 	exit $$status
+
+# own checks on one final layout
+OWN_CHECKS := clock-report current-density xcheck-final latency-final scan
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# $(1): run, $(2): configuration, $(3): make settings of its layout
+define signoff_run
+.PHONY: signoff-$(1) gds-$(1) own-checks-$(1)
+signoff-$(1):
+	@echo "signoff $(1): signoff/$(2).toml, log in build/signoff/$(1).log"
+	@status=0; \
+	$(SIGNOFF) run signoff/$(2).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1 || status=1; \
+	tail -n 1 build/signoff/$(1).log; \
+	$(MAKE) --no-print-directory $(3) SIGNOFF_OUT=build/signoff/$(2) own-checks > build/signoff/$(1)-own.log 2>&1 || status=1; \
+	exit $$$$status
+
+own-checks-$(1):
+	@$(MAKE) --no-print-directory $(3) SIGNOFF_OUT=build/signoff/$(2) own-checks
+
+gds-$(1): $(if $(filter base,$(1)),base,release-$(1))
+	@$(MAKE) --no-print-directory $(3) gds
+endef
+
+RELEASE_SETTINGS = RELEASE=$(1) THREADS=$(RELEASE_THREADS) BUILD=build/release-$(1)/flow \
+  RTL_FILES="$(addprefix build/release-$(1)/src/,$(RTL_FILES))" TEST_BUILD=build/release-$(1)/verify
+$(eval $(call signoff_run,base,argentite,RELEASE=base THREADS=$(RELEASE_THREADS)))
+$(eval $(call signoff_run,1.2,argentite-1.2,$(call RELEASE_SETTINGS,1.2)))
+$(eval $(call signoff_run,1.3,argentite-1.3,$(call RELEASE_SETTINGS,1.3) \
+  SCAN_RECORD=build/release-1.3/flow/eco_metal/chains.txt SCAN_USED=build/release-1.3/flow/eco_metal/used_spares.txt))
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place/$(TOP).def
@@ -294,5 +381,3 @@ include tests/tests.mk
 # proofs of the terms removed from the SPI slave and the register file
 include tools/proofs.mk
 
-# release 1.1 rebuilt from the checkout, the ECO's start
-include flow/start.mk

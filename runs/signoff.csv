@@ -1,16 +1,31 @@
 name,figure,value
 argentite,bench_baseband_ksps,200.005
 argentite,bench_bist_cycles,20508
-argentite,cell_area_um2,804202
+argentite,cell_area_um2,790131
 argentite,core_area_um2,3.59242e+06
 argentite,die_area_um2,6.84869e+06
 argentite,excepted_endpoints,1856
 argentite,exceptions,21
-argentite,hold_slack_ns,0.025644
+argentite,hold_slack_ns,0.025639
 argentite,max_delays_ns,10
 argentite,period_ns,10
-argentite,power_mw,100.681
+argentite,power_mw,100.786
 argentite,setup_slack_ns,0.031593
-argentite,synth_cells,37660
+argentite,synth_cells,37485
 argentite,timed_endpoints,48378
-argentite,wire_length_um,2.25934e+06
+argentite,wire_length_um,2.24671e+06
+argentite-1.2,bench_baseband_ksps,200.005
+argentite-1.2,bench_bist_cycles,20508
+argentite-1.2,cell_area_um2,804202
+argentite-1.2,core_area_um2,3.59242e+06
+argentite-1.2,die_area_um2,6.84869e+06
+argentite-1.2,excepted_endpoints,1856
+argentite-1.2,exceptions,21
+argentite-1.2,hold_slack_ns,0.025644
+argentite-1.2,max_delays_ns,10
+argentite-1.2,period_ns,10
+argentite-1.2,power_mw,100.681
+argentite-1.2,setup_slack_ns,0.031593
+argentite-1.2,synth_cells,37660
+argentite-1.2,timed_endpoints,48378
+argentite-1.2,wire_length_um,2.25934e+06

@@ -173,12 +173,3 @@ reason = "the fourteen states use codes 0 to 13 of four bits, and no input leads
 # cells, so the whole run before a release is the one that judges them.
 [decks]
 extra_rules = true
-
-# Release 1.2 is an ECO on release 1.1's routed layout, rebuilt as the
-# start by make start. The spare cells are new, and a spare flop counts
-# as a new clock sink although its clock pin is tied low.
-[frozen]
-start = "build/start/flow/final/argentite_chip.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "spare cells added by the ECO for later metal-only changes; each spare flop has its clock tied low and is on no tree"

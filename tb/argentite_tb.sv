@@ -56,7 +56,6 @@ module argentite_tb;
   localparam logic [15:0] CAPTURE      = 16'h0012;
   localparam logic [15:0] BIST         = 16'h0013;
   localparam logic [15:0] BIST_CYCLES  = 16'h0014;
-  localparam logic [15:0] REVISION     = 16'h0015;
 
   localparam logic [15:0] SHADOW_BASE  = 16'h1000;
   localparam logic [15:0] ACTIVE_BASE  = 16'h1200;
@@ -65,7 +64,6 @@ module argentite_tb;
   localparam logic [15:0] CAPFB_BASE   = 16'h3400;
 
   localparam logic [31:0] ID_VALUE     = 32'h41524731;
-  localparam logic [31:0] REVISION_1P2 = 32'h00000200;
   localparam logic [31:0] STEP_200K    = 32'h10624DD3;
   localparam logic [31:0] UNITY_ENTRY  = 32'h80000000;
 
@@ -539,7 +537,6 @@ module argentite_tb;
     check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
           loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
     expect_read(ID, '1, ID_VALUE, "identifier after reset");
-    expect_read(REVISION, '1, REVISION_1P2, "REVISION after reset (base layers 2, metal 0)");
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
@@ -576,10 +573,6 @@ module argentite_tb;
 
   int cut_points [5] = '{1, 8, 24, 40, 54};
   logic [7:0] other_commands [4] = '{8'h00, 8'h01, 8'h04, 8'hFF};
-
-  // the first unused register, and unused addresses one bit away from REVISION
-  logic [15:0] unused_addresses [12] = '{16'h0016, 16'h0017, 16'h001D, 16'h0035, 16'h0055, 16'h0095,
-                                         16'h0115, 16'h0215, 16'h0415, 16'h0815, 16'h4015, 16'h8015};
 
   // watchdog and verdict
   real limit_ms = 20.0;
@@ -638,8 +631,7 @@ module argentite_tb;
     expect_read(CAPTURE, '1, 32'h0, "CAPTURE reset");
     expect_read(BIST, '1, 32'h0, "BIST reset");
     expect_read(BIST_CYCLES, '1, 32'h0, "BIST_CYCLES reset");
-    foreach (unused_addresses[k])
-      expect_read(unused_addresses[k], '1, 32'h0, "unused address");
+    expect_read(16'h0015, '1, 32'h0, "unused register 0x15");
     expect_read(16'h0800, '1, 32'h0, "unmapped address 0x0800");
     expect_read(16'hF000, '1, 32'h0, "unmapped address 0xF000");
 
@@ -661,15 +653,7 @@ module argentite_tb;
     end
     write(ID, 32'h0);
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
-    write(REVISION, 32'hFFFFFFFF);
-    expect_read(REVISION, '1, REVISION_1P2, "REVISION ignores writes");
-
-    // The next write after a REVISION read must not take the revision bits
-    // into its word, so bit 9 of this one is clear.
-    write(CARRIER_W, 32'hFFFFFDFF);
-    expect_read(CARRIER_W, '1, 32'hFFFFFDFF, "write right after a REVISION read");
-    write(CARRIER_W, 32'h0);
-    write(16'h0016, 32'hFFFFFFFF);
+    write(16'h0015, 32'hFFFFFFFF);
     write(16'h0800, 32'hFFFFFFFF);
     expect_read(STATUS, 32'h200, 32'h0, "writes to unmapped addresses are not refusals");
 
@@ -838,8 +822,6 @@ module argentite_tb;
     expect_read(SHADOW_BASE + 16'(bin), '1, 32'h0, "table window reads 0 during BIST");
     expect_read(BINS_BASE + 16'(2 * bin + 1), '1, 32'h0, "bin window reads 0 during BIST");
     expect_read(CAPREF_BASE, '1, 32'h0, "capture window reads 0 during BIST");
-    expect_read(SHADOW_BASE + REVISION, '1, 32'h0, "table word 0x15 reads 0 during BIST");
-    expect_read(BINS_BASE + REVISION, '1, 32'h0, "bin word 0x15 reads 0 during BIST");
     write(SHADOW_BASE + 16'(bin), 32'h12345678);
     expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "table write refused during BIST");
     write(STATUS, 32'h1 << REFUSED);

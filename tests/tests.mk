@@ -123,14 +123,17 @@ test-latency: $(LATENCY_DIR)/rtl/files.f
 SCAN_DIR := $(TEST_BUILD)/scan
 SCAN_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
-# The final layout is the ECO on the start, which stitched the chains.
-SCAN_RECORD = $(if $(wildcard $(FINAL_NETLIST)),build/start/flow/place/place.log,$(BUILD)/place/place.log)
+# The base's placement stitched the chains; release 1.2 kept them, and a
+# release that splices a spare flop in gives its own chain record and its
+# list of used spares.
+SCAN_RECORD ?= build/flow/place/place.log
+SCAN_USED ?=
 
 # chain lengths from the netlist, held to the stitching step's record
 $(SCAN_DIR)/chains.args: FORCE
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "scan: no placed or final netlist"; exit 1; }
-	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) > $(SCAN_DIR)/chains.log \
+	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) $(SCAN_USED) > $(SCAN_DIR)/chains.log \
 	  || { cat $(SCAN_DIR)/chains.log; echo "scan: FAIL"; exit 1; }
 	@grep -v '^+' $(SCAN_DIR)/chains.log
 	@tail -n 1 $(SCAN_DIR)/chains.log > $@

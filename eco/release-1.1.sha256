@@ -1,8 +1,6 @@
-# Release 1.1 (commit fadacef), start of the release 1.2 ECO
-# Written by scripts/start_record.sh from release 1.1's rtl/*.sv and the
-# final DEF that make built from them with THREADS=8 in a clean checkout:
-#   scripts/start_record.sh CHECKOUT/rtl CHECKOUT/build/flow/final/argentite_chip.def
-# make start-rtl and make start compare against these lines.
+# Release 1.1 (commit fadacef), the base layout, built with 8 threads
+# Written by scripts/release_record.py write, from the sources of a clean
+# checkout and the final DEF that make built there from an empty build.
 290329f12e291104f94020056294e68f9a348f1abfc3a4f41dca0f8ca14682ca  rtl/adc_capture.sv
 65cdcd4519380e1f62f224a550bee823619ee9d4d407e45fd47e5dcc3495a143  rtl/argentite_chip.sv
 8698a535d70cea53db5c16243b4b91bda81bfe51d1ccecd7de5a53db74c9cc24  rtl/argentite_core.sv

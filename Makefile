@@ -160,15 +160,32 @@ ifeq ($(RELEASE),1.3)
 ECO_START := build/release-1.2/flow/final/$(TOP)
 ECO_DIR := $(BUILD)/eco_metal
 ECO_SCRIPTS := eco/release-1.3
-ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_metal.tcl $(FLOW_COMMON)
+HOLD_MARGIN := 0.1
+LEAF_DIR := $(BUILD)/leaf_hold
+LEAF_MODES := func shift bist
+LEAF_INPUTS := $(ECO_START).def $(ECO_SCRIPTS)/leaf_hold.tcl $(foreach mode,$(LEAF_MODES),constraints/$(mode).sdc) $(FLOW_COMMON)
+ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_metal.tcl $(FLOW_COMMON) \
+  $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt)
 
-$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS))
+# hold slack at the sinks of the start's small leaves, fast corner, each mode
+$(LEAF_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(LEAF_INPUTS),$(ECO_THREADS))
+
+$(LEAF_DIR)/leaf_hold_%.txt: $(LEAF_DIR)/inputs.sha
+	@echo "flow: leaf hold $*"
+	@rm -f $@
+	START_DB=$(ECO_START).odb STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=$* THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/leaf_hold.tcl,$(LEAF_DIR)/$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LEAF_DIR)/$*.log; exit 1; }
+	@test -s $@ || { echo "flow: leaf hold wrote no $@"; exit 1; }
+
+$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(HOLD_MARGIN))
 
 $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
 	@echo "flow: eco_metal"
 	@rm -f $@
-	START_DB=$(ECO_START).odb STAGE=eco_metal BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	START_DB=$(ECO_START).odb LEAF_HOLD=$(LEAF_DIR) HOLD_MARGIN=$(HOLD_MARGIN) STAGE=eco_metal BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
 	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_metal.tcl,$(ECO_DIR)/eco_metal.log) > /dev/null 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco_metal.log; exit 1; }
 	@grep "^eco:" $(ECO_DIR)/eco_metal.log
@@ -186,9 +203,39 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
 	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
 
 eco_metal: $(ECO_DIR)/$(TOP).def
+
+# hold at the changed leaf's sinks before and after, fast corner, each mode
+leaf-hold-final: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/leaf_hold_final
+	@leaf=$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" $(ECO_DIR)/eco_metal.log); \
+	test -n "$$leaf" || { echo "leaf hold: no leaf in $(ECO_DIR)/eco_metal.log"; exit 1; }; \
+	status=0; for mode in $(LEAF_MODES); do \
+	  START_DB=$(BUILD)/final/$(TOP).odb STAGE=leaf_hold_final BUILD=$(BUILD) CORNER=fast MODE=$$mode \
+	    $(call PNR_RUN,$(ECO_SCRIPTS)/leaf_hold.tcl,$(BUILD)/leaf_hold_final/$$mode.log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/leaf_hold_final/$$mode.log; exit 1; }; \
+	  before=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(LEAF_DIR)/leaf_hold_$$mode.txt); \
+	  after=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt); \
+	  echo "leaf hold: $$leaf $$mode fast: before $$before, after $$after"; \
+	  awk -v leaf=$$leaf '$$1 == leaf && $$3 + 0 >= 0 { found = 1 } END { exit !found }' \
+	    $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt || { echo "leaf hold: $$mode: FAIL"; status=1; }; \
+	done; exit $$status
 endif
 
 final: $(BUILD)/final/$(TOP).def
+
+# cell and net changes of an ECO against its start, counted from the DEFs
+ifneq ($(RELEASE),base)
+FROZEN_EXPECT_1.2 := removed=0,resized=0,moved=0
+FROZEN_EXPECT_1.3 := added=0,removed=0,resized=0,moved=0,filler_added=0,filler_removed=0,filler_moved=0,filler_resized=0
+frozen-figures: $(BUILD)/final/$(TOP).def scripts/def_compare.py
+	@$(PYTHON) scripts/def_compare.py $(ECO_START).def $(BUILD)/final/$(TOP).def \
+	  --expect $(FROZEN_EXPECT_$(RELEASE)) --list $(BUILD)/final/frozen_list.txt \
+	  | tee $(BUILD)/final/frozen_figures.txt; exit $${PIPESTATUS[0]}
+
+# the comparison must fail on a moved cell, a new master and a changed wire
+test-def-compare: $(ECO_START).def
+	scripts/test_def_compare.sh $(ECO_START).def $(BUILD)/def_compare_test
+endif
 
 # GDS: cells, pads and macros streamed in, then the seal ring, the kit's
 # top metal fill and the own fill of Activ, GatPoly and Metal1 to Metal5,
@@ -259,7 +306,7 @@ timing: $(FINAL)/$(TOP).def scripts/time_corner.tcl
 clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
 	@mkdir -p $(BUILD)/clock
 	@for corner in slow fast; do \
-	  STAGE=clock BUILD=$(BUILD) CORNER=$$corner TIMED_STAGE=final \
+	  STAGE=clock BUILD=$(BUILD) CORNER=$$corner TIMED_STAGE=final CLOCK_LEAF="$(CLOCK_LEAF)" \
 	    $(call PNR_RUN,scripts/clock_report.tcl,$(BUILD)/clock/$$corner.log) > /dev/null 2>&1; \
 	  status=$$?; grep "clock report" $(BUILD)/clock/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
@@ -300,7 +347,8 @@ signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
 	exit $$status
 
 # own checks on one final layout
-OWN_CHECKS := clock-report current-density xcheck-final latency-final scan
+OWN_CHECKS := clock-report current-density xcheck-final latency-final scan test-scan $(if $(filter base,$(RELEASE)),,frozen-figures) \
+  $(if $(filter 1.3,$(RELEASE)),leaf-hold-final masks test-masks)
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -329,7 +377,23 @@ RELEASE_SETTINGS = RELEASE=$(1) THREADS=$(RELEASE_THREADS) BUILD=build/release-$
 $(eval $(call signoff_run,base,argentite,RELEASE=base THREADS=$(RELEASE_THREADS)))
 $(eval $(call signoff_run,1.2,argentite-1.2,$(call RELEASE_SETTINGS,1.2)))
 $(eval $(call signoff_run,1.3,argentite-1.3,$(call RELEASE_SETTINGS,1.3) \
-  SCAN_RECORD=build/release-1.3/flow/eco_metal/chains.txt SCAN_USED=build/release-1.3/flow/eco_metal/used_spares.txt))
+  SCAN_RECORD=build/release-1.3/flow/eco_metal/chains.txt SCAN_USED=build/release-1.3/flow/eco_metal/used_spares.txt \
+  CLOCK_LEAF=$$$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" build/release-1.3/flow/eco_metal/eco_metal.log)))
+
+# release 1.3's masks against release 1.2's: only metal, via and metal
+# fill may differ
+MASKS_BEFORE ?= build/release-1.2/flow/final/$(TOP).gds
+MASKS_AFTER ?= build/release-1.3/flow/final/$(TOP).gds
+masks: scripts/mask_compare.py
+	@test -s $(MASKS_BEFORE) && test -s $(MASKS_AFTER) || { echo "masks: no $(MASKS_BEFORE) or $(MASKS_AFTER)"; exit 1; }
+	$(KLAYOUT) -b -r scripts/mask_compare.py -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) \
+	  -rd report=$(dir $(MASKS_AFTER))masks.txt > $(dir $(MASKS_AFTER))masks.log 2>&1 \
+	  || { tail -n 5 $(dir $(MASKS_AFTER))masks.txt; exit 1; }
+	@grep -E "differs|^masks:|^differing" $(dir $(MASKS_AFTER))masks.txt
+
+# the comparison must fail on a moved base-layer shape
+test-masks: scripts/mask_compare.py scripts/test_mask_compare.sh
+	KLAYOUT=$(KLAYOUT) scripts/test_mask_compare.sh $(MASKS_BEFORE) build/test-masks
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place/$(TOP).def
@@ -372,8 +436,13 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
 	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/eco_setup $(BUILD)/final $(EQ_DIR)
 
-# hand-off views
+# hand-off views of the newest release
 include flow/handoff.mk
+
+handoff:
+	@$(MAKE) --no-print-directory $(call RELEASE_SETTINGS,1.3) SIGNOFF_REPORTS=build/signoff/argentite-1.3 \
+	  HANDOFF_USED=build/release-1.3/flow/eco_metal/used_spares.txt \
+	  HANDOFF_BEFORE_GDS=build/release-1.2/flow/final/$(TOP).gds handoff-views
 
 # project checks: four-state outputs, phase latency, scan shift
 include tests/tests.mk

@@ -12,6 +12,7 @@
 # own metal, outside the bond pads, and on Metal1 to Metal4 outside the
 # macros, whose outlines block those layers. Every fill shape is an
 # instance in the top cell.
+import sys
 import time
 
 import pya
@@ -82,7 +83,8 @@ seal.merge()
 inside = seal.holes()
 inside.merge()
 if inside.is_empty():
-    raise SystemExit("fill: no seal ring found")
+    print("fill: no seal ring found")
+    sys.exit(1)
 inside = inside.sized(-um(4.0))
 report(f"inside the seal ring: {area(inside):,.0f} um2")
 
@@ -147,7 +149,8 @@ metal_layers = {"Metal1": (8, 1.0, 1.45), "Metal2": (10, 1.0, 1.45), "Metal3": (
                 "Metal4": (50, 1.0, 1.45), "Metal5": (67, 1.0, 1.45)}
 no_metal_fill = shapes(160, [0])
 if part not in metal_layers and part != "activ":
-    raise SystemExit(f"fill: unknown part {part}")
+    print(f"fill: unknown part {part}")
+    sys.exit(1)
 die = top.bbox()
 for name, (number, size, pitch) in metal_layers.items():
     if name != part:

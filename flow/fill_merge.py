@@ -1,6 +1,7 @@
 # Chip with its fill
 #
 # klayout -b -r flow/fill_merge.py -rd input=SEALED.gds -rd parts="A.gds B.gds" -rd output=FILLED.gds
+import sys
 import pya
 
 layout = pya.Layout()
@@ -15,7 +16,8 @@ for path in globals()["parts"].split():
     layout.read(path, options)
     print(f"fill merge: added {path}", flush=True)
 if len(layout.top_cells()) != 1 or layout.top_cell().name != name:
-    raise SystemExit(f"fill merge: top cells after the merge: {[cell.name for cell in layout.top_cells()]}")
+    print(f"fill merge: top cells after the merge: {[cell.name for cell in layout.top_cells()]}")
+    sys.exit(1)
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

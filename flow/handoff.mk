@@ -11,9 +11,14 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pow
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 HANDOFF_SDC := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(mode)_$(corner).sdc))
+# A metal-only release adds its used spares and the mask layers that
+# differ from the release before it.
+HANDOFF_USED ?=
+HANDOFF_BEFORE_GDS ?=
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_LIBS) \
   $(HANDOFF_SDC) $(HANDOFF)/pinout.rst $(HANDOFF)/scan_chains.txt $(HANDOFF)/spare_cells.txt \
-  $(HANDOFF)/revision_ties.txt $(HANDOFF)/timing.txt
+  $(HANDOFF)/revision_ties.txt $(HANDOFF)/timing.txt \
+  $(if $(HANDOFF_USED),$(HANDOFF)/used_spares.txt) $(if $(HANDOFF_BEFORE_GDS),$(HANDOFF)/masks.txt)
 
 # sign-off's reports of the same layout, for the comparisons; the
 # comparison fails when they judged another final DEF
@@ -22,9 +27,9 @@ SIGNOFF_REPORTS ?= build/signoff/argentite
 # $(1): step, $(2): corner
 HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_STEP=$(1) HANDOFF_FROM=$(HANDOFF_FROM) CORNER=$(2) BUILD=$(HANDOFF) STAGE=work
 
-.PHONY: handoff handoff-gds pinout-doc test-pinout test-handoff-compare test-handoff-gds test-handoff-ties
+.PHONY: handoff-views handoff-gds pinout-doc test-pinout test-handoff-compare test-handoff-gds test-handoff-ties
 
-handoff: $(HANDOFF)/MANIFEST handoff-gds
+handoff-views: $(HANDOFF)/MANIFEST handoff-gds
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST in $(HANDOFF)"
 
 # The final layout is read by path only, so that the hand-off never starts
@@ -169,9 +174,24 @@ $(HANDOFF)/scan_chains.txt: $(HANDOFF)/$(TOP).v scripts/scan_order.py tests/scan
 
 # spare cells of the final layout
 $(HANDOFF)/spare_cells.txt: $(HANDOFF_WORK)/final.sha scripts/spare_list.py
-	$(PYTHON) scripts/spare_list.py $(HANDOFF_FROM)/$(TOP).def > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/spare_list.py $(HANDOFF_FROM)/$(TOP).def $(if $(HANDOFF_USED),--used $(HANDOFF_USED)) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@grep "^#" $@
+
+# spares that the release used, with their new functions
+$(HANDOFF)/used_spares.txt: $(HANDOFF_WORK)/final.sha
+	@test -s $(HANDOFF_USED) || { echo "handoff: no $(HANDOFF_USED)"; exit 1; }
+	cp $(HANDOFF_USED) $@
+
+# mask layers that differ from the release before; only metal and via
+# layers may
+$(HANDOFF)/masks.txt: $(HANDOFF_WORK)/final.sha scripts/mask_compare.py
+	@test -s $(HANDOFF_BEFORE_GDS) || { echo "handoff: no $(HANDOFF_BEFORE_GDS)"; exit 1; }
+	$(KLAYOUT) -b -r scripts/mask_compare.py -rd before=$(HANDOFF_BEFORE_GDS) -rd after=$(GDS) -rd report=$@.new \
+	  > $(HANDOFF_WORK)/masks.log 2>&1 || { tail -20 $(HANDOFF_WORK)/masks.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 3 $@
 
 # revision register's tie pairs and jumpers of the final layout
 $(HANDOFF)/revision_ties.txt: $(HANDOFF_WORK)/final.sha scripts/revision_ties.py scripts/spare_list.py

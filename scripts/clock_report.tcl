@@ -133,6 +133,23 @@ foreach entry $listed {
   puts [format "clock report:   apart %-44s %7.3f ns (%+.3f) %s" [get_full_name $pin] $late $offset [dict get $apart [get_full_name $pin]]]
 }
 
+# list the sinks of a leaf that an ECO changed, against the clock's range
+if {[info exists ::env(CLOCK_LEAF)] && $::env(CLOCK_LEAF) ne ""} {
+  set leaf [get_nets -quiet $::env(CLOCK_LEAF)]
+  if {$leaf eq ""} {
+    puts "clock report: FAIL: no leaf net $::env(CLOCK_LEAF)"
+    incr failures
+  } else {
+    set sinks [get_pins -of_objects $leaf -filter "direction == input"]
+    puts "clock report: changed leaf $::env(CLOCK_LEAF), [llength $sinks] sinks"
+    foreach pin $sinks {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      puts [format "clock report:   leaf sink %-52s %7.3f / %7.3f ns" [get_full_name $pin] $early $late]
+    }
+  }
+}
+
 if {$failures} {
   puts "clock report: FAIL, $failures failures"
   exit 1

@@ -61,9 +61,28 @@ def units(text):
     return int(text.split()[3])
 
 
+def read_used(path):
+    """Instances of a used-spare list, with their new functions."""
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) < 3 or not SPARE.match(words[0]):
+            sys.exit(f"spare list: {path}:{number}: cannot read '{line.rstrip()}'")
+        used[words[0]] = words[2]
+    if not used:
+        sys.exit(f"spare list: no used spares in {path}")
+    return used
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: spare_list.py DEF")
+    if len(sys.argv) == 4 and sys.argv[2] == "--used":
+        used = read_used(sys.argv[3])
+    elif len(sys.argv) == 2:
+        used = {}
+    else:
+        sys.exit("usage: spare_list.py DEF [--used USED_SPARES]")
     path = sys.argv[1]
     print(f"spare list: reading {path}", file=sys.stderr)
 
@@ -99,15 +118,22 @@ def main():
     for group, kinds in sorted(groups.items()):
         if sorted(kinds) != sorted(KINDS):
             faults.append(f"spare list: group {group} holds {' '.join(sorted(kinds))}")
+    names = {name for _, _, name, *_ in spares}
+    for name in used:
+        if name not in names:
+            faults.append(f"spare list: used spare {name} is not in {path}")
     if faults:
         shown = faults[:20] + [f"spare list: {len(faults) - 20} faults more"] * (len(faults) > 20)
         sys.exit("\n".join(shown + ["spare list: FAIL"]))
     print(f"spare list: {len(spares)} spare cells in {len(groups)} groups", file=sys.stderr)
 
-    print(f"# spare cells of {path}, written by scripts/spare_list.py")
-    print(f"# {len(spares)} cells in {len(groups)} groups of {len(KINDS)}, {len(groups)} of them flops")
+    free = [spare for spare in spares if spare[2] not in used]
+    flops = sum(1 for spare in free if spare[1] == "flop")
+    print(f"# free spare cells of {path}, written by scripts/spare_list.py")
+    print(f"# {len(free)} cells free of {len(spares)} in {len(groups)} groups of {len(KINDS)}, {flops} free flops;"
+          f" {len(used)} used, listed apart")
     print("# instance cell x_um y_um orient group")
-    for group, kind, name, cell, x, y, orient in sorted(spares):
+    for group, kind, name, cell, x, y, orient in sorted(free):
         print(f"{name} {cell} {x:.2f} {y:.2f} {orient} {group}")
 
 

@@ -128,12 +128,13 @@ SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
 # list of used spares.
 SCAN_RECORD ?= build/flow/place/place.log
 SCAN_USED ?=
+SCAN_USED_FLAGS = $(if $(SCAN_USED),--used $(SCAN_USED))
 
 # chain lengths from the netlist, held to the stitching step's record
 $(SCAN_DIR)/chains.args: FORCE
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "scan: no placed or final netlist"; exit 1; }
-	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) $(SCAN_USED) > $(SCAN_DIR)/chains.log \
+	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) $(SCAN_USED_FLAGS) > $(SCAN_DIR)/chains.log \
 	  || { cat $(SCAN_DIR)/chains.log; echo "scan: FAIL"; exit 1; }
 	@grep -v '^+' $(SCAN_DIR)/chains.log
 	@tail -n 1 $(SCAN_DIR)/chains.log > $@
@@ -154,13 +155,18 @@ scan: $(SCAN_DIR)/chains.args
 test-scan: $(SCAN_DIR)/chains.args
 	@for case in $(SCAN_CASES); do \
 	  name=$$(basename $$case .txt); \
+	  if grep -qE '^needs +used' $$case && [ -z "$(SCAN_USED)" ]; then \
+	    echo "scan $$name: needs a used-spare list, not run"; continue; \
+	  fi; \
 	  echo "scan: bad case $$case"; \
-	  python3 tests/scan/damage.py $$case $(SCAN_NETLIST) $(SCAN_DIR)/$$name.v || exit 1; \
+	  python3 tests/scan/damage.py $$case $(SCAN_NETLIST) $(SCAN_DIR)/$$name.v \
+	    $(if $(SCAN_USED),$(SCAN_USED) $(SCAN_DIR)/$$name.used) || exit 1; \
 	  if grep -qE '^expect +chains' $$case; then \
-	    python3 tests/scan/chains.py $(SCAN_DIR)/$$name.v > $(SCAN_DIR)/$$name.log 2>&1 \
+	    python3 tests/scan/chains.py $(SCAN_DIR)/$$name.v \
+	      $(if $(SCAN_USED),$(SCAN_RECORD) --used $(SCAN_DIR)/$$name.used) > $(SCAN_DIR)/$$name.log 2>&1 \
 	      && { echo "scan $$name: did not fail, FAIL"; exit 1; }; \
-	    grep '^scan: spare flop' $(SCAN_DIR)/$$name.log \
-	      || { tail -n 3 $(SCAN_DIR)/$$name.log; echo "scan $$name: failed without naming a spare flop, FAIL"; exit 1; }; \
+	    grep -E '^scan: spare (flop|cell)' $(SCAN_DIR)/$$name.log \
+	      || { tail -n 3 $(SCAN_DIR)/$$name.log; echo "scan $$name: failed without naming a spare cell, FAIL"; exit 1; }; \
 	    echo "scan $$name: FAIL as it must, PASS"; \
 	    continue; \
 	  fi; \

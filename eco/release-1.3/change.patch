@@ -107,3 +107,127 @@ index eb7bd79..029d4dd 100644
  
    // control register, correct_en cleared by a BIST start
    always_ff @(posedge clk or negedge rst_n) begin
+diff --git a/tb/argentite_tb.sv b/tb/argentite_tb.sv
+index 821a15e..6a1ebf7 100644
+--- a/tb/argentite_tb.sv
++++ b/tb/argentite_tb.sv
+@@ -65,7 +65,7 @@ module argentite_tb;
+   localparam logic [15:0] CAPFB_BASE   = 16'h3400;
+ 
+   localparam logic [31:0] ID_VALUE     = 32'h41524731;
+-  localparam logic [31:0] REVISION_1P2 = 32'h00000200;
++  localparam logic [31:0] REVISION_1P3 = 32'h00000201;
+   localparam logic [31:0] STEP_200K    = 32'h10624DD3;
+   localparam logic [31:0] UNITY_ENTRY  = 32'h80000000;
+ 
+@@ -539,7 +539,7 @@ module argentite_tb;
+     check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
+           loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
+     expect_read(ID, '1, ID_VALUE, "identifier after reset");
+-    expect_read(REVISION, '1, REVISION_1P2, "REVISION after reset (base layers 2, metal 0)");
++    expect_read(REVISION, '1, REVISION_1P3, "REVISION after reset (base layers 2, metal 1)");
+   endtask
+ 
+   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
+@@ -662,12 +662,12 @@ module argentite_tb;
+     write(ID, 32'h0);
+     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
+     write(REVISION, 32'hFFFFFFFF);
+-    expect_read(REVISION, '1, REVISION_1P2, "REVISION ignores writes");
++    expect_read(REVISION, '1, REVISION_1P3, "REVISION ignores writes");
+ 
+     // The next write after a REVISION read must not take the revision bits
+-    // into its word, so bit 9 of this one is clear.
+-    write(CARRIER_W, 32'hFFFFFDFF);
+-    expect_read(CARRIER_W, '1, 32'hFFFFFDFF, "write right after a REVISION read");
++    // into its word, so bits 9 and 0 of this one are clear.
++    write(CARRIER_W, 32'hFFFFFDFE);
++    expect_read(CARRIER_W, '1, 32'hFFFFFDFE, "write right after a REVISION read");
+     write(CARRIER_W, 32'h0);
+     write(16'h0016, 32'hFFFFFFFF);
+     write(16'h0800, 32'hFFFFFFFF);
+@@ -961,6 +961,7 @@ module argentite_tb;
+     int previous;
+     bit monotonic;
+     int settle_samples;
++    logic [31:0] tripped;
+ 
+     power_on();
+     write(RAMP_STEP, 32'h80);
+@@ -1017,24 +1018,66 @@ module argentite_tb;
+       expect_read(STATUS, 32'h1 << MUTED, 32'h0, "STATUS not muted");
+     end
+ 
+-    // a fault mutes both outputs at once
++    // trip on a long fault, clear while the pin is high
+     note("fault");
++    tripped = (32'h1 << FAULT) | (32'h1 << MUTED);
+     write(IRQ_ENABLE, 32'h1 << FAULT);
+     pa_fault = 1'b1;
+     watch_mute($realtime + 250.0);
+-    #(20us);
+-    mute_watch = 1'b0;
+-    check(rf_unmuted == 0, $sformatf("%0d RF samples during the fault", rf_unmuted));
+-    check(env_unmuted == 0, $sformatf("%0d envelope samples during the fault", env_unmuted));
+-    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), (32'h1 << FAULT) | (32'h1 << MUTED), "STATUS fault");
++    #(2us);
+     check(irq === 1'b1, "irq on fault");
++    write(STATUS, 32'h1 << FAULT);
++    expect_read(STATUS, tripped, tripped, "STATUS fault after a clear with the pin high");
++
++    // keep the trip after the pin falls
+     pa_fault = 1'b0;
++    #(2us);
++    expect_read(STATUS, tripped, tripped, "STATUS fault held after the pin falls");
++    check(irq === 1'b1, "irq held by the trip after the pin falls");
++    mute_watch = 1'b0;
++    check(rf_unmuted == 0, $sformatf("%0d RF samples during the fault or the trip", rf_unmuted));
++    check(env_unmuted == 0, $sformatf("%0d envelope samples during the fault or the trip", env_unmuted));
++
++    // clear with the pin low and resume
++    write(STATUS, 32'h1 << FAULT);
++    cycles(4);
++    check(irq === 1'b0, "irq falls with the trip clear");
++    expect_read(STATUS, tripped, 32'h0, "STATUS after the trip clear");
+     #(settle_samples * 80.0);
+-    check(irq === 1'b0, "irq follows the fault pin");
+-    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), 32'h0, "STATUS after the fault");
+     rf_range(200, low, high);
+-    check(high > 4000 && low < -4000, "carrier back after the fault");
+-    check(envelope_steady(16, level, 0), "envelope back after the fault");
++    check(high > 4000 && low < -4000, "carrier back after the trip clear");
++    check(envelope_steady(16, level, 0), "envelope back after the trip clear");
++
++    // trip on a pulse of two core cycles off the clock edge
++    note("fault pulse of two core cycles");
++    @(posedge clk_core);
++    #(0.33 * period_ns);
++    pa_fault = 1'b1;
++    watch_mute($realtime + 250.0);
++    #(2.0 * period_ns);
++    pa_fault = 1'b0;
++    #(2us);
++    expect_read(STATUS, tripped, tripped, "STATUS fault after a two-cycle pulse");
++    check(irq === 1'b1, "irq on the trip after a two-cycle pulse");
++    write(IRQ_ENABLE, 32'h0);
++    cycles(4);
++    check(irq === 1'b0, "irq low with IRQ_ENABLE [4] clear");
++    expect_read(STATUS, tripped, tripped, "STATUS fault still set after the pulse");
++    mute_watch = 1'b0;
++    check(rf_unmuted == 0 && env_unmuted == 0,
++          $sformatf("%0d RF and %0d envelope samples after a two-cycle pulse", rf_unmuted, env_unmuted));
++
++    // clear the trip by rst_n
++    note("rst_n with the trip set");
++    #(1.37ns);
++    rst_n = 1'b0;
++    #(200ns);
++    @(negedge clk_core);
++    rst_n = 1'b1;
++    write(IRQ_ENABLE, 32'h1 << FAULT);
++    cycles(4);
++    check(irq === 1'b0, "irq low after rst_n with IRQ_ENABLE [4] set");
++    expect_read(STATUS, 32'h1 << FAULT, 32'h0, "STATUS fault after rst_n");
+   endtask
+ 
+ 

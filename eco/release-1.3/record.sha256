@@ -41,7 +41,7 @@ c78b0ba6bd06beaeeabc0ffbdb86e9ebbcc1496988c4bf9c4d2c41bc4c1b990b  rtl/sram_2p_10
 8a8a4c988848b36c992ec509b03098fed7c708531202d0ef75b5a48a200185cf  rtl/sram_2p_512x32.sv
 54ecac1cd3e230a83c970da631e3cc0ab96f21c306f7560c1291e61695588472  rtl/sync_2ff.sv
 2753c07e8e6ca12f13c1e9f1604b2a907ebad48c4e48cef756f087eba7b4e464  rtl/update_engine.sv
-a8ce641aab42e61f0b38276171a82e5d8a91656d6b5972647b246d958fde82c0  tb/argentite_tb.sv
+a2c3f7e67bbd8bdb33ed427d09c864d66e6f0093bf76641bad9dd1f11ef0a80f  tb/argentite_tb.sv
 44be6fa0e804674fc55a9ee2bd4b4c32006e86cb975cde34db7c3dfa16fdbe3e  tb/link_source.sv
 5517ac6be42f914599660fe9b72249ffaa69751553c6523323b695ac02e11162  tb/pa_adc_model.sv
 eec3dd40b0b98d25a0459f7200ac134dbd4fcf184d4e04d5f65a6ad6516fadbe  tb/proof_rules.sv
@@ -78,3 +78,4 @@ fab20bf88083b40387bd52c81d7d9e041ab8366f45880daa5df6a81ca9dfdcf7  tests/units/rf
 886756bd214200e2fd8539f549cca5b1443628929b35e17527c5963715b06b97  tests/units/spi_slave_tb.sv
 9ddd277727f31c11e3b7a27fb33a6fd12916cd71a921934ba4ca074d036c42cf  tests/units/sram_port_model.sv
 e4268e65aad5212321729357106e994ad2401ff52f1dd5b10fe77d7de3882e61  tests/units/window_responder.sv
+11e32228ea978d9bd5ad88c7b841a1c98a40371468374af4c30f881fd29a78aa  final/argentite_chip.def

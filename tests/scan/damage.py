@@ -31,21 +31,45 @@ def reconnect(text, instance, pin, net):
     return text[:start] + body + text[end:]
 
 
-def first_spare(instances, source):
-    """Name of the first spare flop by name."""
-    spares = sorted(name for name, (cell, _) in instances.items()
-                    if chains.SCAN_FLOP.match(cell) and chains.bare(name).startswith(chains.SPARE_PREFIX))
+def first_spare(instances, source, used=None, kind="flop"):
+    """Name of the first spare flop, or spare cell of a kind, by name that
+    the used-spare list leaves unused."""
+    spares = sorted(name for name in instances
+                    if chains.bare(name).startswith(chains.SPARE_PREFIX) and chains.bare(name).endswith(f"_{kind}")
+                    and (kind != "flop" or chains.SCAN_FLOP.match(instances[name][0]))
+                    and chains.plain(name) not in (used or {}))
     if not spares:
-        sys.exit(f"scan: no spare flop in {source} to damage")
+        sys.exit(f"scan: no unused spare {kind} in {source} to damage")
     return spares[0]
 
 
+def first_listed(instances, used, case):
+    """Name of the first spare flop in the used-spare list."""
+    for name, (cell, _, _, _) in (used or {}).items():
+        if chains.SCAN_FLOP.match(cell):
+            return next(candidate for candidate in instances if chains.plain(candidate) == name)
+    sys.exit(f"scan: case {case} needs a used-spare list with a spare flop")
+
+
+def relist(text, name, pin, net):
+    """Used-spare list text with one pin of one line moved to another net."""
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        words = line.split("#")[0].split()
+        if words and chains.plain(words[0]) == name:
+            lines[index] = re.sub(r"(\s)" + pin + r"=\S+",
+                                  lambda match: f"{match.group(1)}{pin}={chains.plain(net)}", line)
+    return "".join(lines)
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: damage.py CASE NETLIST OUTPUT")
-    case, source, output = sys.argv[1:]
+    if len(sys.argv) not in (4, 6):
+        sys.exit("usage: damage.py CASE NETLIST OUTPUT [USED_SPARES USED_OUTPUT]")
+    case, source, output = sys.argv[1:4]
     instances, readers = chains.read(source)
     text = open(source).read()
+    used = chains.read_used(sys.argv[4]) if len(sys.argv) == 6 else None
+    used_text = open(sys.argv[4]).read() if used is not None else ""
     for line in open(case):
         words = line.split("#")[0].split()
         if not words:
@@ -66,7 +90,7 @@ def main():
         elif words[0] == "untie":
             # a spare flop's pin moved onto the same pin's net of the first flop of chain 0
             pin = words[1]
-            spare = first_spare(instances, source)
+            spare = first_spare(instances, source, used)
             flop = flop_of(instances, readers, 0, 1)
             net = instances[flop][1][pin]
             text = reconnect(text, spare, pin, net)
@@ -74,7 +98,7 @@ def main():
         elif words[0] == "join":
             # a spare flop put into a chain after a flop
             chain, position = int(words[1]), int(words[2])
-            spare = first_spare(instances, source)
+            spare = first_spare(instances, source, used)
             before = flop_of(instances, readers, chain, position)
             after = flop_of(instances, readers, chain, position + 1)
             link = f"{chains.bare(spare)}_scan_link"
@@ -82,6 +106,44 @@ def main():
             text = reconnect(text, spare, "Q", link)
             text = reconnect(text, after, "SCD", link)
             print(f"scan: case {case}: {chains.bare(spare)} put into chain {chain} after flop {position}")
+        elif words[0] == "splice":
+            # a spare flop put into a chain after a flop, on that flop's clock, reset and scan enable
+            chain, position = int(words[1]), int(words[2])
+            spare = first_spare(instances, source, used)
+            before = flop_of(instances, readers, chain, position)
+            after = flop_of(instances, readers, chain, position + 1)
+            link = f"{chains.bare(spare)}_scan_link"
+            for pin in ("CLK", "RESET_B", "SCE"):
+                text = reconnect(text, spare, pin, instances[before][1][pin])
+            text = reconnect(text, spare, "SCD", instances[after][1]["SCD"])
+            text = reconnect(text, spare, "Q", link)
+            text = reconnect(text, after, "SCD", link)
+            print(f"scan: case {case}: {chains.bare(spare)} spliced into chain {chain} after flop {position},"
+                  f" on its clock, reset and scan enable")
+        elif words[0] in ("move", "stray"):
+            # a used spare flop's pin moved onto the same pin's net of a chain flop; the list follows a move
+            pin, chain, position = words[1], int(words[2]), int(words[3])
+            spare = first_listed(instances, used, case)
+            net = instances[flop_of(instances, readers, chain, position)][1][pin]
+            if net == instances[spare][1].get(pin):
+                sys.exit(f"scan: case {case}: {pin} of {chains.bare(spare)} is on {net} already")
+            text = reconnect(text, spare, pin, net)
+            if words[0] == "move":
+                used_text = relist(used_text, chains.plain(spare), pin, net)
+            print(f"scan: case {case}: {pin} of used {chains.bare(spare)} moved onto {net}, flop {position}"
+                  f" of chain {chain}, {'in the list too' if words[0] == 'move' else 'not in the list'}")
+        elif words[0] == "gate":
+            # an unused spare gate's pin moved onto the D net of a chain flop
+            kind, pin, chain, position = words[1], words[2], int(words[3]), int(words[4])
+            spare = first_spare(instances, source, used, kind)
+            net = instances[flop_of(instances, readers, chain, position)][1]["D"]
+            text = reconnect(text, spare, pin, net)
+            print(f"scan: case {case}: {pin} of {chains.bare(spare)} moved onto {net}, D of flop {position}"
+                  f" of chain {chain}")
+        elif words[0] == "needs" and words[1:] == ["used"]:
+            # a case about used spare cells, which the check holds only with a list
+            if used is None:
+                sys.exit(f"scan: case {case} needs a used-spare list")
         elif words[0] == "expect":
             # read by the make rule: which check must fail
             continue
@@ -89,6 +151,9 @@ def main():
             sys.exit(f"scan: unknown step '{line.strip()}' in {case}")
     with open(output, "w") as handle:
         handle.write(text)
+    if used is not None:
+        with open(sys.argv[5], "w") as handle:
+            handle.write(used_text)
 
 
 if __name__ == "__main__":

@@ -335,7 +335,7 @@ include flow/releases.mk
 # SIGNOFF_JOBS sign-off runs go side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
-SIGNOFF_RUNS := base $(RELEASES)
+SIGNOFF_RUNS := 1.3 1.2 base
 signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
 	@mkdir -p build/signoff
 	@status=0; \

@@ -279,17 +279,26 @@ picture: $(BUILD)/place/$(TOP).def
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
-# pictures of the final layout: the die, and the revision ties with their
-# Metal3 stubs and jumpers, the other metals hidden: 36 by 46 um at 0.046 um a pixel
-ECO_AREA := 1164 1400 1200 1446
-ECO_HIDDEN := Metal2 Metal4 Metal5 TopMetal1 TopMetal2 Via3 Via4 TopVia1 TopVia2
+# picture of the final layout
 pictures: $(FINAL)/$(TOP).def
 	DEF=$(FINAL)/$(TOP).def IMAGE=runs/routed.png RESOLUTION=5.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
-	DEF=$(FINAL)/$(TOP).def IMAGE=runs/eco_region.png RESOLUTION=0.046 AREA="$(ECO_AREA)" HIDDEN_LAYERS="$(ECO_HIDDEN)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/draw.tcl >> $(FINAL)/picture.log 2>&1 \
-	  || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+# Labelled pictures of the release 1.2 and 1.3 ECOs. The labels need Qt's
+# fonts, so KLayout runs with its GUI classes on an offscreen display.
+ECO_AREA := 1164 1400 1200 1446
+PICTURE_LEFS := $(TECH_LEF) $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+DRAW_ECO = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/draw_eco.py -rd lefs="$(PICTURE_LEFS)" -rd width=700
+PICTURE_DEF_1.2 := build/release-1.2/flow/final/$(TOP).def
+PICTURE_DEF_1.3 := build/release-1.3/flow/final/$(TOP).def
+pictures-eco:
+	$(DRAW_ECO) -rd defs=$(PICTURE_DEF_1.2) -rd region="$(ECO_AREA)" -rd layers="Metal3 outline" \
+	  -rd labels=eco/release-1.2/picture.txt -rd title="release 1.2: REVISION tie pairs and their Metal3 jumpers" \
+	  -rd out=runs/eco_region.png
+	$(DRAW_ECO) -rd defs="release-1.2=$(PICTURE_DEF_1.2) release-1.3=$(PICTURE_DEF_1.3)" \
+	  -rd layers="Metal2 Metal3 Metal4 outline" -rd labels=eco/release-1.3/picture.txt -rd out=runs/eco_trip.png
 
 # timing of the final layout in each mode at each corner, one session each
 TIME_MODES := func shift bist

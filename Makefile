@@ -351,12 +351,15 @@ signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)) || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "signoff $$run:"; grep -E "^(SIGNOFF|PASS|FAIL)" build/signoff/$$run.log | tail -n 1; \
-	  grep -E ": (PASS|FAIL)$$|report: .*(PASS|FAIL)|check: (PASS|FAIL)" build/signoff/$$run-own.log | sed 's/^/  /'; \
+	  grep -E ": (PASS|FAIL)$$|FAIL as it must|^(PASS|FAIL)$$|clock report: (pass|FAIL)|density: (pass|FAIL)|^masks:|leaf hold:" \
+	    build/signoff/$$run-own.log | sed 's/^/  /'; \
 	done; \
 	exit $$status
 
 # own checks on one final layout
-OWN_CHECKS := clock-report current-density xcheck-final latency-final scan test-scan $(if $(filter base,$(RELEASE)),,frozen-figures) \
+# The base has no spare cells, so the scan check's bad cases, which damage
+# spare flops, run on the releases only.
+OWN_CHECKS := clock-report current-density xcheck-final latency-final scan $(if $(filter base,$(RELEASE)),,test-scan frozen-figures) \
   $(if $(filter 1.3,$(RELEASE)),leaf-hold-final masks test-masks)
 own-checks:
 	@status=0; \

@@ -232,3 +232,66 @@ scan check, before the ECO stages were written. Five faults were found.
        read ``REVISION``.
      - ``equiv`` and ``rtl`` passed in ``signoff-6``; bench 12 of 12 on the
        RTL and both netlists in ``signoff-6``
+
+E3's reversed diff was replaced in release 1.3 by forward patches (M2
+below): ``make start`` and ``make test-start`` no longer exist.
+
+Release 1.3 metal-only ECO plan
+-------------------------------
+
+The plan for release 1.3 (the PA fault trip flag from spare cells and
+``REVISION`` 0x0201, in metal alone on release 1.2's layout) was read
+against sign-off's documented checks, the clock tree's fanout limit and the
+project's scan check before the ECO stage was written. Three faults were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Closed by
+   * - M1
+     - The trip flag clocked from the nearest ``clk_core`` leaf: the tree
+       was built with at most eight sinks a leaf, so a full leaf gets a
+       ninth sink and fails the fanout limit, and no clock cell can be
+       added in metal. The nearest leaf may also sit behind the
+       interpolator's or polar filter's clock gate or in the RF DAC bank's
+       tree, and every sink of the chosen leaf moves while fast hold is
+       0.026 ns at worst.
+     - ``eco/release-1.3/eco_metal.tcl`` chooses the leaf first: traced
+       to the ``clk_core`` pad through no clock gate, multiplexer or RF
+       DAC trunk, at most seven sinks, fast hold slack of at least 0.1 ns
+       at every sink in func, shift and bist (``leaf_hold.tcl`` on the
+       start), and two neighbours of one of the shortest chains on it.
+       Then it takes the spare flop nearest that leaf.
+     - Leaf ``clknet_leaf_731__017_`` (6 sinks, 0.198 ns) in the ECO log;
+       ``make leaf-hold-final`` and sign-off's ``electrical``, ``clocks``
+       and ``slack`` in ``signoff-7``
+   * - M2
+     - Changing ``rtl/`` for 1.3, as release 1.2 did, stops the rebuild of
+       1.2's start, and 1.2's ECO would synthesize 1.3's sources and miss
+       its DEF hash. It also leaves the requirements' rule for ECOs.
+     - ``rtl/`` and ``tb/`` hold release 1.1's sources. Releases 1.2 and
+       1.3 are forward patches in ``eco/release-1.2/`` and
+       ``eco/release-1.3/`` applied to copies in the build folder, each
+       with its stages, its record of sources and final DEF, and its own
+       sign-off configuration. ``make signoff`` signs off all three.
+     - ``make base``, ``make release-1.2`` and ``make release-1.3`` check
+       every copy and final DEF against the records (``signoff-7``);
+       ``make test-releases`` (in CI) fails on a touched, missing or extra
+       source and a wrong DEF
+   * - M3
+     - The scan check holds every ``spare_*`` flop to its ties and off the
+       chains and compares chain lengths with the placement's stitching
+       record, so a used spare flop fails it, and splicing into chain 5
+       (1,121 flops) breaks the balance within one flop.
+     - The ECO writes ``used_spares.txt`` and its own chain record; the
+       check holds a listed spare to its chain, its ``clk_core`` leaf and
+       the core reset, every other spare cell to its ties, and the chains
+       within one flop. The flag joins chain 2 (1,120 flops).
+     - ``make scan`` in ``signoff-7`` (chain 2 holds 1,121 flops);
+       ``make test-scan`` fails on an unlisted spare on a chain and on
+       the listed flop's clock, reset, scan enable or pins moved

@@ -5,37 +5,37 @@ Argentite-EXC is handed over as one flat chip of 2,617 by 2,617 um with its
 80 pads and seal ring. ``make handoff`` writes every view from the final
 layout: the GDS, an abstract LEF, the logical and power netlists, SPEF and
 a Liberty timing model for each corner, the SDC of each mode at each
-corner, the pinout
-and the scan chain order, with a manifest of checksums. The views are build
-outputs and are never committed. The figures below are from the views that
-``make handoff`` wrote in release 1.1 (``runs/release-1.1.rst``): a clean
-checkout of ``fadacef`` with an empty build folder, after ``make signoff``
-(run ``signoff-5``) and the release run (``release-1.1``) had passed on
-the same build. Its final DEF (SHA-256 beginning ``b4e504d2``) is the one
-that sign-off judged in those runs, and byte for byte that of
-``signoff-3`` and of release 1.0; only the GDS's metal fill differs from
-release 1.0's hand-off.
+corner, the pinout, the scan chain order, the free and used spare cells,
+the revision ties and, for a metal-only release, the mask layers that
+changed, with a manifest of checksums. The views are build outputs and
+are never committed. The figures below are from the views that ``make
+handoff`` wrote in release 1.3 (``runs/release-1.3.rst``): a clean
+checkout of ``658e238`` with an empty build folder, after ``make signoff``
+(run ``signoff-7``) and the release run (``release-1.3``) had passed on
+the same build. Its final DEF (SHA-256 beginning ``11e32228``) is the one
+that sign-off judged in those runs and the one that
+``eco/release-1.3/record.sha256`` records.
 
 Making the views
 ----------------
 
-Run the layout to its final stage and stream its GDS with ``make gds``
-first. The hand-off reads the final DEF, database and GDS by path and
-never starts a layout stage, so you can point it at a frozen copy of a
-layout. ``BUILD`` names the layout's build folder and ``HANDOFF`` the
-output folder::
+Build release 1.3 and stream its GDS first (``make gds-1.3``, or ``make
+signoff``, which also runs the sign-off that the views are held to). The
+hand-off reads release 1.3's final DEF, database and GDS in
+``build/release-1.3/flow`` and release 1.2's GDS by path and never starts
+a layout stage::
 
-    make gds
-    make handoff BUILD=build/flow HANDOFF=build/handoff
+    make gds-1.3 gds-1.2
+    make handoff HANDOFF=build/handoff
     cd build/handoff && sha256sum -c MANIFEST
 
 ``make handoff`` runs one session for the abstract and netlists and, at
 each corner, an extraction, a constraints session, a timing model and four
 timing sessions on the handed-off files. In release 1.1, with three jobs
 of four threads (``make -j3 THREADS=4 handoff``), it took 2 minutes 21
-seconds. It also compares
+seconds, and release 1.3's (``make -j3 handoff``) 7 minutes. It also compares
 its slacks with those of the last whole sign-off, in
-``build/signoff/argentite`` (``SIGNOFF_REPORTS``), so run it after a whole
+``build/signoff/argentite-1.3`` (``SIGNOFF_REPORTS``), so run it after a whole
 sign-off of the same layout. The comparison fails when that sign-off
 judged another final DEF.
 
@@ -184,10 +184,11 @@ the same layout and to its slack at every port that it reports, within
 5 ps, and fails otherwise. It fails, as it must, on the case in
 ``tests/cases/handoff/`` (``make test-handoff-compare``).
 
-The table gives release 1.2's hand-off (``make handoff`` after
-``signoff-6`` and ``release-1.2``, ``runs/release-1.2.rst``); release
+The table gives release 1.3's hand-off (``make handoff`` after
+``signoff-7`` and ``release-1.3``, ``runs/release-1.3.rst``); release
+1.2's had the same figures to the tenth of a picosecond, and release
 1.1's differed only in the shift mode's setup slack, by at most 0.3 ps.
-Model figures elsewhere in this document are release 1.1's; release 1.2's
+Model figures elsewhere in this document are release 1.1's; release 1.3's
 ``timing.txt`` gives the same model differences (RF DAC -181/-182 ps at
 slow, -114/-110 ps at typical).
 
@@ -411,14 +412,19 @@ handoff`` fails when the seal ring or a fill layer is missing, or when the
 cells placed in the GDS differ from the final DEF's components. The cell
 count fails, as it must, against the components of another layout
 (``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of
-release 1.1 holds the seal ring, all 168,681 components of the DEF, and
-fill on every layer: Activ and GatPoly (35,276 squares each), Metal1 to
-Metal5 (914,833 to 1,602,619 squares of 1 um each), TopMetal1 and
-TopMetal2.
+release 1.3 holds the seal ring, all 169,052 components of the DEF, and
+fill on every layer: Activ and GatPoly (35,276 squares each, as in release
+1.2), Metal1 to Metal5 (912,368 to 1,599,243 squares of 1 um each),
+TopMetal1 and TopMetal2. ``masks.txt`` compares it with release 1.2's GDS
+layer by layer (``make masks``, ``scripts/mask_compare.py``): Metal2 to
+Metal5, their fill and Via1 to Via4 differ, and every base layer, Activ
+and GatPoly fill included, is the same. The comparison fails, as it must,
+on a copy of release 1.2's GDS with one Activ fill square moved by 1 um
+(``make test-masks``).
 
 The metal fill stands on a 1.45 um grid, so its squares are 0.45 um apart,
 above the kit's filler space of 0.42 um (M1Fil.b to M5Fil.b). Sign-off run
-``signoff-5`` judged this GDS file with the kit's main deck, its density
+``signoff-7`` judged this GDS file with the kit's main deck, its density
 rules and its extra rules, and found no marker apart from the Pad.fR
 markers where a bond pad meets its I/O cell, which it notes and does not
 count. Release 1.0's GDS, with the metal fill on a 1.3 um grid, broke the
@@ -428,9 +434,12 @@ Spare cells and revision ties
 -----------------------------
 
 Release 1.2 was made by an ECO on release 1.1's routed layout, and it
-carries what a later change needs to be made in metal alone.
-``spare_cells.txt`` lists every spare instance with its cell, place,
-orientation and group, and ``revision_ties.txt`` lists the 16 tie pairs of
+carries what a later change needs to be made in metal alone. Release 1.3
+used six of its spare cells and flipped bit 0 of ``REVISION``.
+``spare_cells.txt`` lists every free spare instance with its cell, place,
+orientation and group (1,089 in release 1.3), ``used_spares.txt`` lists
+the six that release 1.3 used with their new function and the nets on
+each pin, and ``revision_ties.txt`` lists the 16 tie pairs of
 the ``REVISION`` register with the value that each bit reads, the places of
 both ties, the stub layer, the jumper's box and the bit's net. Both are
 written from the final DEF, and ``make handoff`` fails when the layout has
@@ -477,41 +486,64 @@ rows at 1,168 to 1,196 um by 1,404 to 1,442 um, away from the
 density-capped corner beside the read multiplexer. Each tie's output comes
 up to Metal3 on the track nearest the row's middle, and the bit's net,
 which the revision gates read, reaches Metal3 on the same track between
-the two. A Metal3 jumper joins the bit's landing to the chosen tie. The
+the two. A Metal3 jumper joins the bit's landing to the chosen tie: the high tie for
+bit 9 and, from release 1.3, bit 0, the low tie for the others. The
 other tie keeps a short Metal3 stub of its own, for the layer's minimum
 area, with nothing else on its net.
 
 Making a metal-only change
 --------------------------
 
-A later fix is made on this layout without touching the base layers.
+A later fix is made on the released layout without touching the base
+layers. Release 1.3 was made this way (``eco/release-1.3/eco_metal.tcl``),
+and the steps below are the ones it showed to work.
 
-1. Flip a revision bit on Metal3 alone. Cut the jumper between the
-   landing and the present tie, and draw the same wire from the landing to
-   the other tie's stub. In the database the other tie's output pin joins
-   the bit's net and the present tie's pin gets a net of its own. Give the
-   freed stub a Metal3 wire of at least 0.8 um for minimum area. The
+1. Flip a revision bit on Metal3. Split the present tie's pin off the
+   bit's net onto a net of its own, and give the high tie's, the landing's
+   and the low tie's Metal3 stubs back to their nets as pins. Destroy the
+   wires of the bit's net and of the other tie's net, route them, then draw
+   the jumper on Metal3 from the landing to the chosen tie's stub, join that
+   tie's net to the bit's, and give the freed stub a Metal3 wire of 0.8 um
+   for minimum area. Routing the three nets again, rather than editing the
+   old jumper in place, keeps the router's view of the wires whole. The
    metal field is bits 7 to 0.
-2. Wire a fix from spare cells. Take a spare gate's inputs off its tie net,
-   connect them and its output to the logic, and route only the nets that
-   changed: ``global_route -start_incremental``, the edits, ``odb::dbWire_destroy``
-   on every net whose pins changed, ``global_route -end_incremental`` and
-   ``detailed_route``. No cell moves and none is added. A spare flop's
-   clock then joins the tree's nearest leaf net, which changes the tree.
-3. Prove it. Synthesize the changed RTL, which gives the equivalence
-   check's reference, and run sign-off with ``[frozen]`` starting at this
-   release's final DEF and ``keep = ["base_layers", "pins", "pin_order",
-   "outline"]``. The base_layers item fails when any cell or fill square of
-   a base layer differs from the start. A spare cell that was used is no
-   longer spare, so the spare cell list of the next hand-off shrinks.
+2. Choose the clock leaf before the flop. Clock cells drive at most eight
+   pins, and none can be added in metal, so the leaf must have at most
+   seven sinks. It must trace to the ``clk_core`` pad through no clock gate,
+   multiplexer or RF DAC trunk, so that the flop sees every cycle, and its
+   sinks need fast hold margin in every mode, since the added load moves
+   them (``eco/release-1.3/leaf_hold.tcl`` lists the slack per leaf). Two
+   scan neighbours on one of the shorter chains must sit on it. Then take
+   the spare flop nearest that leaf.
+3. Wire the fix from spare cells. Spare cells are ``dont_touch``: clear it
+   on each cell you use, or the database refuses the new connections. Take
+   the inputs off their tie nets, connect inputs and outputs to the logic,
+   and route only the nets that changed: ``global_route
+   -start_incremental``, the edits, ``odb::dbWire_destroy`` on every net
+   whose pins changed (the leaf, the reset and scan-enable nets and the tie
+   nets among them), ``global_route -end_incremental`` and
+   ``detailed_route``. No cell moves and none is added, and the fillers
+   stay.
+4. Keep the scan chains whole. A used spare flop takes its reset from the
+   core reset net of its neighbours and is spliced between them, and the
+   chains must stay within one flop of each other. Write the used-spare
+   list and the chain record, which the scan check reads (:doc:`test`).
+5. Prove it. Synthesize the changed RTL, which gives the equivalence
+   check's reference, and run sign-off with ``[frozen]`` starting at the
+   release before and ``keep = ["base_layers", "pins", "pin_order",
+   "outline", "clock_tree"]``, with ``except`` naming the flop that joins
+   the tree and the reason. ``make frozen-figures`` counts cells and nets
+   from the DEFs, and ``make masks`` compares the two GDS files layer by
+   layer, failing when a layer other than metal, via and metal fill
+   differs.
 
-The ECO that made this release is ``flow/eco_change.tcl``. It reads the
-start, which ``make start`` rebuilds from release 1.1's sources and checks
-against release 1.1's final DEF, takes the revision gates from the new
-synthesis by name (``scripts/eco_patch.py``), places the new cells in free
-sites with every start cell locked, repairs slew, load and fanout on the
-changed nets alone and routes the changed nets incrementally.
-``flow/eco_finish.tcl`` puts the fillers back.
+The spares that a change used leave the spare cell list of the next
+hand-off, and ``used_spares.txt`` lists them with their new function and
+nets. Release 1.2's own ECO, which added the spares and the revision
+register, is ``eco/release-1.2/eco_change.tcl`` with
+``eco/release-1.2/eco_finish.tcl``. It places the new cells in free sites
+with every start cell locked, repairs slew, load and fanout on the changed
+nets alone, routes them incrementally and puts the fillers back.
 
 What the views leave out
 ------------------------

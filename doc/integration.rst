@@ -7,8 +7,8 @@ This guide gives what the chip expects from the board around it and the
 order in which you bring it up. The pins and package are listed in
 :doc:`pinout`, the registers and what each port does in :doc:`interface`,
 and the test modes in :doc:`test`. Timing figures are from the whole
-sign-off of the released layout, run ``release-1.1`` (commit
-``fadacef``), unless another run is named.
+sign-off of the released layout, release 1.3's run ``release-1.3``
+(commit ``658e238``), and from its hand-off, unless another run is named.
 
 Board
 -----
@@ -32,8 +32,8 @@ matters most on the RF DAC bank. Inputs are 3.3 V CMOS.
      - 0.059 ns
    * - Envelope DAC, ``envdac_data[11:0]`` against ``envdac_clk``
      - data valid 32 ns before the next rising edge
-     - 44.568 ns
-     - 0.243 ns
+     - 44.567 ns
+     - 0.244 ns
    * - ADC, ``adc_data[13:0]``, ``adc_ovr`` against ``adc_dclk``
      - valid 9 ns after the rising edge at the latest, held 0 ns
      - 5.960 ns
@@ -84,8 +84,8 @@ Supplies and power-up
 
 Two ``IOVDD`` and two ``IOVSS`` pads flank the RF DAC bank (pins 41, 42,
 58 and 59). Decouple them next to the package, because the 15 outputs of
-that bank switch together every 10 ns. The chip draws 100.8 mW at the
-typical corner in the chip testbench's workload (58.2 mW of it in the
+that bank switch together every 10 ns. The chip draws 100.7 mW at the
+typical corner in the chip testbench's workload (58.1 mW of it in the
 pads), with a static drop of 0.24% on each core rail.
 
 The design adds no rule on the order of the core and IO supplies. Hold
@@ -243,9 +243,17 @@ mute the RF drive once the envelope has reached zero, so the carrier is
 never cut while the envelope is high. ``pa_fault``, a held link soft reset
 and memory BIST mute both outputs at once, without a ramp. Both pins pass
 two-flop synchronizers: hold each level for at least two ``clk_core``
-cycles, since a shorter pulse may be missed. ``STATUS`` [5] reads 1 while the RF drive is muted, and
-``STATUS`` [4] follows the synchronized ``pa_fault``. The chip testbench's
-run ``mute_fault`` covers both paths.
+cycles, since a shorter pulse may be missed. ``STATUS`` [5] reads 1 while
+the RF drive is muted.
+
+From release 1.3 a ``pa_fault`` pulse of 20 ns or more trips a flag that
+keeps both outputs muted after the pin falls, until the host writes 1 to
+``STATUS`` [4] (:doc:`interface`, "Power-amplifier fault"). Enable
+``IRQ_ENABLE`` [4] so that a trip interrupts the host, find and clear the
+fault on the amplifier, then clear the flag. A clear written while the pin
+is still high is lost, so read ``STATUS`` [4] again after it. The chip
+testbench's run ``mute_fault`` covers the ramped mute, the trip with a
+two-cycle pulse, the clear and the interrupt.
 
 Test access
 -----------

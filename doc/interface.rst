@@ -71,7 +71,10 @@ otherwise, most significant bit first on serial lines.
    * - ``pa_fault``
      - in
      - async
-     - 1 mutes both outputs at once, without a ramp.
+     - 1 trips the fault flag, which mutes both outputs at once, without a
+       ramp, until the host clears ``STATUS`` [4] (see `Power-amplifier
+       fault`_). A pulse of at least 20 ns (two ``clk_core`` cycles)
+       always trips it.
    * - ``bb_clk``
      - in
      - own
@@ -177,6 +180,25 @@ its domain is held is dropped, and an SPI frame during ``rst_n`` does
 nothing. The first frame, sample or SPI access that starts in the first
 cycle after a reset ends is accepted.
 
+Power-amplifier fault
+---------------------
+
+``pa_fault`` passes a two-flop synchronizer. The synchronized fault sets
+the trip flag, and while either is set both outputs are muted at once,
+without a ramp, and ``STATUS`` [4] and [5] read 1. The flag stays set
+after the pin falls, so a fault shorter than the host's poll is still
+seen, and the transmitter does not drive into the fault again. A pulse of
+at least 20 ns (two ``clk_core`` cycles) is always sampled by the
+synchronizer and trips the flag. Shorter pulses may trip it or not.
+
+You clear the flag by writing 1 to ``STATUS`` [4]. A set beats a clear: a
+clear written while the pin is still high leaves the flag set, and you
+must write it again after the pin has fallen. Once the flag is clear the
+outputs resume as they did in release 1.2 when the pin fell. With ``IRQ_ENABLE`` [4] set, ``irq`` is high while the flag
+is set. The core reset (``rst_n``) clears the flag. In release 1.2 and
+before, ``STATUS`` [4] was live and the outputs resumed as soon as the pin
+fell.
+
 SPI frames
 ----------
 
@@ -259,8 +281,9 @@ read as 0.
      - 0
      - Sticky, W1C: [0] link FIFO underflow, [1] link FIFO overflow, [2] ADC
        FIFO overflow, [3] ADC overrange, [6] update or fill done, [7]
-       capture done, [8] BIST done, [9] memory access refused. Live: [4]
-       fault, [5] muted, [16] active table, [17] swap pending, [18] update
+       capture done, [8] BIST done, [9] memory access refused, [4] PA
+       fault trip (set while ``pa_fault`` is high, a clear then has no
+       effect). Live: [5] muted, [16] active table, [17] swap pending, [18] update
        busy, [19] fill busy, [20] capture busy, [21] BIST busy.
    * - 0x04
      - ``IRQ_ENABLE``
@@ -374,11 +397,12 @@ read as 0.
    * - 0x15
      - ``REVISION``
      - RO
-     - 0x00000200
-     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0200 in
-       release 1.2. Each bit is set by a pair of tie cells and a jumper on
-       one metal layer, so a metal-only change can alter it. Before release
-       1.2, address 0x15 was unused and read 0.
+     - 0x00000201
+     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0201 in
+       release 1.3 and 0x0200 in release 1.2. Each bit is set by a pair of
+       tie cells and a jumper on one metal layer, so a metal-only change
+       can alter it. Before release 1.2, address 0x15 was unused and read
+       0.
 
 Memory windows
 --------------

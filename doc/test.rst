@@ -88,8 +88,12 @@ The chains are stitched by location after global placement, in columns
 across the core, and chain 0 starts with the envelope DAC's output
 registers next to their pads. ``make handoff`` walks the chains of the
 final netlist and writes the order of every flop to ``scan_chains.txt``.
-The figures below are from that file as ``make handoff`` wrote it for the
-released layout (run ``release-1.1``, commit ``fadacef``).
+The figures below are from that file as ``make handoff`` wrote it for
+release 1.3 (run ``release-1.3``, ``runs/release-1.3.rst``). Release 1.3
+spliced its PA fault trip flag, the spare flop ``spare_c02_r03_flop``,
+into chain 2 between ``u_reg_file.sample_count[20]`` and
+``sample_count[21]``, which share its clock leaf; the other chains are
+those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +120,7 @@ released layout (run ``release-1.1``, commit ``fadacef``).
    * - 2
      - ``adc_data[2]``
      - ``envdac_data[2]``
-     - 1,120
+     - 1,121
      - ``u_feedback_demod.u_filter.ring[18][12]``
      - ``u_interpolator.h1_i[5][13]``
    * - 3
@@ -138,8 +142,9 @@ released layout (run ``release-1.1``, commit ``fadacef``).
      - ``u_feedback_demod.u_filter.ring[9][0]``
      - ``u_link_fifo.g_word[8].word_q[6]``
 
-Instance names are under ``u_core``. The six chains hold all 6,721 scan
-flops. The layout's repair put inverters on some scan links (between 6 and 22 on a
+Instance names are under ``u_core`` except the spare flop's. The six
+chains hold all 6,721 functional scan flops and the trip flag, 6,722 in
+all. The layout's repair put inverters on some scan links (between 6 and 22 on a
 chain), always an even number from scan in to scan out, so a bit leaves a
 chain with the value it entered. A flop in the middle may hold the
 complement of the bit that reached it: the third column of
@@ -161,7 +166,8 @@ Flops on no chain
        window. They stay plain flops, so they cannot be loaded, but each
        drives its pad through a fixed delay line, so what it captures shows
        on ``rfdac_data`` after every edge.
-   * - ``spare_<group>_flop``, 73 flops (one in each spare group)
+   * - ``spare_<group>_flop``, 72 flops (one in each spare group but
+       ``c02_r03``, whose flop is the trip flag on chain 2)
      - Spare cells for a later metal-only change (:doc:`handoff`, "Spare
        cells and revision ties"). Each is an ``sg13g2_sdfrbpq_1`` with
        ``CLK``, ``D``, ``SCE`` and ``SCD`` on its group's ``sg13g2_tielo``
@@ -169,15 +175,26 @@ Flops on no chain
        clock tree and holds no state that a pattern could read.
 
 Those are the only flops that no chain reaches. The clock gates are
-latches, not flops, and the SRAM macros hold no scan cells. The scan check
-(``tests/scan/chains.py``) counts the flops named ``spare_*`` apart from
-the chains: it fails when one of them sits on a chain, or when its clock,
-reset, scan enable or scan input is not on the tie output that holds it
-inactive. It fails, as it must, on a netlist where the first spare flop's clock
-is joined to the clock net of a chain's flop and on one where it is
-stitched into chain 3 (``tests/cases/scan``, ``make test-scan``).
-``scan_chains.txt`` lists the spare flops, with the 14 RF DAC flops, among
-the 87 flops on no chain.
+latches, not flops, and the SRAM macros hold no scan cells.
+
+The scan check (``tests/scan/chains.py``) walks the chains of the final
+netlist and compares their lengths and last flops with a chain record:
+the placement's stitching record for the base and release 1.2, and the
+ECO's own record (``chains.txt``) for release 1.3, which names the spliced
+flop and its neighbours. The chains must stay within one flop of each
+other. A spare cell that the ECO's ``used_spares.txt`` lists must have
+exactly the listed connections, and a listed flop must sit on its
+recorded chain between its neighbours, on their clock leaf, which must
+trace to the ``clk_core`` pad, with its reset traced to the core reset
+synchronizer like theirs and its scan enable from the same source. Every
+other spare cell must keep each input on a tie and drive nothing. The
+check fails, as it must, on eleven damaged copies (``tests/cases/scan``,
+``make test-scan``): among them an unlisted spare flop on a chain, the
+listed flop's clock on another leaf, its reset on the feedback domain's
+reset, its scan enable or one of its pins moved, a spare gate's input or
+output joined to logic, and the first free spare flop clocked from a
+chain's clock net. ``scan_chains.txt`` lists the 72 free spare flops,
+with the 14 RF DAC flops, among the 86 flops on no chain.
 
 Capture rules
 ~~~~~~~~~~~~~
@@ -207,11 +224,11 @@ Scan shift is simulated by ``make scan`` (``tests/scan``), which shifts
 1,421 random bits through all six chains and checks that each output is its
 own input delayed by the chain's length. It fails, as it must, on a chain
 cut at flop 500 of chain 2 and on two chains' outputs exchanged. In run
-``signoff-5`` (``make signoff`` on a clean checkout of ``fadacef``, the
-released layout) it read the chain lengths from the final netlist with
-``tests/scan/chains.py`` (1,120 flops on chains 0 to 4 and 1,121 on
-chain 5, 6,721 of 6,721 scan flops) and passed on that netlist: every
-chain shifted 301 or 302 bits end to end with no inversion. Capture was not
+``signoff-7`` (``make signoff`` on a clean checkout, ``runs/release-1.3.rst``)
+it read the chain lengths of release 1.3's final netlist (1,120 flops on
+chains 0, 1, 3 and 4 and 1,121 on chains 2 and 5, 6,722 scan flops with
+the trip flag) and passed: every chain shifted its bits end to end with
+no inversion. Capture was not
 simulated, and no test patterns were generated.
 
 Memory BIST
@@ -255,7 +272,7 @@ BIST is started by one SPI write and read back by SPI reads (frames as in
 A run takes 20,508 ``clk_core`` cycles from the edge that takes the start
 request to done (205.08 us at 100 MHz), against the specification's limit
 of 25,000. This is the figure ``bist_cycles`` of the chip testbench's run
-``bist`` in sign-off runs ``signoff-5`` and ``release-1.1``, and the unit testbench
+``bist`` in sign-off runs ``signoff-7`` and ``release-1.3``, and the unit testbench
 ``tests/units/mbist_tb.sv`` measures the same count.
 
 Results
@@ -314,7 +331,7 @@ fail bit, and the run still takes 20,508 cycles:
 These values follow from the register map, and the chip testbench reads
 exactly them: its ``bist`` run repeats BIST seven times with one read bit
 of one macro held stuck, and checks over SPI that only that macro's fail
-bit is set (bench run ``bist`` in ``signoff-5`` and ``release-1.1``, on
+bit is set (bench run ``bist`` in ``signoff-7`` and ``release-1.3``, on
 RTL and, in sign-off's gate simulation, on the synthesized and final
 netlists). The
 unit testbench ``tests/units/mbist_tb.sv`` injects faults into each collar
@@ -394,12 +411,12 @@ BIST is timed as its own mode, ``bist``, which reads the functional
 constraints under that name with the same port budgets. The collars and
 both ports of every macro have the same timing arcs whether BIST_EN is set
 or not, so the functional and BIST paths into the macros are timed together
-in both modes at 100 MHz. In sign-off run ``release-1.1`` the ``bist``
+in both modes at 100 MHz. In sign-off run ``release-1.3`` the ``bist``
 mode's worst setup slack is 0.032 ns (slow corner, ``rfdac_data[6]``) and
 its worst hold slack 0.026 ns (fast corner, the read address of
 ``u_refdelay``'s port A), as in ``func``.
 
 Scan shift is timed as the mode ``shift`` at 25 MHz, with ``test_mode``,
-``scan_en`` and ``rst_n`` held at 1. In ``release-1.1`` its worst setup
-slack is 1.695 ns (slow, ``adc_sclk``) and its worst hold slack 0.026 ns
+``scan_en`` and ``rst_n`` held at 1. In ``release-1.3`` its worst setup
+slack is 1.694 ns (slow, ``adc_sclk``) and its worst hold slack 0.026 ns
 (fast, the same ``u_refdelay`` address).

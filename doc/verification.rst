@@ -556,6 +556,63 @@ and the table port takes the word only while ``tbl_req`` is high, which a
 register address never raises. No pin shows that change. This was reasoned,
 not proved.
 
+PA fault trip flag
+------------------
+
+Release 1.3's patch (``eco/release-1.3/change.patch``) adds the trip flag
+to ``output_control`` and its clear (``STATUS`` write with data bit 4) to
+``reg_file``, and the chip testbench's ``mute_fault`` run checks the
+behaviour that :doc:`interface` gives for it. A fault held for several
+microseconds mutes both outputs, sets ``STATUS`` [4] and [5] and raises
+``irq`` with ``IRQ_ENABLE`` [4] set; a clear written while the pin is
+still high leaves the flag set; 2 us after the pin falls the outputs are
+still muted and ``STATUS`` [4] still reads 1; a clear after that drops
+``irq`` and ``STATUS`` [4] and the carrier and envelope come back. Then a
+pulse of exactly 20 ns, a third of a period after a clock edge, trips the
+flag, and the outputs stay muted for 2 us after the pin falls and through
+the reads that follow, about 13 us apart; ``irq`` follows ``IRQ_ENABLE``
+[4]. A 200 ns pulse on ``rst_n`` clears the flag. Every run reads
+``REVISION`` 0x201 after reset, and the word written right after a
+``REVISION`` read is now 0xFFFFFDFE, so that bit 0 leaking into it would
+show.
+
+Each new check was seen to fail on a damaged copy of the patched RTL, in
+a scratch folder with the simulator: with the change reverted, with the
+flag not reset, set on the pin's rising edge only, cleared ahead of a
+set, cleared from data bit 5, with the outputs held muted after the
+clear, with bit 4 interrupting whatever ``IRQ_ENABLE`` holds, with the
+trip needing three synchronized samples, and with bit 0 of ``REVISION``
+leaking into the next write. A clear landing in the same cycle as the
+last synchronized fault sample was not tested, since SPI timing cannot
+place it, and the outputs after a clear by reset were not checked.
+
+The figures below come from the sign-off of the 1.3 configuration in run
+``signoff-7`` (``make signoff`` on a clean checkout of ``658e238``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Check
+     - Result
+     - Figures
+   * - ``bench``
+     - pass
+     - 12 of 12 runs on the patched RTL
+   * - ``coverage``
+     - pass
+     - lines 98.7%, branches 98.3%
+   * - ``mutants``
+     - pass
+     - 28 of 30 (bar 26), control 20 of 20 (bar 14)
+   * - ``gatesim``, synthesized and final netlists
+     - pass
+     - 24 of 24 runs, 12 on each netlist
+
+Mutant 28 of the draw lies in the new code (``fault_held`` inverted
+before the hard mute), and ``mute_fault`` catches it. The survivors are
+16 and 29, the same two as in release 1.2.
+
 Open items
 ----------
 

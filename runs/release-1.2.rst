@@ -19,6 +19,13 @@ checked against ``eco/start.sha256``: in step 1 the 40 sources and the
 final DEF (SHA-256 beginning ``b4e504d2``) equalled release 1.1's. Release
 1.1 still builds from its own commit.
 
+From release 1.3's checkout on, release 1.2 is built forward instead:
+``make release-1.2`` applies ``eco/release-1.2/change.patch`` to a copy of
+release 1.1's sources and runs ``eco/release-1.2/eco_change.tcl`` on the
+base layout, and its final DEF equals the one of this release byte for
+byte (``780ec64c...``, recorded in ``eco/release-1.2/record.sha256`` from
+a clean build of ``5b2ddbc``).
+
 Its three steps ran one after the other on a clean checkout of
 ``5b2ddbc``, with an empty build folder, on 2026-12-22 (machine times,
 UTC):
@@ -214,7 +221,7 @@ column of the slack table in ``doc/handoff.rst`` at that commit); release
      - 0, 0, 0 (0, 0, 0)
    * - Frozen: nets rerouted
      - not applicable
-     - 597 (355 new + 242 start nets)
+     - 597 (355 new + 34 with other pins + 208 with other wiring)
 
 The expected counts: the ECO adds the 59 cells of the revision register
 (27 gates that synthesis of the new RTL names ``u_revision_read._0NN_``
@@ -222,17 +229,27 @@ and 16 tie pairs), the 1,095 spare cells (73 groups of 15: eleven logic
 cells and flop, three tielo and one tiehi) and the 4 fanout buffers that
 repair put on the changed nets (``eco:`` lines of
 ``build/flow/eco_change/eco_change.log``); it removes, moves and resizes
-no start cell. The nets: comparing the NETS of the start's and the final
-DEF (a script run by hand, not committed) gives 355 new nets (44,280 to
-44,635) and 242 start nets with other wires, together 597. Of those 242,
-34 have other pins than in the start (the 16 word registers' inputs, now
-driven by the revision gates, and 18 decode, address and select nets that
-the new gates read; two of them also lost loads to the fanout buffers);
-14 more crossed the new Metal3 stubs, and the ECO destroyed those wires
-as well (its log counts 32 nets with new or lost pins, where the DEF
-comparison counts 34: the difference was not traced). The remaining
-194 are neighbours that the detailed router ripped up and routed again
-while it routed the changed nets.
+no start cell. The nets were first counted by a comparison of the two
+DEFs that was run by hand and not committed. They are now counted by
+``scripts/def_compare.py``, which ``make frozen-figures`` runs on the
+release's build (``FROZEN_EXPECT_1.2`` in the Makefile). On the start DEF
+and the final DEF of a clean build of ``5b2ddbc`` it gives the same
+figures as sign-off's ``frozen`` check: cells added 1,158, removed,
+resized and moved 0 (fillers counted apart, since the ECO placed them
+again), and 597 nets rerouted, namely 355 new nets, 34 start nets with
+other pins and 208 start nets with the same pins and other wiring.
+
+The 34 start nets with other pins are the nets on the registers' Q and D
+pins that the patch names: the 16 word registers' inputs and 18 nets that
+the new gates read. The ECO's log counts 32 of them because it counts
+only the nets whose wires it destroyed itself. The other two,
+``u_core._0121_`` and ``u_core._0128_`` (the outputs of ``held_addr[0]``
+and ``held_addr[7]``), had already lost their wires when the ECO's repair
+put the fanout buffers ``fanout9286`` and ``fanout9287`` on them ("This
+repair removed the detailed wires of 2 net(s)" in the log), and the router
+routed them again with the rest. Of the 208 nets with the same pins, 14
+crossed the new Metal3 stubs and were destroyed by the ECO, and the others
+are neighbours that the detailed router ripped up and routed again.
 
 ``synth_cells`` is the synthesis of the new RTL, 175 cells more than
 release 1.1's: besides the 59 revision cells it restructures the register

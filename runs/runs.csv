@@ -27,3 +27,6 @@ signoff-5,2026-12-22,fadacef,make signoff from a clean checkout with an empty bu
 release-1.1,2026-12-22,fadacef,sign-off with the release bars on the build of signoff-5 then make handoff: SIGNOFF PASS (29 checks; nothing open; record within 2%); hand-off compare PASS and MANIFEST written; replaces release-1.0,0.032,0.000,0.026,0,0,790131
 signoff-6,2026-12-22,5b2ddbc,make signoff SIGNOFF_FLAGS=--record from a clean checkout with an empty build: release 1.2 ECO on the rebuilt release 1.1 start (start DEF equal to release 1.1's); SIGNOFF PASS (29 checks; frozen 6/6; record written; extra rules and every density rule 0 markers); clock report and current density and xcheck and latency and scan (73 spare flops apart) pass,0.032,0.000,0.026,0,0,804202
 release-1.2,2026-12-22,5b2ddbc,sign-off with the release bars on the build of signoff-6 then make handoff: SIGNOFF PASS (30 checks; frozen among them; nothing open; record within 2%); hand-off compare PASS and MANIFEST written with spare cell and revision tie lists,0.032,0.000,0.026,0,0,804202
+trial-1.3,2026-12-22,34fc312,signoff run signoff/argentite-1.3.toml --record on the development build of release 1.3 (not a clean checkout): SIGNOFF PASS (30 checks; frozen 6/6 with 0 cells added removed resized or moved and 20 nets rerouted; extra rules and every density rule 0 markers); its record rows were superseded by signoff-7,0.032,0.000,0.026,0,0,804202
+signoff-7,2026-12-22,658e238,make signoff SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build: base (release 1.1) and releases 1.2 and 1.3 built and checked against their records (final DEFs b4e504d2 780ec64c 11e32228); SIGNOFF PASS on the base and the 1.2 and 1.3 configurations (frozen 6/6 on both ECOs; extra rules and every density rule 0 markers); own checks pass on 1.2 and 1.3 (scan with the used spare; mask comparison of 1.3); make exited 2 on the base when the scan bad cases found no spare flop there (own-check list fixed in 029cf56; make own-checks-base then passed on the same build),0.032,0.000,0.026,0,0,804202
+release-1.3,2026-12-22,658e238,signoff run signoff/argentite-1.3.toml --release on the build of signoff-7 beside the locked limits then make -j3 handoff: SIGNOFF PASS (31 checks; lock and frozen among them; nothing open; record 17/17 within 2%); hand-off compare PASS; masks PASS (Metal2-5 and fill and Via1-4 differ only); MANIFEST written with used and free spare lists and revision ties 0x0201,0.032,0.000,0.026,0,0,804202

@@ -29,3 +29,18 @@ argentite-1.2,setup_slack_ns,0.031593
 argentite-1.2,synth_cells,37660
 argentite-1.2,timed_endpoints,48378
 argentite-1.2,wire_length_um,2.25934e+06
+argentite-1.3,bench_baseband_ksps,200.005
+argentite-1.3,bench_bist_cycles,20508
+argentite-1.3,cell_area_um2,804202
+argentite-1.3,core_area_um2,3.59242e+06
+argentite-1.3,die_area_um2,6.84869e+06
+argentite-1.3,excepted_endpoints,1856
+argentite-1.3,exceptions,21
+argentite-1.3,hold_slack_ns,0.025644
+argentite-1.3,max_delays_ns,10
+argentite-1.3,period_ns,10
+argentite-1.3,power_mw,100.686
+argentite-1.3,setup_slack_ns,0.031593
+argentite-1.3,synth_cells,37620
+argentite-1.3,timed_endpoints,48386
+argentite-1.3,wire_length_um,2.25963e+06

@@ -35,7 +35,7 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures eco_change final \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures final gds signoff own-checks \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
@@ -47,10 +47,6 @@ ci: function synth place equivalence early check-floorplan test-check-floorplan 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
 	$(SIGNOFF) run signoff/argentite.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
-
-# the same for the newest release's copy, without mutants and coverage
-function-1.3: release-1.3-src
-	$(SIGNOFF) run signoff/argentite-1.3.toml --only lock,design,bench --out build/signoff/function-1.3
 
 # Write the hash of a stage's inputs, and touch the stamp only when it
 # changes, so that stages follow content rather than dates.
@@ -106,136 +102,9 @@ $(eval $(call stage,eco_shift_fast,$(BUILD)/eco/$(TOP).def flow/eco_shift_fast.t
 $(eval $(call stage,eco_shift_slow,$(BUILD)/eco_shift_fast/$(TOP).def flow/eco_shift_slow.tcl flow/hold.tcl constraints/shift.sdc))
 $(eval $(call stage,eco_setup,$(BUILD)/eco_shift_slow/$(TOP).def flow/eco_setup.tcl))
 
-# The base is release 1.1's layout. Each later release is an ECO on the
-# final layout of the release before it, built from a patched copy of the
-# sources (flow/releases.mk sets RELEASE, BUILD and RTL_FILES).
-RELEASE ?= base
-ECO_THREADS := 8
-
-ifeq ($(RELEASE),base)
 $(eval $(call stage,final,$(BUILD)/eco_setup/$(TOP).def flow/final.tcl))
-endif
-
-# Release 1.2: the new synthesis gives the patch, spare cells and revision
-# ties are added, and no start cell moves.
-ifeq ($(RELEASE),1.2)
-SPARE_PITCH := 280
-SPARE_REACH := 150
-ECO_START := build/flow/final/$(TOP)
-ECO_DIR := $(BUILD)/eco_change
-ECO_SCRIPTS := eco/release-1.2
-ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_change.tcl scripts/eco_patch.py $(FLOW_COMMON)
-
-$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(SPARE_PITCH) $(SPARE_REACH))
-
-$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
-	@echo "flow: eco_change"
-	@rm -f $@
-	$(PYTHON) scripts/eco_patch.py $(SYNTH_NETLIST) > $(ECO_DIR)/patch.txt
-	START_DB=$(ECO_START).odb ECO_PATCH=$(ECO_DIR)/patch.txt SPARE_PITCH=$(SPARE_PITCH) \
-	  SPARE_REACH=$(SPARE_REACH) STAGE=eco_change BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_change.tcl,$(ECO_DIR)/eco_change.log) > /dev/null 2>&1 \
-	  || { tail -40 $(ECO_DIR)/eco_change.log; exit 1; }
-	@grep "^eco:" $(ECO_DIR)/eco_change.log
-	@test -s $@ || { echo "flow: eco_change wrote no DEF"; exit 1; }
-
-$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$@,$(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
-
-$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
-	@echo "flow: final"
-	@rm -f $@
-	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
-	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
-	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
-
-eco_change: $(ECO_DIR)/$(TOP).def
-endif
-
-# Release 1.3: metal only. Spare cells of release 1.2 take the new
-# function, so no cell is added, removed or moved.
-ifeq ($(RELEASE),1.3)
-ECO_START := build/release-1.2/flow/final/$(TOP)
-ECO_DIR := $(BUILD)/eco_metal
-ECO_SCRIPTS := eco/release-1.3
-HOLD_MARGIN := 0.1
-LEAF_DIR := $(BUILD)/leaf_hold
-LEAF_MODES := func shift bist
-LEAF_INPUTS := $(ECO_START).def $(ECO_SCRIPTS)/leaf_hold.tcl $(foreach mode,$(LEAF_MODES),constraints/$(mode).sdc) $(FLOW_COMMON)
-ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(ECO_SCRIPTS)/eco_metal.tcl $(FLOW_COMMON) \
-  $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt)
-
-# hold slack at the sinks of the start's small leaves, fast corner, each mode
-$(LEAF_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(LEAF_INPUTS),$(ECO_THREADS))
-
-$(LEAF_DIR)/leaf_hold_%.txt: $(LEAF_DIR)/inputs.sha
-	@echo "flow: leaf hold $*"
-	@rm -f $@
-	START_DB=$(ECO_START).odb STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=$* THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/leaf_hold.tcl,$(LEAF_DIR)/$*.log) > /dev/null 2>&1 \
-	  || { tail -20 $(LEAF_DIR)/$*.log; exit 1; }
-	@test -s $@ || { echo "flow: leaf hold wrote no $@"; exit 1; }
-
-$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt) FORCE
-	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(HOLD_MARGIN))
-
-$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
-	@echo "flow: eco_metal"
-	@rm -f $@
-	START_DB=$(ECO_START).odb LEAF_HOLD=$(LEAF_DIR) HOLD_MARGIN=$(HOLD_MARGIN) STAGE=eco_metal BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_metal.tcl,$(ECO_DIR)/eco_metal.log) > /dev/null 2>&1 \
-	  || { tail -40 $(ECO_DIR)/eco_metal.log; exit 1; }
-	@grep "^eco:" $(ECO_DIR)/eco_metal.log
-	@test -s $@ || { echo "flow: eco_metal wrote no DEF"; exit 1; }
-
-$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$@,$(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
-
-$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
-	@echo "flow: final"
-	@rm -f $@
-	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
-	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
-	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
-	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
-
-eco_metal: $(ECO_DIR)/$(TOP).def
-
-# hold at the changed leaf's sinks before and after, fast corner, each mode
-leaf-hold-final: $(BUILD)/final/$(TOP).def
-	@mkdir -p $(BUILD)/leaf_hold_final
-	@leaf=$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" $(ECO_DIR)/eco_metal.log); \
-	test -n "$$leaf" || { echo "leaf hold: no leaf in $(ECO_DIR)/eco_metal.log"; exit 1; }; \
-	status=0; for mode in $(LEAF_MODES); do \
-	  START_DB=$(BUILD)/final/$(TOP).odb STAGE=leaf_hold_final BUILD=$(BUILD) CORNER=fast MODE=$$mode \
-	    $(call PNR_RUN,$(ECO_SCRIPTS)/leaf_hold.tcl,$(BUILD)/leaf_hold_final/$$mode.log) > /dev/null 2>&1 \
-	    || { tail -20 $(BUILD)/leaf_hold_final/$$mode.log; exit 1; }; \
-	  before=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(LEAF_DIR)/leaf_hold_$$mode.txt); \
-	  after=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt); \
-	  echo "leaf hold: $$leaf $$mode fast: before $$before, after $$after"; \
-	  awk -v leaf=$$leaf '$$1 == leaf && $$3 + 0 >= 0 { found = 1 } END { exit !found }' \
-	    $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt || { echo "leaf hold: $$mode: FAIL"; status=1; }; \
-	done; exit $$status
-endif
 
 final: $(BUILD)/final/$(TOP).def
-
-# cell and net changes of an ECO against its start, counted from the DEFs
-ifneq ($(RELEASE),base)
-FROZEN_EXPECT_1.2 := removed=0,resized=0,moved=0
-FROZEN_EXPECT_1.3 := added=0,removed=0,resized=0,moved=0,filler_added=0,filler_removed=0,filler_moved=0,filler_resized=0
-frozen-figures: $(BUILD)/final/$(TOP).def scripts/def_compare.py
-	@$(PYTHON) scripts/def_compare.py $(ECO_START).def $(BUILD)/final/$(TOP).def \
-	  --expect $(FROZEN_EXPECT_$(RELEASE)) --list $(BUILD)/final/frozen_list.txt \
-	  | tee $(BUILD)/final/frozen_figures.txt; exit $${PIPESTATUS[0]}
-
-# the comparison must fail on a moved cell, a new master and a changed wire
-test-def-compare: $(ECO_START).def
-	scripts/test_def_compare.sh $(ECO_START).def $(BUILD)/def_compare_test
-endif
 
 # GDS: cells, pads and macros streamed in, then the seal ring, the kit's
 # top metal fill and the own fill of Activ, GatPoly and Metal1 to Metal5,
@@ -285,21 +154,6 @@ pictures: $(FINAL)/$(TOP).def
 	  $(OPENROAD) -no_init -exit scripts/draw.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
 
-# Labelled pictures of the release 1.2 and 1.3 ECOs. The labels need Qt's
-# fonts, so KLayout runs with its GUI classes on an offscreen display.
-ECO_AREA := 1164 1400 1200 1446
-PICTURE_LEFS := $(TECH_LEF) $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-DRAW_ECO = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/draw_eco.py -rd lefs="$(PICTURE_LEFS)" -rd width=700
-PICTURE_DEF_1.2 := build/release-1.2/flow/final/$(TOP).def
-PICTURE_DEF_1.3 := build/release-1.3/flow/final/$(TOP).def
-pictures-eco:
-	$(DRAW_ECO) -rd defs=$(PICTURE_DEF_1.2) -rd region="$(ECO_AREA)" -rd layers="Metal3 outline" \
-	  -rd labels=eco/release-1.2/picture.txt -rd title="release 1.2: REVISION tie pairs and their Metal3 jumpers" \
-	  -rd out=runs/eco_region.png
-	$(DRAW_ECO) -rd defs="release-1.2=$(PICTURE_DEF_1.2) release-1.3=$(PICTURE_DEF_1.3)" \
-	  -rd layers="Metal2 Metal3 Metal4 outline" -rd labels=eco/release-1.3/picture.txt -rd out=runs/eco_trip.png
-
 # timing of the final layout in each mode at each corner, one session each
 TIME_MODES := func shift bist
 timing: $(FINAL)/$(TOP).def scripts/time_corner.tcl
@@ -335,77 +189,134 @@ current-density: $(FINAL)/$(TOP).def scripts/current_density.py
 test-current-density:
 	scripts/test_current_density.sh
 
-# the base and the releases built on it
-include flow/releases.mk
-
-# Rebuild the base and every release to GDS, run the whole sign-off of
-# each and then the project's own checks on its layout; every one runs,
-# and any failure fails. SIGNOFF_FLAGS takes --record or --release, and
-# SIGNOFF_JOBS sign-off runs go side by side.
+# Build the mainline to GDS, run its whole sign-off and then the project's
+# own checks on its layout; both run, and either failing fails.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
-SIGNOFF_RUNS := 1.3 1.2 base
-signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
+OWN_CHECKS := clock-report current-density xcheck-final latency-final scan
+signoff: gds
 	@mkdir -p build/signoff
+	@echo "signoff: signoff/argentite.toml, log in build/signoff/argentite.log"
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_RUNS)) || status=1; \
-	for run in $(SIGNOFF_RUNS); do \
-	  echo "signoff $$run:"; grep -E "^(SIGNOFF|PASS|FAIL)" build/signoff/$$run.log | tail -n 1; \
-	  grep -E ": (PASS|FAIL)$$|FAIL as it must|^(PASS|FAIL)$$|clock report: (pass|FAIL)|density: (pass|FAIL)|^masks:|leaf hold:" \
-	    build/signoff/$$run-own.log | sed 's/^/  /'; \
-	done; \
+	$(SIGNOFF) run signoff/argentite.toml $(SIGNOFF_FLAGS) > build/signoff/argentite.log 2>&1 || status=1; \
+	tail -n 1 build/signoff/argentite.log; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/argentite-own.log 2>&1 || status=1; \
+	grep -E ": (PASS|FAIL)$$|FAIL as it must|^(PASS|FAIL)$$|clock report: (pass|FAIL)|density: (pass|FAIL)" \
+	  build/signoff/argentite-own.log | sed 's/^/  /'; \
 	exit $$status
 
-# own checks on one final layout
-# The base has no spare cells, so the scan check's bad cases, which damage
-# spare flops, run on the releases only.
-OWN_CHECKS := clock-report current-density xcheck-final latency-final scan $(if $(filter base,$(RELEASE)),,test-scan frozen-figures) \
-  $(if $(filter 1.3,$(RELEASE)),leaf-hold-final masks test-masks)
+# own checks on the final layout
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# $(1): run, $(2): configuration, $(3): make settings of its layout
-define signoff_run
-.PHONY: signoff-$(1) gds-$(1) own-checks-$(1)
-signoff-$(1):
-	@echo "signoff $(1): signoff/$(2).toml, log in build/signoff/$(1).log"
+# The release line: releases 1.1 to 1.3 build in release-1/ from its own
+# copies of every file they read, to their recorded final DEFs at 8
+# threads. Sign-off runs from the project's root, so the line's
+# configurations stay in signoff/ and their results go where the line's
+# own checks read them.
+LINE := release-1
+LINE_RECORD := $(LINE)/line.sha256
+LINE_PARTS := $(LINE) tools/release-1 tests/cases/bench \
+  signoff/argentite-1.1.toml signoff/argentite-1.2.toml signoff/argentite-1.3.toml
+LINE_TOOL := $(PYTHON) $(LINE)/scripts/line_record.py
+LINE_BUILD := build/line-1
+LINE_RUNS := 1.3 1.2 1.1
+LINE_OUT_1.1 := argentite
+LINE_OUT_1.2 := argentite-1.2
+LINE_OUT_1.3 := argentite-1.3
+LINE_NAME_1.1 := base
+LINE_NAME_1.2 := 1.2
+LINE_NAME_1.3 := 1.3
+
+.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases \
+  $(foreach run,$(LINE_RUNS),line-design-$(run) signoff-line-$(run))
+
+# every file that the line reads must equal its record
+line-check:
+	@$(LINE_TOOL) check $(LINE_RECORD) $(LINE_PARTS)
+
+# write the record again, only for a deliberate change of the line
+line-record:
+	@$(LINE_TOOL) write --title "Release line 1: releases 1.1 to 1.3" $(LINE_RECORD) $(LINE_PARTS)
+
+# design files of the line's copies, with paths from the root
+line-design-1.1: line-check
+	@mkdir -p $(LINE_BUILD)
+	@$(LINE_TOOL) design $(LINE)/design.json $(LINE) $(LINE) > $(LINE_BUILD)/design-1.1.json
+
+line-design-1.2 line-design-1.3: line-design-%: line-check
+	@$(MAKE) -C $(LINE) --no-print-directory release-$*-src
+	@mkdir -p $(LINE_BUILD)
+	@$(LINE_TOOL) design $(LINE)/design.json $(LINE)/build/release-$*/src $(LINE) > $(LINE_BUILD)/design-$*.json
+
+# Rebuild the line to GDS, run the whole sign-off of each release and then
+# the line's own checks on its layout; every one runs, and any failure
+# fails. SIGNOFF_JOBS sign-off runs go side by side.
+SIGNOFF_JOBS ?= 2
+signoff-1: line-check
+	@$(MAKE) -C $(LINE) --no-print-directory gds-base gds-1.2 gds-1.3
+	@mkdir -p $(LINE_BUILD)
 	@status=0; \
-	$(SIGNOFF) run signoff/$(2).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1 || status=1; \
-	tail -n 1 build/signoff/$(1).log; \
-	$(MAKE) --no-print-directory $(3) SIGNOFF_OUT=build/signoff/$(2) own-checks > build/signoff/$(1)-own.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-line-,$(LINE_RUNS)) || status=1; \
+	for run in $(LINE_RUNS); do \
+	  echo "signoff $$run:"; grep -E "^(SIGNOFF|PASS|FAIL)" $(LINE_BUILD)/signoff-$$run.log | tail -n 1; \
+	  grep -E ": (PASS|FAIL)$$|FAIL as it must|^(PASS|FAIL)$$|clock report: (pass|FAIL)|density: (pass|FAIL)|^masks:|leaf hold:" \
+	    $(LINE_BUILD)/own-$$run.log | sed 's/^/  /'; \
+	done; \
+	exit $$status
+
+# $(1): release
+define line_run
+signoff-line-$(1): line-design-$(1)
+	@echo "signoff $(1): signoff/argentite-$(1).toml, log in $(LINE_BUILD)/signoff-$(1).log"
+	@status=0; \
+	$(SIGNOFF) run signoff/argentite-$(1).toml $(SIGNOFF_FLAGS) --out $(LINE)/build/signoff/$(LINE_OUT_$(1)) \
+	  > $(LINE_BUILD)/signoff-$(1).log 2>&1 || status=1; \
+	tail -n 1 $(LINE_BUILD)/signoff-$(1).log; \
+	$(MAKE) -C $(LINE) --no-print-directory own-checks-$(LINE_NAME_$(1)) > $(LINE_BUILD)/own-$(1).log 2>&1 || status=1; \
 	exit $$$$status
-
-own-checks-$(1):
-	@$(MAKE) --no-print-directory $(3) SIGNOFF_OUT=build/signoff/$(2) own-checks
-
-gds-$(1): $(if $(filter base,$(1)),base,release-$(1))
-	@$(MAKE) --no-print-directory $(3) gds
 endef
+$(foreach run,$(LINE_RUNS),$(eval $(call line_run,$(run))))
 
-RELEASE_SETTINGS = RELEASE=$(1) THREADS=$(RELEASE_THREADS) BUILD=build/release-$(1)/flow \
-  RTL_FILES="$(addprefix build/release-$(1)/src/,$(RTL_FILES))" TEST_BUILD=build/release-$(1)/verify
-$(eval $(call signoff_run,base,argentite,RELEASE=base THREADS=$(RELEASE_THREADS)))
-$(eval $(call signoff_run,1.2,argentite-1.2,$(call RELEASE_SETTINGS,1.2)))
-$(eval $(call signoff_run,1.3,argentite-1.3,$(call RELEASE_SETTINGS,1.3) \
-  SCAN_RECORD=build/release-1.3/flow/eco_metal/chains.txt SCAN_USED=build/release-1.3/flow/eco_metal/used_spares.txt \
-  CLOCK_LEAF=$$$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" build/release-1.3/flow/eco_metal/eco_metal.log)))
+# release 1.3's hand-off views from the line, against its recorded manifest
+handoff-1.3: line-check
+	@$(MAKE) -C $(LINE) --no-print-directory handoff
+	@$(PYTHON) $(LINE)/scripts/handoff_manifest.py check $(LINE)/eco/release-1.3/handoff.sha256 $(LINE)/build/handoff
 
-# release 1.3's masks against release 1.2's: only metal, via and metal
-# fill may differ
-MASKS_BEFORE ?= build/release-1.2/flow/final/$(TOP).gds
-MASKS_AFTER ?= build/release-1.3/flow/final/$(TOP).gds
-masks: scripts/mask_compare.py
-	@test -s $(MASKS_BEFORE) && test -s $(MASKS_AFTER) || { echo "masks: no $(MASKS_BEFORE) or $(MASKS_AFTER)"; exit 1; }
-	$(KLAYOUT) -b -r scripts/mask_compare.py -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) \
-	  -rd report=$(dir $(MASKS_AFTER))masks.txt > $(dir $(MASKS_AFTER))masks.log 2>&1 \
-	  || { tail -n 5 $(dir $(MASKS_AFTER))masks.txt; exit 1; }
-	@grep -E "differs|^masks:|^differing" $(dir $(MASKS_AFTER))masks.txt
+# sign-off's function checks on release 1.3's copy
+function-1.3: line-design-1.3
+	$(SIGNOFF) run signoff/argentite-1.3.toml --only lock,design,bench --out build/signoff/function-1.3
 
-# the comparison must fail on a moved base-layer shape
-test-masks: scripts/mask_compare.py scripts/test_mask_compare.sh
-	KLAYOUT=$(KLAYOUT) scripts/test_mask_compare.sh $(MASKS_BEFORE) build/test-masks
+# The line's checks must fail on a touched tool file, own-check script,
+# configuration or bench vector, a removed or added file and a moved link,
+# beside the release records' own bad cases.
+LINE_TEST := build/line-test
+test-releases: line-check
+	@$(MAKE) -C $(LINE) --no-print-directory test-releases
+	@status=0; \
+	for damage in tool script configuration vector remove add link; do \
+	  rm -rf $(LINE_TEST) && mkdir -p $(LINE_TEST); \
+	  tar -cf - --exclude=$(LINE)/build $(LINE_PARTS) $(LINE_RECORD) | tar -xf - -C $(LINE_TEST); \
+	  case $$damage in \
+	    tool) file=tools/release-1/synth.tcl ;; \
+	    script) file=$(LINE)/scripts/clock_report.tcl ;; \
+	    configuration) file=signoff/argentite-1.2.toml ;; \
+	    vector) file=tests/cases/bench/stream_words.hex ;; \
+	  esac; \
+	  case $$damage in \
+	    remove) rm $(LINE_TEST)/$(LINE)/tests/scan/chains.py; echo "test-releases: $(LINE)/tests/scan/chains.py removed" ;; \
+	    add) echo "set_max_fanout 4 [current_design]" > $(LINE_TEST)/$(LINE)/constraints/extra.sdc; \
+	      echo "test-releases: $(LINE)/constraints/extra.sdc added" ;; \
+	    link) ln -sfn ../tools $(LINE_TEST)/$(LINE)/tools; echo "test-releases: $(LINE)/tools linked to ../tools" ;; \
+	    *) echo "# touched" >> $(LINE_TEST)/$$file; echo "test-releases: a line added to $$file" ;; \
+	  esac; \
+	  if $(LINE_TOOL) check --root $(LINE_TEST) $(LINE_RECORD) $(LINE_PARTS) > $(LINE_TEST).log 2>&1; then \
+	    echo "line check: passed, FAIL"; status=1; \
+	  else grep -E "differs|missing|not in" $(LINE_TEST).log | head -n 2; echo "line check: FAIL as it must, PASS"; fi; \
+	done; \
+	exit $$status
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place/$(TOP).def
@@ -447,14 +358,6 @@ east-strip:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
 	  $(BUILD)/droute $(BUILD)/eco $(BUILD)/eco_shift_fast $(BUILD)/eco_shift_slow $(BUILD)/eco_setup $(BUILD)/final $(EQ_DIR)
-
-# hand-off views of the newest release
-include flow/handoff.mk
-
-handoff:
-	@$(MAKE) --no-print-directory $(call RELEASE_SETTINGS,1.3) SIGNOFF_REPORTS=build/signoff/argentite-1.3 \
-	  HANDOFF_USED=build/release-1.3/flow/eco_metal/used_spares.txt \
-	  HANDOFF_BEFORE_GDS=build/release-1.2/flow/final/$(TOP).gds handoff-views
 
 # project checks: four-state outputs, phase latency, scan shift
 include tests/tests.mk

@@ -1,19 +1,19 @@
 name,figure,value
-argentite,bench_baseband_ksps,200.005
-argentite,bench_bist_cycles,20508
-argentite,cell_area_um2,790131
-argentite,core_area_um2,3.59242e+06
-argentite,die_area_um2,6.84869e+06
-argentite,excepted_endpoints,1856
-argentite,exceptions,21
-argentite,hold_slack_ns,0.025639
-argentite,max_delays_ns,10
-argentite,period_ns,10
-argentite,power_mw,100.786
-argentite,setup_slack_ns,0.031593
-argentite,synth_cells,37485
-argentite,timed_endpoints,48378
-argentite,wire_length_um,2.24671e+06
+argentite-1.1,bench_baseband_ksps,200.005
+argentite-1.1,bench_bist_cycles,20508
+argentite-1.1,cell_area_um2,790131
+argentite-1.1,core_area_um2,3.59242e+06
+argentite-1.1,die_area_um2,6.84869e+06
+argentite-1.1,excepted_endpoints,1856
+argentite-1.1,exceptions,21
+argentite-1.1,hold_slack_ns,0.025639
+argentite-1.1,max_delays_ns,10
+argentite-1.1,period_ns,10
+argentite-1.1,power_mw,100.786
+argentite-1.1,setup_slack_ns,0.031593
+argentite-1.1,synth_cells,37485
+argentite-1.1,timed_endpoints,48378
+argentite-1.1,wire_length_um,2.24671e+06
 argentite-1.2,bench_baseband_ksps,200.005
 argentite-1.2,bench_bist_cycles,20508
 argentite-1.2,cell_area_um2,804202

@@ -1,11 +1,11 @@
 # Argentite-EXC sign-off: release 1.2, an ECO
 include = "signoff/argentite.limits.toml"
-design = "build/release-1.2/design.json"
+design = "build/line-1/design-1.2.json"
 patience = 4
 
-# the flow's build folder; a trial layout is judged with -D layout=FOLDER
+# the release line's build folder; a trial layout is judged with -D layout=FOLDER
 [vars]
-layout = "build/release-1.2/flow"
+layout = "release-1/build/release-1.2/flow"
 
 [files]
 synth = "$layout/synth/argentite_chip.v"
@@ -32,42 +32,42 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["release-1/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["release-1/constraints/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["release-1/constraints/bist.sdc"]
 
 # The macros' models are the kit's behavioural cores inside the
 # testbench's wrappers, which can hold one read bit stuck for the BIST
 # fault runs.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The 30 mA output pads drive the board's 8 pF, above the 2.6 pF and 1.2 ns
@@ -178,7 +178,7 @@ extra_rules = true
 # are new, and a spare flop counts as a new clock sink although its clock
 # pin is tied low.
 [frozen]
-start = "build/flow/final/argentite_chip.def"
+start = "release-1/build/flow/final/argentite_chip.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
 reason = "spare cells added by the ECO for later metal-only changes; each spare flop has its clock tied low and is on no tree"

@@ -1,11 +1,11 @@
 # Argentite-EXC sign-off: release 1.3, a metal-only ECO
 include = "signoff/argentite.limits.toml"
-design = "build/release-1.3/design.json"
+design = "build/line-1/design-1.3.json"
 patience = 4
 
-# the flow's build folder; a trial layout is judged with -D layout=FOLDER
+# the release line's build folder; a trial layout is judged with -D layout=FOLDER
 [vars]
-layout = "build/release-1.3/flow"
+layout = "release-1/build/release-1.3/flow"
 
 [files]
 synth = "$layout/synth/argentite_chip.v"
@@ -32,42 +32,42 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["release-1/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["release-1/constraints/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["release-1/constraints/bist.sdc"]
 
 # The macros' models are the kit's behavioural cores inside the
 # testbench's wrappers, which can hold one read bit stuck for the BIST
 # fault runs.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+model = ["release-1/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The 30 mA output pads drive the board's 8 pF, above the 2.6 pF and 1.2 ns
@@ -177,7 +177,7 @@ extra_rules = true
 # Release 1.3 changes metal and vias alone on release 1.2's layout. One
 # spare flop takes the trip flag and joins a clk_core leaf.
 [frozen]
-start = "build/release-1.2/flow/final/argentite_chip.def"
+start = "release-1/build/release-1.2/flow/final/argentite_chip.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_c02_r03_flop"]
 reason = "the spare flop that becomes the PA fault trip flag joins a clk_core leaf net as a new sink; no clock cell is added, moved or resized"

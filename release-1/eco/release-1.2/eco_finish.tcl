@@ -1,0 +1,35 @@
+# ECO fillers, checks and the final database
+
+source flow/setup.tcl
+
+read_one_corner slow
+read_db $build/eco_change/$top.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+set block [ord::get_db_block]
+set_false_path -to [get_ports {rfdac_data[*]}]
+set rules $platform/rcx_patterns.rules
+
+# Fill the rows again, widest first, as the release did.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $out/antenna.rpt
+check_routed_wiring
+check_routes $out/drc.rpt
+
+# Save before extraction, which drops the router's patches.
+save_stage
+
+# report on extracted wires, the new gates' paths first
+unset_path_exceptions -to [get_ports {rfdac_data[*]}]
+extract_for_timing $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -through [get_pins u_core.u_reg_file.u_revision_read.*/X] -format end \
+  -group_path_count 16 > $out/revision_paths.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold_paths.rpt

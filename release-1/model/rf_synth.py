@@ -1,0 +1,174 @@
+"""RF synthesizer reference model"""
+
+import argparse
+
+import numpy as np
+
+SEGMENT_BITS = 7
+FINE_BITS = 14 - SEGMENT_BITS
+SEGMENTS = 1 << SEGMENT_BITS
+BASE_FRACTION_BITS = 3
+SLOPE_SHIFT = 6
+FULL_SCALE = 8191
+
+
+def ideal_magnitude(folded):
+    """8191 sin of the quarter-wave angle, sampled half a step in."""
+    return FULL_SCALE * np.sin(np.pi / 2 * (np.asarray(folded) + 0.5) / 16384)
+
+
+def segment_value(base, slope, fine):
+    return (base + ((slope * fine) >> SLOPE_SHIFT)) >> BASE_FRACTION_BITS
+
+
+def sine_tables():
+    """Base and slope of each segment, chosen for the least worst error."""
+    fine = np.arange(1 << FINE_BITS)
+    bases = []
+    slopes = []
+    for segment in range(SEGMENTS):
+        ideal = ideal_magnitude(segment * (1 << FINE_BITS) + fine)
+        slope, offset = np.polyfit(fine, ideal, 1)
+        error = ideal - (offset + slope * fine)
+        offset += (error.max() + error.min()) / 2
+        slope_code = int(np.round(slope * (1 << (BASE_FRACTION_BITS + SLOPE_SHIFT))))
+        base_code = int(np.round((offset + 0.5) * (1 << BASE_FRACTION_BITS)))
+        best = None
+        for shift in range(-4, 5):
+            candidate = base_code + shift
+            worst = np.abs(segment_value(candidate, slope_code, fine) - ideal).max()
+            if best is None or worst < best[0] - 1e-9:
+                best = (worst, candidate)
+        bases.append(best[1])
+        slopes.append(slope_code)
+    return np.array(bases, dtype=np.int64), np.array(slopes, dtype=np.int64)
+
+
+BASES, SLOPES = sine_tables()
+
+
+def sine(angle):
+    """14-bit output for a 16-bit angle, as the RTL computes it."""
+    angle = np.asarray(angle, dtype=np.int64) & 0xFFFF
+    quadrant = angle >> 14
+    folded = np.where(quadrant & 1, angle ^ 0x3FFF, angle) & 0x3FFF
+    segment = folded >> FINE_BITS
+    fine = folded & ((1 << FINE_BITS) - 1)
+    magnitude = segment_value(BASES[segment], SLOPES[segment], fine)
+    return np.where(quadrant & 2, -magnitude, magnitude)
+
+
+def wrap(value, bits):
+    mask = (1 << bits) - 1
+    value = int(value) & mask
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class RfSynth:
+    """Register-level model, stepped once per clock edge."""
+
+    def __init__(self):
+        self.nco = 0
+        self.ramp = 0
+        self.target = 0
+        self.step_size = 0
+        self.remaining = 0
+        self.angle = 0
+        self.table_angle = 0
+        self.fine_angle = 0
+        self.formatted = 0
+        self.out_sample = 0
+
+    def step(self, in_valid, in_phase, carrier_w, rf_mute):
+        """Apply one edge; returns out_sample as it is after the edge."""
+        out_sample = 0 if rf_mute else self.formatted
+        formatted = int(sine(self.fine_angle))
+        fine_angle = self.table_angle
+        table_angle = self.angle
+        angle = ((self.nco >> 16) + (self.ramp >> 3)) & 0xFFFF
+        nco = (self.nco + int(carrier_w)) & 0xFFFFFFFF
+        if in_valid:
+            step_size = wrap(int(in_phase) - self.target, 16)
+            ramp = (self.ramp + step_size) & 0x7FFFF
+            self.target = int(in_phase) & 0xFFFF
+            self.step_size = step_size
+            self.remaining = 7
+        elif self.remaining:
+            ramp = (self.ramp + self.step_size) & 0x7FFFF
+            self.remaining -= 1
+        else:
+            ramp = self.ramp
+        self.out_sample = out_sample
+        self.formatted = formatted
+        self.fine_angle = fine_angle
+        self.table_angle = table_angle
+        self.angle = angle
+        self.nco = nco
+        self.ramp = ramp
+        return self.out_sample
+
+
+def accuracy():
+    """Sine error against 8191 sin and the worst spur at three carriers."""
+    angles = np.arange(65536)
+    error = sine(angles) - FULL_SCALE * np.sin(2 * np.pi * (angles + 0.5) / 65536)
+    rows = [("max error, LSB", float(np.abs(error).max())),
+            ("rms error, LSB", float(np.sqrt(np.mean(error ** 2))))]
+    spectrum = np.abs(np.fft.rfft(sine(angles)))
+    carrier = spectrum[1]
+    spectrum[1] = 0
+    rows.append(("worst spur of the sine over every angle, dBc",
+                 float(20 * np.log10(spectrum.max() / carrier))))
+    points = 1 << 20
+    for multiple in (5567, 10485, 17837):
+        carrier_w = multiple << 12
+        nco = (np.arange(points, dtype=np.int64) * carrier_w) & 0xFFFFFFFF
+        spectrum = np.abs(np.fft.rfft(sine(nco >> 16)))
+        carrier = spectrum[multiple]
+        spectrum[multiple] = 0
+        spur = 20 * np.log10(spectrum.max() / carrier)
+        frequency = carrier_w * 100e6 / 2 ** 32
+        rows.append((f"worst spur at {frequency / 1e3:.1f} kHz, dBc", float(spur)))
+    return rows
+
+
+def write_table(path):
+    """Write the coarse table as a SystemVerilog module."""
+    base_width = int(BASES.max()).bit_length()
+    slope_width = int(SLOPES.max()).bit_length()
+    lines = [
+        "// Generated by model/rf_synth.py --write-table, do not edit",
+        "module sine_table (",
+        f"  input  logic [{SEGMENT_BITS - 1}:0] segment,",
+        f"  output logic [{base_width - 1}:0] base,",
+        f"  output logic [{slope_width - 1}:0] slope",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case (segment)",
+    ]
+    for segment in range(SEGMENTS):
+        lines += [
+            f"      {SEGMENT_BITS}'d{segment}: begin",
+            f"        base  = {base_width}'d{BASES[segment]};",
+            f"        slope = {slope_width}'d{SLOPES[segment]};",
+            "      end",
+        ]
+    lines += [
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--write-table", metavar="FILE")
+    options = parser.parse_args()
+    if options.write_table:
+        write_table(options.write_table)
+    for name, value in accuracy():
+        print(f"{name}: {value:.2f}")

@@ -1,0 +1,95 @@
+// Two-port 512x32 SRAM
+module sram_2p_512x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic        a_ren,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_din,
+  output logic [31:0] a_dout,
+
+  input  logic        b_men,
+  input  logic        b_wen,
+  input  logic        b_ren,
+  input  logic [8:0]  b_addr,
+  input  logic [31:0] b_din,
+  output logic [31:0] b_dout,
+
+  input  logic        mb_mode,
+  input  logic        mb_port_b,
+  input  logic        mb_op_valid,
+  input  logic        mb_op_write,
+  input  logic [9:0]  mb_addr,
+  input  logic        mb_data,
+  output logic        mb_fail
+);
+
+  logic [1:0]  men;
+  logic [1:0]  bist_en;
+  logic [1:0]  bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [31:0] bist_din;
+
+  mbist_collar #(.ADDR_WIDTH(9), .DATA_WIDTH(32), .PORTS(2)) u_collar (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .mb_mode     (mb_mode),
+    .mb_port_b   (mb_port_b),
+    .mb_op_valid (mb_op_valid),
+    .mb_op_write (mb_op_write),
+    .mb_addr     (mb_addr),
+    .mb_data     (mb_data),
+    .mb_fail     (mb_fail),
+    .men_in      ({b_men, a_men}),
+    .men_out     (men),
+    .dout        ({b_dout, a_dout}),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_din    (bist_din)
+  );
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men[0]),
+    .A_WEN       (a_wen),
+    .A_REN       (a_ren),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        ('1),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en[0]),
+    .A_BIST_MEN  (bist_men[0]),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ('1),
+    .B_CLK       (clk),
+    .B_MEN       (men[1]),
+    .B_WEN       (b_wen),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_din),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ('1),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en[1]),
+    .B_BIST_MEN  (bist_men[1]),
+    .B_BIST_WEN  (bist_wen),
+    .B_BIST_REN  (bist_ren),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (bist_din),
+    .B_BIST_BM   ('1)
+  );
+
+endmodule

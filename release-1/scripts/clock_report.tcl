@@ -1,0 +1,157 @@
+# Clock skew and insertion delay per clock
+
+source flow/setup.tcl
+
+set corner $::env(CORNER)
+set timed $::env(TIMED_STAGE)
+read_one_corner $corner
+read_db $build/$timed/$top.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+if {$timed in {droute eco eco_shift_fast eco_shift_slow eco_setup final}} {
+  extract_for_timing $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# apply a damaged case, for the test of this report
+if {[info exists ::env(CLOCK_CASE)]} {
+  source $::env(CLOCK_CASE)
+}
+
+# Report the tree's own spread, without the derates of the constraints.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Skew limit among the registers that the tree balances, from the hold
+# margin of a direct scan link less the derates on the unshared tree
+# (specification, section Clocks and modes).
+set limit [dict get {slow 0.30 fast 0.10} $corner]
+
+# Sinks clocked apart on purpose, found by query. The divider of clk_env
+# drives that clock's branch, so the tree builder clocks it early by the
+# branch's delay. The RF DAC bank hangs on its own trunk with the
+# forwarded clock's buffer, placed for the data window at the pins.
+set apart {}
+set divider_input [get_pins -of_objects [get_cells -hierarchical *u_clk_env_buffer] -filter "direction == input"]
+
+# Walk back from the branch buffer through any buffers that the tree
+# builder put on the divider's output, to the divider register.
+for {set level 0} {$level < 8 && [llength $divider_input]} {incr level} {
+  set drivers [get_pins -of_objects [get_nets -of_objects $divider_input] -filter "direction == output"]
+  set divider_input {}
+  foreach driver $drivers {
+    set cell [get_cells -of_objects $driver]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]
+    foreach pin $clock_pins {
+      dict set apart [get_full_name $pin] "divider of clk_env, early by the delay of the clk_env branch"
+    }
+    if {![llength $clock_pins]} {
+      set divider_input [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+}
+foreach net [get_nets -quiet {rfdac_clock_leaf_*}] {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    dict set apart [get_full_name $pin] "RF DAC bank on its own trunk beside the forwarded clock"
+  }
+}
+set failures 0
+if {[dict size $apart] != 15} {
+  puts "clock report: FAIL: [dict size $apart] sinks clocked apart found, not the divider and 14 RF DAC registers"
+  incr failures
+}
+
+puts [format "clock report: %-11s %9s %9s %9s %9s %9s" clock registers "min (ns)" "max (ns)" "skew (ns)" "limit"]
+set listed {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+
+  # registers that this clock alone reaches, generated clocks apart
+  set pins {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {[lmap arriving [get_property $pin clocks] { get_name $arriving }] ne [list $name]} continue
+    if {[dict exists $apart [get_full_name $pin]]} {
+      lappend listed [list $name $pin]
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    puts [format "clock report: %-11s %9s   no registers; a forwarded or port clock" $name 0]
+    continue
+  }
+
+  # Take the spread of early and of late arrivals apart: the two differ
+  # on every register alike, by the pads' and cells' ranges of pin load.
+  set early_low 1e9
+  set early_high -1e9
+  set late_low 1e9
+  set late_high -1e9
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      puts "clock report: $name FAIL: no arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    set early_low [expr {min($early_low, $early)}]
+    set early_high [expr {max($early_high, $early)}]
+    if {$late < $late_low} {
+      set late_low $late
+      set first [get_full_name $pin]
+    }
+    if {$late > $late_high} {
+      set late_high $late
+      set last [get_full_name $pin]
+    }
+  }
+  set skew [expr {max($late_high - $late_low, $early_high - $early_low)}]
+  set verdict pass
+  if {$late_high <= 0.0} {
+    set verdict "FAIL: no tree"
+  } elseif {$skew > $limit} {
+    set verdict "FAIL: skew over the limit"
+  }
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+  puts [format "clock report: %-11s %9d %9.3f %9.3f %9.3f %9.3f %s" $name [llength $pins] $late_low $late_high $skew $limit $verdict]
+  puts "clock report:   earliest $first, latest $last"
+  set range($name) [list $late_low $late_high]
+}
+
+# list the sinks clocked apart against their clock's balanced range
+foreach entry $listed {
+  lassign $entry name pin
+  set late [get_property $pin arrival_max_rise]
+  lassign $range($name) low high
+  set offset [expr {$late < $low ? $late - $low : ($late > $high ? $late - $high : 0.0)}]
+  puts [format "clock report:   apart %-44s %7.3f ns (%+.3f) %s" [get_full_name $pin] $late $offset [dict get $apart [get_full_name $pin]]]
+}
+
+# list the sinks of a leaf that an ECO changed, against the clock's range
+if {[info exists ::env(CLOCK_LEAF)] && $::env(CLOCK_LEAF) ne ""} {
+  set leaf [get_nets -quiet $::env(CLOCK_LEAF)]
+  if {$leaf eq ""} {
+    puts "clock report: FAIL: no leaf net $::env(CLOCK_LEAF)"
+    incr failures
+  } else {
+    set sinks [get_pins -of_objects $leaf -filter "direction == input"]
+    puts "clock report: changed leaf $::env(CLOCK_LEAF), [llength $sinks] sinks"
+    foreach pin $sinks {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      puts [format "clock report:   leaf sink %-52s %7.3f / %7.3f ns" [get_full_name $pin] $early $late]
+    }
+  }
+}
+
+if {$failures} {
+  puts "clock report: FAIL, $failures failures"
+  exit 1
+}
+puts "clock report: pass at $corner"

@@ -230,7 +230,7 @@ LINE_NAME_1.1 := base
 LINE_NAME_1.2 := 1.2
 LINE_NAME_1.3 := 1.3
 
-.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases \
+.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin \
   $(foreach run,$(LINE_RUNS),line-design-$(run) signoff-line-$(run))
 
 # every file that the line reads must equal its record
@@ -284,6 +284,18 @@ $(foreach run,$(LINE_RUNS),$(eval $(call line_run,$(run))))
 handoff-1.3: line-check
 	@$(MAKE) -C $(LINE) --no-print-directory handoff
 	@$(PYTHON) $(LINE)/scripts/handoff_manifest.py check $(LINE)/eco/release-1.3/handoff.sha256 $(LINE)/build/handoff
+
+# The mainline's sources began as release 1.3's patched copy. This
+# compares a commit's sources with that copy, which the line builds.
+ORIGIN_PARTS := rtl tb tests/units tests/cases/reg_file
+ORIGIN_COMMIT ?= HEAD
+mainline-origin: line-design-1.3
+	@rm -rf build/origin && mkdir -p build/origin
+	@echo "mainline origin: $(ORIGIN_PARTS) of $(ORIGIN_COMMIT) against $(LINE)/build/release-1.3/src"
+	@git archive $(ORIGIN_COMMIT) $(ORIGIN_PARTS) | tar -x -C build/origin
+	@if diff -r $(LINE)/build/release-1.3/src build/origin; then \
+	  echo "mainline origin: every file equal, PASS"; \
+	else echo "mainline origin: files differ, FAIL"; exit 1; fi
 
 # sign-off's function checks on release 1.3's copy
 function-1.3: line-design-1.3

@@ -120,6 +120,7 @@ module argentite_core #(
   logic [15:0] sts_bist_cycles;
   logic        sts_fault;
   logic        sts_muted;
+  logic        fault_clear;
   logic        irq_pending;
 
   // host memory windows
@@ -234,7 +235,8 @@ module argentite_core #(
     .sts_bist_cycles    (sts_bist_cycles),
     .sts_fault          (sts_fault),
     .sts_muted          (sts_muted),
-    .irq_pending        (irq_pending)
+    .irq_pending        (irq_pending),
+    .fault_clear        (fault_clear)
   );
 
   // baseband link
@@ -432,6 +434,7 @@ module argentite_core #(
     .bist_active    (mute_now),
     .env_at_zero    (env_at_zero),
     .irq_pending    (irq_pending),
+    .fault_clear    (fault_clear),
     .env_mute       (env_mute),
     .hard_mute      (hard_mute),
     .rf_mute        (rf_mute),

@@ -56,6 +56,7 @@ module argentite_tb;
   localparam logic [15:0] CAPTURE      = 16'h0012;
   localparam logic [15:0] BIST         = 16'h0013;
   localparam logic [15:0] BIST_CYCLES  = 16'h0014;
+  localparam logic [15:0] REVISION     = 16'h0015;
 
   localparam logic [15:0] SHADOW_BASE  = 16'h1000;
   localparam logic [15:0] ACTIVE_BASE  = 16'h1200;
@@ -64,6 +65,7 @@ module argentite_tb;
   localparam logic [15:0] CAPFB_BASE   = 16'h3400;
 
   localparam logic [31:0] ID_VALUE     = 32'h41524731;
+  localparam logic [31:0] REVISION_1P3 = 32'h00000201;
   localparam logic [31:0] STEP_200K    = 32'h10624DD3;
   localparam logic [31:0] UNITY_ENTRY  = 32'h80000000;
 
@@ -537,6 +539,7 @@ module argentite_tb;
     check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
           loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
     expect_read(ID, '1, ID_VALUE, "identifier after reset");
+    expect_read(REVISION, '1, REVISION_1P3, "REVISION after reset (base layers 2, metal 1)");
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
@@ -573,6 +576,10 @@ module argentite_tb;
 
   int cut_points [5] = '{1, 8, 24, 40, 54};
   logic [7:0] other_commands [4] = '{8'h00, 8'h01, 8'h04, 8'hFF};
+
+  // the first unused register, and unused addresses one bit away from REVISION
+  logic [15:0] unused_addresses [12] = '{16'h0016, 16'h0017, 16'h001D, 16'h0035, 16'h0055, 16'h0095,
+                                         16'h0115, 16'h0215, 16'h0415, 16'h0815, 16'h4015, 16'h8015};
 
   // watchdog and verdict
   real limit_ms = 20.0;
@@ -631,7 +638,8 @@ module argentite_tb;
     expect_read(CAPTURE, '1, 32'h0, "CAPTURE reset");
     expect_read(BIST, '1, 32'h0, "BIST reset");
     expect_read(BIST_CYCLES, '1, 32'h0, "BIST_CYCLES reset");
-    expect_read(16'h0015, '1, 32'h0, "unused register 0x15");
+    foreach (unused_addresses[k])
+      expect_read(unused_addresses[k], '1, 32'h0, "unused address");
     expect_read(16'h0800, '1, 32'h0, "unmapped address 0x0800");
     expect_read(16'hF000, '1, 32'h0, "unmapped address 0xF000");
 
@@ -653,7 +661,15 @@ module argentite_tb;
     end
     write(ID, 32'h0);
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
-    write(16'h0015, 32'hFFFFFFFF);
+    write(REVISION, 32'hFFFFFFFF);
+    expect_read(REVISION, '1, REVISION_1P3, "REVISION ignores writes");
+
+    // The next write after a REVISION read must not take the revision bits
+    // into its word, so bits 9 and 0 of this one are clear.
+    write(CARRIER_W, 32'hFFFFFDFE);
+    expect_read(CARRIER_W, '1, 32'hFFFFFDFE, "write right after a REVISION read");
+    write(CARRIER_W, 32'h0);
+    write(16'h0016, 32'hFFFFFFFF);
     write(16'h0800, 32'hFFFFFFFF);
     expect_read(STATUS, 32'h200, 32'h0, "writes to unmapped addresses are not refusals");
 
@@ -822,6 +838,8 @@ module argentite_tb;
     expect_read(SHADOW_BASE + 16'(bin), '1, 32'h0, "table window reads 0 during BIST");
     expect_read(BINS_BASE + 16'(2 * bin + 1), '1, 32'h0, "bin window reads 0 during BIST");
     expect_read(CAPREF_BASE, '1, 32'h0, "capture window reads 0 during BIST");
+    expect_read(SHADOW_BASE + REVISION, '1, 32'h0, "table word 0x15 reads 0 during BIST");
+    expect_read(BINS_BASE + REVISION, '1, 32'h0, "bin word 0x15 reads 0 during BIST");
     write(SHADOW_BASE + 16'(bin), 32'h12345678);
     expect_read(STATUS, 32'h1 << REFUSED, 32'h1 << REFUSED, "table write refused during BIST");
     write(STATUS, 32'h1 << REFUSED);
@@ -943,6 +961,7 @@ module argentite_tb;
     int previous;
     bit monotonic;
     int settle_samples;
+    logic [31:0] tripped;
 
     power_on();
     write(RAMP_STEP, 32'h80);
@@ -999,24 +1018,66 @@ module argentite_tb;
       expect_read(STATUS, 32'h1 << MUTED, 32'h0, "STATUS not muted");
     end
 
-    // a fault mutes both outputs at once
+    // trip on a long fault, clear while the pin is high
     note("fault");
+    tripped = (32'h1 << FAULT) | (32'h1 << MUTED);
     write(IRQ_ENABLE, 32'h1 << FAULT);
     pa_fault = 1'b1;
     watch_mute($realtime + 250.0);
-    #(20us);
-    mute_watch = 1'b0;
-    check(rf_unmuted == 0, $sformatf("%0d RF samples during the fault", rf_unmuted));
-    check(env_unmuted == 0, $sformatf("%0d envelope samples during the fault", env_unmuted));
-    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), (32'h1 << FAULT) | (32'h1 << MUTED), "STATUS fault");
+    #(2us);
     check(irq === 1'b1, "irq on fault");
+    write(STATUS, 32'h1 << FAULT);
+    expect_read(STATUS, tripped, tripped, "STATUS fault after a clear with the pin high");
+
+    // keep the trip after the pin falls
     pa_fault = 1'b0;
+    #(2us);
+    expect_read(STATUS, tripped, tripped, "STATUS fault held after the pin falls");
+    check(irq === 1'b1, "irq held by the trip after the pin falls");
+    mute_watch = 1'b0;
+    check(rf_unmuted == 0, $sformatf("%0d RF samples during the fault or the trip", rf_unmuted));
+    check(env_unmuted == 0, $sformatf("%0d envelope samples during the fault or the trip", env_unmuted));
+
+    // clear with the pin low and resume
+    write(STATUS, 32'h1 << FAULT);
+    cycles(4);
+    check(irq === 1'b0, "irq falls with the trip clear");
+    expect_read(STATUS, tripped, 32'h0, "STATUS after the trip clear");
     #(settle_samples * 80.0);
-    check(irq === 1'b0, "irq follows the fault pin");
-    expect_read(STATUS, (32'h1 << FAULT) | (32'h1 << MUTED), 32'h0, "STATUS after the fault");
     rf_range(200, low, high);
-    check(high > 4000 && low < -4000, "carrier back after the fault");
-    check(envelope_steady(16, level, 0), "envelope back after the fault");
+    check(high > 4000 && low < -4000, "carrier back after the trip clear");
+    check(envelope_steady(16, level, 0), "envelope back after the trip clear");
+
+    // trip on a pulse of two core cycles off the clock edge
+    note("fault pulse of two core cycles");
+    @(posedge clk_core);
+    #(0.33 * period_ns);
+    pa_fault = 1'b1;
+    watch_mute($realtime + 250.0);
+    #(2.0 * period_ns);
+    pa_fault = 1'b0;
+    #(2us);
+    expect_read(STATUS, tripped, tripped, "STATUS fault after a two-cycle pulse");
+    check(irq === 1'b1, "irq on the trip after a two-cycle pulse");
+    write(IRQ_ENABLE, 32'h0);
+    cycles(4);
+    check(irq === 1'b0, "irq low with IRQ_ENABLE [4] clear");
+    expect_read(STATUS, tripped, tripped, "STATUS fault still set after the pulse");
+    mute_watch = 1'b0;
+    check(rf_unmuted == 0 && env_unmuted == 0,
+          $sformatf("%0d RF and %0d envelope samples after a two-cycle pulse", rf_unmuted, env_unmuted));
+
+    // clear the trip by rst_n
+    note("rst_n with the trip set");
+    #(1.37ns);
+    rst_n = 1'b0;
+    #(200ns);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    write(IRQ_ENABLE, 32'h1 << FAULT);
+    cycles(4);
+    check(irq === 1'b0, "irq low after rst_n with IRQ_ENABLE [4] set");
+    expect_read(STATUS, 32'h1 << FAULT, 32'h0, "STATUS fault after rst_n");
   endtask
 
 

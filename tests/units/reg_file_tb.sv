@@ -488,6 +488,24 @@ module reg_file_tb;
 
     run_vectors();
 
+    // ID and REVISION, with a write to REVISION between the reads
+    $display("reg_file_tb: ID and REVISION");
+    spi_write(16'h0003, 32'h0000_0200);
+    spi_read(16'h0000, data);
+    check(data == 32'h41524731, $sformatf("ID read %h, expected 41524731", data));
+    spi_read(16'h0015, data);
+    check(data == 32'h0000_0200, $sformatf("REVISION read %h, expected 00000200", data));
+    spi_write(16'h0015, 32'hFFFF_FDFF);
+    spi_read(16'h0015, data);
+    check(data == 32'h0000_0200, $sformatf("REVISION read %h after a write, expected 00000200", data));
+    spi_write(16'h000A, 32'hFFFF_FDFF);
+    spi_read(16'h000A, data);
+    check(data == 32'hFFFF_FDFF, $sformatf("CARRIER_W written right after a REVISION read reads %h", data));
+    spi_read(16'h0000, data);
+    check(data == 32'h41524731, $sformatf("ID read %h after a write to REVISION", data));
+    spi_read(16'h0003, data);
+    check(data[9] == 1'b0, "write to REVISION counted as a refused window write");
+
     // a set and a clearing write in the same cycle leave the bit set
     $display("reg_file_tb: set and clear in one cycle");
     spi_write(16'h0003, 32'hFFFF_FFFF);
@@ -574,6 +592,8 @@ module reg_file_tb;
     #1ns;
     spi_read(16'h0000, data);
     check(data == 32'h41524731, $sformatf("ID right after reset read %h", data));
+    spi_read(16'h0015, data);
+    check(data == 32'h0000_0200, $sformatf("REVISION after reset read %h", data));
     spi_read(16'h000A, data);
     check(data == 32'd0, $sformatf("CARRIER_W after reset read %h", data));
     spi_read(16'h0005, data);

@@ -32,15 +32,28 @@ COMMAND_INDEX = ["update", "fill", "swap", "bin_clear", "cap_arm",
 PORT_INDEX = ["tbl", "bin", "cap"]
 CONFIG_GROUPS = 11
 
+# REVISION, read-only, added in release 1.2 at a formerly unused address
+REVISION = 0x15
+REVISION_VALUE = 0x00000200
+
 RW_REGISTERS = sorted(r.WRITE_MASK)
-ALL_REGISTERS = list(range(r.LAST_REGISTER + 1))
+ALL_REGISTERS = list(range(REVISION + 1))
 LIVE_REGISTERS = [r.STATUS, r.STEP_NOW, r.LINK_STATUS, r.UPDATE, r.DROPPED,
                   r.CAPTURE, r.BIST, r.BIST_CYCLES]
 
 
+class RegisterMap(r.RegisterMap):
+    """The model's map with REVISION, a constant that ignores writes."""
+
+    def read(self, addr):
+        if addr & 0xFFFF == REVISION:
+            return REVISION_VALUE
+        return super().read(addr)
+
+
 class Vectors:
     def __init__(self, seed):
-        self.model = r.RegisterMap()
+        self.model = RegisterMap()
         self.rand = random.Random(seed)
         self.lines = []
         self.sections = []
@@ -116,10 +129,23 @@ def build(v):
     # reset values
     v.section("reset values")
     v.read_all()
-    for addr in (0x0015, 0x001F, 0x0020, 0x0FFF):
+    for addr in (0x0016, 0x001F, 0x0020, 0x0FFF):
         v.read(addr)
     v.config()
     v.irq()
+
+    # identification, with writes to REVISION in between
+    v.section("identification")
+    v.read(r.ID)
+    v.read(REVISION)
+    for data in (0xFFFFFFFF, 0x00000000, 0x0000FDFF, 0x00000200):
+        v.write(REVISION, data)
+        v.read(REVISION)
+        v.read(r.ID)
+    v.read(r.STATUS)
+    v.config()
+    v.commands()
+    v.forwards()
 
     # live inputs
     v.section("live inputs")

@@ -397,12 +397,12 @@ read as 0.
    * - 0x15
      - ``REVISION``
      - RO
-     - 0x00000201
-     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0201 in
-       release 1.3 and 0x0200 in release 1.2. Each bit is set by a pair of
-       tie cells and a jumper on one metal layer, so a metal-only change
-       can alter it. Before release 1.2, address 0x15 was unused and read
-       0.
+     - 0x00000300
+     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0300 in
+       release 2.0, 0x0201 in release 1.3 and 0x0200 in release 1.2. Each
+       bit is set by a pair of tie cells and a jumper on one metal layer,
+       so a metal-only change can alter it. Before release 1.2, address
+       0x15 was unused and read 0.
 
 Memory windows
 --------------

@@ -65,7 +65,7 @@ module argentite_tb;
   localparam logic [15:0] CAPFB_BASE   = 16'h3400;
 
   localparam logic [31:0] ID_VALUE     = 32'h41524731;
-  localparam logic [31:0] REVISION_1P3 = 32'h00000201;
+  localparam logic [31:0] REVISION_2P0 = 32'h00000300;
   localparam logic [31:0] STEP_200K    = 32'h10624DD3;
   localparam logic [31:0] UNITY_ENTRY  = 32'h80000000;
 
@@ -539,7 +539,7 @@ module argentite_tb;
     check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
           loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
     expect_read(ID, '1, ID_VALUE, "identifier after reset");
-    expect_read(REVISION, '1, REVISION_1P3, "REVISION after reset (base layers 2, metal 1)");
+    expect_read(REVISION, '1, REVISION_2P0, "REVISION after reset (base layers 3, metal 0)");
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
@@ -662,7 +662,7 @@ module argentite_tb;
     write(ID, 32'h0);
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
     write(REVISION, 32'hFFFFFFFF);
-    expect_read(REVISION, '1, REVISION_1P3, "REVISION ignores writes");
+    expect_read(REVISION, '1, REVISION_2P0, "REVISION ignores writes");
 
     // The next write after a REVISION read must not take the revision bits
     // into its word, so bits 9 and 0 of this one are clear.

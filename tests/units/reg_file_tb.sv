@@ -252,6 +252,7 @@ module reg_file_tb;
     .sts_bist_cycles    (sts_bist_cycles),
     .sts_fault          (sts_fault),
     .sts_muted          (sts_muted),
+    .fault_clear        (),
     .irq_pending        (irq_pending)
   );
 
@@ -494,10 +495,10 @@ module reg_file_tb;
     spi_read(16'h0000, data);
     check(data == 32'h41524731, $sformatf("ID read %h, expected 41524731", data));
     spi_read(16'h0015, data);
-    check(data == 32'h0000_0200, $sformatf("REVISION read %h, expected 00000200", data));
+    check(data == 32'h0000_0300, $sformatf("REVISION read %h, expected 00000300", data));
     spi_write(16'h0015, 32'hFFFF_FDFF);
     spi_read(16'h0015, data);
-    check(data == 32'h0000_0200, $sformatf("REVISION read %h after a write, expected 00000200", data));
+    check(data == 32'h0000_0300, $sformatf("REVISION read %h after a write, expected 00000300", data));
     spi_write(16'h000A, 32'hFFFF_FDFF);
     spi_read(16'h000A, data);
     check(data == 32'hFFFF_FDFF, $sformatf("CARRIER_W written right after a REVISION read reads %h", data));
@@ -593,7 +594,7 @@ module reg_file_tb;
     spi_read(16'h0000, data);
     check(data == 32'h41524731, $sformatf("ID right after reset read %h", data));
     spi_read(16'h0015, data);
-    check(data == 32'h0000_0200, $sformatf("REVISION after reset read %h", data));
+    check(data == 32'h0000_0300, $sformatf("REVISION after reset read %h", data));
     spi_read(16'h000A, data);
     check(data == 32'd0, $sformatf("CARRIER_W after reset read %h", data));
     spi_read(16'h0005, data);

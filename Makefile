@@ -257,7 +257,7 @@ line-design-1.2 line-design-1.3: line-design-%: line-check
 SIGNOFF_JOBS ?= 2
 signoff-1: line-check
 	@$(MAKE) -C $(LINE) --no-print-directory gds-base gds-1.2 gds-1.3
-	@mkdir -p $(LINE_BUILD)
+	@$(MAKE) --no-print-directory -j1 $(addprefix line-design-,$(LINE_RUNS))
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-line-,$(LINE_RUNS)) || status=1; \
 	for run in $(LINE_RUNS); do \
@@ -267,9 +267,13 @@ signoff-1: line-check
 	done; \
 	exit $$status
 
+# One release's sign-off and own checks, once its design file is written.
+# The copies of the sources are made before the runs start, since making
+# one again would remove the copy that another run reads.
 # $(1): release
 define line_run
-signoff-line-$(1): line-design-$(1)
+signoff-line-$(1):
+	@test -s $(LINE_BUILD)/design-$(1).json || { echo "signoff $(1): no $(LINE_BUILD)/design-$(1).json, run make line-design-$(1)"; exit 1; }
 	@echo "signoff $(1): signoff/argentite-$(1).toml, log in $(LINE_BUILD)/signoff-$(1).log"
 	@status=0; \
 	$(SIGNOFF) run signoff/argentite-$(1).toml $(SIGNOFF_FLAGS) --out $(LINE)/build/signoff/$(LINE_OUT_$(1)) \

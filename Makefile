@@ -230,7 +230,7 @@ LINE_NAME_1.1 := base
 LINE_NAME_1.2 := 1.2
 LINE_NAME_1.3 := 1.3
 
-.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin \
+.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin power-analysis \
   $(foreach run,$(LINE_RUNS),line-design-$(run) signoff-line-$(run))
 
 # every file that the line reads must equal its record
@@ -300,6 +300,12 @@ mainline-origin: line-design-1.3
 	@if diff -r $(LINE)/build/release-1.3/src build/origin; then \
 	  echo "mainline origin: every file equal, PASS"; \
 	else echo "mainline origin: files differ, FAIL"; exit 1; fi
+
+# Release 1.3's power by unit, clock tree and pad bank, and the enable
+# duties of its flop groups, from the sign-off run that make signoff-1
+# leaves (doc/power.rst, runs/power-1.rst)
+power-analysis: line-check
+	@$(MAKE) --no-print-directory -f tests/power/power.mk duty duty-checks test-duty breakdown test-breakdown
 
 # sign-off's function checks on release 1.3's copy
 function-1.3: line-design-1.3

@@ -261,7 +261,7 @@ found.
        interpolator's or polar filter's clock gate or in the RF DAC bank's
        tree, and every sink of the chosen leaf moves while fast hold is
        0.026 ns at worst.
-     - ``eco/release-1.3/eco_metal.tcl`` chooses the leaf first: traced
+     - ``release-1/eco/release-1.3/eco_metal.tcl`` chooses the leaf first: traced
        to the ``clk_core`` pad through no clock gate, multiplexer or RF
        DAC trunk, at most seven sinks, fast hold slack of at least 0.1 ns
        at every sink in func, shift and bist (``leaf_hold.tcl`` on the
@@ -275,8 +275,8 @@ found.
        1.2's start, and 1.2's ECO would synthesize 1.3's sources and miss
        its DEF hash. It also leaves the requirements' rule for ECOs.
      - ``rtl/`` and ``tb/`` hold release 1.1's sources. Releases 1.2 and
-       1.3 are forward patches in ``eco/release-1.2/`` and
-       ``eco/release-1.3/`` applied to copies in the build folder, each
+       1.3 are forward patches in ``release-1/eco/release-1.2/`` and
+       ``release-1/eco/release-1.3/`` applied to copies in the build folder, each
        with its stages, its record of sources and final DEF, and its own
        sign-off configuration. ``make signoff`` signs off all three.
      - ``make base``, ``make release-1.2`` and ``make release-1.3`` check
@@ -295,3 +295,182 @@ found.
      - ``make scan`` in ``signoff-7`` (chain 2 holds 1,121 flops);
        ``make test-scan`` fails on an unlisted spare on a chain and on
        the listed flop's clock, reset, scan enable or pins moved
+
+Release 2.0 power-recovery plan
+-------------------------------
+
+The recovery plan (``doc/power.rst``) was reviewed before any of it is
+built, by two readers who had only the requirements, the specification
+(``doc/plan.rst``) and the plan, and who ran nothing: one on function and
+test, one on timing, implementation and figures. Their findings are
+merged below. The plan now carries each fix, and the last column names
+the test or run of the implementation that will cover it; none of those
+has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Will be covered by
+   * - G1
+     - A converter stage gated on ``valid[k]`` alone, with ``valid[k+1]``
+       in its group: ``valid[k+1]`` loads 1, the gate closes on the next
+       edge, and it stays 1 where release 1.3 clears it, so later stages
+       load on every edge and the polar filter takes repeated samples.
+       The same holds for the filters' and the precorrector's strobes.
+     - high
+     - Self-clearing valid and strobe bits stay outside their stage's
+       gate or are enabled on their set and clear terms together.
+     - Lockstep comparison of release 1.3's and the mainline's RTL on
+       the workload, every output pin each cycle, with an assertion of
+       one strobe a slot
+   * - G2
+     - A link or feedback soft reset in a cycle where the enables of the
+       rate loop, the reference delay or the FIFO read pointers are low
+       would leave them uncleared, if the soft resets were synchronous
+       clears.
+     - high, if synchronous
+     - The soft resets reach their domains through the reset
+       synchronizers as asynchronous resets (``clock_control``), so they
+       need no enable term; the plan requires every gated register to
+       keep its asynchronous reset.
+     - Lockstep with the ``link_reset``, ``fb_reset`` and ``chip_reset``
+       scenarios, each mid-traffic with an access in the first cycle
+       after the reset ends
+   * - G3
+     - A swap requested while an update runs is applied by hardware at
+       the first slot after ``update_done``; behind a ``CTRL`` gate on
+       the write decode and BIST start alone, the active table and swap
+       pending bits never change, and the swap is lost. Self-clearing
+       command bits and BIST's stop of estimation and capture have the
+       same risk.
+     - high
+     - Every hardware set and clear term of a configuration register
+       joins its enable; the swap state has its own enable.
+     - Lockstep scenarios: swap during an update and during a fill, BIST
+       started with estimation on and capture armed, each followed by a
+       read of every register
+   * - G4
+     - An enable registered a cycle ahead can disagree with the one it
+       replaces: an SPI access to ``u_bins`` in the cycle a sample hits
+       the result bin delays the sample a cycle, and the registered
+       enable opens one cycle early and loses it.
+     - medium
+     - Registered enables are built from the next-state terms of the
+       following cycle, stalls and arbitration included, and a testbench
+       assertion checks on every cycle that each equals the combinational
+       enable.
+     - That assertion in every bench run; the ``collisions`` run with
+       ``u_bins`` reads on hit cycles
+   * - G5
+     - Exactness of the hold conversions rests on five simulations
+       (``workload``, ``bist``, ``capture``, ``update``,
+       ``collisions``), none of which has a reset alone, a swap during an
+       update, a mute or a fault; G2 and G3 would pass them.
+     - medium
+     - For each gated hold register, a proof on release 1.3's RTL that
+       its next state equals its value while the enable is low; an
+       undecided proof is a listed miss.
+     - The proofs, and the lockstep comparison with resets, mute and
+       fault among its traffic
+   * - G6
+     - The BIST terms of the enables and the enables of the BIST
+       controller and collars are timed in no mode if the ``bist``
+       constraints hold them by case analysis: a late collar enable at
+       the slow corner can skip or repeat a compare edge and report a
+       wrong fail bit.
+     - high
+     - ``bist`` holds only ``scan_en`` and ``test_mode`` by case
+       analysis and no gate's enable, so every gating check is timed in
+       ``func`` and ``bist`` at both corners.
+     - Sign-off's ``slack`` (gating checks) in ``bist`` at slow and fast,
+       with a gating check on every gate; bench run ``bist`` on the final
+       netlist
+   * - G7
+     - Scan links and macro inputs cross from ungated to gated subtrees;
+       at the fast corner the scan-link budget left 0.029 ns beside
+       release 1.3's 0.071 ns of skew, which a gate's extra delay can
+       eat, and hold fails in shift.
+     - medium
+     - Skew limits and the macro hold budget are derived again from the
+       gated layout, with gated sinks a group of their own; shift-mode
+       hold misses are mended by delay cells, counted against release
+       1.3's.
+     - ``make clock-report`` at both corners; sign-off's ``slack`` in
+       ``shift`` at fast; the scan shift check through all six chains
+   * - G8
+     - The targets broke the plan's own rounding rule (33.0 and 18.0 for
+       32.421 and 17.494), and the M1 and M8 savings exceeded their
+       flops times the stated idle power.
+     - medium
+     - Targets 32.5, 7.5 and 17.5 mW by the rule; the idle power is
+       given per flop cell (3.864 and 4.056 uW), which explains M1 and
+       M8; the 9.0 mW in the introduction is named as the ungated tree
+       of the 9.5 mW clock figure.
+     - ``make -f tests/power/power.mk breakdown`` on the named run gives
+       the same tables
+   * - G9
+     - Only M4's inexact saving was held out of the margin; other
+       pipeline groups (precorrector product, rate loop sums, capture
+       port A, collar read data) count in the targets.
+     - medium
+     - The plan states the split: 5.85 mW from exact conversions, 9.39
+       mW from pipeline groups (5.11 in M4); the targets need 66% of the
+       whole.
+     - Lockstep comparison, every SPI read word each cycle
+   * - G10
+     - A gated synchronizer drops requests and fails sign-off's crossing
+       check; ``raw_sample`` gated on ``fifo_rd`` was suspected of
+       leaving the mixer non-zero between items.
+     - medium
+     - No synchronizer is gated. ``raw_sample`` already holds between
+       pops, and the mixer's zero comes from its own ungated ``keep``
+       strobe (``feedback_demod``).
+     - Sign-off's ``crossings``; lockstep on the workload
+   * - G11
+     - A new flop that registers an enable without a reset leaves its
+       gate latch unknown after reset.
+     - low
+     - Every new enable flop is reset asynchronously.
+     - The four-state output check after reset
+   * - G12
+     - The phase latency of 13 cycles was stated, not measured.
+     - low
+     - The latency check runs on the mainline's RTL and netlists.
+     - ``tests/latency`` on RTL, synthesized and final netlists
+   * - G13
+     - The saving model leaves out terms on both sides: balancing delay
+       on ungated branches, split leaves and the enable logic raise
+       power, so the estimate is not a floor.
+     - medium
+     - The estimate is checked on a trial layout of the gated netlist
+       with the same breakdown before the targets are held; a leaf keeps
+       at most eight sinks.
+     - Trial placement and clock tree of the gated netlist, its power
+       broken down as in ``runs/power-1.rst``
+   * - G14
+     - Clock and sequential targets named no report or grouping.
+     - low
+     - Sign-off reports ``clock_power_mw`` and ``sequential_power_mw``,
+       with clock gate cells in the clock group; the three targets
+       become goals in the mainline's configuration only.
+     - Sign-off's ``goals`` in ``make signoff``; ``record`` on
+       ``argentite-1.1`` to ``-1.3`` in ``make signoff-1``
+   * - G15
+     - The area effect of 92 gates, their enable logic and registered
+       enables is not derived, against the fixed die.
+     - low
+     - The gated netlist's cell area is compared with release 1.3's
+       after synthesis, before the floorplan.
+     - Synthesis cell count and ``make check-floorplan`` (utilization
+       at most 60%)
+
+Two points the readers could not judge from the documents stay open for
+the implementation: whether each macro holds its read data between reads
+and during writes, which the plan's macro-output gates rely on (to be
+checked against the macro's datasheet), and how far each multi-sink
+gate's sinks spread in the layout.

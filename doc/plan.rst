@@ -432,11 +432,34 @@ placed cells and macros fill 51.4% of the core (run ``signoff-3``). From the
 freeze on, the floorplan holds that outline and stops if the netlist
 outgrows it.
 
+Releases
+--------
+
+Release 1.3 is the released chip. It is release 1.1's layout with two
+ECOs: release 1.2 added the ``REVISION`` register and spare cells, and
+release 1.3 made the PA fault trip a sticky flag in metal alone. The
+three releases build and are signed off from their own folder,
+``release-1/``, with copies of every file they read.
+
+The project's root holds the mainline, which becomes release 2.0, a
+base-layer release. Its function is release 1.3's, and ``REVISION``
+reads 0x0300 (base layers 3, metal 0). The die, pad ring, pinout and
+macro placement stay, so the board and package do not change, and every
+limit of this specification stays as it is. Release 2.0 recovers core
+power with clock gates on the enables that the RTL already has, keeping
+the RF path clocked on every cycle (:doc:`power`). Its targets at
+typical on the workload, at 100 MHz, are a core power
+(``power_mw - pad_power_mw``) of at most 32.5 mW against release 1.3's
+42.6 mW, a clock power of at most 7.5 mW and a sequential power of at
+most 17.5 mW. Until the gates are built, the mainline is built by release
+1.1's flow.
+
 .. toctree::
    :maxdepth: 1
    :glob:
 
    interface
+   power
    integration
    design_review
    verification

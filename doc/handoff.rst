@@ -14,20 +14,27 @@ checkout of ``658e238`` with an empty build folder, after ``make signoff``
 (run ``signoff-7``) and the release run (``release-1.3``) had passed on
 the same build. Its final DEF (SHA-256 beginning ``11e32228``) is the one
 that sign-off judged in those runs and the one that
-``eco/release-1.3/record.sha256`` records.
+``release-1/eco/release-1.3/record.sha256`` records.
 
 Making the views
 ----------------
 
-Build release 1.3 and stream its GDS first (``make gds-1.3``, or ``make
-signoff``, which also runs the sign-off that the views are held to). The
-hand-off reads release 1.3's final DEF, database and GDS in
-``build/release-1.3/flow`` and release 1.2's GDS by path and never starts
-a layout stage::
+Release 1.3 is built and handed off from the release line in
+``release-1/`` (``release-1/README.rst``), so the scripts, targets and
+build paths in this guide are those inside that folder. Build release
+1.3 and stream its GDS first (``make -C release-1 gds-1.3``, or ``make
+signoff-1``, which also runs the sign-off that the views are held to).
+The hand-off reads release 1.3's final DEF, database and GDS in
+``release-1/build/release-1.3/flow`` and release 1.2's GDS by path and
+never starts a layout stage. From the project's root, ``make
+handoff-1.3`` writes the views and then compares each file with release
+1.3's recorded hand-off (``release-1/eco/release-1.3/handoff.sha256``),
+the GDS with the dates of its library and cells set to zero and the SPEF
+without its ``*DATE`` line, since both carry the time they were written::
 
-    make gds-1.3 gds-1.2
-    make handoff HANDOFF=build/handoff
-    cd build/handoff && sha256sum -c MANIFEST
+    make -C release-1 gds-1.3 gds-1.2
+    make handoff-1.3
+    cd release-1/build/handoff && sha256sum -c MANIFEST
 
 ``make handoff`` runs one session for the abstract and netlists and, at
 each corner, an extraction, a constraints session, a timing model and four
@@ -89,8 +96,8 @@ Timing sessions keep their logs and reports in ``work/`` beside the views.
 How each view is made
 ---------------------
 
-The scripts are ``flow/handoff.tcl``, ``flow/handoff.mk`` and the helpers in
-``scripts/`` named below.
+The scripts are ``release-1/flow/handoff.tcl``, ``release-1/flow/handoff.mk``
+and the helpers in ``release-1/scripts/`` named below.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +502,7 @@ Making a metal-only change
 --------------------------
 
 A later fix is made on the released layout without touching the base
-layers. Release 1.3 was made this way (``eco/release-1.3/eco_metal.tcl``),
+layers. Release 1.3 was made this way (``release-1/eco/release-1.3/eco_metal.tcl``),
 and the steps below are the ones it showed to work.
 
 1. Flip a revision bit on Metal3. Split the present tie's pin off the
@@ -512,7 +519,7 @@ and the steps below are the ones it showed to work.
    seven sinks. It must trace to the ``clk_core`` pad through no clock gate,
    multiplexer or RF DAC trunk, so that the flop sees every cycle, and its
    sinks need fast hold margin in every mode, since the added load moves
-   them (``eco/release-1.3/leaf_hold.tcl`` lists the slack per leaf). Two
+   them (``release-1/eco/release-1.3/leaf_hold.tcl`` lists the slack per leaf). Two
    scan neighbours on one of the shorter chains must sit on it. Then take
    the spare flop nearest that leaf.
 3. Wire the fix from spare cells. Spare cells are ``dont_touch``: clear it
@@ -540,8 +547,8 @@ and the steps below are the ones it showed to work.
 The spares that a change used leave the spare cell list of the next
 hand-off, and ``used_spares.txt`` lists them with their new function and
 nets. Release 1.2's own ECO, which added the spares and the revision
-register, is ``eco/release-1.2/eco_change.tcl`` with
-``eco/release-1.2/eco_finish.tcl``. It places the new cells in free sites
+register, is ``release-1/eco/release-1.2/eco_change.tcl`` with
+``release-1/eco/release-1.2/eco_finish.tcl``. It places the new cells in free sites
 with every start cell locked, repairs slew, load and fanout on the changed
 nets alone, routes them incrementally and puts the fillers back.
 

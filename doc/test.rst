@@ -9,6 +9,17 @@ a test engineer the protocol of each, the figures that a tester must expect,
 and how each is covered by timing. The pins are listed in
 :doc:`pinout`, and the registers in :doc:`interface`.
 
+The protocols hold for the released chip (release 1.3) and for the
+mainline, which becomes release 2.0, alike. The figures are release 1.3's,
+from its final layout in the release line (``release-1/``). The mainline
+places the PA fault trip flag as a flop of the RTL, so its chains come
+from its own placement: at the mainline's placement in CI they hold
+1,120, 1,120, 1,121, 1,120, 1,120 and 1,121 flops (``make
+check-floorplan``). Release 2.0's clock gates will all open on
+``scan_en`` alone, as the existing ones do, so the shift protocol does
+not change; in BIST each gate follows its functional enable
+(:doc:`power`).
+
 Scan
 ----
 
@@ -86,7 +97,7 @@ Chains
 
 The chains are stitched by location after global placement, in columns
 across the core, and chain 0 starts with the envelope DAC's output
-registers next to their pads. ``make handoff`` walks the chains of the
+registers next to their pads. The hand-off (``make handoff-1.3``) walks the chains of the
 final netlist and writes the order of every flop to ``scan_chains.txt``.
 The figures below are from that file as ``make handoff`` wrote it for
 release 1.3 (run ``release-1.3``, ``runs/release-1.3.rst``). Release 1.3

@@ -559,7 +559,7 @@ not proved.
 PA fault trip flag
 ------------------
 
-Release 1.3's patch (``eco/release-1.3/change.patch``) adds the trip flag
+Release 1.3's patch (``release-1/eco/release-1.3/change.patch``) adds the trip flag
 to ``output_control`` and its clear (``STATUS`` write with data bit 4) to
 ``reg_file``, and the chip testbench's ``mute_fault`` run checks the
 behaviour that :doc:`interface` gives for it. A fault held for several

@@ -230,7 +230,7 @@ LINE_NAME_1.1 := base
 LINE_NAME_1.2 := 1.2
 LINE_NAME_1.3 := 1.3
 
-.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin power-analysis \
+.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin power-analysis test-handoff-1.3 \
   $(foreach run,$(LINE_RUNS),line-design-$(run) signoff-line-$(run))
 
 # every file that the line reads must equal its record
@@ -288,6 +288,11 @@ $(foreach run,$(LINE_RUNS),$(eval $(call line_run,$(run))))
 handoff-1.3: line-check
 	@$(MAKE) -C $(LINE) --no-print-directory handoff
 	@$(PYTHON) $(LINE)/scripts/handoff_manifest.py check $(LINE)/eco/release-1.3/handoff.sha256 $(LINE)/build/handoff
+
+# the comparison must pass on new dates alone and fail on a moved point
+test-handoff-1.3: line-check
+	@$(PYTHON) scripts/test_handoff_manifest.py $(LINE)/eco/release-1.3/handoff.sha256 $(LINE)/build/handoff \
+	  build/handoff-test
 
 # The mainline's sources began as release 1.3's patched copy. This
 # compares a commit's sources with that copy, which the line builds.

@@ -42,7 +42,8 @@ all: place
 
 .DELETE_ON_ERROR:
 
-ci: function synth place equivalence early check-floorplan test-check-floorplan test-place-checks test-releases function-1.3
+ci: function powerup test-powerup synth place equivalence early check-floorplan test-check-floorplan test-place-checks \
+  test-releases function-1.3
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
@@ -388,6 +389,9 @@ clean:
 
 # project checks: four-state outputs, phase latency, scan shift
 include tests/tests.mk
+
+# every register read from random power-on states in both simulators
+include tests/powerup/powerup.mk
 
 # proofs of the terms removed from the SPI slave and the register file
 include tools/proofs.mk

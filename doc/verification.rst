@@ -613,6 +613,32 @@ Mutant 28 of the draw lies in the new code (``fault_held`` inverted
 before the hard mute), and ``mute_fault`` catches it. The survivors are
 16 and 29, the same two as in release 1.2.
 
+Power-up from random states
+---------------------------
+
+On the chip every flop without a reset powers up at a random value, and
+the reset must bring every flop with one to its reset value before the
+first SPI frame. The bench's ``power_on`` used to drive ``rst_n`` low as
+its first value at time 0. From a random start that is no falling edge,
+so an ``always_ff @(posedge clk or negedge rst_n)`` flop is cleared only at
+the next edge of its own clock, and ``spi_sclk`` and ``adc_dclk`` give none
+during reset. The SPI frame counter, command bits, request words and
+toggle then kept their power-up values, and the first frame read 0
+(``runs/powerup-1.rst`` traces it). On the chip those flops have a
+level-sensitive reset, and sign-off's random starts of the netlists model
+that, so the fault was the bench's. The bench now starts ``rst_n`` high
+in test mode, where ``rst_n`` drives every reset net of the chip
+directly, drops it at 1 ns and leaves test mode at 2 ns, before any clock
+edge. Each of the twelve runs then reads every register from 0x00 to 0x15
+in its first frames after reset and compares it with its reset value.
+
+``make powerup`` runs the bench from random start values of the whole
+chip, six seeds in the event-driven simulator (two-state random start)
+and six in Verilator (``+verilator+rand+reset+2``), and ``make
+test-powerup`` shows the runs failing on a bench whose reset has no
+falling edge (``tests/cases/powerup/no_reset_edge.patch``). Both are in
+CI.
+
 Open items
 ----------
 

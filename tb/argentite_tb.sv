@@ -524,22 +524,43 @@ module argentite_tb;
     return !$isunknown(word) && word != 32'h0;
   endfunction
 
-  // power on and wait for the hardware clear of u_bins
+  // reset value of each register, addresses 0x00 to 0x15 (doc/interface.rst)
+  localparam logic [31:0] RESET_VALUES [22] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, STEP_200K, 32'h000008A4,
+    STEP_200K, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h00000010, 32'h0, 32'h00100040, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, REVISION_2P0};
+  string register_names [22] = '{"ID", "CTRL", "SOFT_RESET", "STATUS", "IRQ_ENABLE", "RATE_STEP", "RATE_LOOP",
+    "STEP_NOW", "LINK_STATUS", "SAMPLE_COUNT", "CARRIER_W", "FB_PHASE", "ENV_DELAY", "RAMP_STEP", "LOOP_DELAY",
+    "EST_CFG", "UPDATE", "DROPPED", "CAPTURE", "BIST", "BIST_CYCLES", "REVISION"};
+
+  // Power on and wait for the hardware clear of u_bins, then read every
+  // register. On the chip, rst_n low from power-up holds every flop with a
+  // reset at its reset value. A simulation from random start values sees no
+  // fall of rst_n then, and an always_ff @(posedge clk or negedge rst_n)
+  // resets only at its next clock edge, which spi_sclk and adc_dclk do not
+  // give during reset. So rst_n starts high and falls at 1 ns in test mode,
+  // where it drives every reset net of the chip directly, the SPI frame
+  // reset included, and each of them falls with it.
   task automatic power_on();
-    rst_n = 1'b0;
-    test_mode = 1'b0;
+    rst_n = 1'b1;
+    test_mode = 1'b1;
     scan_en = 1'b0;
     tx_mute = 1'b0;
     pa_fault = 1'b0;
-    #(500ns);
+    #(1ns);
+    rst_n = 1'b0;
+    #(1ns);
+    test_mode = 1'b0;
+    #(498ns);
     @(negedge clk_core);
     rst_n = 1'b1;
     cycles(600);
     watch_unknown = 1'b1;
     check(loaded(sine_segments[127]) && loaded(stream_words[255]) && loaded(32'(stream_table[15])) &&
           loaded(stream_chain[STREAM_SLOTS - 1][31:0]), "vectors in tests/cases/bench read from the project root");
-    expect_read(ID, '1, ID_VALUE, "identifier after reset");
-    expect_read(REVISION, '1, REVISION_2P0, "REVISION after reset (base layers 3, metal 0)");
+    // The first frames after reset read every register, whatever state the
+    // chip powered up in; ID is the very first.
+    foreach (RESET_VALUES[k])
+      expect_read(16'(k), '1, RESET_VALUES[k], $sformatf("%s after reset", register_names[k]));
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};

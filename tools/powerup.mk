@@ -8,7 +8,7 @@ POWERUP_THREADS ?= 4
 
 # event-driven: the chip starts from two-state random values
 # $(1): file list, $(2): seed, $(3): plusargs
-POWERUP_POPPY_RUN = $(call SIM_RUN_RANDOM,$(1),argentite_tb,argentite_chip,$(2)) -DFUNCTIONAL $(3)
+POWERUP_EVENT_RUN = $(call SIM_RUN_RANDOM,$(1),argentite_tb,argentite_chip,$(2)) -DFUNCTIONAL $(3)
 
 # Verilator as sign-off builds the bench, with random start values of
 # every variable, design and bench, drawn at run time

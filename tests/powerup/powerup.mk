@@ -49,8 +49,8 @@ powerup:
 	}; \
 	for seed in $(POWERUP_SEEDS); do \
 	  echo "powerup: event-driven, two-state random start, seed $$seed"; \
-	  log=$(POWERUP_DIR)/poppy-seed$$seed.log; \
-	  timeout $(POWERUP_TIMEOUT) $(call POWERUP_POPPY_RUN,$(POWERUP_DIR)/files.f,$$seed,$(POWERUP_RUN) $(POWERUP_PERIOD)) \
+	  log=$(POWERUP_DIR)/event-seed$$seed.log; \
+	  timeout $(POWERUP_TIMEOUT) $(call POWERUP_EVENT_RUN,$(POWERUP_DIR)/files.f,$$seed,$(POWERUP_RUN) $(POWERUP_PERIOD)) \
 	    > $$log 2>&1; judge $$? "event-driven seed $$seed" $$log; \
 	done; \
 	echo "powerup: Verilator, building in $(POWERUP_DIR)/verilator"; \

@@ -686,7 +686,7 @@ def main():
             leftover_power[register] += pin_power.get(name, 0.0)
         with open(os.path.join(arguments.out, "uncovered.tsv"), "w") as table:
             table.write("register\tflops\tclock_pins_mw\n")
-            for register, count in leftover.most_common():
+            for register, count in sorted(leftover.items(), key=lambda item: (-item[1], item[0])):
                 table.write(f"{register}\t{count}\t{milliwatts(leftover_power[register]):.4f}\n")
         progress(f"savings.tsv, measures.tsv and uncovered.tsv written, {len(covered)} flops in groups")
 

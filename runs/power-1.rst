@@ -15,6 +15,11 @@ from a run of the testbench's ``workload`` test on release 1.3's RTL,
 which ``make -C release-1 release-1.3-src`` writes to
 ``release-1/build/release-1.3/src``.
 
+Sign-off run ``signoff-8`` (``make signoff-1`` from a clean checkout of
+``a7e34ee``, ``runs/release-line-1.rst``) signed off the same DEF again:
+its power figures of release 1.3 equal those of ``release-1.3`` to the
+last digit, and the breakdown of its folder gives the same tables.
+
 What ran
 --------
 
@@ -79,43 +84,43 @@ own clock rate, and is part of the sequential column.
      - Total
    * - ``u_feedback_demod``
      - 1652
-     - 11333
+     - 11306
      - 11.092
      - 6.389
      - 2.904
-     - 3.860
+     - 3.857
      - 0
-     - 17.855
+     - 17.853
    * - ``u_interpolator``
      - 1128
      - 6994
      - 1.937
      - 1.659
      - 0.845
-     - 1.069
+     - 1.068
      - 0
-     - 3.851
+     - 3.850
    * - ``u_fwd_polar``
      - 552
-     - 4986
+     - 4994
      - 2.042
      - 2.134
      - 1.042
-     - 0.146
+     - 0.147
      - 0
-     - 3.230
+     - 3.231
    * - ``u_estimator``
      - 443
-     - 3322
+     - 3413
      - 1.732
      - 1.717
      - 0.850
-     - 0.036
+     - 0.037
      - 0
-     - 2.618
+     - 2.619
    * - ``u_polar_filter``
      - 489
-     - 2909
+     - 2904
      - 0.956
      - 0.741
      - 0.378
@@ -124,7 +129,7 @@ own clock rate, and is part of the sequential column.
      - 2.046
    * - ``u_rf_synth``
      - 177
-     - 1553
+     - 1543
      - 1.024
      - 0.684
      - 0.391
@@ -133,7 +138,7 @@ own clock rate, and is part of the sequential column.
      - 1.852
    * - ``u_reg_file``
      - 269
-     - 2202
+     - 2130
      - 1.133
      - 1.042
      - 0.478
@@ -142,7 +147,7 @@ own clock rate, and is part of the sequential column.
      - 1.613
    * - ``u_precorrector``
      - 255
-     - 1959
+     - 1950
      - 1.012
      - 0.986
      - 0.437
@@ -151,16 +156,16 @@ own clock rate, and is part of the sequential column.
      - 1.607
    * - ``u_capture``
      - 198
-     - 907
+     - 915
      - 0.890
      - 0.768
      - 0.351
-     - 0.093
+     - 0.075
      - 0
-     - 1.334
+     - 1.316
    * - ``u_envelope_delay``
      - 203
-     - 1823
+     - 1825
      - 0.764
      - 0.744
      - 0.369

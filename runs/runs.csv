@@ -30,3 +30,5 @@ release-1.2,2026-12-22,5b2ddbc,sign-off with the release bars on the build of si
 trial-1.3,2026-12-22,34fc312,signoff run signoff/argentite-1.3.toml --record on the development build of release 1.3 (not a clean checkout): SIGNOFF PASS (30 checks; frozen 6/6 with 0 cells added removed resized or moved and 20 nets rerouted; extra rules and every density rule 0 markers); its record rows were superseded by signoff-7,0.032,0.000,0.026,0,0,804202
 signoff-7,2026-12-22,658e238,make signoff SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build: base (release 1.1) and releases 1.2 and 1.3 built and checked against their records (final DEFs b4e504d2 780ec64c 11e32228); SIGNOFF PASS on the base and the 1.2 and 1.3 configurations (frozen 6/6 on both ECOs; extra rules and every density rule 0 markers); own checks pass on 1.2 and 1.3 (scan with the used spare; mask comparison of 1.3); make exited 2 on the base when the scan bad cases found no spare flop there (own-check list fixed in 029cf56; make own-checks-base then passed on the same build),0.032,0.000,0.026,0,0,804202
 release-1.3,2026-12-22,658e238,signoff run signoff/argentite-1.3.toml --release on the build of signoff-7 beside the locked limits then make -j3 handoff: SIGNOFF PASS (31 checks; lock and frozen among them; nothing open; record 17/17 within 2%); hand-off compare PASS; masks PASS (Metal2-5 and fill and Via1-4 differ only); MANIFEST written with used and free spare lists and revision ties 0x0201,0.032,0.000,0.026,0,0,804202
+signoff-8,2026-12-23,a7e34ee,make signoff-1 from a clean checkout beside the locked limits with an empty build (106 min): the release line built releases 1.1 1.2 and 1.3 to their recorded final DEFs (b4e504d2 780ec64c 11e32228); SIGNOFF PASS on argentite-1.3 (31 checks) argentite-1.2 (31) and argentite-1.1 (30; record 17/17 on the renamed rows); frozen 6/6 on both ECOs; extra rules and density 0 markers; every own check passes on each final layout; its handoff-1.3 stopped on a missing doc/pinout.rst (added to the line in c1e00a1; then 27 files equal release 1.3's recorded hand-off),0.032,0.000,0.026,0,0,804202
+signoff-9,2026-12-23,c1e00a1,make signoff-1 then make -j3 handoff-1.3 and make test-handoff-1.3 from a clean checkout beside the locked limits with empty build folders (123 min + 8 min): the release line rebuilt releases 1.1 1.2 and 1.3 to their recorded final DEFs (b4e504d2 780ec64c 11e32228); SIGNOFF PASS on argentite-1.3 (31 checks) argentite-1.2 (31) and argentite-1.1 (30); record 17/17 on each; frozen 6/6 on both ECOs; every own check passes on each final layout; hand-off of release 1.3 27 files equal to its recorded hand-off,0.032,0.000,0.026,0,0,804202

@@ -149,6 +149,7 @@ module argentite_core #(
 
   spi_slave u_spi_slave (
     .clk_spi        (clk_spi),
+    .test_enable    (scan_en),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .spi_cs_n       (spi_cs_n),
@@ -166,6 +167,7 @@ module argentite_core #(
 
   reg_file u_reg_file (
     .clk                (clk),
+    .test_enable        (scan_en),
     .rst_n              (rst_core_n),
     .req_toggle         (spi_req_toggle),
     .req_write          (spi_req_write),
@@ -251,6 +253,7 @@ module argentite_core #(
 
   link_rx u_link_rx (
     .clk            (clk_bb),
+    .test_enable    (scan_en),
     .rst_n          (rst_bb_n),
     .bb_frame       (bb_frame),
     .bb_i           (bb_i),
@@ -319,6 +322,7 @@ module argentite_core #(
 
   rect_to_polar #(.STAGES(RECT_TO_POLAR_STAGES)) u_fwd_polar (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_link_n),
     .in_valid       (iq_valid),
     .in_i           (iq_i),
@@ -334,6 +338,7 @@ module argentite_core #(
 
   phase_unwrap u_fwd_unwrap (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_link_n),
     .in_valid       (fwd_polar_valid),
     .in_mag         (fwd_polar_mag),
@@ -390,6 +395,7 @@ module argentite_core #(
 
   precorrector u_precorrector (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .slot_start     (slot_start),
     .in_valid       (filt_valid),
@@ -452,6 +458,7 @@ module argentite_core #(
 
   envelope_delay u_envelope_delay (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .clk_env        (clk_env),
     .slot_start     (slot_start),
@@ -543,6 +550,7 @@ module argentite_core #(
 
   feedback_demod #(.STAGES(RECT_TO_POLAR_STAGES)) u_feedback_demod (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_fb_n),
     .run            (cfg_run & ~bist_active),
     .cfg_carrier_w  (cfg_carrier_w),
@@ -575,6 +583,7 @@ module argentite_core #(
 
   estimator u_estimator (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .rst_fb_n       (rst_fb_n),
     .cfg_estimate_en(cfg_estimate_en & ~bist_active),
@@ -654,6 +663,7 @@ module argentite_core #(
 
   capture u_capture (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .cfg_ref_sel    (cfg_cap_ref_sel),
     .cfg_fb_sel     (cfg_cap_fb_sel),
@@ -709,6 +719,7 @@ module argentite_core #(
 
   mbist_ctrl u_mbist_ctrl (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .start          (cmd_bist_start),
     .active         (bist_active),
@@ -729,6 +740,7 @@ module argentite_core #(
   // macros and their collars
   sram_2p_512x32 u_table0 (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (t0a_men), .a_wen (1'b0), .a_ren (t0a_ren), .a_addr (t0a_addr), .a_din (32'd0), .a_dout (t0a_dout),
     .b_men (t0b_men), .b_wen (t0b_wen), .b_ren (t0b_ren), .b_addr (t0b_addr), .b_din (t0b_din), .b_dout (t0b_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -737,6 +749,7 @@ module argentite_core #(
 
   sram_2p_512x32 u_table1 (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (t1a_men), .a_wen (1'b0), .a_ren (t1a_ren), .a_addr (t1a_addr), .a_din (32'd0), .a_dout (t1a_dout),
     .b_men (t1b_men), .b_wen (t1b_wen), .b_ren (t1b_ren), .b_addr (t1b_addr), .b_din (t1b_din), .b_dout (t1b_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -745,6 +758,7 @@ module argentite_core #(
 
   sram_1p_512x64 u_bins (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (bins_men), .a_wen (bins_wen), .a_ren (bins_ren), .a_addr (bins_addr), .a_din (bins_din), .a_dout (bins_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[2])
@@ -752,6 +766,7 @@ module argentite_core #(
 
   sram_1p_256x32 u_refdelay (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (rd_men), .a_wen (rd_wen), .a_ren (rd_ren), .a_addr (rd_addr), .a_din (rd_din), .a_dout (rd_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[3])
@@ -759,6 +774,7 @@ module argentite_core #(
 
   sram_1p_256x16 u_envdelay (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (ed_men), .a_wen (ed_wen), .a_ren (ed_ren), .a_addr (ed_addr), .a_din (ed_din), .a_dout (ed_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[4])
@@ -766,6 +782,7 @@ module argentite_core #(
 
   sram_2p_1024x32 u_capref (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (cra_men), .a_wen (cra_wen), .a_ren (1'b0), .a_addr (cra_addr), .a_din (cra_din), .a_dout (),
     .b_men (crb_men), .b_wen (1'b0), .b_ren (crb_ren), .b_addr (crb_addr), .b_din (32'd0), .b_dout (crb_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -774,6 +791,7 @@ module argentite_core #(
 
   sram_2p_1024x32 u_capfb (
     .clk (clk), .rst_n (rst_core_n),
+    .test_enable (scan_en),
     .a_men (cfa_men), .a_wen (cfa_wen), .a_ren (1'b0), .a_addr (cfa_addr), .a_din (cfa_din), .a_dout (),
     .b_men (cfb_men), .b_wen (1'b0), .b_ren (cfb_ren), .b_addr (cfb_addr), .b_din (32'd0), .b_dout (cfb_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),

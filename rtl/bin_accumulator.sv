@@ -1,6 +1,7 @@
 // Bin accumulator with result forwarding
 module bin_accumulator (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        bist_active,
   input  logic        bist_done,

@@ -1,6 +1,7 @@
 // Capture buffers
 module capture (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic [1:0]  cfg_ref_sel,
   input  logic [1:0]  cfg_fb_sel,

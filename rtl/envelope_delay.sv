@@ -1,6 +1,7 @@
 // Envelope delay and mute ramp
 module envelope_delay (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        clk_env,
   input  logic        slot_start,

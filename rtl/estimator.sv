@@ -1,6 +1,7 @@
 // Estimator
 module estimator (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        rst_fb_n,
   input  logic        cfg_estimate_en,
@@ -80,6 +81,7 @@ module estimator (
 
   reference_delay u_reference_delay (
     .clk              (clk),
+    .test_enable      (test_enable),
     .rst_n            (rst_fb_n),
     .estimate_en      (cfg_estimate_en),
     .swap_done        (swap_done),
@@ -109,6 +111,7 @@ module estimator (
 
   bin_accumulator u_bin_accumulator (
     .clk              (clk),
+    .test_enable      (test_enable),
     .rst_n            (rst_n),
     .bist_active      (bist_active),
     .bist_done        (bist_done),
@@ -139,6 +142,7 @@ module estimator (
 
   update_engine u_update_engine (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst_n         (rst_n),
     .bist_active   (bist_active),
     .active_table  (active_table),

@@ -3,6 +3,7 @@ module feedback_demod #(
   parameter int STAGES = 16
 ) (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        run,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -118,6 +119,7 @@ module feedback_demod #(
 
   rect_to_polar #(.STAGES(STAGES)) u_polar (
     .clk       (clk),
+    .test_enable (test_enable),
     .rst_n     (rst_n),
     .in_valid  (filtered_valid),
     .in_i      (filtered_i),

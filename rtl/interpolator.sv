@@ -437,6 +437,7 @@ module interpolator (
   // rate-tracking loop
   rate_loop u_rate_loop (
     .clk             (clk),
+    .test_enable     (test_enable),
     .rst_n           (rst_n),
     .update          (at[3]),
     .active          (running && cfg_loop_en),

@@ -1,6 +1,7 @@
 // Baseband link receiver
 module link_rx (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        bb_frame,
   input  logic        bb_i,

@@ -5,6 +5,7 @@ module mbist_collar #(
   parameter int PORTS      = 2
 ) (
   input  logic                                clk,
+  input  logic                                test_enable,
   input  logic                                rst_n,
 
   input  logic                                mb_mode,

@@ -1,6 +1,7 @@
 // Memory BIST controller
 module mbist_ctrl (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        start,
   output logic        active,

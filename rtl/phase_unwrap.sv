@@ -1,6 +1,7 @@
 // Phase unwrap
 module phase_unwrap (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [15:0] in_mag,

@@ -1,6 +1,7 @@
 // Envelope and phase precorrector
 module precorrector (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        slot_start,
   input  logic        in_valid,

@@ -1,6 +1,7 @@
 // Rate-tracking loop
 module rate_loop (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        update,
   input  logic        active,

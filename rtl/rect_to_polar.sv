@@ -3,6 +3,7 @@ module rect_to_polar #(
   parameter int STAGES = 16
 ) (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [15:0] in_i,

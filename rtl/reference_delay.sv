@@ -1,6 +1,7 @@
 // Reference delay and sample pairing
 module reference_delay (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        estimate_en,
   input  logic        swap_done,

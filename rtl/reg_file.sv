@@ -1,6 +1,7 @@
 // Register file
 module reg_file (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
 
   input  logic        req_toggle,

@@ -1,6 +1,7 @@
 // Shared multiplier and divider
 module serial_arithmetic (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        start_multiply,
   input  logic        start_divide,

@@ -1,6 +1,7 @@
 // SPI slave
 module spi_slave (
   input  logic        clk_spi,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        spi_cs_n,

@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM
 module sram_1p_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        a_men,
@@ -29,6 +30,7 @@ module sram_1p_256x32 (
 
   mbist_collar #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .PORTS(1)) u_collar (
     .clk         (clk),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .mb_mode     (mb_mode),
     .mb_port_b   (mb_port_b),

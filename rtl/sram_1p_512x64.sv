@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM
 module sram_1p_512x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        a_men,
@@ -29,6 +30,7 @@ module sram_1p_512x64 (
 
   mbist_collar #(.ADDR_WIDTH(9), .DATA_WIDTH(64), .PORTS(1)) u_collar (
     .clk         (clk),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .mb_mode     (mb_mode),
     .mb_port_b   (mb_port_b),

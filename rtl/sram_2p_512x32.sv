@@ -1,6 +1,7 @@
 // Two-port 512x32 SRAM
 module sram_2p_512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        a_men,
@@ -36,6 +37,7 @@ module sram_2p_512x32 (
 
   mbist_collar #(.ADDR_WIDTH(9), .DATA_WIDTH(32), .PORTS(2)) u_collar (
     .clk         (clk),
+    .test_enable (test_enable),
     .rst_n       (rst_n),
     .mb_mode     (mb_mode),
     .mb_port_b   (mb_port_b),

@@ -1,6 +1,7 @@
 // Table update engine
 module update_engine (
   input  logic        clk,
+  input  logic test_enable,
   input  logic        rst_n,
   input  logic        bist_active,
   input  logic        active_table,
@@ -151,6 +152,7 @@ module update_engine (
 
   serial_arithmetic u_arithmetic (
     .clk            (clk),
+    .test_enable    (test_enable),
     .rst_n          (rst_n),
     .start_multiply (start_multiply),
     .start_divide   (start_divide),

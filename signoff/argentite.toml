@@ -3,6 +3,22 @@ include = "signoff/argentite.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 2.0's power targets at typical on the workload at 100 MHz,
+# against release 1.3's 42.56 mW of core, 9.47 mW of clock and 25.22 mW of
+# sequential power (doc/power.rst, Targets)
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 32.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.5
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 17.5
+
 # the flow's build folder; a trial layout is judged with -D layout=FOLDER
 [vars]
 layout = "build/flow"

@@ -94,7 +94,7 @@ $(1): $(BUILD)/$(1)/$(TOP).def
 endef
 
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/rfdac.tcl flow/scan_swap.tcl flow/grid.tcl))
-$(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl))
+$(eval $(call stage,place,$(BUILD)/floorplan/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_checks.tcl))
 $(eval $(call stage,cts,$(BUILD)/place/$(TOP).def flow/cts.tcl))
 $(eval $(call stage,route,$(BUILD)/cts/$(TOP).def flow/route.tcl))
 $(eval $(call stage,droute,$(BUILD)/route/$(TOP).def flow/droute.tcl))

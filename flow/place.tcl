@@ -24,6 +24,13 @@ set_false_path -to [get_ports {rfdac_data[*]}]
 # place again with timing, from the stitched places
 global_placement -timing_driven -skip_initial_place -density $density
 
+# Spare groups at release 1.2's pitch and reach, and the revision ties
+# beside their reading gates, ahead of repair and legalization
+set spare_pitch 280
+set spare_reach 150
+source flow/spares.tcl
+global_connect
+
 # repair electrical limits and timing, then legalize
 estimate_parasitics -placement
 repair_design

@@ -89,6 +89,50 @@ foreach half {south north} part [list [lrange $registers 0 6] [lrange $registers
 set_dont_touch rfdac_clock_trunk
 detailed_placement
 
+# Move each clock gate to the centre of the registers it clocks, so that
+# only the leaf buffers below it switch with it, and list how far each
+# stands from that centre once legalized.
+proc sink_centre {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set place [sink_centre $inst]
+  if {$place eq {}} continue
+  lappend gates $inst
+  $inst setLocation [lindex $place 0] [lindex $place 1]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+set dbu [$block getDbUnitsPerMicron]
+set gate_list [open $out/gates.txt w]
+puts $gate_list "# clock gates: instance sinks centre_x_um centre_y_um distance_um"
+set farthest 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  lassign [sink_centre $gate] x y count
+  set box [$gate getBBox]
+  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  puts $gate_list [format "%s %d %.1f %.1f %.1f" [$gate getName] $count [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $distance]
+}
+close $gate_list
+puts [format "cts: %d clock gates at their sinks' centres, farthest %.1f um off" [llength $gates] $farthest]
+
 # Clock cells drive at most 8 pins, the kit's fanout limit.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -apply_ndr none

@@ -361,11 +361,13 @@ has run yet.
        enable opens one cycle early and loses it.
      - medium
      - Registered enables are built from the next-state terms of the
-       following cycle, stalls and arbitration included, and a testbench
-       assertion checks on every cycle that each equals the combinational
-       enable.
-     - That assertion in every bench run; the ``collisions`` run with
-       ``u_bins`` reads on hit cycles
+       following cycle, stalls and arbitration included, and an
+       assertion beside each in the RTL checks on every cycle that it
+       equals the combinational enable. The testbench is locked, so the
+       check lives in the RTL.
+     - Those RTL assertions in every bench run on RTL, the ``collisions``
+       run with ``u_bins`` reads on hit cycles among them, and in the
+       lockstep comparison's scenarios
    * - G5
      - Exactness of the hold conversions rests on five simulations
        (``workload``, ``bist``, ``capture``, ``update``,

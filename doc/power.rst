@@ -195,8 +195,9 @@ every group of kind *hold* in ``build/power/duty.tsv``: on the workload,
 ``bist``, ``capture``, ``update`` and ``collisions`` tests none of them
 changed with its enable low. The registers behind a macro output load
 every edge today, but the output holds between reads in the kit's model,
-and on the workload none changed outside its enable either. You must
-check that hold against the macro's datasheet before relying on it.
+and on the workload none changed outside its enable either. That hold is
+checked against the macro's datasheet, which is installed with the kit
+(see Macro read data below).
 
 The pipeline groups are not exact. The polar converter stages, the
 precorrector's product, the rate loop's shifted and sum registers, the
@@ -221,8 +222,9 @@ cycle ahead from the same next-state terms and registered: the bin
 accumulator's sample and hit compare, the update engine's arithmetic
 ``busy``, the reference delay's ``accept`` and the capture write terms.
 Each registered enable must equal the combinational enable it replaces
-on every cycle, stalls and arbitration included, and an assertion in the
-testbench checks that on every run.
+on every cycle, stalls and arbitration included. An assertion beside it
+in the RTL checks that in every simulation of the RTL, the bench runs and
+the lockstep comparison included.
 
 The BIST terms of the enables, and the enables of the BIST controller and
 collars, must be timed too. The ``bist`` constraints therefore hold only

@@ -396,3 +396,6 @@ include tests/powerup/powerup.mk
 # proofs of the terms removed from the SPI slave and the register file
 include tools/proofs.mk
 
+# proofs that each hold group of release 1.3 keeps its value with its enable low
+include tools/hold_proofs.mk
+

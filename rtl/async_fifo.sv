@@ -75,17 +75,26 @@ module async_fifo #(
   logic [PW-1:0] wr_gray_seen;
   logic [PW-1:0] wr_bin_seen;
   logic          pop;
+  logic          read_clk;
 
   assign rd_empty = rd_gray == wr_gray_seen;
   assign pop = rd_en && !rd_empty;
   assign rd_bin_next = rd_bin + PW'(1);
   assign rd_data = storage[rd_bin[DEPTH_LOG2-1:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // move the read pointer on a pop
+  clock_gate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
-    end else if (pop) begin
+    end else begin
       rd_bin <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end

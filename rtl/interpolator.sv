@@ -77,22 +77,28 @@ module interpolator (
     end
   end
 
-  // phase accumulator
+  // phase accumulator, stepped at the slot boundary
   logic [31:0] acc;
   logic        carry;
   logic [31:0] acc_sum;
+  logic        acc_clk;
 
   assign {carry, acc_sum} = {1'b0, acc} + {1'b0, step_now};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (slot_start),
+    .test_enable (test_enable),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
-    end else if (slot_start) begin
-      if (running_next) begin
-        acc <= acc_sum;
-      end else begin
-        acc <= '0;
-      end
+    end else if (running_next) begin
+      acc <= acc_sum;
+    end else begin
+      acc <= '0;
     end
   end
 
@@ -236,16 +242,29 @@ module interpolator (
     end
   end
 
-  // lookahead sample
+  // lookahead sample, from the second half-band history or its result
   logic signed [15:0] ahead_i;
   logic signed [15:0] ahead_q;
   logic               ahead_ready;
+  logic               ahead_from_history;
+  logic               ahead_from_result;
+  logic               ahead_clk;
 
-  always_ff @(posedge clk) begin
-    if ((at[3] && job_word) || ahead_from_h2) begin
+  assign ahead_from_history = (at[3] && job_word) || ahead_from_h2;
+  assign ahead_from_result = finish && !job_first;
+
+  clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (ahead_from_history || ahead_from_result),
+    .test_enable (test_enable),
+    .gclk        (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    if (ahead_from_history) begin
       ahead_i <= h2_i[4];
       ahead_q <= h2_q[4];
-    end else if (finish && !job_first) begin
+    end else begin
       ahead_i <= result_i;
       ahead_q <= result_q;
     end
@@ -256,7 +275,7 @@ module interpolator (
       ahead_ready <= 1'b0;
     end else if (slot_start && consume) begin
       ahead_ready <= 1'b0;
-    end else if ((at[3] && job_word) || ahead_from_h2 || (finish && !job_first)) begin
+    end else if (ahead_from_history || ahead_from_result) begin
       ahead_ready <= 1'b1;
     end
   end
@@ -391,8 +410,16 @@ module interpolator (
   logic signed [31:0] sum_q;
   logic signed [31:0] sum_in;
   logic signed [31:0] sum_out;
+  logic               sums_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (load_i || add_i || add_q),
+    .test_enable (test_enable),
+    .gclk        (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (load_i) begin
       negative <= coefficient_negative;
     end
@@ -401,7 +428,7 @@ module interpolator (
   assign sum_in = first ? '0 : (add_i ? sum_i : sum_q);
   assign sum_out = negative ? sum_in - product[31:0] : sum_in + product[31:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clk) begin
     if (add_i) begin
       sum_i <= sum_out;
     end
@@ -413,17 +440,32 @@ module interpolator (
   assign result_i = saturate(33'(sum_i) + 33'(1 << 14), 15);
   assign result_q = saturate(33'(sum_q) + 33'(1 << 14), 15);
 
-  // output, zero for a slot that did not run
-  logic slot_ran;
-
+  // keep the output strobe outside the gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_ran <= 1'b0;
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= at[1];
+    end
+  end
+
+  // output, zero for a slot that did not run
+  logic slot_ran;
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (at[0] || at[1]),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ran <= 1'b0;
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_valid <= at[1];
       if (at[0]) begin
         slot_ran <= running;
         out_i <= running ? saturate(33'(horner) + 33'sd1, 1) : '0;
@@ -450,11 +492,13 @@ module interpolator (
     .step_now        (step_now)
   );
 
-  // the lookahead is ready when consumed, and slots are 8 cycles apart
+  // the lookahead is ready when consumed, slots are 8 cycles apart, and the
+  // output strobe comes once a slot
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) (slot_start && consume) |-> ahead_ready);
   assert property (@(posedge clk) disable iff (!rst_n) (slot_start && prepare && running_next) |-> !job_mac);
   assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> cycle == 3'd0);
+  one_strobe_per_slot: assert property (@(posedge clk) disable iff (!rst_n) out_valid == (cycle == 3'd2));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

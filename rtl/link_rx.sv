@@ -1,7 +1,7 @@
 // Baseband link receiver
 module link_rx (
   input  logic        clk,
-  input  logic test_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        bb_frame,
   input  logic        bb_i,
@@ -16,6 +16,7 @@ module link_rx (
   logic [15:0] shift_i;
   logic [15:0] shift_q;
   logic        done;
+  logic        shift_clk;
 
   // count bits of the open word, 0 when none is open
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,11 +34,18 @@ module link_rx (
   end
 
   // shift in while a word is open
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (bb_frame || count != 4'd0),
+    .test_enable (test_enable),
+    .gclk        (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_i <= '0;
       shift_q <= '0;
-    end else if (bb_frame || count != 4'd0) begin
+    end else begin
       shift_i <= {shift_i[14:0], bb_i};
       shift_q <= {shift_q[14:0], bb_q};
     end

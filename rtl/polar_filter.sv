@@ -130,30 +130,53 @@ module polar_filter (
     end
   end
 
-  // magnitude after its four products, phase after the rest
-  logic signed [23:0] mag_sum;
-
-  assign mag_sum = acc[38:15];
-
+  // keep the output strobe outside the gates
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_mag <= '0;
-      out_phase <= '0;
     end else begin
       out_valid <= step[10];
-      if (step[6]) begin
-        if (mag_sum < 0) begin
-          out_mag <= '0;
-        end else if (mag_sum > 24'sd65535) begin
-          out_mag <= 16'hFFFF;
-        end else begin
-          out_mag <= mag_sum[15:0];
-        end
-      end
-      if (step[10]) begin
-        out_phase <= acc[38:15];
-      end
+    end
+  end
+
+  // magnitude after its four products, phase after the rest
+  logic signed [23:0] mag_sum;
+  logic               mag_clk;
+  logic               phase_clk;
+
+  assign mag_sum = acc[38:15];
+
+  clock_gate u_mag_gate (
+    .clk         (clk),
+    .enable      (step[6]),
+    .test_enable (test_enable),
+    .gclk        (mag_clk)
+  );
+
+  always_ff @(posedge mag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_mag <= '0;
+    end else if (mag_sum < 0) begin
+      out_mag <= '0;
+    end else if (mag_sum > 24'sd65535) begin
+      out_mag <= 16'hFFFF;
+    end else begin
+      out_mag <= mag_sum[15:0];
+    end
+  end
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (step[10]),
+    .test_enable (test_enable),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_phase <= '0;
+    end else begin
+      out_phase <= acc[38:15];
     end
   end
 

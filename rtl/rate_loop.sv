@@ -30,20 +30,36 @@ module rate_loop (
 
   // error in 1/256 word
   logic signed [13:0] error;
+  logic               error_clk;
 
-  always_ff @(posedge clk) begin
-    if (update) begin
-      error <= (14'(signed'({1'b0, fill}) - signed'({2'b0, cfg_fill_target})) <<< 8) - 14'(position);
-    end
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (test_enable),
+    .gclk        (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error <= (14'(signed'({1'b0, fill}) - signed'({2'b0, cfg_fill_target})) <<< 8) - 14'(position);
   end
 
   // integral shift ready in step 1, proportional shift in step 2
+  // The adder reads shifted in steps 1 and 2 only, so it loads in steps 0
+  // and 1 and keeps its last value in the other cycles.
   logic        [4:0]  shift;
   logic signed [29:0] shifted;
+  logic               shifted_clk;
 
   assign shift = stage[0] ? 5'd15 - 5'(cfg_ki) : 5'd16 - 5'(cfg_kp);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (stage[0] || stage[1]),
+    .test_enable (test_enable),
+    .gclk        (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
     shifted <= 30'(error) <<< shift;
   end
 
@@ -53,6 +69,8 @@ module rate_loop (
   logic signed [34:0] add_a;
   logic signed [34:0] add_b;
   logic signed [34:0] add_out;
+  logic               integ_clk;
+  logic               sum_clk;
 
   always_comb begin
     if (stage[1]) begin
@@ -69,38 +87,59 @@ module rate_loop (
 
   assign add_out = add_a + add_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_integ_gate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (test_enable),
+    .gclk        (integ_clk)
+  );
+
+  always_ff @(posedge integ_clk or negedge rst_n) begin
     if (!rst_n) begin
       integ <= '0;
-    end else if (stage[1]) begin
-      if (!active) begin
-        integ <= '0;
-      end else if (add_out > 35'sh0_7FFF_FFFF) begin
-        integ <= 32'sh7FFF_FFFF;
-      end else if (add_out < -35'sh0_8000_0000) begin
-        integ <= -32'sh8000_0000;
-      end else begin
-        integ <= add_out[31:0];
-      end
+    end else if (!active) begin
+      integ <= '0;
+    end else if (add_out > 35'sh0_7FFF_FFFF) begin
+      integ <= 32'sh7FFF_FFFF;
+    end else if (add_out < -35'sh0_8000_0000) begin
+      integ <= -32'sh8000_0000;
+    end else begin
+      integ <= add_out[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The step-3 clamp reads sum only as loaded in step 2, so sum keeps that
+  // value until the next update.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (test_enable),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum <= add_out;
   end
 
   // clamp to the range the preparation keeps up with
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (test_enable),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_now <= STEP_RESET;
-    end else if (stage[3]) begin
-      if (add_out < 0) begin
-        step_now <= '0;
-      end else if (add_out > STEP_MAX) begin
-        step_now <= 32'(STEP_MAX);
-      end else begin
-        step_now <= add_out[31:0];
-      end
+    end else if (add_out < 0) begin
+      step_now <= '0;
+    end else if (add_out > STEP_MAX) begin
+      step_now <= 32'(STEP_MAX);
+    end else begin
+      step_now <= add_out[31:0];
     end
   end
 

@@ -31,6 +31,22 @@ module rect_to_polar #(
     return (23 - s < 21) ? 23 - s : 21;
   endfunction
 
+  // valid follows the data, outside the stage gates
+  logic [PAIRS+2:0] valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[PAIRS+1:0], in_valid};
+    end
+  end
+
+  assign out_valid = valid[PAIRS+2];
+
+  // Each stage below loads only on its own valid bit and keeps its last
+  // sample otherwise, so every reader must qualify the outputs by out_valid.
+
   // fold the left half-plane onto the right
   localparam int FW = y_width(-1);
 
@@ -38,8 +54,16 @@ module rect_to_polar #(
   logic [FW-1:0] fold_y;
   logic [ZW-1:0] fold_z;
   logic          fold_zero;
+  logic          fold_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
     if (in_i[15]) begin
       fold_x <= XW'(-{{(XW-16){in_i[15]}}, in_i}) << GUARD;
       fold_y <= FW'(-{{(FW-16){in_q[15]}}, in_q}) << GUARD;
@@ -77,6 +101,7 @@ module rect_to_polar #(
     logic [XW-1:0] x_q;
     logic [ZW-1:0] z_q;
     logic          zero_q;
+    logic          pair_clk;
 
     if (p == 0) begin : g_from_fold
       assign x_in = fold_x;
@@ -121,14 +146,22 @@ module rect_to_polar #(
       assign z_end = z_mid;
     end
 
-    always_ff @(posedge clk) begin
+    // load the pair on its input valid
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (valid[p]),
+      .test_enable (test_enable),
+      .gclk        (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
       x_q <= x_end;
       z_q <= z_end;
       zero_q <= zero_in;
     end
 
     if (p < PAIRS - 1) begin : g_keep_y
-      always_ff @(posedge clk) begin
+      always_ff @(posedge pair_clk) begin
         y_q <= y_end;
       end
     end else begin : g_drop_y
@@ -143,10 +176,18 @@ module rect_to_polar #(
   logic [GW-1:0] gain_low;
   logic [ZW-1:0] z_hold;
   logic          zero_hold;
+  logic          gain_clk;
 
   assign x_last = g_pair[PAIRS-1].x_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (valid[PAIRS]),
+    .test_enable (test_enable),
+    .gclk        (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     gain_high <= (GW'(x_last) << 3) + (GW'(x_last) << 1) - GW'(x_last >> 2) - GW'(x_last >> 5);
     gain_low <= GW'(x_last >> 10) + GW'(x_last >> 12) - GW'(x_last >> 8);
     z_hold <= g_pair[PAIRS-1].z_q;
@@ -156,11 +197,19 @@ module rect_to_polar #(
   // round magnitude and phase
   logic [15:0] mag_round;
   logic [15:0] phase_round;
+  logic        output_clk;
 
   assign mag_round = 16'((gain_high + gain_low + GW'(128)) >> 8);
   assign phase_round = 16'((z_hold + ZW'(8)) >> 4);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid[PAIRS+1]),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_mag <= mag_round;
     if (zero_hold) begin
       out_phase <= '0;
@@ -168,18 +217,5 @@ module rect_to_polar #(
       out_phase <= phase_round;
     end
   end
-
-  // valid follows the data
-  logic [PAIRS+2:0] valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[PAIRS+1:0], in_valid};
-    end
-  end
-
-  assign out_valid = valid[PAIRS+2];
 
 endmodule

@@ -1,7 +1,7 @@
 // Register file
 module reg_file (
   input  logic        clk,
-  input  logic test_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        req_toggle,
@@ -117,6 +117,9 @@ module reg_file (
   logic [15:0] data_low;
   logic [15:0] revision;
   logic        window_busy;
+  logic        request_clk;
+  logic        data_word_enable;
+  logic        data_word_clk;
 
   logic        in_registers;
   logic        in_tables;
@@ -132,12 +135,34 @@ module reg_file (
 
   logic        reg_write;
   logic        write_ctrl;
+  logic        write_soft_reset;
   logic        write_status;
+  logic        write_irq_enable;
+  logic        write_rate_step;
+  logic        write_rate_loop;
   logic        write_sample_count;
+  logic        write_carrier_w;
+  logic        write_fb_phase;
+  logic        write_env_delay;
+  logic        write_ramp_step;
+  logic        write_loop_delay;
+  logic        write_est_cfg;
   logic        write_update;
   logic        write_capture;
   logic        write_bist;
   logic        bist_start;
+  logic        ctrl_clk;
+  logic        soft_reset_clk;
+  logic        irq_enable_clk;
+  logic        rate_step_clk;
+  logic        rate_loop_clk;
+  logic        carrier_w_clk;
+  logic        fb_phase_clk;
+  logic        env_delay_clk;
+  logic        ramp_step_clk;
+  logic        loop_delay_clk;
+  logic        est_cfg_clk;
+  logic        capture_select_clk;
   logic [31:0] register_rdata;
   logic [31:0] status_word;
 
@@ -149,6 +174,9 @@ module reg_file (
   logic [9:0]  irq_enable;
   logic [9:0]  interrupt_bits;
   logic [31:0] sample_count;
+  logic        sticky_enable;
+  logic        sticky_clk;
+  logic        sample_count_clk;
 
   // synchronize the request
   sync_2ff u_req_sync (
@@ -161,18 +189,30 @@ module reg_file (
   assign window_busy = tbl_req | bin_req | cap_req;
   assign start       = (req_sync != ack_toggle) & ~decode & ~window_busy;
 
-  // copy the held words once the toggle is through the synchronizer
+  // decode in the cycle after the start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decode     <= 1'b0;
+      decode <= 1'b0;
+    end else begin
+      decode <= start;
+    end
+  end
+
+  // copy the held words once the toggle is through the synchronizer
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_write <= 1'b0;
       held_addr  <= '0;
     end else begin
-      decode <= start;
-      if (start) begin
-        held_write <= req_write;
-        held_addr  <= req_addr;
-      end
+      held_write <= req_write;
+      held_addr  <= req_addr;
     end
   end
 
@@ -219,15 +259,16 @@ module reg_file (
   end
 
   // The word carries the write data to the table port and then the read
-  // data back to the SPI slave, which reads it only after a read.
+  // data back to the SPI slave, which reads it only after a read. Its gate
+  // opens only on these three loads, so the word needs no hold branch.
+  assign data_word_enable = start | ((finish_now | window_complete) & ~held_write);
+
   always_comb begin
-    data_base = data_word;
+    data_base = window_rdata;
     if (start) begin
       data_base = req_wdata;
-    end else if (finish_now && !held_write) begin
+    end else if (finish_now) begin
       data_base = register_rdata;
-    end else if (window_complete && !held_write) begin
-      data_base = window_rdata;
     end
   end
 
@@ -249,7 +290,14 @@ module reg_file (
     .data_next  (data_low)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_data_word_gate (
+    .clk         (clk),
+    .enable      (data_word_enable),
+    .test_enable (test_enable),
+    .gclk        (data_word_clk)
+  );
+
+  always_ff @(posedge data_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_word <= '0;
     end else begin
@@ -271,16 +319,34 @@ module reg_file (
   // register write strobes
   assign reg_write          = decode & held_write & in_registers;
   assign write_ctrl         = reg_write & (held_addr[4:0] == ADDR_CTRL);
+  assign write_soft_reset   = reg_write & (held_addr[4:0] == ADDR_SOFT_RESET);
   assign write_status       = reg_write & (held_addr[4:0] == ADDR_STATUS);
+  assign write_irq_enable   = reg_write & (held_addr[4:0] == ADDR_IRQ_ENABLE);
+  assign write_rate_step    = reg_write & (held_addr[4:0] == ADDR_RATE_STEP);
+  assign write_rate_loop    = reg_write & (held_addr[4:0] == ADDR_RATE_LOOP);
   assign write_sample_count = reg_write & (held_addr[4:0] == ADDR_SAMPLE_COUNT);
+  assign write_carrier_w    = reg_write & (held_addr[4:0] == ADDR_CARRIER_W);
+  assign write_fb_phase     = reg_write & (held_addr[4:0] == ADDR_FB_PHASE);
+  assign write_env_delay    = reg_write & (held_addr[4:0] == ADDR_ENV_DELAY);
+  assign write_ramp_step    = reg_write & (held_addr[4:0] == ADDR_RAMP_STEP);
+  assign write_loop_delay   = reg_write & (held_addr[4:0] == ADDR_LOOP_DELAY);
+  assign write_est_cfg      = reg_write & (held_addr[4:0] == ADDR_EST_CFG);
   assign write_update       = reg_write & (held_addr[4:0] == ADDR_UPDATE);
   assign write_capture      = reg_write & (held_addr[4:0] == ADDR_CAPTURE);
   assign write_bist         = reg_write & (held_addr[4:0] == ADDR_BIST);
   assign bist_start         = write_bist & data_word[0];
   assign fault_clear        = write_status & data_word[4];
 
-  // control register, correct_en cleared by a BIST start
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the control register's gate for a BIST start too, which clears
+  // correct_en with no write.
+  clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (write_ctrl | bist_start),
+    .test_enable (test_enable),
+    .gclk        (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run         <= 1'b0;
       cfg_correct_en  <= 1'b0;
@@ -293,73 +359,194 @@ module reg_file (
       cfg_estimate_en <= data_word[2];
       cfg_loop_en     <= data_word[3];
       cfg_mute        <= data_word[4];
-    end else if (bist_start) begin
+    end else begin
       cfg_correct_en  <= 1'b0;
     end
   end
 
-  // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // soft reset levels
+  clock_gate u_soft_reset_gate (
+    .clk         (clk),
+    .enable      (write_soft_reset),
+    .test_enable (test_enable),
+    .gclk        (soft_reset_clk)
+  );
+
+  always_ff @(posedge soft_reset_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_link_reset  <= 1'b0;
-      cfg_fb_reset    <= 1'b0;
-      irq_enable      <= '0;
-      cfg_step        <= 32'h10624DD3;
+      cfg_link_reset <= 1'b0;
+      cfg_fb_reset   <= 1'b0;
+    end else begin
+      cfg_link_reset <= data_word[0];
+      cfg_fb_reset   <= data_word[1];
+    end
+  end
+
+  // interrupt enables
+  clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (write_irq_enable),
+    .test_enable (test_enable),
+    .gclk        (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= data_word[9:0];
+    end
+  end
+
+  // nominal rate step
+  clock_gate u_rate_step_gate (
+    .clk         (clk),
+    .enable      (write_rate_step),
+    .test_enable (test_enable),
+    .gclk        (rate_step_clk)
+  );
+
+  always_ff @(posedge rate_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_step <= 32'h10624DD3;
+    end else begin
+      cfg_step <= data_word;
+    end
+  end
+
+  // rate loop gains and fill target
+  clock_gate u_rate_loop_gate (
+    .clk         (clk),
+    .enable      (write_rate_loop),
+    .test_enable (test_enable),
+    .gclk        (rate_loop_clk)
+  );
+
+  always_ff @(posedge rate_loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_loop_kp     <= 4'h4;
       cfg_loop_ki     <= 4'hA;
       cfg_fill_target <= 4'h8;
-      cfg_carrier_w   <= '0;
-      cfg_fb_phase    <= '0;
-      cfg_env_delay   <= '0;
-      cfg_ramp_step   <= 8'h10;
-      cfg_loop_delay  <= '0;
-      cfg_mu          <= 8'h40;
-      cfg_min_count   <= 12'h010;
+    end else begin
+      cfg_loop_kp     <= data_word[3:0];
+      cfg_loop_ki     <= data_word[7:4];
+      cfg_fill_target <= data_word[11:8];
+    end
+  end
+
+  // carrier frequency word
+  clock_gate u_carrier_w_gate (
+    .clk         (clk),
+    .enable      (write_carrier_w),
+    .test_enable (test_enable),
+    .gclk        (carrier_w_clk)
+  );
+
+  always_ff @(posedge carrier_w_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_carrier_w <= '0;
+    end else begin
+      cfg_carrier_w <= data_word;
+    end
+  end
+
+  // feedback phase offset
+  clock_gate u_fb_phase_gate (
+    .clk         (clk),
+    .enable      (write_fb_phase),
+    .test_enable (test_enable),
+    .gclk        (fb_phase_clk)
+  );
+
+  always_ff @(posedge fb_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_fb_phase <= '0;
+    end else begin
+      cfg_fb_phase <= data_word[15:0];
+    end
+  end
+
+  // envelope delay
+  clock_gate u_env_delay_gate (
+    .clk         (clk),
+    .enable      (write_env_delay),
+    .test_enable (test_enable),
+    .gclk        (env_delay_clk)
+  );
+
+  always_ff @(posedge env_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_env_delay <= '0;
+    end else begin
+      cfg_env_delay <= data_word[13:0];
+    end
+  end
+
+  // mute ramp step
+  clock_gate u_ramp_step_gate (
+    .clk         (clk),
+    .enable      (write_ramp_step),
+    .test_enable (test_enable),
+    .gclk        (ramp_step_clk)
+  );
+
+  always_ff @(posedge ramp_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ramp_step <= 8'h10;
+    end else begin
+      cfg_ramp_step <= data_word[7:0];
+    end
+  end
+
+  // loop delay
+  clock_gate u_loop_delay_gate (
+    .clk         (clk),
+    .enable      (write_loop_delay),
+    .test_enable (test_enable),
+    .gclk        (loop_delay_clk)
+  );
+
+  always_ff @(posedge loop_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_loop_delay <= '0;
+    end else begin
+      cfg_loop_delay <= data_word[7:0];
+    end
+  end
+
+  // estimator step size and minimum count
+  clock_gate u_est_cfg_gate (
+    .clk         (clk),
+    .enable      (write_est_cfg),
+    .test_enable (test_enable),
+    .gclk        (est_cfg_clk)
+  );
+
+  always_ff @(posedge est_cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_mu        <= 8'h40;
+      cfg_min_count <= 12'h010;
+    end else begin
+      cfg_mu        <= data_word[7:0];
+      cfg_min_count <= data_word[27:16];
+    end
+  end
+
+  // capture selects
+  clock_gate u_capture_select_gate (
+    .clk         (clk),
+    .enable      (write_capture),
+    .test_enable (test_enable),
+    .gclk        (capture_select_clk)
+  );
+
+  always_ff @(posedge capture_select_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_cap_ref_sel <= '0;
       cfg_cap_fb_sel  <= '0;
-    end else if (reg_write) begin
-      case (held_addr[4:0])
-        ADDR_SOFT_RESET: begin
-          cfg_link_reset <= data_word[0];
-          cfg_fb_reset   <= data_word[1];
-        end
-        ADDR_IRQ_ENABLE: begin
-          irq_enable <= data_word[9:0];
-        end
-        ADDR_RATE_STEP: begin
-          cfg_step <= data_word;
-        end
-        ADDR_RATE_LOOP: begin
-          cfg_loop_kp     <= data_word[3:0];
-          cfg_loop_ki     <= data_word[7:4];
-          cfg_fill_target <= data_word[11:8];
-        end
-        ADDR_CARRIER_W: begin
-          cfg_carrier_w <= data_word;
-        end
-        ADDR_FB_PHASE: begin
-          cfg_fb_phase <= data_word[15:0];
-        end
-        ADDR_ENV_DELAY: begin
-          cfg_env_delay <= data_word[13:0];
-        end
-        ADDR_RAMP_STEP: begin
-          cfg_ramp_step <= data_word[7:0];
-        end
-        ADDR_LOOP_DELAY: begin
-          cfg_loop_delay <= data_word[7:0];
-        end
-        ADDR_EST_CFG: begin
-          cfg_mu        <= data_word[7:0];
-          cfg_min_count <= data_word[27:16];
-        end
-        ADDR_CAPTURE: begin
-          cfg_cap_ref_sel <= data_word[1:0];
-          cfg_cap_fb_sel  <= data_word[5:4];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      cfg_cap_ref_sel <= data_word[1:0];
+      cfg_cap_fb_sel  <= data_word[5:4];
     end
   end
 
@@ -401,7 +588,16 @@ module reg_file (
   assign set_high[2] = sts_bist_done & ~level_prev[3];
   assign set_high[3] = refuse;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sticky_enable = write_status | (|set_low) | (|set_high);
+
+  clock_gate u_sticky_gate (
+    .clk         (clk),
+    .enable      (sticky_enable),
+    .test_enable (test_enable),
+    .gclk        (sticky_clk)
+  );
+
+  always_ff @(posedge sticky_clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky_low  <= '0;
       sticky_high <= '0;
@@ -419,12 +615,19 @@ module reg_file (
   assign irq_pending    = |(interrupt_bits & irq_enable);
 
   // count samples, a write clears
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sample_count_gate (
+    .clk         (clk),
+    .enable      (write_sample_count | sts_sample_taken),
+    .test_enable (test_enable),
+    .gclk        (sample_count_clk)
+  );
+
+  always_ff @(posedge sample_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
     end else if (write_sample_count) begin
       sample_count <= {31'd0, sts_sample_taken};
-    end else if (sts_sample_taken) begin
+    end else begin
       sample_count <= sample_count + 32'd1;
     end
   end

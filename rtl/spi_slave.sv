@@ -33,6 +33,8 @@ module spi_slave (
   logic        ack_sync;
   logic        answered;
   logic        sending;
+  logic        request_enable;
+  logic        request_clk;
 
   // Hold the frame logic in reset while chip select is high. In test mode
   // only the reset pin may reset it, so that scan controls these flops.
@@ -94,7 +96,16 @@ module spi_slave (
   assign issue_read  = is_read & at_address;
   assign issue_write = is_write & at_write_data;
 
-  always_ff @(posedge clk_spi or negedge rst_n) begin
+  assign request_enable = (at_address & (is_read | is_write)) | issue_write;
+
+  clock_gate u_request_gate (
+    .clk         (clk_spi),
+    .enable      (request_enable),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_addr  <= '0;
       req_write <= 1'b0;
@@ -104,7 +115,7 @@ module spi_slave (
     end
   end
 
-  always_ff @(posedge clk_spi or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_wdata <= '0;
     end else if (issue_write) begin
@@ -113,7 +124,7 @@ module spi_slave (
   end
 
   // issue the request
-  always_ff @(posedge clk_spi or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle <= 1'b0;
     end else if (issue_read || issue_write) begin

@@ -133,6 +133,12 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 close $gate_list
 puts [format "cts: %d clock gates at their sinks' centres, farthest %.1f um off" [llength $gates] $farthest]
 
+# Hold the gates there: the tree's first buffers land on them, and the
+# legalizer would otherwise push a gate aside by tens of microns.
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
 # Clock cells drive at most 8 pins, the kit's fanout limit.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -apply_ndr none

@@ -133,6 +133,96 @@ foreach entry $listed {
   puts [format "clock report:   apart %-44s %7.3f ns (%+.3f) %s" [get_full_name $pin] $late $offset [dict get $apart [get_full_name $pin]]]
 }
 
+# Report the registers behind each clock gate as a group of their own,
+# found by walking the gate's tree down to the register clock pins, with
+# the gate's distance from their centre. A gate stands near that centre,
+# so that only the leaf buffers below it switch with it.
+set gate_distance_limit 30.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc dict_or {values key default} {
+  if {[dict exists $values $key]} {
+    return [dict get $values $key]
+  }
+  return $default
+}
+set gated_count {}
+set gated_low {}
+set gated_high {}
+puts [format "clock report: %-56s %6s %8s %8s %9s" "gate" sinks "min (ns)" "max (ns)" "off (um)"]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set low 1e9
+  set high -1e9
+  set sinks [gated_sinks $net]
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} {
+      puts "clock report: FAIL: no arrival at [get_full_name $pin] behind [$inst getName]"
+      incr failures
+      continue
+    }
+    set low [expr {min($low, $late)}]
+    set high [expr {max($high, $late)}]
+    foreach clock [get_property $pin clocks] {
+      set clock_name [get_name $clock]
+      dict incr gated_count $clock_name
+      dict set gated_low $clock_name [expr {min([dict_or $gated_low $clock_name 1e9], $late)}]
+      dict set gated_high $clock_name [expr {max([dict_or $gated_high $clock_name -1e9], $late)}]
+    }
+  }
+  if {![llength $sinks]} {
+    puts "clock report: FAIL: gate [$inst getName] clocks nothing"
+    incr failures
+    continue
+  }
+  set box [$inst getBBox]
+  set off [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $sum_x / double([llength $sinks]), \
+    ([$box yMin] + [$box yMax]) / 2 - $sum_y / double([llength $sinks])) / $dbu}]
+  set verdict ""
+  if {$off > $gate_distance_limit} {
+    set verdict " FAIL: farther than $gate_distance_limit um from its sinks' centre"
+    incr failures
+  }
+  puts [format "clock report: %-56s %6d %8.3f %8.3f %9.1f%s" [$inst getName] [llength $sinks] $low $high $off $verdict]
+}
+dict for {clock_name count} $gated_count {
+  set low [dict get $gated_low $clock_name]
+  set high [dict get $gated_high $clock_name]
+  set balanced ""
+  if {[info exists range($clock_name)]} {
+    set balanced [format ", all %s registers %.3f to %.3f ns" $clock_name {*}$range($clock_name)]
+  }
+  puts [format "clock report: gated %-11s %6d sinks, %.3f to %.3f ns, skew %.3f%s" $clock_name $count $low $high \
+    [expr {$high - $low}] $balanced]
+}
+
 # list the sinks of a leaf that an ECO changed, against the clock's range
 if {[info exists ::env(CLOCK_LEAF)] && $::env(CLOCK_LEAF) ne ""} {
   set leaf [get_nets -quiet $::env(CLOCK_LEAF)]

@@ -1,7 +1,7 @@
 // Capture buffers
 module capture (
   input  logic        clk,
-  input  logic test_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic [1:0]  cfg_ref_sel,
   input  logic [1:0]  cfg_fb_sel,
@@ -88,7 +88,17 @@ module capture (
   assign fb_write = fb_filling && fb_source_valid && !bist_active;
   assign arm = cmd_arm && !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the capture state on BIST, arm and writes
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bist_active || cmd_arm || ref_write || fb_write),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_select  <= '0;
       fb_select   <= 1'b0;
@@ -139,9 +149,31 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and data load only with a write and hold in between. The
+  // macro takes them only with its men, which stays on the free clock.
+  logic ref_port_clk;
+  logic fb_port_clk;
+
+  clock_gate u_ref_port_gate (
+    .clk         (clk),
+    .enable      (ref_write),
+    .test_enable (test_enable),
+    .gclk        (ref_port_clk)
+  );
+
+  clock_gate u_fb_port_gate (
+    .clk         (clk),
+    .enable      (fb_write),
+    .test_enable (test_enable),
+    .gclk        (fb_port_clk)
+  );
+
+  always_ff @(posedge ref_port_clk) begin
     cra_addr <= ref_count;
     cra_din  <= ref_word;
+  end
+
+  always_ff @(posedge fb_port_clk) begin
     cfa_addr <= fb_count;
     cfa_din  <= fb_word;
   end
@@ -173,7 +205,23 @@ module capture (
   logic       ack_refused;
   logic [9:0] read_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request stays up from accept to acknowledge, so the buffer bits and
+  // the address that travel with a read load at every edge of it. Between
+  // reads they keep their last value, which nothing reads.
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = bist_active || cap_req || cap_ack || crb_men || cfb_men || read_pending || dout_pending ||
+                       read_refused || dout_refused || ack_refused;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading      <= 1'b0;
       crb_men      <= 1'b0;
@@ -207,7 +255,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_addr <= request_word;
   end
 
@@ -216,15 +264,51 @@ module capture (
   assign crb_addr = read_addr;
   assign cfb_addr = read_addr;
 
-  // read data straight from the macro pins into registers
+  // reads of each macro on the edge before
+  logic ref_read_before;
+  logic fb_read_before;
+
+  assign ref_read_before = dout_pending && !dout_buffer && !dout_refused;
+  assign fb_read_before  = dout_pending && dout_buffer && !dout_refused;
+
+  // Load the read data only after a read of its macro, or in BIST. The
+  // register file takes the word only with cap_ack, one edge after it loads,
+  // so its value between reads does not rest on the macro holding its output.
   logic [31:0] ref_dout;
   logic [31:0] fb_dout;
+  logic        ref_dout_clk;
+  logic        fb_dout_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_ref_dout_gate (
+    .clk         (clk),
+    .enable      (ref_read_before || bist_active),
+    .test_enable (test_enable),
+    .gclk        (ref_dout_clk)
+  );
+
+  clock_gate u_fb_dout_gate (
+    .clk         (clk),
+    .enable      (fb_read_before || bist_active),
+    .test_enable (test_enable),
+    .gclk        (fb_dout_clk)
+  );
+
+  always_ff @(posedge ref_dout_clk) begin
     ref_dout <= crb_dout;
-    fb_dout  <= cfb_dout;
+  end
+
+  always_ff @(posedge fb_dout_clk) begin
+    fb_dout <= cfb_dout;
   end
 
   assign cap_rdata = ack_refused ? 32'd0 : ack_buffer ? fb_dout : ref_dout;
+
+  // checks of the gated registers
+  /* verilator lint_off SYNCASYNCNET */
+  bist_stops_capture: assert property (@(posedge clk) disable iff (!rst_n) bist_active |=> !(armed || busy));
+  cap_ack_one_edge: assert property (@(posedge clk) disable iff (!rst_n) cap_ack |=> !cap_ack);
+  ref_read_before_follows_men: assert property (@(posedge clk) disable iff (!rst_n) ref_read_before == $past(crb_men));
+  fb_read_before_follows_men: assert property (@(posedge clk) disable iff (!rst_n) fb_read_before == $past(cfb_men));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

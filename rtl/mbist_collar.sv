@@ -37,12 +37,24 @@ module mbist_collar #(
     assign wanted[1] = mb_mode & mb_port_b;
   end
 
-  // follow the port select one, two and three edges late
+  // Gate the collar outside BIST. After mb_mode falls the gate stays open
+  // until the port select has drained and mb_fail is cleared.
   logic [PORTS-1:0] ahead;
   logic [PORTS-1:0] enabled;
   logic [PORTS-1:0] behind;
+  logic             read_issued;
+  logic             compare_valid;
+  logic             collar_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (mb_mode || (|ahead) || (|enabled) || (|behind) || read_issued || compare_valid || mb_fail),
+    .test_enable (test_enable),
+    .gclk        (collar_clk)
+  );
+
+  // follow the port select one, two and three edges late
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead   <= '0;
       enabled <= '0;
@@ -73,7 +85,7 @@ module mbist_collar #(
   // operation into the macro pins
   logic background;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= '0;
       bist_wen <= 1'b0;
@@ -85,7 +97,7 @@ module mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     bist_addr  <= mb_addr[ADDR_WIDTH-1:0];
     background <= mb_data;
   end
@@ -93,12 +105,10 @@ module mbist_collar #(
   assign bist_din = {DATA_WIDTH{background}};
 
   // track reads to the compare
-  logic read_issued;
-  logic compare_valid;
   logic read_expect;
   logic compare_expect;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued   <= 1'b0;
       compare_valid <= 1'b0;
@@ -108,7 +118,7 @@ module mbist_collar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     read_expect    <= background;
     compare_expect <= read_expect;
   end
@@ -117,11 +127,11 @@ module mbist_collar #(
   logic [DATA_WIDTH-1:0] read_data;
 
   if (PORTS == 2) begin : g_select
-    always_ff @(posedge clk) begin
+    always_ff @(posedge collar_clk) begin
       read_data <= enabled[1] ? dout[1] : dout[0];
     end
   end else begin : g_single
-    always_ff @(posedge clk) begin
+    always_ff @(posedge collar_clk) begin
       read_data <= dout[0];
     end
   end
@@ -131,7 +141,7 @@ module mbist_collar #(
 
   assign mismatch = compare_valid & (read_data != {DATA_WIDTH{compare_expect}});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mb_fail <= 1'b0;
     end else if (!mb_mode) begin
@@ -140,5 +150,11 @@ module mbist_collar #(
       mb_fail <= 1'b1;
     end
   end
+
+  // the fail bit and the port select clear once BIST ends
+  /* verilator lint_off SYNCASYNCNET */
+  mb_fail_clears: assert property (@(posedge clk) disable iff (!rst_n) !mb_mode |=> !mb_fail);
+  port_select_drains: assert property (@(posedge clk) disable iff (!rst_n) !$past(mb_mode, 3) |-> behind == '0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,7 +1,7 @@
 // Memory BIST controller
 module mbist_ctrl (
   input  logic        clk,
-  input  logic test_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        start,
   output logic        active,
@@ -83,8 +83,19 @@ module mbist_ctrl (
     end
   end
 
+  // The gate opens on start, because active is still low when the pulse
+  // arrives, and stays open for the edge that clears done_pulse.
+  logic controller_clk;
+
+  clock_gate u_controller_gate (
+    .clk         (clk),
+    .enable      (start || (state != IDLE) || done_pulse),
+    .test_enable (test_enable),
+    .gclk        (controller_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       timer      <= 3'd0;
@@ -186,7 +197,7 @@ module mbist_ctrl (
   end
 
   // edges from start to done
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles <= 16'd0;
     end else if (state == IDLE) begin
@@ -199,5 +210,10 @@ module mbist_ctrl (
   end
 
   assign busy = active;
+
+  // done_pulse lasts one edge, or the bins would be cleared again and again
+  /* verilator lint_off SYNCASYNCNET */
+  done_pulse_one_edge: assert property (@(posedge clk) disable iff (!rst_n) done_pulse |=> !done_pulse);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

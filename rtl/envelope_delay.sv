@@ -33,18 +33,27 @@ module envelope_delay (
     end
   end
 
-  // count written samples until the whole memory holds real data
+  // Count written samples until the whole memory holds real data. BIST
+  // restarts the count, so its gate opens during BIST too.
   logic [7:0] write_pointer;
   logic       filled;
+  logic       pointer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (bist_active | stage[3]),
+    .test_enable (test_enable),
+    .gclk        (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       filled        <= 1'b0;
     end else if (bist_active) begin
       write_pointer <= '0;
       filled        <= 1'b0;
-    end else if (stage[3]) begin
+    end else begin
       write_pointer <= write_pointer + 8'd1;
       filled        <= filled | (write_pointer == 8'd255);
     end
@@ -55,21 +64,35 @@ module envelope_delay (
   logic [5:0]  fraction;
   logic        zero_delay;
   logic [7:0]  address;
+  logic        sample_clk;
+  logic        address_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      newest     <= in_env;
-      fraction   <= cfg_delay[5:0];
-      zero_delay <= cfg_delay[13:6] == 8'd0;
-    end
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    newest     <= in_env;
+    fraction   <= cfg_delay[5:0];
+    zero_delay <= cfg_delay[13:6] == 8'd0;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (in_valid | stage[1] | stage[2]),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (in_valid) begin
       address <= write_pointer - cfg_delay[13:6];
     end else if (stage[1]) begin
       address <= address - 8'd1;
-    end else if (stage[2]) begin
+    end else begin
       address <= write_pointer;
     end
   end
@@ -84,15 +107,41 @@ module envelope_delay (
   // register read data at the macro pins
   logic [15:0] read_data;
   logic [15:0] tap0;
+  logic        memory_read_last;
+  logic        read_data_clk;
+  logic        tap0_clk;
 
-  always_ff @(posedge clk) begin
+  // note a read of the memory
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_read_last <= 1'b0;
+    end else begin
+      memory_read_last <= mem_men & mem_ren;
+    end
+  end
+
+  // Load the read data only on the edge after a read, or in BIST, which
+  // reads through its own port.
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (memory_read_last | bist_active),
+    .test_enable (test_enable),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= mem_dout;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      tap0 <= zero_delay ? newest : read_data;
-    end
+  clock_gate u_tap0_gate (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (test_enable),
+    .gclk        (tap0_clk)
+  );
+
+  always_ff @(posedge tap0_clk) begin
+    tap0 <= zero_delay ? newest : read_data;
   end
 
   // interpolate toward the older tap, round half up
@@ -102,15 +151,21 @@ module envelope_delay (
   logic signed [23:0] step_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]        delayed;
+  logic               delayed_clk;
 
   assign tap_step        = {1'b0, read_data} - {1'b0, tap0};
   assign fraction_signed = {1'b0, fraction};
   assign step_product    = tap_step * fraction_signed + 24'sd32;
 
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      delayed <= tap0 + step_product[21:6];
-    end
+  clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_enable),
+    .gclk        (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk) begin
+    delayed <= tap0 + step_product[21:6];
   end
 
   // Mark a sample valid only when all 256 addresses were written before its
@@ -145,18 +200,28 @@ module envelope_delay (
   logic [15:0] gain;
   logic [16:0] gain_up;
   logic [16:0] gain_down;
+  logic        gain_code_clk;
 
   assign gain_up   = {1'b0, gain} + {9'd0, cfg_ramp_step};
   assign gain_down = {1'b0, gain} - {9'd0, cfg_ramp_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens only at a slot boundary or on hard_mute, which clears
+  // the gain between boundaries.
+  clock_gate u_gain_code_gate (
+    .clk         (clk),
+    .enable      (slot_start | hard_mute),
+    .test_enable (test_enable),
+    .gclk        (gain_code_clk)
+  );
+
+  always_ff @(posedge gain_code_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= '0;
     end else if (hard_mute) begin
       gain <= '0;
     end else if (slot_start && env_mute) begin
       gain <= gain_down[16] ? 16'd0 : gain_down[15:0];
-    end else if (slot_start) begin
+    end else begin
       gain <= gain_up > 17'd32768 ? 16'd32768 : gain_up[15:0];
     end
   end
@@ -172,6 +237,7 @@ module envelope_delay (
   logic [17:0] accumulator;
   logic [17:0] partial;
   logic [17:0] product_top;
+  logic        multiplicand_clk;
 
   always_comb begin
     case (digits[1:0])
@@ -184,10 +250,20 @@ module envelope_delay (
 
   assign product_top = accumulator + partial;
 
+  clock_gate u_multiplicand_gate (
+    .clk         (clk),
+    .enable      (slot_start),
+    .test_enable (test_enable),
+    .gclk        (multiplicand_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    multiplicand        <= delayed;
+    multiplicand_triple <= {2'b00, delayed} + {1'b0, delayed, 1'b0};
+  end
+
   always_ff @(posedge clk) begin
     if (slot_start) begin
-      multiplicand        <= delayed;
-      multiplicand_triple <= {2'b00, delayed} + {1'b0, delayed, 1'b0};
       digits              <= gain;
       accumulator         <= '0;
     end else begin
@@ -204,7 +280,7 @@ module envelope_delay (
 
   assign code_sum = product_top + 18'd17;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code <= '0;
     end else if (slot_start) begin
@@ -231,6 +307,19 @@ module envelope_delay (
   // check that the code moves only at a slot boundary
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !slot_start |=> $stable(code));
+
+  // check that a sample enters only when the one before has left its reads
+  sample_single: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> stage[3:1] == '0);
+
+  // Check that the taps take the read data that they would have taken
+  // from a register loaded on every edge.
+  read_data_when_read: assert property (@(posedge clk) disable iff (!rst_n)
+    (stage[3] | stage[4]) |-> read_data == $past(mem_dout));
+
+  // check the rare terms of the pointer and gain gates
+  pointer_cleared_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
+    bist_active |=> write_pointer == '0 && !filled);
+  gain_cleared_on_hard_mute: assert property (@(posedge clk) disable iff (!rst_n) hard_mute |=> gain == '0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

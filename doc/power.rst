@@ -209,6 +209,108 @@ release 1.3's and release 2.0's RTL must show at every output pin and
 every SPI read word. M4 is the largest measure of this kind, so the
 targets below hold without it.
 
+Macro read data
+---------------
+
+The registers behind a macro output (``table0_data``, ``table1_data``,
+the envelope delay's ``read_data``, ``reference_word``, the bin ``word``,
+the engine's ``table_word0`` and ``table_word1``, and the capture's
+``ref_dout`` and ``fb_dout``) load on every edge in release 1.3. Gated on a
+read of their macro on the edge before, or BIST, they take the read data
+on the edge after each read and then keep it themselves. The gated design
+therefore needs only the one-cycle read access that every datasheet states.
+The conversion is exact, so that each register holds what release 1.3's
+holds on every edge, only where the macro output itself holds between
+reads.
+
+The kit's datasheets of the five macros (RM_IHPSG13_2P_512x32_c2_bm_bist,
+RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist,
+RM_IHPSG13_1P_256x16_c2_bm_bist and RM_IHPSG13_2P_1024x32_c2_bm_bist)
+were read in their sections Introduction, Macro Interface Signal List,
+Operation Tables and Timing Diagrams. The three single-port datasheets
+have the same Timing Diagrams section, and each two-port datasheet draws
+both of its ports as the single-port one draws port A. The timing diagram
+runs a write, a read, a write-through and a no-operation cycle, in which
+``A_MEN`` is low. ``A_DOUT`` is drawn as 'X' until the read, then as
+``MEMORY(A_ADDR2)``, then as the written word ``A_D3`` after the
+write-through, and it stays ``A_D3`` to the end of the no-operation cycle.
+The section also states: "All timings are identical for BIST mode."
+
+The kit's behavioural models (``SRAM_1P_behavioral_bm_bist`` and
+``SRAM_2P_behavioral_bm_bist``, the ideal two-port model, which the
+testbench's macro models wrap) keep the output in one register per port. It is written
+only at a rising edge of the port's clock with memory enable and read
+enable high: the word read, or on a write-through the merged word. The
+BIST and functional inputs are multiplexed by ``A_BIST_EN`` in front of
+that register, so both modes share it.
+
+.. list-table:: Macro output between reads
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Case
+     - Datasheet says
+     - Model does
+     - You may rely on it
+   * - (a) Memory disabled between reads
+     - Drawn: ``A_DOUT`` keeps ``A_D3`` through the no-operation cycle with
+       ``A_MEN`` low (Timing Diagrams). The signal list says only that
+       with ``A_MEN`` disabled "the memory is deactivated" and that
+       ``A_DOUT`` has "no high impedance function". One idle cycle is drawn,
+       and no limit is stated.
+     - Holds for any number of cycles.
+     - Yes. Datasheet and model agree.
+   * - (b) Plain write, no read, on the same port
+     - Not shown. The write is the diagram's first cycle, and ``A_DOUT``
+       is 'X' both before and after its edge (Timing Diagrams). The
+       Operation Tables list write and write-through as separate
+       operations, and only the write-through is drawn changing
+       ``A_DOUT``.
+     - Holds. A write with ``A_REN`` low leaves the output register alone.
+     - No. The model holds, but the datasheet does not say so.
+   * - (b) Write on the other port of a two-port macro
+     - As (d).
+     - Holds.
+     - As (d).
+   * - (c) Around a change of ``A_BIST_EN``
+     - "One cycle before and after A_BIST_EN changes no read, write, or
+       write-through operation is allowed." and "Set A_MEN and A_BIST_MEN
+       to 0." (Operation Tables). Nothing is said of ``A_DOUT`` at the
+       change. It is one output for both modes, so a BIST read replaces
+       the functional read data.
+     - Holds across the change while both enables are low, because the
+       output register is shared and is written only by a read. After
+       BIST it holds the last BIST read.
+     - No, not for data read before BIST. The BIST term of the enables
+       loads the registers on every BIST edge, and the first functional
+       read after BIST loads them again.
+   * - (d) Two-port macro, port B while port A writes
+     - "Both ports operate independly from each other, there is no
+       conflict handling included." (Introduction). Each port is drawn
+       alone. Nothing is said of one port's output during the other
+       port's write, and a read and a write of one word at the same edge
+       are left undefined.
+     - ``B_DOUT`` changes only on a port B read or write-through. A port
+       A write leaves it alone, also at the same word and edge, because
+       the ideal model has no collisions.
+     - Yes for different words, by the stated independence. No for a
+       port B read of the word that port A writes at the same edge. The
+       capture already holds such a read off for a cycle, and the table
+       port A never writes.
+
+Where you may not rely on the macro output, these registers stay pipeline
+groups as the duty bench counts them, and not exact conversions. The gated
+registers need neither (a) nor (b), because each keeps the word that it
+took on the edge after its read. Release 1.3 relies on both.
+``table0_data`` and ``table1_data`` load again while the port is idle
+after the second table read, and ``entry_high`` is still used in
+``stage[5]``, which is case (a). ``reference_word`` loads on every edge
+while a paired sample waits in ``sample_held`` for the bin accumulator,
+and the reference delay memory can be written in that time, which is case
+(b). The two releases would differ there only if the macro output changed
+after a plain write. The kit's model holds, so no simulation with it can
+show such a difference.
+
 Gating-check timing
 -------------------
 

@@ -51,7 +51,9 @@ module bin_accumulator (
   } job_t;
 
   state_t state;
+  state_t state_next;
   job_t   job;
+  job_t   job_next;
 
   logic               result_valid;
   logic [8:0]         result_bin;
@@ -86,6 +88,15 @@ module bin_accumulator (
   logic [11:0]        next_count;
   logic signed [25:0] next_amplitude;
   logic signed [25:0] next_phase;
+
+  logic               control_clk;
+  logic               sums_window;
+  logic               sums_window_next;
+  logic               sums_window_q;
+  logic               sums_enable;
+  logic               sums_clk;
+  logic               bins_read_before;
+  logic               word_clk;
 
   // form the errors and the bin of the paired sample
   assign amplitude_difference = $signed({1'b0, sample_feedback[31:16]}) - $signed({1'b0, sample_reference[31:16]});
@@ -138,63 +149,81 @@ module bin_accumulator (
   assign abort         = (job == JOB_SAMPLE) & ~sample_valid;
   assign sample_taken  = hit_take | load_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      job   <= JOB_SAMPLE;
-    end else if (bist_active) begin
-      state <= IDLE;
+  always_comb begin
+    state_next = state;
+    job_next   = job;
+    if (bist_active) begin
+      state_next = IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (sweep_due) begin
-            state <= SWEEP;
+            state_next = SWEEP;
           end else if (host_start) begin
-            job   <= JOB_HOST;
-            state <= result_valid ? WRITE_BACK : READ;
+            job_next   = JOB_HOST;
+            state_next = result_valid ? WRITE_BACK : READ;
           end else if (engine_req) begin
-            job <= JOB_ENGINE;
+            job_next = JOB_ENGINE;
             if (result_valid) begin
-              state <= WRITE_BACK;
+              state_next = WRITE_BACK;
             end else begin
-              state <= engine_erase ? ERASE : READ;
+              state_next = engine_erase ? ERASE : READ;
             end
           end else if (sample_valid & ~hit) begin
-            job   <= JOB_SAMPLE;
-            state <= result_valid ? WRITE_BACK : READ;
+            job_next   = JOB_SAMPLE;
+            state_next = result_valid ? WRITE_BACK : READ;
           end
         end
         WRITE_BACK: begin
           if (abort) begin
-            state <= IDLE;
+            state_next = IDLE;
           end else if ((job == JOB_ENGINE) & engine_erase) begin
-            state <= ERASE;
+            state_next = ERASE;
           end else begin
-            state <= READ;
+            state_next = READ;
           end
         end
         READ: begin
-          state <= abort ? IDLE : WAIT;
+          state_next = abort ? IDLE : WAIT;
         end
         WAIT: begin
-          state <= abort ? IDLE : DONE;
+          state_next = abort ? IDLE : DONE;
         end
         SWEEP: begin
           if (sweep_bin == 9'd511) begin
-            state <= IDLE;
+            state_next = IDLE;
           end
         end
         default: begin
-          state <= IDLE;
+          state_next = IDLE;
         end
       endcase
+    end
+  end
+
+  // Clock the control for BIST, any job or clear, a request and the quick
+  // answer's own clear. Outside SWEEP the sweep bin is already zero.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bist_active | (state != IDLE) | clearing | sample_valid | bin_req | quick_ack | engine_req),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      job   <= JOB_SAMPLE;
+    end else begin
+      state <= state_next;
+      job   <= job_next;
     end
   end
 
   // Clear all bins after reset, BIST, a command or a swap. Nothing else
   // writes the bins during a clear, so a request that arrives while one
   // runs is merged with it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b1;
       sweep_bin     <= 9'd0;
@@ -213,7 +242,7 @@ module bin_accumulator (
   end
 
   // keep the current bin's sums
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_bin   <= 9'd0;
@@ -227,7 +256,34 @@ module bin_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bin compare needs the reference word loaded at the same edge, so
+  // only the state part of the take is registered a cycle ahead. The sums
+  // are clocked for a sample in IDLE or DONE and still load on the take.
+  assign sums_window      = (state == IDLE) | (state == DONE);
+  assign sums_window_next = (state_next == IDLE) | (state_next == DONE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_window_q <= 1'b1;
+    end else begin
+      sums_window_q <= sums_window_next;
+    end
+  end
+
+  sums_window_ahead: assert property (@(posedge clk) disable iff (!rst_n) sums_window_q == sums_window);
+
+  assign sums_enable = sample_valid & sums_window_q;
+
+  sums_enable_covers_take: assert property (@(posedge clk) disable iff (!rst_n) (hit_take | load_take) |-> sums_enable);
+
+  clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sums_enable),
+    .test_enable (test_enable),
+    .gclk        (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (hit_take | load_take) begin
       result_count     <= next_count;
       result_amplitude <= next_amplitude;
@@ -238,7 +294,7 @@ module bin_accumulator (
   // answer reads at once while the bins are being cleared or under BIST
   assign quick_ack_due = bin_req & ~quick_ack & ((state == IDLE) | (state == SWEEP)) & (bist_active | sweep_due);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       quick_ack <= 1'b0;
     end else begin
@@ -246,8 +302,25 @@ module bin_accumulator (
     end
   end
 
+  // The memory output changes only after a read, or under BIST, so its
+  // register is clocked on the edge after a read and through BIST.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_read_before <= 1'b0;
+    end else begin
+      bins_read_before <= mem_men & mem_ren;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (bins_read_before | bist_active),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
   // register the bin memory output with nothing in front
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     word <= mem_dout;
   end
 

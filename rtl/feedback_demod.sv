@@ -38,13 +38,21 @@ module feedback_demod #(
   logic [31:0] nco;
   logic [15:0] angle;
   logic        keep;
+  logic        front_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (fifo_rd),
+    .test_enable (test_enable),
+    .gclk        (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       nco        <= '0;
       angle      <= '0;
       raw_sample <= '0;
-    end else if (fifo_rd) begin
+    end else begin
       nco        <= nco + {cfg_carrier_w[30:0], 1'b0};
       angle      <= nco[31:16] + cfg_fb_phase;
       raw_sample <= fifo_data[13:0];

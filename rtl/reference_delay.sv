@@ -66,6 +66,13 @@ module reference_delay (
   logic [31:0]       reference_word;
   logic [31:0]       feedback_word;
 
+  logic              counters_clk;
+  logic              pair_enable;
+  logic              pair_clk;
+  logic              reference_read_before;
+  logic              reference_word_clk;
+  logic              dropped_clk;
+
   // restart the counts on a swap, counting this cycle's samples as the first
   assign write_address_now    = swap_done ? 8'd0 : write_address;
   assign sample_index         = swap_done ? 8'd0 : sample_count;
@@ -85,7 +92,15 @@ module reference_delay (
 
   assign lag_next = lag_wide + write_step - sample_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock the counts for each sample and swap, and while estimation is off
+  clock_gate u_counters_gate (
+    .clk         (clk),
+    .enable      (~estimate_en | ref_valid | fb_valid | swap_done),
+    .test_enable (test_enable),
+    .gclk        (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_phase_count      <= 2'd0;
       write_address        <= 8'd0;
@@ -135,15 +150,46 @@ module reference_delay (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Accept goes through the distance compare, so the pair clock runs for
+  // every feedback sample that finds no pair in flight and the load stays
+  // on accept.
+  assign pair_enable = estimate_en & fb_valid & ~in_flight;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (test_enable),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (accept) begin
       read_address  <= sample_address;
       feedback_word <= {fb_mag, fb_phase};
     end
   end
 
+  pair_enable_covers_accept: assert property (@(posedge clk) disable iff (!rst_n) accept |-> pair_enable);
+
+  // The memory output changes only after a read, or under BIST, so its
+  // register is clocked on the edge after a read and through BIST.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_read_before <= 1'b0;
+    end else begin
+      reference_read_before <= mem_men & mem_ren;
+    end
+  end
+
+  clock_gate u_reference_word_gate (
+    .clk         (clk),
+    .enable      (reference_read_before | bist_active),
+    .test_enable (test_enable),
+    .gclk        (reference_word_clk)
+  );
+
   // register the delay memory output with nothing in front
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_word_clk) begin
     reference_word <= mem_dout;
   end
 
@@ -151,8 +197,16 @@ module reference_delay (
   assign sample_reference = reference_word;
   assign sample_feedback  = feedback_word;
 
-  // count samples lost to an update walk
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count samples lost to an update walk, clocked for any feedback sample
+  // or pair in flight while paused
+  clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (update_start | (pause & (fb_valid | in_flight))),
+    .test_enable (test_enable),
+    .gclk        (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
     end else if (update_start) begin

@@ -107,6 +107,17 @@ module update_engine (
   logic [8:0]  port_addr;
   logic [31:0] port_din;
 
+  logic        control_clk;
+  logic        arithmetic_window;
+  logic        arithmetic_window_next;
+  logic        arithmetic_window_q;
+  logic        arithmetic_enable;
+  logic        arithmetic_clk;
+  logic        table0_read_before;
+  logic        table1_read_before;
+  logic        table_word0_clk;
+  logic        table_word1_clk;
+
   assign walk_start   = (state == IDLE) & ~bist_active & cmd_update;
   assign fill_start   = (state == IDLE) & ~bist_active & cmd_fill & ~cmd_update;
   assign update_start = walk_start;
@@ -150,8 +161,44 @@ module update_engine (
     endcase
   end
 
+  // The divider's start depends on the populated compare of the bin word,
+  // so the arithmetic clock opens a cycle ahead for the states that start
+  // or wait on the arithmetic, and at once for a bin answer in a read state.
+  assign arithmetic_window = (state == AMPLITUDE_DIVIDE) | (state == GAIN_MULTIPLY) |
+                             (state == PHASE_DIVIDE) | (state == PHASE_MULTIPLY);
+
+  assign arithmetic_window_next = ~bist_active & (((state == AMPLITUDE_READ) & engine_ack & bin_populated) |
+                                                  (state == AMPLITUDE_DIVIDE) |
+                                                  ((state == GAIN_MULTIPLY) & arithmetic_busy) |
+                                                  ((state == PHASE_READ) & engine_ack) |
+                                                  (state == PHASE_DIVIDE) |
+                                                  ((state == PHASE_MULTIPLY) & arithmetic_busy));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arithmetic_window_q <= 1'b0;
+    end else begin
+      arithmetic_window_q <= arithmetic_window_next;
+    end
+  end
+
+  arithmetic_window_ahead: assert property (@(posedge clk) disable iff (!rst_n) arithmetic_window_q == arithmetic_window);
+
+  assign arithmetic_enable = arithmetic_window_q | arithmetic_busy |
+                             (((state == AMPLITUDE_READ) | (state == PHASE_READ)) & engine_ack);
+
+  arithmetic_enable_covers_start: assert property (@(posedge clk) disable iff (!rst_n)
+    (start_multiply | start_divide | arithmetic_busy) |-> arithmetic_enable);
+
+  clock_gate u_arithmetic_gate (
+    .clk         (clk),
+    .enable      (arithmetic_enable),
+    .test_enable (test_enable),
+    .gclk        (arithmetic_clk)
+  );
+
   serial_arithmetic u_arithmetic (
-    .clk            (clk),
+    .clk            (arithmetic_clk),
     .test_enable    (test_enable),
     .rst_n          (rst_n),
     .start_multiply (start_multiply),
@@ -171,8 +218,17 @@ module update_engine (
   // bin 0 takes eight times the product, the others the rounded quotient
   assign gain_candidate = (state == GAIN_MULTIPLY) ? {result, 1'b0} : {1'b0, result_rounded};
 
+  // Clock the walk for BIST, a command, any state but IDLE, and the return
+  // of the bin and the done pulse to zero.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bist_active | (state != IDLE) | cmd_update | cmd_fill | update_done | (bin != 9'd0)),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
   // walk the bins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       bin         <= 9'd0;
@@ -282,7 +338,7 @@ module update_engine (
   end
 
   // hold the signs, positive for a bin that is only copied
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mean_negative <= 1'b0;
       gain_negative <= 1'b0;
@@ -300,7 +356,7 @@ module update_engine (
   end
 
   // hold the means and the steps, zero for a bin that is only copied
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if ((state == AMPLITUDE_READ) & engine_ack & ~bin_populated) begin
       mean_magnitude <= 14'd0;
     end else if (((state == AMPLITUDE_DIVIDE) | (state == PHASE_DIVIDE) | (state == PHASE_ROUND)) & ~arithmetic_busy) begin
@@ -317,9 +373,39 @@ module update_engine (
     end
   end
 
+  // A table output changes only after a read on its port B, or under
+  // BIST, so each register is clocked on the edge after a read of its own
+  // macro and through BIST.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table0_read_before <= 1'b0;
+      table1_read_before <= 1'b0;
+    end else begin
+      table0_read_before <= t0b_men & t0b_ren;
+      table1_read_before <= t1b_men & t1b_ren;
+    end
+  end
+
+  clock_gate u_table_word0_gate (
+    .clk         (clk),
+    .enable      (table0_read_before | bist_active),
+    .test_enable (test_enable),
+    .gclk        (table_word0_clk)
+  );
+
+  clock_gate u_table_word1_gate (
+    .clk         (clk),
+    .enable      (table1_read_before | bist_active),
+    .test_enable (test_enable),
+    .gclk        (table_word1_clk)
+  );
+
   // register both table outputs with nothing in front
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_word0_clk) begin
     table_word0 <= t0b_dout;
+  end
+
+  always_ff @(posedge table_word1_clk) begin
     table_word1 <= t1b_dout;
   end
 

@@ -164,10 +164,41 @@ proc dict_or {values key default} {
   }
   return $default
 }
+# A centre inside a macro or a placement blockage lies that far from
+# any place where the gate can stand: the distance counts beyond it.
+set keep_out {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set area [$blockage getBBox]
+  lappend keep_out [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set area [$macro getBBox]
+    lappend keep_out [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  }
+}
+proc nearest_legal {x y} {
+  global keep_out
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach area $keep_out {
+      lassign $area x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set choices [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $choices] 0] - x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
 set gated_count {}
 set gated_low {}
 set gated_high {}
 puts [format "clock report: %-56s %6s %8s %8s %9s" "gate" sinks "min (ns)" "max (ns)" "off (um)"]
+puts "clock report: off is the distance from the sinks' centre beyond any macro or blockage around it"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -203,8 +234,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set off [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $sum_x / double([llength $sinks]), \
-    ([$box yMin] + [$box yMax]) / 2 - $sum_y / double([llength $sinks])) / $dbu}]
+  set centre_x [expr {$sum_x / double([llength $sinks])}]
+  set centre_y [expr {$sum_y / double([llength $sinks])}]
+  lassign [nearest_legal $centre_x $centre_y] legal_x legal_y
+  set depth [expr {hypot($legal_x - $centre_x, $legal_y - $centre_y)}]
+  set off [expr {max(0.0, hypot(([$box xMin] + [$box xMax]) / 2 - $centre_x, \
+    ([$box yMin] + [$box yMax]) / 2 - $centre_y) - $depth) / $dbu}]
   set verdict ""
   if {$off > $gate_distance_limit} {
     set verdict " FAIL: farther than $gate_distance_limit um from its sinks' centre"

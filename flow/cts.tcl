@@ -167,6 +167,12 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# Hold repair hangs new loads on existing buffers: the BIST data nets
+# into the macros reached a fanout of 11. Repair the limits it broke here,
+# where it is cheap, rather than on the routed chip.
+repair_design
+detailed_placement
 check_placement -verbose
 
 # report the tree and timing, the RF DAC ports included
@@ -179,5 +185,15 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format full > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full > $out/hold_paths.rpt
+
+# Free the gates and the revision ties again for the routed stages: their
+# repair's site search fails on fixed cells (LPN-0009), and the little it
+# moves them is measured by the clock report and the tie list.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ([[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+      || [string match u_core.u_reg_file.u_revision_ties.* [$inst getName]])} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 save_stage

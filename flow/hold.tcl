@@ -21,11 +21,17 @@ if {$hold_mode ne "shift"} {
 set rules $platform/rcx_patterns.rules
 repair_on_routes $rules -hold_margin 0.03
 
-# Pad by hand the ends that repair left short (RSZ-0064), with a delay
-# cell in front of each, and route the touched nets again.
+# Pad by hand the ends that repair left short of its margin (RSZ-0064),
+# with a delay cell in front of each, and route the touched nets again.
+# Macro data inputs at 0.04 ns here read 0.00 once extracted, so they
+# are padded below twice the margin.
 set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-  lappend short [get_full_name [$path_end pin]]
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.06 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  set margin [expr {[get_property [get_cells -of_objects $pin] is_macro] ? 0.06 : 0.03}]
+  if {[$path_end slack] < $margin} {
+    lappend short [get_full_name $pin]
+  }
 }
 puts "hold: [llength $short] ends left short after repair"
 

@@ -207,21 +207,39 @@ foreach inst [$block getInsts] {
 if {$count == 0} {
   error "spares: no revision reading gates"
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_x [expr {$sum_x / $count}]
 set tie_y [expr {$sum_y / $count}]
+
+# the row under a point and the site column nearest it
+proc row_place {x y} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [[$row getSite] getWidth]
+    set column [expr {($x - [$box xMin]) / $site}]
+    return [list [expr {[$box xMin] + $column * $site}] [$box yMin] [$row getOrient] [[$row getSite] getHeight]]
+  }
+  error "spares: no row under [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+# The pairs are fixed before legalization, which moves the logic around
+# them, and kept from repair, which would merge ties that look alike.
+lassign [row_place $tie_x $tie_y] - - - row_height
 for {set bit 0} {$bit < 16} {incr bit} {
   set high [$block findInst "u_core.u_reg_file.u_revision_ties.g_bit\\\[$bit\\\].u_hi"]
   set low [$block findInst "u_core.u_reg_file.u_revision_ties.g_bit\\\[$bit\\\].u_lo"]
   if {$high eq "NULL" || $low eq "NULL"} {
     error "spares: revision bit $bit lacks a tie"
   }
-  set x [expr {$tie_x + (($bit % 2) * 2 - 1) * 6 * $dbu}]
-  set y [expr {$tie_y + (($bit / 2) - 4) * $row_height}]
-  $high setLocation $x $y
-  $low setLocation [expr {$x + [[$high getMaster] getWidth]}] $y
+  lassign [row_place [expr {$tie_x + (($bit % 2) * 2 - 1) * 6 * $dbu}] \
+    [expr {$tie_y + (($bit / 2) - 4) * $row_height}]] x y orient
   foreach tie [list $high $low] {
-    $tie setPlacementStatus PLACED
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    $tie setPlacementStatus FIRM
+    $tie setDoNotTouch 1
+    incr x [[$tie getMaster] getWidth]
   }
 }
 puts [format "spares: revision ties placed at %.1f %.1f um" [expr {$tie_x / double($dbu)}] [expr {$tie_y / double($dbu)}]]

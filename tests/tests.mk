@@ -126,7 +126,7 @@ SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
 # The base's placement stitched the chains; release 1.2 kept them, and a
 # release that splices a spare flop in gives its own chain record and its
 # list of used spares.
-SCAN_RECORD ?= build/flow/place/place.log
+SCAN_RECORD ?= $(BUILD)/place/place.log
 SCAN_USED ?=
 SCAN_USED_FLAGS = $(if $(SCAN_USED),--used $(SCAN_USED))
 

@@ -75,7 +75,9 @@ def successor(net, instances, readers, chain):
     """Next scan flop, or the output mux, reached from a net through buffers
     and inverters, with the number of inverters passed."""
     frontier = [(net, 0)]
-    for _ in range(8):
+    # Timing repair strings up to eight buffers and inverters on one link
+    # (u_cic.comb_valid of the gated layout), so walk twice that far.
+    for _ in range(16):
         found = []
         following = []
         for current, inversions in frontier:

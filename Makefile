@@ -399,3 +399,6 @@ include tools/proofs.mk
 # proofs that each hold group of release 1.3 keeps its value with its enable low
 include tools/hold_proofs.mk
 
+
+# hand-off views of the final layout: make handoff, make test-handoff
+include flow/handoff.mk

@@ -1,50 +1,76 @@
 Hand-off views
 ==============
 
-Argentite-EXC is handed over as one flat chip of 2,617 by 2,617 um with its
-80 pads and seal ring. ``make handoff`` writes every view from the final
-layout: the GDS, an abstract LEF, the logical and power netlists, SPEF and
-a Liberty timing model for each corner, the SDC of each mode at each
-corner, the pinout, the scan chain order, the free and used spare cells,
-the revision ties and, for a metal-only release, the mask layers that
-changed, with a manifest of checksums. The views are build outputs and
-are never committed. The figures below are from the views that ``make
-handoff`` wrote in release 1.3 (``runs/release-1.3.rst``): a clean
-checkout of ``658e238`` with an empty build folder, after ``make signoff``
-(run ``signoff-7``) and the release run (``release-1.3``) had passed on
-the same build. Its final DEF (SHA-256 beginning ``11e32228``) is the one
-that sign-off judged in those runs and the one that
-``release-1/eco/release-1.3/record.sha256`` records.
+Release 2.0 of Argentite-EXC is handed over as one flat chip of 2,617 by
+2,617 um with its 80 pads and seal ring. It is a new base-layer release
+(``REVISION`` reads 0x0300) with the die, pad ring, pinout and macro
+placement of release 1.3, so the board and package stay as they are.
+``make handoff`` writes every view from the final layout of the mainline:
+the GDS, an abstract LEF, the logical and power netlists, SPEF and a
+Liberty timing model for each corner, the SDC of each mode at each
+corner, the pad list with its comparison against release 1.3's pinout,
+the scan chain order, the spare cells, the revision ties and a timing
+summary, with a manifest of checksums. The views are build outputs and
+are never committed.
+
+Release 1.3's views are made from the release line with ``make
+handoff-1.3`` and compared with its recorded hand-off
+(``release-1/eco/release-1.3/handoff.sha256``).
 
 Making the views
 ----------------
 
-Release 1.3 is built and handed off from the release line in
-``release-1/`` (``release-1/README.rst``), so the scripts, targets and
-build paths in this guide are those inside that folder. Build release
-1.3 and stream its GDS first (``make -C release-1 gds-1.3``, or ``make
-signoff-1``, which also runs the sign-off that the views are held to).
-The hand-off reads release 1.3's final DEF, database and GDS in
-``release-1/build/release-1.3/flow`` and release 1.2's GDS by path and
-never starts a layout stage. From the project's root, ``make
-handoff-1.3`` writes the views and then compares each file with release
-1.3's recorded hand-off (``release-1/eco/release-1.3/handoff.sha256``),
-the GDS with the dates of its library and cells set to zero and the SPEF
-without its ``*DATE`` line, since both carry the time they were written::
+Build the final layout and its GDS, run sign-off on it, then write the
+views::
 
-    make -C release-1 gds-1.3 gds-1.2
-    make handoff-1.3
-    cd release-1/build/handoff && sha256sum -c MANIFEST
+    make gds
+    make signoff
+    make handoff THREADS=4
+    cd build/handoff && sha256sum -c MANIFEST
+
+The hand-off reads the final DEF, database and GDS by path and never
+starts a layout stage. It first writes every view and ``MANIFEST``, then
+checks the GDS and compares its slacks with those of sign-off's run of the
+same layout. ``make handoff`` passes only when both checks pass, so a
+folder with a manifest but a failed ``make handoff`` is not ready to hand
+over. The variables below change what it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Variable
+     - Default
+     - Use
+   * - ``HANDOFF``
+     - ``build/handoff``
+     - Folder of the views
+   * - ``HANDOFF_FROM``
+     - ``build/flow/final``
+     - Folder of the final DEF, database and GDS
+   * - ``SIGNOFF_REPORTS``
+     - ``build/signoff/argentite``
+     - Sign-off's results of the same layout
+   * - ``HANDOFF_REVISION``
+     - ``0x0300``
+     - Value that the revision ties must give
+   * - ``PINOUT_REFERENCE_DEF``
+     - empty
+     - Release 1.3's final DEF, for an exact comparison of pads and pins
 
 ``make handoff`` runs one session for the abstract and netlists and, at
 each corner, an extraction, a constraints session, a timing model and four
-timing sessions on the handed-off files. In release 1.1, with three jobs
-of four threads (``make -j3 THREADS=4 handoff``), it took 2 minutes 21
-seconds, and release 1.3's (``make -j3 handoff``) 7 minutes. It also compares
-its slacks with those of the last whole sign-off, in
-``build/signoff/argentite-1.3`` (``SIGNOFF_REPORTS``), so run it after a whole
-sign-off of the same layout. The comparison fails when that sign-off
-judged another final DEF.
+timing sessions on the handed-off files. With one job of four threads it
+took 5 minutes 42 seconds and 6 minutes 2 seconds in two runs on release
+1.3's final layout.
+
+Files
+-----
+
+Sizes are those of a run on the mainline's final layout (DEF SHA-256
+beginning ``5625f817``), except for ``scan_chains.txt`` and
+``revision_ties.txt``, which that run could not write (see below) and
+whose sizes are from the run on release 1.3's final layout.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +90,7 @@ judged another final DEF.
      - 32 kB
    * - ``argentite_chip.v``
      - Logical netlist, without supplies
-     - 9.5 MB
+     - 9.7 MB
    * - ``argentite_chip_power.v``
      - Netlist with supply connections and every physical cell
      - 18 MB
@@ -79,25 +105,35 @@ judged another final DEF.
      - Constraints by mode for each corner, resolved on the layout
      - under 6 kB each
    * - ``pinout.rst``
-     - Pad list and pinout, as in :doc:`pinout`
+     - Pad list and pinout, in package pin order
      - 13 kB
+   * - ``pinout_check.txt``
+     - Pads and pins of the layout against release 1.3's pinout
+     - 1 kB
    * - ``scan_chains.txt``
      - Order of every flop on the six scan chains
-     - 384 kB
+     - 390 kB
+   * - ``spare_cells.txt``
+     - Every spare cell with its cell, place, orientation and group
+     - 52 kB
+   * - ``revision_ties.txt``
+     - The 16 tie pairs of ``REVISION`` and the value they give
+     - 4 kB
    * - ``timing.txt``
-     - Slacks of the handed-off files against sign-off's
-     - 5 kB
+     - Slacks of the handed-off files by mode and corner
+     - 3 kB
    * - ``MANIFEST``
      - SHA-256 of every file above
      -
 
-Timing sessions keep their logs and reports in ``work/`` beside the views.
+The timing sessions keep their logs and results in ``work/`` beside the
+views, with the comparison against sign-off in ``work/signoff.txt``.
 
 How each view is made
 ---------------------
 
-The scripts are ``release-1/flow/handoff.tcl``, ``release-1/flow/handoff.mk``
-and the helpers in ``release-1/scripts/`` named below.
+The steps are in ``flow/handoff.tcl`` and ``flow/handoff.mk``, with the
+scripts named below.
 
 .. list-table::
    :header-rows: 1
@@ -131,19 +167,30 @@ and the helpers in ``release-1/scripts/`` named below.
      - final DEF with the corner's SPEF
      - one session each
    * - Liberty
-     - ``read_sdc`` of the corner's ``func`` SDC without ``set_driving_cell``,
-       ``read_spef``, ``write_timing_model``
+     - ``read_sdc`` of the corner's ``func`` SDC without
+       ``set_driving_cell``, ``read_spef``, ``write_timing_model``
      - final database
      - one session each
    * - Pinout
-     - ``scripts/pinout.py``, which fails when the layout no longer
-       matches ``doc/pinout.rst``
+     - ``scripts/pinout.py``, then ``scripts/pinout_compare.py``
      - final DEF
      - none
    * - Chain order
      - ``scripts/scan_order.py``
      - logical netlist
      - none
+   * - Spares and ties
+     - ``scripts/spare_list.py``, ``scripts/revision_ties.py``
+     - final DEF
+     - none
+   * - Timing summary
+     - ``scripts/handoff_try.tcl`` sessions, ``scripts/handoff_timing.py``
+     - handed-off files
+     - one session each
+
+On release 1.3's final layout these steps give the GDS, LEF, netlists,
+SPEF (without the date line), Liberty and SDC files of release 1.3's
+recorded hand-off byte for byte.
 
 Corners and parasitics
 ----------------------
@@ -172,235 +219,106 @@ Corners and parasitics
      - ``fast_1p32V_m55C``
      - nominal x 0.88
 
-The kit has one extraction rules file, and it is nominal: there are no max
-or min rules. The slow and fast SPEF therefore scale every extracted
-capacitance, to ground and coupling alike, by 1.12 and 0.88, and leave the
-resistance as extracted. These are the factors that sign-off applies to the
-same rules, so the handed-off typical SPEF is identical to sign-off's
-except for its date line, and the slow and fast ones hold sign-off's values
-multiplied out. The cell views are the flow platform's standard-cell
-Liberty, which sign-off reads, with the kit's pad and memory Liberty.
-
-Slack against sign-off
-----------------------
-
-Each corner's handed-off netlist, SPEF and SDC were read into a fresh
-OpenSTA session, as a new user would read them, and each mode was timed.
-``scripts/handoff_compare.py`` holds the results to sign-off's figures of
-the same layout and to its slack at every port that it reports, within
-5 ps, and fails otherwise. It fails, as it must, on the case in
-``tests/cases/handoff/`` (``make test-handoff-compare``).
-
-The table gives release 1.3's hand-off (``make handoff`` after
-``signoff-7`` and ``release-1.3``, ``runs/release-1.3.rst``); release
-1.2's had the same figures to the tenth of a picosecond, and release
-1.1's differed only in the shift mode's setup slack, by at most 0.3 ps.
-Model figures elsewhere in this document are release 1.1's; release 1.3's
-``timing.txt`` gives the same model differences (RF DAC -181/-182 ps at
-slow, -114/-110 ps at typical).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Mode
-     - Setup, sign-off
-     - Setup, hand-off
-     - Hold, sign-off
-     - Hold, hand-off
-   * - slow
-     - ``func``, ``bist``
-     - 0.0316
-     - 0.0316
-     - 0.2020
-     - 0.2020
-   * - slow
-     - ``shift``
-     - 1.6943
-     - 1.6943
-     - 0.2020
-     - 0.2020
-   * - typical
-     - ``func``, ``bist``
-     - 1.2375
-     - 1.2375
-     - 0.0984
-     - 0.0984
-   * - typical
-     - ``shift``
-     - 4.9325
-     - 4.9325
-     - 0.0984
-     - 0.0984
-   * - fast
-     - ``func``, ``bist``
-     - 1.8610
-     - 1.8610
-     - 0.0256
-     - 0.0256
-   * - fast
-     - ``shift``
-     - 6.5373
-     - 6.5373
-     - 0.0257
-     - 0.0257
-
-Slacks are in ns. Every worst slack agrees within 0.1 ps, and all 94 port
-slacks of ``func`` agree within 5 ps at every corner. There are no hold
-misses.
-
-An earlier hand-off of the same layout read ``tx_mute``'s setup slack
-0.8 to 1.7 ns more optimistic than sign-off and stopped before the
-manifest. There were two causes, and both are fixed:
-
-- Its SDC resolved ``at_mean_arrival`` once with all three corners loaded
-  and so gave one reference pin for all of them, where sign-off, which
-  times one corner at a time, picks a pin per corner (see Constraints).
-  The pins differ, but each lies near the mean arrival, so this moved
-  the three asynchronous inputs by under 1 ps.
-- The larger cause was in the hand-off's own timing session.
-  ``find_timing_paths -from`` a port returns one path per path group, and
-  the session took the first. ``tx_mute`` ends two kinds of path under
-  its ``set_max_delay``: the synchronizer's first flop and an antenna
-  diode's input, which has no arcs onward and so ends a path of its own,
-  in another group. The first path returned was the diode's (6.436 ns at
-  the slow corner), not the synchronizer's (4.752 ns, sign-off's figure).
-  The session now takes the least slack over all returned paths.
-  ``rst_n`` and ``pa_fault`` have no such diode, which is why they agreed.
+The kit has one extraction rules file, and it is nominal. The slow and fast
+SPEF therefore scale every extracted capacitance, to ground and coupling
+alike, by 1.12 and 0.88, and leave the resistance as extracted, as
+sign-off does with the same rules. The cell views are the flow platform's
+standard-cell Liberty, which sign-off reads, with the kit's pad and memory
+Liberty.
 
 Constraints
 -----------
 
-``constraints/func.sdc`` sources sign-off's helper by an absolute path for
-``at_mean_arrival``, which refers the input delay of ``rst_n``,
-``tx_mute`` and ``pa_fault`` to the register clock pin nearest the mean
-arrival of ``clk_core``. The hand-off evaluates it on the final layout
-once per corner, each in a session that loads that corner alone with its
-SPEF, as sign-off does, and writes the result in its place. Each mode is
-therefore written once per corner, ``<mode>_<corner>.sdc``, and none needs
-the helper. The pins picked on the final layout, the same that sign-off
-picked at each corner::
-
-    slow_1p08V_125C  u_core.u_table0.u_collar.read_data[10]$_DFF_P_/CLK
-    typ_1p20V_25C    u_core.u_rf_synth.slope[4]$_DFF_PN0_/CLK
-    fast_1p32V_m40C  u_core.u_fwd_polar.gain_low[20]$_DFF_P_/CLK
-
-as in::
-
-    set_input_delay -clock clk_core -reference_pin \
-      [get_pins {u_core.u_table0.u_collar.read_data[10]$_DFF_P_/CLK}] 0.0 $async_inputs
-
-Time each corner with its own files. The ``shift`` files of the three
-corners differ only in their header, since ``shift`` has no
-``at_mean_arrival``. Every handed-off SDC also sets
-``set_propagated_clock [all_clocks]``, since the clock trees are built.
+``constraints/func.sdc`` calls sign-off's helper ``at_mean_arrival``, which
+refers the input delay of ``rst_n``, ``tx_mute`` and ``pa_fault`` to the
+register clock pin nearest the mean arrival of ``clk_core``. The hand-off
+evaluates it once per corner, in a session that loads that corner alone
+with its SPEF, as sign-off does, and writes the pin in place of the call.
+Each mode is therefore written once per corner and none needs the helper.
+Time each corner with its own files. Every handed-off SDC sets
+``set_propagated_clock [all_clocks]``, since the clock trees are built, and
 ``bist_<corner>.sdc`` reads ``func_<corner>.sdc`` from its own folder, so
 keep them together.
 
-Timing model
-------------
+Timing model and timing summary
+-------------------------------
 
 The model is the whole chip with its pads as one cell, for board-level and
-top-level timing of the functional mode. Each corner's model is written in a
-session of its own that loads that corner alone, so that a fast model
-cannot take the slow corner's delays. The SDC it is written from is the
-corner's ``func`` SDC without its ``set_driving_cell`` line, because the
-model would count the board's driver into every arc from the clock port,
-and its own tables take the input slew instead. Those sessions' slacks,
-without the driving cells, are within 0.3 ps of sign-off's.
+top-level timing of the functional mode. Each corner's model is written in
+a session that loads that corner alone. With several corners loaded, the
+model takes the slow corner's delays at every corner, and the fast model
+then hides hold misses at the top level. The SDC it is written from is the
+corner's ``func`` SDC without ``set_driving_cell``, because the model would
+count the board's driver into every arc from the clock port.
 
-The model leaves out every path exception with ``-to`` or ``-through``,
-fourteen lines of ``func.sdc``. Two are the bound and the hold waiver of
-``irq`` (``set_max_delay 10.0 -to [get_ports irq]`` and ``set_false_path
--hold -to [get_ports irq]``), so ``irq`` becomes an ordinary
-clock-to-output arc, which no output delay constrains. The other twelve are
-the ``set_max_delay 10.0 -ignore_clock_latency`` bound and the
-``set_false_path -hold`` of each direction of the three crossings
-(``bb_clk``, ``adc_dclk`` and ``spi_sclk`` with ``clk_core``). Those paths
-stay inside the chip, so no port arc changes. The model step lists each
-dropped line in its log (``work/model-<corner>.log``).
+``timing.txt`` holds four timing sessions per corner, each in a fresh timer
+reading only handed-off files: the netlist with the corner's SPEF and each
+mode's SDC, and the model alone in a shell netlist against the port
+constraints of ``func``. It lists the worst setup and hold slack of each
+mode at each corner and the worst slack of each port group for netlist and
+model. It also checks each model against the netlist at every corner: by
+the median difference over the ports that both time, each model must come
+nearest the netlist of its own corner, and the summary fails otherwise. A
+model written with another corner's delays comes nearest that corner.
 
-The model's arcs are written without the 5% derate. To check them,
-``scripts/handoff_try.tcl`` puts the model alone in a shell netlist and
-times it with the port constraints and derates of the corner's ``func``
-SDC, as a top level would. The worst slack of each port group against
-sign-off's for the same corner, in ns, from ``timing.txt`` (lines of
-``model``, the envelope DAC's left out, see below):
-
-.. code-block:: text
-
-   corner           ports   check  sign-off   model
-   slow_1p08V_125C  RF DAC  setup    0.0316  -0.1493  differs by -181 ps
-                            hold     1.4324   1.2500  differs by -182 ps
-                    ADC     setup    5.9599   5.9602  agrees
-                            hold     1.7062   1.7121  agrees
-                    link    setup   16.3729  16.3729  agrees
-                            hold     1.0371   1.0355  agrees
-                    SPI     setup   42.7017  42.7029  agrees
-                            hold     1.1852   1.2053  agrees
-   typ_1p20V_25C    RF DAC  setup    1.2375   1.1240  differs by -114 ps
-                            hold     0.5645   0.4546  differs by -110 ps
-                    ADC     setup    7.7524   7.7470  agrees
-                            hold     1.0450   1.0480  agrees
-                    link    setup   19.4158  19.4105  agrees
-                            hold     0.6123   0.6118  agrees
-                    SPI     setup   45.3874  45.3896  agrees
-                            hold     0.6947   0.7122  agrees
-   fast_1p32V_m40C  RF DAC  setup    1.8610   1.7875  differs by -74 ps
-                            hold     0.0588  -0.0147  differs by -74 ps
-                    ADC     setup    8.7527   8.7528  agrees
-                            hold     0.7008   0.7016  agrees
-                    link    setup   21.0982  21.0987  agrees
-                            hold     0.3950   0.3946  agrees
-                    SPI     setup   46.7303  46.7301  agrees
-                            hold     0.4111   0.4179  agrees
-
-The ADC, link and SPI arcs agree with sign-off within 25 ps (the
-comparison's bound for the model). Two groups do not agree:
+The model leaves out every path exception with ``-to`` or ``-through``
+(the bound and hold waiver of ``irq`` and the bounds of the three clock
+crossings), and the model step lists each dropped line in its log. Two
+port groups cannot be judged from the model:
 
 RF DAC
-  The model is pessimistic by 74 to 182 ps and shows a setup miss of
-  149 ps at the slow corner and a hold miss of 15 ps at the fast corner
-  that the chip does not have. The data arcs and the ``rfdac_clk`` arc
-  run from ``clk_core`` as separate arcs, so a timer can no longer remove
-  the pessimism of the clock path that they share inside the chip.
-  Sign-off credits 254, 158 and 103 ps of clock reconvergence pessimism
-  on the worst RF DAC paths at the slow, typical and fast corners
-  (``timing/func/<corner>/setup.rpt`` and ``hold.rpt`` of ``signoff-5``).
-  Part of that credit lies ahead of the chip: the board's driving cell
-  on ``clk_core``, whose late and early delays differ by 79, 49 and
-  30 ps in those reports. A timer of the model still shares that part
-  between the two arcs, since both start at the model's ``clk_core``
-  pin, and credits exactly 79.4, 48.5 and 30.0 ps
-  (``scripts/model_crpr.tcl`` on the hand-off of release 1.1, run by hand
-  at each corner). What it cannot credit is the clock path inside the
-  chip, from the ``clk_core`` pad to ``u_rfdac_clock_trunk``: 175, 110 and
-  73 ps. The model's own tables account for the rest, 0.2 to 7.4 ps
-  (for the slow setup path, its data arrives 2.4 ps later and its
-  ``rfdac_clk`` 3.4 ps earlier than in sign-off's report). Judge the RF DAC window from the netlist
-  and SPEF, or from sign-off, and not from the model.
+  The data arcs and the ``rfdac_clk`` arc run from ``clk_core`` as separate
+  arcs, so a timer can no longer remove the pessimism of the clock path
+  they share inside the chip. In the mainline run the model was therefore
+  pessimistic by 75 ps at the fast corner and 186 ps at the slow corner,
+  and it showed a setup miss at slow and a hold miss at fast that the chip
+  does not have.
+  Judge the RF DAC window from the netlist and SPEF, or from sign-off.
 
 Envelope DAC
-  The model has no arc to ``envdac_clk``. That clock is generated on an
-  inner pin (the envelope clock after its divider), and the model keeps no
-  arc through the divider, so the envelope DAC data cannot be timed against
-  it from the model. Time the envelope DAC bank from the netlist and SPEF.
+  ``envdac_clk`` is generated on an inner pin after the divider, and the
+  model keeps no arc through the divider. Time the envelope DAC bank from
+  the netlist and SPEF.
 
-The supply voltages in the model are the core library's, including that of
-``IOVDD``, and the model has no power data.
+Comparison with sign-off
+------------------------
+
+``make handoff-signoff``, the last step of ``make handoff``, holds the
+netlist sessions to sign-off's figures of the same layout: every worst
+slack of each mode and corner, and the slack at every port that sign-off
+reports, within 5 ps. It also lists the model's port groups against
+sign-off's, within 25 ps where they are comparable. It fails when
+``SIGNOFF_REPORTS`` has no report, or when that report judged another final
+DEF than ``HANDOFF_FROM`` holds. On release 1.3's final layout and its
+sign-off run, every worst slack agreed within 0.1 ps and all 94 port
+slacks of ``func`` within 0.05 ps at every corner. The mainline's final
+layout has not been compared, because no sign-off run of it was
+available.
 
 Pads and pinout
 ---------------
 
-:doc:`pinout` lists all 80 pads in package pin order with their cells,
-signals, drive, supply domain and bond pad centres. ``scripts/pinout.py``
-writes it from the final DEF (``make pinout-doc``), and ``make handoff``
-writes it again and fails when a pad has moved or changed places against
-the committed table. It fails, as it must, on a moved and on a swapped pad
-(``make test-pinout``, cases in ``tests/cases/pinout/``). The abstract has
-64 pins, all 70 by 70 um at the bond pads: one for each of the 60 signal
-pads, on Metal5, and one each for ``VDD``, ``VSS``, ``IOVDD`` and
-``IOVSS`` on TopMetal2 with a port at each of their five pads.
+``pinout.rst`` lists all 80 pads in package pin order with their cells,
+signals, drive, supply domain and bond pad centres, written from the final
+DEF. :doc:`pinout` is the same table for release 1.3.
+
+Release 2.0 must keep release 1.3's pinout, and ``pinout_check.txt``
+records the comparison of the final DEF with release 1.3's table
+(``release-1/doc/pinout.rst``). It fails on any difference in these:
+
+- each pin's side, order, pad instance, pad cell, signal, direction,
+  drive, domain and bond pad centre;
+- each pad cell, which must face out on its side, touch its bond pad and
+  be centred on it along the side;
+- each top-level pin, which must have one 70 um square port centred on
+  every bond pad of its signal and no other port, with the direction and
+  use of its pad.
+
+The table does not record a pad's orientation, so a pad mirrored in place
+(``S`` for ``FS`` on the north side) still passes. Set
+``PINOUT_REFERENCE_DEF`` to release 1.3's final DEF to compare the die
+area, every pad, bond pad and corner cell, and every pin statement exactly
+as well. The mainline's final layout passed both comparisons.
 
 Scan and BIST
 -------------
@@ -409,63 +327,44 @@ Scan and BIST
 netlist in shift order, with the flops that are on no chain. :doc:`test`
 describes scan and memory BIST for a test engineer.
 
+The chain walk is the one of the project's scan check
+(``tests/scan/chains.py``), which follows at most seven buffers and
+inverters from one flop to the next. On the mainline's final layout,
+eight of them lie between ``u_core.u_feedback_demod.u_cic.comb_valid`` and
+the next flop's scan input on chain 4, after repair added buffers there
+in the clock tree stage, so the walk stops ("chain 4 breaks after 288
+flops") and the list is not written. The chain itself is whole: with the
+limit raised to 16 levels, the walk finds all six chains and 6,722 flops.
+
 GDS
 ---
 
-The GDS is the one that ``make gds`` writes: the cells, pads, bond pads and
-macros streamed from the final DEF, the kit's seal ring, and fill.
-``gds_layers.txt`` records what the hand-off found in it, and ``make
-handoff`` fails when the seal ring or a fill layer is missing, or when the
-cells placed in the GDS differ from the final DEF's components. The cell
-count fails, as it must, against the components of another layout
-(``make test-handoff-gds``, case in ``tests/cases/handoff/``). The GDS of
-release 1.3 holds the seal ring, all 169,052 components of the DEF, and
-fill on every layer: Activ and GatPoly (35,276 squares each, as in release
-1.2), Metal1 to Metal5 (912,368 to 1,599,243 squares of 1 um each),
-TopMetal1 and TopMetal2. ``masks.txt`` compares it with release 1.2's GDS
-layer by layer (``make masks``, ``scripts/mask_compare.py``): Metal2 to
-Metal5, their fill and Via1 to Via4 differ, and every base layer, Activ
-and GatPoly fill included, is the same. The comparison fails, as it must,
-on a copy of release 1.2's GDS with one Activ fill square moved by 1 um
-(``make test-masks``).
-
-The metal fill stands on a 1.45 um grid, so its squares are 0.45 um apart,
-above the kit's filler space of 0.42 um (M1Fil.b to M5Fil.b). Sign-off run
-``signoff-7`` judged this GDS file with the kit's main deck, its density
-rules and its extra rules, and found no marker apart from the Pad.fR
-markers where a bond pad meets its I/O cell, which it notes and does not
-count. Release 1.0's GDS, with the metal fill on a 1.3 um grid, broke the
-filler-space rule (``runs/drc-extra-1.rst``) and is replaced.
+The GDS is the one that ``make gds`` writes: the cells, pads, bond pads
+and macros streamed from the final DEF, the kit's seal ring, and fill.
+``make handoff`` fails when the seal ring or a fill layer is missing, or
+when the cells placed in the GDS differ from the final DEF's components.
+The GDS of the mainline run held the seal ring, all 168,542 components of
+the DEF, and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2.
 
 Spare cells and revision ties
 -----------------------------
 
-Release 1.2 was made by an ECO on release 1.1's routed layout, and it
-carries what a later change needs to be made in metal alone. Release 1.3
-used six of its spare cells and flipped bit 0 of ``REVISION``.
-``spare_cells.txt`` lists every free spare instance with its cell, place,
-orientation and group (1,089 in release 1.3), ``used_spares.txt`` lists
-the six that release 1.3 used with their new function and the nets on
-each pin, and ``revision_ties.txt`` lists the 16 tie pairs of
-the ``REVISION`` register with the value that each bit reads, the places of
-both ties, the stub layer, the jumper's box and the bit's net. Both are
-written from the final DEF, and ``make handoff`` fails when the layout has
-no spare cells, not exactly 16 tie pairs, or a bit whose net holds no tie or
-both.
+Release 2.0 carries what a later change needs to be made in metal alone,
+as release 1.2 did, but the placement stage places it, so no ECO is
+involved. ``spare_cells.txt`` lists every spare instance with its cell,
+place, orientation and group. None is used in release 2.0. The list fails
+when the layout has no spare cells, when a name is not
+``spare_<group>_<kind>``, when a cell is not its kind's cell, or when a
+group does not hold each kind once.
 
-There are 73 spare groups of 15 cells, 1,095 cells in all. 32 groups stand
-on a square grid of 280 um over the core, each at the free place nearest
-its grid point, and 41 more were added where a logic cell was still farther
-than 150 um from every group (in the channels beside the macros and along
-the core's edge). Every logic cell then lies within 149.9 um of a group.
-The RF DAC fence takes no spare cells. A group holds these cells, with all
-inputs on its own tie cells (at most eight loads each, Liberty's fanout
-limit) and all outputs open:
+A group holds 15 cells, with every input on the group's own tie cells and
+every output open:
 
 .. list-table::
    :header-rows: 1
 
-   * - Name
+   * - Kind
      - Cell
      - Inputs tied to
    * - ``nand2``, ``nor2``, ``inv0``, ``inv1``, ``and2``
@@ -480,77 +379,68 @@ limit) and all outputs open:
      - ``sg13g2_a21oi_1``, ``sg13g2_sdfrbpq_1``
      - ``tielo2``, and ``tiehi`` for the flop's ``RESET_B``
 
-An instance is named ``spare_<group>_<name>``, where the group is
-``c<column>_r<row>`` on the grid or ``e<number>`` for the added ones. The
-spare flop's ``CLK``, ``D``, ``SCE`` and ``SCD`` are held low and its
-``RESET_B`` high, so it is on no scan chain and no clock tree, and
-:doc:`test` lists it with the flops on no chain.
+The group is ``c<column>_r<row>`` on the grid or ``e<number>`` for a group
+added where a logic cell was still out of reach. The mainline run had 63
+groups, 945 cells.
 
 Each bit of ``REVISION`` has its own pair of tie cells,
-``u_core.u_reg_file.u_revision_ties.g_bit[N].u_hi`` and ``.u_lo``, side by
-side in one row. The 16 pairs stand in two columns in the register file's
-rows at 1,168 to 1,196 um by 1,404 to 1,442 um, away from the
-density-capped corner beside the read multiplexer. Each tie's output comes
-up to Metal3 on the track nearest the row's middle, and the bit's net,
-which the revision gates read, reaches Metal3 on the same track between
-the two. A Metal3 jumper joins the bit's landing to the chosen tie: the high tie for
-bit 9 and, from release 1.3, bit 0, the low tie for the others. The
-other tie keeps a short Metal3 stub of its own, for the layer's minimum
-area, with nothing else on its net.
+``u_core.u_reg_file.u_revision_ties.g_bit[N].u_hi`` and ``.u_lo``. The bit's
+net runs from one of them to the reading gates in
+``u_core.u_reg_file.u_revision_read``, and a metal change moves it to the
+other. ``revision_ties.txt`` lists each bit with its value, the places of
+both ties, the bit's net, the unused tie's net and the layers of the bit's
+net. The list fails unless all of these hold:
 
-Making a metal-only change
---------------------------
+- all 16 pairs are present, each tie its own cell and placed;
+- both ties of a bit stand side by side in one row, at most 2 um apart;
+- exactly one tie of each bit drives a net that reaches a reading gate;
+- the unused tie's output is open or on a net with no other pin, and no
+  metal of the bit's net touches that output pin;
+- the 16 bits give ``HANDOFF_REVISION`` (0x0300).
 
-A later fix is made on the released layout without touching the base
-layers. Release 1.3 was made this way (``release-1/eco/release-1.3/eco_metal.tcl``),
-and the steps below are the ones it showed to work.
+The mainline's final layout fails this list. The placement stage's repair
+removed nine of the low ties (it reports "Removed 9 tie cells whose loads
+a neighbour serves"), so that one low tie serves the reading gates of
+several bits, and detailed placement moved the ties of bits 1, 8 and 9
+apart. Release 2.0 cannot be handed off until the flow keeps the 32 ties
+and their places.
 
-1. Flip a revision bit on Metal3. Split the present tie's pin off the
-   bit's net onto a net of its own, and give the high tie's, the landing's
-   and the low tie's Metal3 stubs back to their nets as pins. Destroy the
-   wires of the bit's net and of the other tie's net, route them, then draw
-   the jumper on Metal3 from the landing to the chosen tie's stub, join that
-   tie's net to the bit's, and give the freed stub a Metal3 wire of 0.8 um
-   for minimum area. Routing the three nets again, rather than editing the
-   old jumper in place, keeps the router's view of the wires whole. The
-   metal field is bits 7 to 0.
-2. Choose the clock leaf before the flop. Clock cells drive at most eight
-   pins, and none can be added in metal, so the leaf must have at most
-   seven sinks. It must trace to the ``clk_core`` pad through no clock gate,
-   multiplexer or RF DAC trunk, so that the flop sees every cycle, and its
-   sinks need fast hold margin in every mode, since the added load moves
-   them (``release-1/eco/release-1.3/leaf_hold.tcl`` lists the slack per leaf). Two
-   scan neighbours on one of the shorter chains must sit on it. Then take
-   the spare flop nearest that leaf.
-3. Wire the fix from spare cells. Spare cells are ``dont_touch``: clear it
-   on each cell you use, or the database refuses the new connections. Take
-   the inputs off their tie nets, connect inputs and outputs to the logic,
-   and route only the nets that changed: ``global_route
-   -start_incremental``, the edits, ``odb::dbWire_destroy`` on every net
-   whose pins changed (the leaf, the reset and scan-enable nets and the tie
-   nets among them), ``global_route -end_incremental`` and
-   ``detailed_route``. No cell moves and none is added, and the fillers
-   stay.
-4. Keep the scan chains whole. A used spare flop takes its reset from the
-   core reset net of its neighbours and is spliced between them, and the
-   chains must stay within one flop of each other. Write the used-spare
-   list and the chain record, which the scan check reads (:doc:`test`).
-5. Prove it. Synthesize the changed RTL, which gives the equivalence
-   check's reference, and run sign-off with ``[frozen]`` starting at the
-   release before and ``keep = ["base_layers", "pins", "pin_order",
-   "outline", "clock_tree"]``, with ``except`` naming the flop that joins
-   the tree and the reason. ``make frozen-figures`` counts cells and nets
-   from the DEFs, and ``make masks`` compares the two GDS files layer by
-   layer, failing when a layer other than metal, via and metal fill
-   differs.
+Release 1.3's metal-only change (``release-1/eco/release-1.3/``) shows how
+spare cells are wired and a revision bit is flipped. In release 2.0 the
+router draws each bit's net like any other, with no Metal3 jumper or stub,
+so a change moves the bit's tie pin to the other tie and routes the net
+again. That has not been tried on release 2.0.
 
-The spares that a change used leave the spare cell list of the next
-hand-off, and ``used_spares.txt`` lists them with their new function and
-nets. Release 1.2's own ECO, which added the spares and the revision
-register, is ``release-1/eco/release-1.2/eco_change.tcl`` with
-``release-1/eco/release-1.2/eco_finish.tcl``. It places the new cells in free sites
-with every start cell locked, repairs slew, load and fanout on the changed
-nets alone, routes them incrementally and puts the fillers back.
+Bad cases
+---------
+
+``make test-handoff`` runs each check of the hand-off on a damaged copy of
+its input. Every case in ``tests/cases/handoff/`` states the message that
+the check must fail with, and a case passes only when the check fails with
+that message. The sign-off case needs sign-off's reports of the same
+layout and fails without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Cases
+   * - ``test-handoff-ties``
+     - both ties of bit 0 on its net, bit 9 without its low tie, bit 5
+       without a reading gate, bit 11's net over its unused tie's pin,
+       bit 8 moved to its other tie, the ties of bit 6 a row apart
+   * - ``test-handoff-pinout``
+     - a supply pad moved 5 um, two RF DAC pads swapped, the ``spi_miso``
+       pin moved off its bond pad, ``tx_mute`` on an output pad, ``irq``'s
+       pad turned to the core, a pad cell moved off its bond pad, and,
+       with ``PINOUT_REFERENCE_DEF`` only, ``irq``'s pad mirrored in place
+   * - ``test-handoff-gds``
+     - the GDS against another layout's components
+   * - ``test-handoff-timing``
+     - the fast model replaced by the slow one
+   * - ``test-handoff-signoff``
+     - one RF DAC port's setup slack 10 ps off sign-off's
 
 What the views leave out
 ------------------------
@@ -578,4 +468,4 @@ Parasitics
 
 Timing model
   Functional mode only, with the limits above at the RF and envelope DAC
-  banks. Scan shift is timed from ``shift_<corner>.sdc`` with the netlist.
+  banks. Scan shift and BIST are timed from their SDC with the netlist.

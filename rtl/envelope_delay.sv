@@ -314,7 +314,7 @@ module envelope_delay (
   // Check that the taps take the read data that they would have taken
   // from a register loaded on every edge.
   read_data_when_read: assert property (@(posedge clk) disable iff (!rst_n)
-    (stage[3] | stage[4]) |-> read_data == $past(mem_dout));
+    (stage[3] | stage[4]) |-> read_data === $past(mem_dout));
 
   // check the rare terms of the pointer and gain gates
   pointer_cleared_in_bist: assert property (@(posedge clk) disable iff (!rst_n)

@@ -295,9 +295,9 @@ module precorrector (
   // Check that the readers of the product and the table data take the
   // value that a register loaded on every edge would hold.
   product_when_read: assert property (@(posedge clk) disable iff (!rst_n)
-    (|stage[8:5]) |-> product == $past(product_next));
+    (|stage[8:5]) |-> product === $past(product_next));
   table_data_when_read: assert property (@(posedge clk) disable iff (!rst_n)
-    ((|stage[5:3]) & ~bypass) |-> entry_high == (table_select ? $past(t1a_dout) : $past(t0a_dout)));
+    ((|stage[5:3]) & ~bypass) |-> entry_high === (table_select ? $past(t1a_dout) : $past(t0a_dout)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

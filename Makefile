@@ -42,8 +42,8 @@ all: place
 
 .DELETE_ON_ERROR:
 
-ci: function powerup test-powerup synth place equivalence early check-floorplan test-check-floorplan test-place-checks \
-  test-releases function-1.3
+ci: function powerup test-powerup lockstep-short test-lockstep synth place equivalence early check-floorplan \
+  test-check-floorplan test-place-checks test-releases function-1.3
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
@@ -398,6 +398,9 @@ include tools/proofs.mk
 
 # proofs that each hold group of release 1.3 keeps its value with its enable low
 include tools/hold_proofs.mk
+
+# release 1.3's RTL and the mainline's side by side, compared at the pins
+include tests/lockstep/lockstep.mk
 
 
 # hand-off views of the final layout: make handoff, make test-handoff

@@ -23,9 +23,11 @@ tests: xcheck xcheck-final test-xcheck latency latency-final test-latency scan t
 xcheck latency scan test-xcheck test-latency test-scan xcheck-rtl xcheck-synth xcheck-final latency-rtl \
   latency-synth latency-final: THREADS = $(TEST_THREADS)
 
-# $(1): log, $(2): what ran; passes on a last line of PASS
+# $(1): log, $(2): what ran; passes on a last line of PASS from a run
+# that the simulator ended with status 0 (a failed RTL assertion gives 1)
 define expect_pass
 	@grep -E '^(xcheck|latency|scan):' $(1) || true
+	@! grep -q '^simulator: exit status' $(1) || { grep -m 5 -i 'assert\|error' $(1); tail -n 1 $(1); echo "$(2): FAIL"; exit 1; }
 	@tail -n 3 $(1) | grep -qx PASS && echo "$(2): PASS" || { tail -n 20 $(1); echo "$(2): FAIL"; exit 1; }
 endef
 
@@ -49,12 +51,12 @@ $(XCHECK_DIR)/synth.f: FORCE
 
 xcheck-rtl: $(XCHECK_DIR)/rtl.f
 	@echo "xcheck: RTL"
-	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL) > $(XCHECK_DIR)/rtl.log 2>&1 || true
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL) > $(XCHECK_DIR)/rtl.log 2>&1 || echo "simulator: exit status $$?" >> $(XCHECK_DIR)/rtl.log
 	$(call expect_pass,$(XCHECK_DIR)/rtl.log,xcheck RTL)
 
 xcheck-synth: $(XCHECK_DIR)/synth.f
 	@echo "xcheck: synthesized netlist"
-	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/synth.log 2>&1 || true
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/synth.log 2>&1 || echo "simulator: exit status $$?" >> $(XCHECK_DIR)/synth.log
 	$(call expect_pass,$(XCHECK_DIR)/synth.log,xcheck synthesized netlist)
 
 $(XCHECK_DIR)/final.f: FORCE
@@ -65,7 +67,7 @@ $(XCHECK_DIR)/final.f: FORCE
 
 xcheck-final: $(XCHECK_DIR)/final.f
 	@echo "xcheck: final netlist"
-	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/final.log 2>&1 || true
+	@$(call SIM_RUN,$<,xcheck_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(XCHECK_DIR)/final.log 2>&1 || echo "simulator: exit status $$?" >> $(XCHECK_DIR)/final.log
 	$(call expect_pass,$(XCHECK_DIR)/final.log,xcheck final netlist)
 
 xcheck: xcheck-rtl xcheck-synth
@@ -95,17 +97,17 @@ $(eval $(call latency_list,final,$(FINAL_NETLIST) tests/scan/physical_cells.v,$(
 
 latency-rtl: $(LATENCY_DIR)/rtl/files.f
 	@echo "latency: chip RTL"
-	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL) > $(LATENCY_DIR)/rtl.log 2>&1 || true
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL) > $(LATENCY_DIR)/rtl.log 2>&1 || echo "simulator: exit status $$?" >> $(LATENCY_DIR)/rtl.log
 	$(call expect_pass,$(LATENCY_DIR)/rtl.log,latency RTL)
 
 latency-synth: $(LATENCY_DIR)/synth/files.f
 	@echo "latency: synthesized netlist"
-	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/synth.log 2>&1 || true
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/synth.log 2>&1 || echo "simulator: exit status $$?" >> $(LATENCY_DIR)/synth.log
 	$(call expect_pass,$(LATENCY_DIR)/synth.log,latency synthesized netlist)
 
 latency-final: $(LATENCY_DIR)/final/files.f
 	@echo "latency: final netlist"
-	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/final.log 2>&1 || true
+	@$(call SIM_RUN,$<,chip_latency_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS)) > $(LATENCY_DIR)/final.log 2>&1 || echo "simulator: exit status $$?" >> $(LATENCY_DIR)/final.log
 	$(call expect_pass,$(LATENCY_DIR)/final.log,latency final netlist)
 
 # the two units alone, as before, and the whole chip
@@ -146,7 +148,7 @@ scan: $(SCAN_DIR)/chains.args
 	@echo "scan: shift simulation of $(SCAN_NETLIST)"
 	@$(call scan_list,$(SCAN_DIR)/netlist.f,$(SCAN_NETLIST))
 	@$(call SIM_RUN,$(SCAN_DIR)/netlist.f,scan_tb,-DFUNCTIONAL $(SIM_NETLIST_FLAGS) $$(cat $<)) \
-	  > $(SCAN_DIR)/netlist.log 2>&1 || true
+	  > $(SCAN_DIR)/netlist.log 2>&1 || echo "simulator: exit status $$?" >> $(SCAN_DIR)/netlist.log
 	$(call expect_pass,$(SCAN_DIR)/netlist.log,scan shift)
 
 # The shift must fail on each damaged copy. A case that says "expect chains"

@@ -35,7 +35,7 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures final gds signoff own-checks \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures final gds signoff own-checks leaf-hold test-leaf-hold \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
@@ -176,6 +176,26 @@ clock-report: $(FINAL)/$(TOP).def scripts/clock_report.tcl
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# hold at the sinks of the leaves that can take a spare flop, in each mode
+# at the fast corner
+LEAF_MODES := func shift bist
+leaf-hold: $(FINAL)/$(TOP).def scripts/leaf_hold.tcl
+	@mkdir -p $(BUILD)/leaf_hold
+	@for mode in $(LEAF_MODES); do \
+	  STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=$$mode \
+	    $(call PNR_RUN,scripts/leaf_hold.tcl,$(BUILD)/leaf_hold/$$mode.log) > /dev/null 2>&1; \
+	  status=$$?; grep "^leaf hold:" $(BUILD)/leaf_hold/$$mode.log | tail -n 3; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the check must fail on a leaf past the fanout limit
+test-leaf-hold: $(FINAL)/$(TOP).def scripts/leaf_hold.tcl
+	@mkdir -p $(BUILD)/leaf_hold
+	@if STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=func LEAF_CASE=tests/cases/clock/crowded_leaf.tcl \
+	    $(call PNR_RUN,scripts/leaf_hold.tcl,$(BUILD)/leaf_hold/crowded.log) > /dev/null 2>&1; then \
+	  echo "leaf hold: crowded leaf passed, FAIL"; exit 1; \
+	else grep "FAIL" $(BUILD)/leaf_hold/crowded.log | head -n 1; echo "leaf hold: crowded leaf FAIL as it must, PASS"; fi
+
 # the report must fail on a design whose clocks have no tree
 test-clock-report: $(FINAL)/$(TOP).def
 	BUILD=$(BUILD) scripts/test_clock_report.sh
@@ -194,7 +214,7 @@ test-current-density:
 # own checks on its layout; both run, and either failing fails.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-report current-density xcheck-final latency-final scan
+OWN_CHECKS := clock-report test-clock-report current-density xcheck-final latency-final scan test-scan leaf-hold test-leaf-hold
 signoff: gds
 	@mkdir -p build/signoff
 	@echo "signoff: signoff/argentite.toml, log in build/signoff/argentite.log"

@@ -1,4 +1,4 @@
-# Power analysis of release 1.3
+# Power analysis of release 1.3, and release 2.0 against it
 
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
@@ -23,7 +23,7 @@ RELEASE_RTL = $(addprefix $(LINE)/,$(shell $(PYTHON) -c 'import json; print(" ".
 BENCH := $(SOURCE)/tb/sram_models.sv $(SOURCE)/tb/spi_host.sv $(SOURCE)/tb/link_source.sv $(SOURCE)/tb/pa_adc_model.sv $(SOURCE)/tb/argentite_tb.sv
 HARNESS := tests/power/duty_counter.sv tests/power/duty_tb.sv
 
-.PHONY: duty duty-checks test-duty breakdown test-breakdown release-source
+.PHONY: duty duty-checks test-duty breakdown test-breakdown release-source breakdown-2 compare
 
 release-source:
 	@$(MAKE) -C $(LINE) --no-print-directory release-1.3-src
@@ -91,3 +91,18 @@ test-breakdown:
 	  --def $(FINAL_DIR)/argentite_chip.def --liberty $(TYPICAL_LIBS) --out $(BAD_RUN)/out > $(BAD_RUN)/log 2>&1; then \
 	  tail -n 3 $(BAD_RUN)/log; echo "breakdown: a cut line passed, FAIL"; exit 1; \
 	else tail -n 1 $(BAD_RUN)/log; echo "breakdown: a cut line failed as it must, PASS"; fi
+
+# Release 2.0's layout, by the same breakdown and with release 1.3's
+# duties for the group kinds, against release 1.3's, measure by measure
+POWER_RUN_2 ?= build/signoff/argentite
+FINAL_DIR_2 ?= build/flow/final
+COMPARE_DIR ?= build/power-2
+
+breakdown-2: duty
+	@$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN_2) --netlist $(FINAL_DIR_2)/argentite_chip.v \
+	  --def $(FINAL_DIR_2)/argentite_chip.def --liberty $(TYPICAL_LIBS) --duty $(DUTY_DIR)/duty.tsv \
+	  --out $(COMPARE_DIR)/breakdown
+
+compare: breakdown breakdown-2
+	@$(PYTHON) scripts/power_compare.py $(DUTY_DIR)/breakdown $(COMPARE_DIR)/breakdown --out $(COMPARE_DIR)/compare
+

@@ -35,7 +35,7 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 export TOP TECH_LEF SYNTH_LIBS RTL_FILES THREADS
 export KIT MACROS
 
-.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures final gds signoff own-checks leaf-hold test-leaf-hold \
+.PHONY: all ci function synth floorplan place cts route early equivalence check-floorplan picture pictures final gds signoff own-checks leaf-hold test-leaf-hold gating-report test-gating-report \
   test-check-floorplan test-place-checks east-strip clean FORCE
 
 all: place
@@ -188,6 +188,25 @@ leaf-hold: $(FINAL)/$(TOP).def scripts/leaf_hold.tcl
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# gating-check slack of every clock gate in func and bist at the slow corner
+GATING_MODES := func bist
+gating-report: $(FINAL)/$(TOP).def scripts/gating_report.tcl
+	@mkdir -p $(BUILD)/gating
+	@for mode in $(GATING_MODES); do \
+	  STAGE=gating BUILD=$(BUILD) CORNER=slow MODE=$$mode \
+	    $(call PNR_RUN,scripts/gating_report.tcl,$(BUILD)/gating/$$mode.log) > /dev/null 2>&1; \
+	  status=$$?; grep "^gating report:" $(BUILD)/gating/$$mode.log | tail -n 3; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the report must fail on a gate whose enable comes late
+test-gating-report: $(FINAL)/$(TOP).def scripts/gating_report.tcl
+	@mkdir -p $(BUILD)/gating
+	@if STAGE=gating BUILD=$(BUILD) CORNER=slow MODE=func GATING_CASE=tests/cases/clock/late_enable.tcl \
+	    $(call PNR_RUN,scripts/gating_report.tcl,$(BUILD)/gating/late.log) > /dev/null 2>&1; then \
+	  echo "gating report: late enable passed, FAIL"; exit 1; \
+	else grep "FAIL" $(BUILD)/gating/late.log | head -n 1; echo "gating report: late enable FAIL as it must, PASS"; fi
+
 # the check must fail on a leaf past the fanout limit
 test-leaf-hold: $(FINAL)/$(TOP).def scripts/leaf_hold.tcl
 	@mkdir -p $(BUILD)/leaf_hold
@@ -214,7 +233,8 @@ test-current-density:
 # own checks on its layout; both run, and either failing fails.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-report test-clock-report current-density xcheck-final latency-final scan test-scan leaf-hold test-leaf-hold
+OWN_CHECKS := clock-report test-clock-report current-density xcheck-final latency-final scan test-scan leaf-hold test-leaf-hold \
+  gating-report test-gating-report
 signoff: gds
 	@mkdir -p build/signoff
 	@echo "signoff: signoff/argentite.toml, log in build/signoff/argentite.log"

@@ -225,6 +225,35 @@ the period. The same run measured 0.142 ns at slow and 0.071 ns at fast
 on ``clk_core`` (5,899 registers), with the divider 0.47 ns and 0.18 ns
 ahead of them.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 clocks most of the core through 123 gates, each an instance of
+the ``clock_gate`` wrapper (the kit's ``sg13g2_slgcp_1``): 28 carried over
+from release 1.3 and 95 new ones from the measures of :doc:`power`. Every
+gate's test enable is ``scan_en`` alone, so every chain shifts through open
+gates, and in ``func`` and ``bist`` each follows its functional enable.
+The RF path, the shared multipliers, the feedback mixer and CIC, the image
+filter ring, the synchronizers and the macros' clock pins stay on the
+free tree.
+
+The tree is built for the gates. Before it is built, each gate is moved
+to the centre of the registers it clocks and held there through the tree
+stage, so that only the leaf buffers below it switch with it. The tree
+builder then balances the gated subtrees against the free sinks, with
+leaves of at most eight sinks. The RF DAC bank's trunk and the forwarded
+clock take no gate. ``make clock-report`` lists every gate with its sinks,
+their arrivals and its distance from their centre, beyond any macro or
+blockage that the centre falls in, and fails a gate more than 30 um off.
+It also reports the gated sinks of each clock as a group of their own
+against the clock's whole range. ``make gating-report`` gives the enable
+setup slack of every gate in ``func`` and ``bist`` at slow. The figures of
+the gated layout are in ``runs/power-2.rst`` and ``runs/release-2.0.rst``.
+
+The skew limits above hold for the gated tree. With its figures the
+unshared tree is 2.27 - 0.57 ns at slow and 0.96 - 0.19 ns at fast, which
+leaves the derates and the limits as they were.
+
 Memories
 --------
 

@@ -511,3 +511,51 @@ Sign-off reports all three figures of the workload at typical:
 which the clock gate cells count as clock. The targets go into the
 mainline's sign-off configuration as goals, beside the locked limits,
 which stay as they are, so the release line is never held to them.
+
+Results
+-------
+
+The gated layout of release 2.0 meets every target with margin. It draws
+79.16 mW at typical on the workload, against release 1.3's 100.69 mW
+(run ``trial-2.0``, ``runs/power-2.rst``; the clean rebuild of the
+release run gave the same final DEF).
+
+.. list-table:: Release 2.0 against its targets, mW
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Estimate, all measures
+     - Release 2.0
+     - Target
+   * - Core power
+     - 42.556
+     - 27.314
+     - 22.470
+     - 32.5
+   * - Clock power
+     - 9.471
+     - 5.819
+     - 5.450
+     - 7.5
+   * - Sequential power
+     - 25.216
+     - 13.626
+     - 11.987
+     - 17.5
+
+The layout saved more than the estimate for three reasons found in the
+breakdown. The tree above the gates shrank from 1,088 to 464 buffers with
+its sinks (9.04 to 4.27 mW), which the estimate left out. Combinational
+power fell by 2.34 mW and macro power by 0.49 mW, which the estimate held
+unchanged. Against these, the 1,412 buffers of the gated subtrees draw
+0.98 mW. Pad power fell by 1.44 mW, which ``power_mw - pad_power_mw``
+keeps out of the core figure.
+
+Every measure's flops lost 70 to 100% of their clock-pin power. The exact
+conversions were proved on release 1.3's RTL (``make hold-proofs``: 55 of
+55 hold groups, two of them from reset with an invariant), and the
+lockstep comparison of release 1.3's RTL and release 2.0's (``make
+lockstep``: the twelve bench runs and ten scenarios) found no difference
+at any pin or SPI read word, so the inexact pipeline groups are read only
+where they are qualified.

@@ -9,16 +9,15 @@ a test engineer the protocol of each, the figures that a tester must expect,
 and how each is covered by timing. The pins are listed in
 :doc:`pinout`, and the registers in :doc:`interface`.
 
-The protocols hold for the released chip (release 1.3) and for the
-mainline, which becomes release 2.0, alike. The figures are release 1.3's,
-from its final layout in the release line (``release-1/``). The mainline
-places the PA fault trip flag as a flop of the RTL, so its chains come
-from its own placement: at the mainline's placement in CI they hold
-1,120, 1,120, 1,121, 1,120, 1,120 and 1,121 flops (``make
-check-floorplan``). Release 2.0's clock gates will all open on
-``scan_en`` alone, as the existing ones do, so the shift protocol does
-not change; in BIST each gate follows its functional enable
-(:doc:`power`).
+The protocols hold for release 1.3 and release 2.0 alike. Release 2.0
+clocks most of the core through 123 clock gates, and every one of them
+has its test enable on ``scan_en`` alone, so every chain shifts through
+open gates and the shift protocol is unchanged. In capture and in BIST
+each gate follows its functional enable. Release 2.0's chains come from
+its own placement and hold 1,121, 1,122, 1,122, 1,121, 1,122 and 1,122
+flops, with 66 free spare flops (run ``signoff-10``). The other figures
+are release 1.3's, from its final layout in the release line
+(``release-1/``), unless a release 2.0 run is named.
 
 Scan
 ----
@@ -68,8 +67,9 @@ clock sequencing nor reset control beyond ``rst_n``. In test mode the pins
 Each scan input passes an AND gate with ``scan_en``, and each scan output
 leaves through a multiplexer on ``scan_en``, so ``adc_data[5:0]`` and
 ``envdac_data[5:0]`` return to their functional use while ``scan_en`` is 0.
-The 28 clock gates have their test enable on ``scan_en``: they are held
-open while you shift and follow their enables during capture.
+The clock gates (28 in release 1.3, 123 in release 2.0) have their test
+enable on ``scan_en``: they are held open while you shift and follow their
+enables during capture.
 
 Protocol
 ~~~~~~~~
@@ -186,7 +186,9 @@ Flops on no chain
        clock tree and holds no state that a pattern could read.
 
 Those are the only flops that no chain reaches. The clock gates are
-latches, not flops, and the SRAM macros hold no scan cells.
+latches, not flops, and the SRAM macros hold no scan cells. Release 2.0's
+placement inserts its own spare groups, 66 of them, each with one free
+spare flop tied as above; none is used.
 
 The scan check (``tests/scan/chains.py``) walks the chains of the final
 netlist and compares their lengths and last flops with a chain record:
@@ -249,7 +251,12 @@ One controller, ``u_mbist_ctrl``, runs March C- on all seven macros in
 parallel at 100 MHz through their BIST ports. Each macro's collar expands
 the controller's one-bit data to the word, compares locally and keeps a
 sticky fail bit. The functional logic needs no change of pins or mode:
-``test_mode`` stays at 0 and BIST runs in operation.
+``test_mode`` stays at 0 and BIST runs in operation. In release 2.0 the
+controller and every collar sit behind clock gates of their own, whose
+enables hold them open from the start pulse to the done pulse, and the
+registers behind each macro's output are enabled on every BIST edge, so
+BIST sees the same clocking as in release 1.3 and takes the same 20,508
+cycles.
 
 Starting a run
 ~~~~~~~~~~~~~~

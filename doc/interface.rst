@@ -475,4 +475,21 @@ BIST entry
   Starting BIST mutes both outputs at once, clears ``CTRL.correct_en``,
   and stops estimator, capture and table reads before any macro changes
   mode. After BIST, correction stays off until you enable it again, and
-  ``u_bins`` is cleared.
+  ``u_bins`` is cleared. BIST started while an update runs ends the walk,
+  and a swap requested during that update is dropped: ``STATUS`` then
+  reads the swap pending bit as 0 (lockstep scenario ``bist_busy``, the
+  same in releases 1.3 and 2.0).
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 adds clock gates inside the core and changes nothing that
+you observe at a pin or through SPI, apart from ``REVISION``, which reads
+0x0300 (0x0201 in release 1.3). The lockstep comparison of the two
+releases' RTL compares every output pin on every clock edge and every SPI
+read word on the twelve testbench runs and ten scenarios of its own,
+among them swaps during an update and a fill, BIST with estimation and
+capture running, each reset alone in mid-traffic, mute and fault, and
+random register traffic; it found no other difference (``make
+lockstep``). Pinout, pads, register map, memory windows, timing at the
+pins and the outcomes above are those of release 1.3.

@@ -84,9 +84,11 @@ Supplies and power-up
 
 Two ``IOVDD`` and two ``IOVSS`` pads flank the RF DAC bank (pins 41, 42,
 58 and 59). Decouple them next to the package, because the 15 outputs of
-that bank switch together every 10 ns. The chip draws 100.7 mW at the
-typical corner in the chip testbench's workload (58.1 mW of it in the
-pads), with a static drop of 0.24% on each core rail.
+that bank switch together every 10 ns. Release 2.0 draws 79.2 mW at the
+typical corner in the chip testbench's workload, 56.7 mW of it in the
+pads and 22.5 mW in the core, against release 1.3's 100.7 mW with 42.6 mW
+in the core (run ``trial-2.0``, whose final layout the release run
+rebuilt exactly; release 1.3's static drop was 0.24% on each core rail).
 
 The design adds no rule on the order of the core and IO supplies. Hold
 ``rst_n`` low until both supplies are within range and ``clk_core`` runs. Memories
@@ -254,6 +256,22 @@ fault on the amplifier, then clear the flag. A clear written while the pin
 is still high is lost, so read ``STATUS`` [4] again after it. The chip
 testbench's run ``mute_fault`` covers the ramped mute, the trip with a
 two-cycle pulse, the clear and the interrupt.
+
+Clock gating
+------------
+
+Release 2.0 stops the core clock to registers that keep their value:
+123 clock gates in the core, each opened by its unit's own enable. Most
+of the core's flops then take an edge only when they load, which takes
+the core from 42.6 to 22.5 mW on the workload. Nothing changes at the
+pins: every output and every SPI read word is the same as release 1.3's
+on every cycle, ``REVISION`` aside. The board needs nothing new for it.
+Keep ``scan_en`` low in operation, because it opens every gate. Core
+current is then lower and varies more with the traffic, since an idle
+unit draws almost no clock power: with the outputs muted and no link or
+feedback traffic the configuration, estimator, capture and BIST logic
+take no clock edges at all. The supply decoupling of release 1.3 is more
+than enough for the smaller current.
 
 Test access
 -----------

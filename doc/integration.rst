@@ -267,11 +267,9 @@ the core from 42.6 to 22.5 mW on the workload. Nothing changes at the
 pins: every output and every SPI read word is the same as release 1.3's
 on every cycle, ``REVISION`` aside. The board needs nothing new for it.
 Keep ``scan_en`` low in operation, because it opens every gate. Core
-current is then lower and varies more with the traffic, since an idle
-unit draws almost no clock power: with the outputs muted and no link or
-feedback traffic the configuration, estimator, capture and BIST logic
-take no clock edges at all. The supply decoupling of release 1.3 is more
-than enough for the smaller current.
+current is then lower and follows the traffic more closely, since a unit
+draws clock power only on the edges where its registers load. The supply
+decoupling given above was sized for release 1.3's higher current.
 
 Test access
 -----------

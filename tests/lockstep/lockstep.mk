@@ -30,6 +30,7 @@ LOCKSTEP_SCENARIOS := tests/cases/lockstep/scenarios.txt
 LOCKSTEP_BAD_CASES := tests/cases/lockstep/irq_enable_bit9.patch
 LOCKSTEP_BAD_CASES += tests/cases/lockstep/ctrl_gate_no_bist.patch
 LOCKSTEP_BAD_CASES += tests/cases/lockstep/capture_gate_armed.patch
+LOCKSTEP_BAD_CASES += tests/cases/lockstep/mutant_91_hit_take_any_state.patch
 LOCKSTEP_BAD_TESTS ?=
 
 # Both chips share the kit's cells and macro cores. The macro wrappers of

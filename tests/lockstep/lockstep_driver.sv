@@ -707,6 +707,69 @@ module lockstep_driver;
     read_memories();
   endtask
 
+  // Feedback samples reach the bin accumulator every 32 core cycles. A bin
+  // read with a result held spends one cycle in WRITE_BACK, and a sample
+  // that arrives in that cycle must wait for the read and still be summed.
+  localparam int SAMPLE_CYCLES = 32;
+  localparam int HOT_BIN = 156;
+
+  longint unsigned core_edges = 0;
+  int write_back_arrivals = 0;
+
+  always @(posedge clk_core)
+    core_edges <= core_edges + 1;
+
+  // Count samples that arrive at a bin read's write-back and hit its bin.
+  // The mainline's encoding has WRITE_BACK as state 1 and JOB_HOST as job 1.
+  always @(posedge clk_core)
+    if (mainline.u_core.u_estimator.u_bin_accumulator.state == 3'd1 &&
+        mainline.u_core.u_estimator.u_bin_accumulator.job == 2'd1 &&
+        mainline.u_core.u_estimator.u_bin_accumulator.sample_valid === 1'b1 &&
+        mainline.u_core.u_estimator.u_bin_accumulator.hit === 1'b1)
+      write_back_arrivals++;
+
+  // bin reads at every core cycle of the sample period, one hot bin
+  task automatic run_bin_write_back();
+    logic [31:0] data;
+    int first_count;
+    int last_count;
+    power_on();
+    start_traffic(RUN | CORRECT | ESTIMATE);
+
+    note($sformatf("constant baseband into bin %0d, bins cleared", HOT_BIN));
+    link.mode = 0;
+    link.constant_i = 16'sd20000;
+    link.constant_q = 16'sd0;
+    microseconds(60.0);
+    write(UPDATE, 32'h8);
+    microseconds(40.0);
+    read(BINS_BASE + 16'(2 * HOT_BIN + 1), data);
+    first_count = int'(data[31:20]);
+    if (first_count < 20)
+      error($sformatf("bin %0d took %0d samples in 40 us", HOT_BIN, first_count));
+
+    // start each read a whole number of sample periods plus a step of
+    // cycles, at three points within the core cycle
+    note("bin reads stepped across the sample period");
+    for (int round = 0; round < 3; round++) begin
+      for (int step = 0; step < SAMPLE_CYCLES; step++) begin
+        do
+          @(negedge clk_core);
+        while (core_edges % SAMPLE_CYCLES != 0);
+        #(10ns * step + 2ns + 3ns * round);
+        read(BINS_BASE + 16'(2 * HOT_BIN + 1), data);
+      end
+    end
+    last_count = int'(data[31:20]);
+    note($sformatf("bin %0d count %0d to %0d, %0d samples arrived in a write-back cycle", HOT_BIN, first_count,
+                   last_count, write_back_arrivals));
+    if (write_back_arrivals == 0)
+      error("no sample arrived in the write-back cycle of a bin read");
+    if (last_count <= first_count || last_count == 4095)
+      error($sformatf("bin %0d count went from %0d to %0d", HOT_BIN, first_count, last_count));
+    read_block(BINS_BASE + 16'(2 * HOT_BIN - 4), 10, 1);
+  endtask
+
   // writable registers, with the value masks that make traffic useful
   logic [15:0] writable [16] = '{CTRL, SOFT_RESET, STATUS, IRQ_ENABLE, RATE_STEP, RATE_LOOP, SAMPLE_COUNT,
     CARRIER_W, FB_PHASE, ENV_DELAY, RAMP_STEP, LOOP_DELAY, EST_CFG, UPDATE, CAPTURE, BIST};
@@ -830,6 +893,7 @@ module lockstep_driver;
       "fb_reset":    run_fb_reset();
       "chip_reset":  run_chip_reset();
       "mute_fault":  run_mute_fault();
+      "bin_write_back": run_bin_write_back();
       "random":      run_random();
       default: begin
         error($sformatf("no scenario named '%s'", scenario));

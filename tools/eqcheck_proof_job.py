@@ -24,6 +24,10 @@ print("reset_cycles: 2")
 print("golden_x: free")
 print("coarse_cells: true")
 print(f"clock: ['{settings['clock']}']")
+# held inputs, such as the clock gates' test enable in functional mode
+if settings.get("constants"):
+    held = ", ".join(f"{port}: {value}" for port, value in settings["constants"].items())
+    print(f"constants: {{{held}}}")
 print("hints: ['in/stages']")
 print("threads: 4")
 print("budget_wall_s: 900")

@@ -28,8 +28,13 @@ test-proofs: test-proof-rules
 	  bash tools/eqcheck_proof.sh case $$name || failed="$$failed $$name"; done; \
 	if [ -n "$$failed" ]; then echo "test-proofs: FAIL:$$failed"; exit 1; fi; echo "test-proofs: PASS"
 
-# the testbench assertions of the proofs' input rules, with and without a stray acknowledge
-PROOF_RULES_FILES := rtl/sync_2ff.sv rtl/reg_file.sv tb/proof_rules.sv tests/cases/proofs/stray_ack_tb.sv
+# the testbench assertions of the proofs' input rules, with and without a stray acknowledge;
+# the register file's clock gates and revision ties take the kit's cell models
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PROOF_CELL_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+PROOF_RULES_FILES := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/reg_file.sv $(PROOF_CELL_MODELS) tb/proof_rules.sv \
+  tests/cases/proofs/stray_ack_tb.sv
 test-proof-rules:
 	@mkdir -p $(PROOF_DIR)/rules
 	@printf '%s\n' $(PROOF_RULES_FILES) > $(PROOF_DIR)/rules/files.f
@@ -47,7 +52,6 @@ test-proof-rules:
 
 # the chip testbench with the rule assertions bound in, every run of design.json,
 # four-state; sign-off's own bench takes no bind into the design
-KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PROOF_BENCH_DIR := $(PROOF_DIR)/bench
 PROOF_BENCH_MODELS := -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

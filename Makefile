@@ -42,7 +42,7 @@ all: place
 
 .DELETE_ON_ERROR:
 
-ci: function powerup test-powerup lockstep-short test-lockstep synth place equivalence early check-floorplan \
+ci: function powerup test-powerup lockstep-short test-lockstep units test-units synth place equivalence early check-floorplan \
   test-check-floorplan test-place-checks test-releases function-1.3
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
@@ -429,6 +429,9 @@ clean:
 
 # project checks: four-state outputs, phase latency, scan shift
 include tests/tests.mk
+
+# unit testbenches, each unit alone, and their deliberate faults
+include tests/units/units.mk
 
 # every register read from random power-on states in both simulators
 include tests/powerup/powerup.mk

@@ -23,6 +23,10 @@ def patched_files(patch):
     return names
 
 
+def git(*words):
+    return subprocess.run(["git"] + list(words), check=True, capture_output=True, text=True).stdout
+
+
 def write(path, text):
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as out:
@@ -41,17 +45,29 @@ def main():
     else:
         proof = find(listing["proofs"], name)
 
-    # take the changed files at the parent revision, the rest from the tree
+    # take the changed files at the before revision, the rest from the tree
     for side in ("before", "after"):
         for path in proof["changed"]:
             if side == "before":
-                text = subprocess.run(["git", "show", f"{proof['before']}:{path}"], check=True,
-                                      capture_output=True, text=True).stdout
+                text = git("show", f"{proof['before']}:{path}")
             else:
                 text = open(path).read()
             write(os.path.join(out, side, path), text)
         for path in proof["support"]:
             write(os.path.join(out, side, path), open(path).read())
+
+    # Put the removed terms back into the before side: the removal as it
+    # stands, the diff between two revisions, reversed. Any fuzz or
+    # rejected hunk stops the proof.
+    if proof.get("restore"):
+        first, last = proof["restore"]
+        for path in proof["changed"]:
+            removal = git("diff", first, last, "--", path)
+            if not removal:
+                continue
+            subprocess.run(["patch", "-s", "-R", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d",
+                            os.path.join(out, "before")], input=removal, text=True, check=True)
+            print(f"prepare: {path}: {first}..{last} reversed onto {proof['before']}")
 
     # apply a bad-input case: to the after side, or to both where it changes a shared file
     if case:
@@ -71,6 +87,7 @@ def main():
         write(os.path.join(out, f"{side}.f"), "\n".join(files) + "\n")
     settings = {key: proof[key] for key in ("name", "top", "clock", "reset", "before", "rules",
                                             "inputs")}
+    settings["constants"] = proof.get("constants", {})
     write(os.path.join(out, "proof.json"), json.dumps(settings, indent=2) + "\n")
     print(f"prepare: {proof['name']}: before from {proof['before']}, "
           f"{len(proof['changed'])} changed and {len(proof['support'])} shared files in {out}")

@@ -1,6 +1,7 @@
 // Register file with the window acknowledge rule
 module reg_file_ack_rule (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        req_toggle,
@@ -74,7 +75,8 @@ module reg_file_ack_rule (
   input  logic [15:0] sts_bist_cycles,
   input  logic        sts_fault,
   input  logic        sts_muted,
-  output logic        irq_pending
+  output logic        irq_pending,
+  output logic        fault_clear
 );
 
   // take each acknowledge only while its own request is high

@@ -99,6 +99,7 @@ module adc_capture_tb;
   feedback_demod u_demod (
     .clk           (clk),
     .rst_n         (reader_rst_n),
+    .test_enable   (1'b0),
     .run           (1'b1),
     .cfg_carrier_w (32'd23192823),
     .cfg_fb_phase  (16'd0),

@@ -5,6 +5,7 @@
 module capture_tb;
 
   logic        clk = 1'b0;
+  logic        test_enable = 1'b0;
   logic        rst_n = 1'b0;
   logic [1:0]  cfg_ref_sel = '0;
   logic [1:0]  cfg_fb_sel = '0;

@@ -39,6 +39,7 @@ module envelope_delay_tb;
   envelope_delay dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .clk_env       (clk_env),
     .slot_start    (slot_start),
     .in_valid      (in_valid),

@@ -11,8 +11,8 @@ module estimator_tb;
   always #5 clk = ~clk;
 
   // stimulus
-  logic        rst_n = 1'b0;
-  logic        rst_fb_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        rst_fb_n = 1'b1;
   logic        estimate_en = 1'b0;
   logic [7:0]  cfg_loop_delay = 8'd0;
   logic [7:0]  cfg_mu = 8'd64;
@@ -62,6 +62,7 @@ module estimator_tb;
   estimator dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .rst_fb_n        (rst_fb_n),
     .cfg_estimate_en (estimate_en & ~bist_active),
     .cfg_loop_delay  (cfg_loop_delay),
@@ -731,6 +732,15 @@ module estimator_tb;
   bit corrupt = 1'b0;
 
   string cases[$] = '{"forwarding", "update", "saturation", "swap", "bist", "clear", "resets", "windows", "delay"};
+
+  // Start out of reset and assert it at 1 ns, as the chip testbench does.
+  // The flops behind clock gates with a non-zero reset value see no
+  // other edge of the reset, because their clocks are stopped.
+  initial begin
+    #1ns;
+    rst_n    = 1'b0;
+    rst_fb_n = 1'b0;
+  end
 
   initial begin
     string only;

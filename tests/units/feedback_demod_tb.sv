@@ -28,6 +28,7 @@ module feedback_demod_tb #(
   feedback_demod #(.STAGES(STAGES)) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (1'b0),
     .run           (run),
     .cfg_carrier_w (cfg_carrier_w),
     .cfg_fb_phase  (cfg_fb_phase),

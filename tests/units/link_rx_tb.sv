@@ -14,15 +14,16 @@ module link_rx_tb;
   logic        overflow;
 
   link_rx dut (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .bb_frame (bb_frame),
-    .bb_i     (bb_i),
-    .bb_q     (bb_q),
-    .wr_en    (wr_en),
-    .wr_data  (wr_data),
-    .wr_full  (wr_full),
-    .overflow (overflow)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .bb_frame    (bb_frame),
+    .bb_i        (bb_i),
+    .bb_q        (bb_q),
+    .wr_en       (wr_en),
+    .wr_data     (wr_data),
+    .wr_full     (wr_full),
+    .overflow    (overflow)
   );
 
   // 24.576 MHz bit clock

@@ -23,7 +23,7 @@ module mbist_collar_tb;
   logic [31:0] b_dout;
 
   sram_2p_512x32 dut (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (a_men), .a_wen (1'b0), .a_ren (1'b1), .a_addr (9'd7), .a_din (32'd0), .a_dout (a_dout),
     .b_men (b_men), .b_wen (1'b0), .b_ren (1'b1), .b_addr (9'd25), .b_din (32'd0), .b_dout (b_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),

@@ -29,6 +29,7 @@ module mbist_tb;
   mbist_ctrl u_mbist_ctrl (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .start       (start),
     .active      (active),
     .mode        (mb_mode),
@@ -84,7 +85,7 @@ module mbist_tb;
   logic [31:0] cfa_din, cfa_dout, cfb_din, cfb_dout;
 
   sram_2p_512x32 u_table0 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (t0a_men), .a_wen (t0a_wen), .a_ren (t0a_ren), .a_addr (t0a_addr), .a_din (t0a_din), .a_dout (t0a_dout),
     .b_men (t0b_men), .b_wen (t0b_wen), .b_ren (t0b_ren), .b_addr (t0b_addr), .b_din (t0b_din), .b_dout (t0b_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -92,7 +93,7 @@ module mbist_tb;
   );
 
   sram_2p_512x32 u_table1 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (t1a_men), .a_wen (t1a_wen), .a_ren (t1a_ren), .a_addr (t1a_addr), .a_din (t1a_din), .a_dout (t1a_dout),
     .b_men (t1b_men), .b_wen (t1b_wen), .b_ren (t1b_ren), .b_addr (t1b_addr), .b_din (t1b_din), .b_dout (t1b_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -100,28 +101,28 @@ module mbist_tb;
   );
 
   sram_1p_512x64 u_bins (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (bn_men), .a_wen (bn_wen), .a_ren (bn_ren), .a_addr (bn_addr), .a_din (bn_din), .a_dout (bn_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[2])
   );
 
   sram_1p_256x32 u_refdelay (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (rd_men), .a_wen (rd_wen), .a_ren (rd_ren), .a_addr (rd_addr), .a_din (rd_din), .a_dout (rd_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[3])
   );
 
   sram_1p_256x16 u_envdelay (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (ed_men), .a_wen (ed_wen), .a_ren (ed_ren), .a_addr (ed_addr), .a_din (ed_din), .a_dout (ed_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
     .mb_addr (mb_addr), .mb_data (mb_data), .mb_fail (mb_fail[4])
   );
 
   sram_2p_1024x32 u_capref (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (cra_men), .a_wen (cra_wen), .a_ren (cra_ren), .a_addr (cra_addr), .a_din (cra_din), .a_dout (cra_dout),
     .b_men (crb_men), .b_wen (crb_wen), .b_ren (crb_ren), .b_addr (crb_addr), .b_din (crb_din), .b_dout (crb_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),
@@ -129,7 +130,7 @@ module mbist_tb;
   );
 
   sram_2p_1024x32 u_capfb (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
     .a_men (cfa_men), .a_wen (cfa_wen), .a_ren (cfa_ren), .a_addr (cfa_addr), .a_din (cfa_din), .a_dout (cfa_dout),
     .b_men (cfb_men), .b_wen (cfb_wen), .b_ren (cfb_ren), .b_addr (cfb_addr), .b_din (cfb_din), .b_dout (cfb_dout),
     .mb_mode (mb_mode), .mb_port_b (mb_port_b), .mb_op_valid (mb_op_valid), .mb_op_write (mb_op_write),

@@ -9,6 +9,7 @@ module output_control_tb;
   logic bist_active = 1'b0;
   logic env_at_zero;
   logic irq_pending = 1'b0;
+  logic fault_clear = 1'b0;
   logic env_mute;
   logic hard_mute;
   logic rf_mute;
@@ -29,6 +30,7 @@ module output_control_tb;
     .bist_active (bist_active),
     .env_at_zero (env_at_zero),
     .irq_pending (irq_pending),
+    .fault_clear (fault_clear),
     .env_mute    (env_mute),
     .hard_mute   (hard_mute),
     .rf_mute     (rf_mute),
@@ -104,6 +106,15 @@ module output_control_tb;
     end
   endtask
 
+  // write 1 to STATUS [4] for one cycle, as the register file does
+  task automatic clear_fault();
+    @(negedge clk);
+    fault_clear = 1'b1;
+    @(negedge clk);
+    fault_clear = 1'b0;
+    #1ns;
+  endtask
+
   // count edges until a signal reaches a level, at most limit
   task automatic edges_until(ref logic signal, input logic value, input int limit, output int edges);
     edges = 0;
@@ -154,7 +165,7 @@ module output_control_tb;
       check(!rf_mute, "RF muted after tx_mute fell");
     end
 
-    // fault mutes at once, without the ramp
+    // fault mutes at once, without the ramp, and holds until a clear
     $display("output_control_tb: fault");
     wait (level == 100);
     for (int n = 0; n < 20; n++) begin
@@ -165,10 +176,42 @@ module output_control_tb;
       check(rf_mute && fault && muted, "fault did not mute at once");
       #(1ps * $urandom_range(0, 300_000));
       pa_fault = 1'b0;
-      edges_until(hard_mute, 1'b0, 3, edges);
-      check(edges >= 2 && edges <= 3, $sformatf("pa_fault release took %0d edges", edges));
-      check(!fault, "fault still reported");
+      repeat (4 + $urandom_range(0, 20)) @(posedge clk);
+      #1ns;
+      check(hard_mute && rf_mute && fault, "fault flag released without a clear");
+      clear_fault();
+      check(!hard_mute && !fault, "fault flag not released by the clear");
+      check(!rf_mute, "RF still muted after the clear");
     end
+
+    // a clear while the pin is high leaves the flag set
+    $display("output_control_tb: clear during a fault");
+    wait (level == 100);
+    @(negedge clk);
+    pa_fault = 1'b1;
+    edges_until(hard_mute, 1'b1, 3, edges);
+    clear_fault();
+    check(hard_mute && fault, "clear with the pin high released the flag");
+    pa_fault = 1'b0;
+    repeat (4) @(posedge clk);
+    #1ns;
+    check(hard_mute && fault, "flag released after a clear with the pin high");
+    clear_fault();
+    check(!hard_mute && !fault, "second clear did not release the flag");
+
+    // A clear sampled on the second rising edge after the pin falls meets
+    // the last cycle in which the two-flop synchronizer still holds the
+    // fault, and the set must win.
+    $display("output_control_tb: clear in the last synchronized cycle of a fault");
+    @(negedge clk);
+    pa_fault = 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    pa_fault = 1'b0;
+    clear_fault();
+    check(hard_mute && fault, "clear beat the synchronized fault");
+    clear_fault();
+    check(!hard_mute && !fault, "clear after the synchronized fault did not release the flag");
 
     // fault during a soft mute keeps the RF muted once the ramp is down
     $display("output_control_tb: fault during a soft mute");
@@ -178,7 +221,7 @@ module output_control_tb;
     repeat (4) @(posedge clk);
     pa_fault = 1'b0;
     repeat (4) @(posedge clk);
-    #1ns;
+    clear_fault();
     check(rf_mute && !hard_mute && env_mute, "RF released after a fault while soft-muted");
     cfg_mute = 1'b0;
     #1ns;
@@ -224,6 +267,20 @@ module output_control_tb;
     pa_fault = 1'b0;
     irq_pending = 1'b0;
     repeat (5) @(posedge clk);
+    #1ns;
+    check(hard_mute && fault, "fault flag from after the reset not held");
+
+    // reset clears a held flag
+    $display("output_control_tb: reset with the flag held");
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1ns;
+    check(!hard_mute && !fault, "held flag not cleared by reset");
+    #50ns;
+    rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    #1ns;
+    check(!hard_mute && !fault, "flag set after reset with the pin low");
 
     if (errors == 0) begin
       $display("output_control_tb: PASS");

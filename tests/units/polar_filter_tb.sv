@@ -16,14 +16,15 @@ module polar_filter_tb;
   logic [23:0] out_phase;
 
   phase_unwrap u_unwrap (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_mag    (in_mag),
-    .in_phase  (in_phase),
-    .out_valid (unwrap_valid),
-    .out_mag   (unwrap_mag),
-    .out_phase (unwrap_phase)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .in_valid    (in_valid),
+    .in_mag      (in_mag),
+    .in_phase    (in_phase),
+    .out_valid   (unwrap_valid),
+    .out_mag     (unwrap_mag),
+    .out_phase   (unwrap_phase)
   );
 
   polar_filter dut (

@@ -44,6 +44,7 @@ module precorrector_tb;
   precorrector dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .slot_start   (slot_start),
     .in_valid     (in_valid),
     .in_mag       (in_mag),

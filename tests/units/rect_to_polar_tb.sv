@@ -18,14 +18,15 @@ module rect_to_polar_tb #(
   logic [15:0] out_phase;
 
   rect_to_polar #(.STAGES(STAGES)) dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_i      (in_i),
-    .in_q      (in_q),
-    .out_valid (out_valid),
-    .out_mag   (out_mag),
-    .out_phase (out_phase)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .in_valid    (in_valid),
+    .in_i        (in_i),
+    .in_q        (in_q),
+    .out_valid   (out_valid),
+    .out_mag     (out_mag),
+    .out_phase   (out_phase)
   );
 
   always #5 clk = ~clk;
@@ -110,11 +111,18 @@ module rect_to_polar_tb #(
     end
   end
 
+  // Drive the inputs 1 ns after the edge. A change on the edge itself
+  // races the stage clocks, which the clock gates delay by a delta cycle.
+  task automatic next_edge();
+    @(posedge clk);
+    #1ns;
+  endtask
+
   // drive one sample, with a gap now and then
   task automatic drive(input int index, input bit gaps);
     if (gaps && $urandom_range(0, 3) == 0) begin
       in_valid <= 1'b0;
-      @(posedge clk);
+      next_edge();
     end
     in_valid <= 1'b1;
     in_i <= vec_i[index];
@@ -122,7 +130,7 @@ module rect_to_polar_tb #(
     track <= 1'b1;
     next_mag <= vec_mag[index];
     next_phase <= vec_phase[index];
-    @(posedge clk);
+    next_edge();
     in_valid <= 1'b0;
   endtask
 
@@ -138,15 +146,15 @@ module rect_to_polar_tb #(
              STAGES, LATENCY, vec_i.size(), path);
     half = vec_i.size() / 2;
 
-    repeat (3) @(posedge clk);
+    repeat (3) next_edge();
     rst_n <= 1'b1;
-    @(posedge clk);
+    next_edge();
 
     // first half back to back
     for (int n = 0; n < half; n++) begin
       drive(n, 1'b0);
     end
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (LATENCY + 2) next_edge();
     $display("back-to-back half done");
 
     // reset with samples in flight: those are lost
@@ -155,18 +163,18 @@ module rect_to_polar_tb #(
       in_valid <= 1'b1;
       in_i <= vec_i[n];
       in_q <= vec_q[n];
-      @(posedge clk);
+      next_edge();
     end
     in_valid <= 1'b0;
     rst_n <= 1'b0;
-    @(posedge clk);
+    next_edge();
     if (out_valid !== 1'b0) begin
       $display("FAIL: out_valid high during reset");
       errors++;
     end
     rst_n <= 1'b1;
     for (int n = 0; n < LATENCY + 2; n++) begin
-      @(posedge clk);
+      next_edge();
       if (out_valid !== 1'b0) begin
         $display("FAIL: out_valid after reset with nothing in flight");
         errors++;
@@ -176,12 +184,12 @@ module rect_to_polar_tb #(
 
     // second half with gaps, the first sample in the first cycle after reset
     rst_n <= 1'b0;
-    @(posedge clk);
+    next_edge();
     rst_n <= 1'b1;
     for (int n = half; n < vec_i.size(); n++) begin
       drive(n, n != half);
     end
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (LATENCY + 2) next_edge();
 
     if (exp_cycle.size() != 0) begin
       $display("FAIL: %0d results never came out", exp_cycle.size());

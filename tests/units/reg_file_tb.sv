@@ -4,7 +4,7 @@ module reg_file_tb;
   localparam int MAX_ANSWER_CYCLES = 40;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic rst_core_n;
   logic spi_sclk = 1'b0;
   logic spi_cs_n = 1'b1;
@@ -19,8 +19,11 @@ module reg_file_tb;
     forever #5ns clk = ~clk;
   end
 
-  // core reset, asserted at once and released on the second edge
-  logic [1:0] reset_stages = '0;
+  // Core reset, asserted at once and released on the second edge. Both
+  // resets start high and fall at 1 ns, as in the chip testbench, because
+  // the flops behind clock gates with a non-zero reset value see no other
+  // edge of the reset while their clocks are stopped.
+  logic [1:0] reset_stages = '1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,18 +44,19 @@ module reg_file_tb;
   logic [31:0] rsp_rdata;
 
   spi_slave u_spi_slave (
-    .clk_spi    (spi_sclk),
-    .rst_n      (rst_n),
-    .test_mode  (1'b0),
-    .spi_cs_n   (spi_cs_n),
-    .spi_mosi   (spi_mosi),
-    .spi_miso   (spi_miso),
-    .req_toggle (req_toggle),
-    .req_write  (req_write),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .ack_toggle (ack_toggle),
-    .rsp_rdata  (rsp_rdata)
+    .clk_spi     (spi_sclk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .test_mode   (1'b0),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .req_toggle  (req_toggle),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .ack_toggle  (ack_toggle),
+    .rsp_rdata   (rsp_rdata)
   );
 
   // windows
@@ -184,6 +188,7 @@ module reg_file_tb;
   reg_file dut (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .test_enable        (1'b0),
     .req_toggle         (req_toggle),
     .req_write          (req_write),
     .req_addr           (req_addr),
@@ -483,7 +488,9 @@ module reg_file_tb;
     for (int i = 0; i < 6; i++) begin
       command_counts[i] = 0;
     end
-    #200ns;
+    #1ns;
+    rst_n = 1'b0;
+    #199ns;
     rst_n = 1'b1;
     #100ns;
 

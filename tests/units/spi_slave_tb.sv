@@ -28,18 +28,19 @@ module spi_slave_tb;
   assign clk_spi = test_mode ? clk_core : spi_sclk;
 
   spi_slave dut (
-    .clk_spi    (clk_spi),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .spi_cs_n   (spi_cs_n),
-    .spi_mosi   (spi_mosi),
-    .spi_miso   (spi_miso),
-    .req_toggle (req_toggle),
-    .req_write  (req_write),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .ack_toggle (ack_toggle),
-    .rsp_rdata  (rsp_rdata)
+    .clk_spi     (clk_spi),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .test_mode   (test_mode),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .req_toggle  (req_toggle),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .ack_toggle  (ack_toggle),
+    .rsp_rdata   (rsp_rdata)
   );
 
   // Core-side responder: synchronize the toggle, wait, take the held words,

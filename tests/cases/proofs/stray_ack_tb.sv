@@ -4,7 +4,7 @@
 module stray_ack_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        req_toggle = 1'b0;
   logic [15:0] req_addr = 16'h1005;
   logic        ack_toggle;
@@ -24,6 +24,7 @@ module stray_ack_tb;
 
   reg_file dut (
     .clk         (clk),
+    .test_enable (1'b0),
     .rst_n       (rst_n),
     .req_toggle  (req_toggle),
     .req_write   (1'b0),
@@ -50,6 +51,11 @@ module stray_ack_tb;
 
   initial begin
     stray = $test$plusargs("stray");
+
+    // assert the reset at 1 ns, as the chip testbench does, so that the
+    // flops behind stopped clock gates see its edge
+    #1ns;
+    rst_n <= 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);

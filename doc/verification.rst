@@ -395,7 +395,12 @@ synthesis of each unit alone (in ``build/proofs``) gives 1,689 cells at
 17534d6^, 1,672 at 17534d6 and 1,677 once the two terms were restored.
 
 Each unit at 17534d6^ was proved against the unit now, at its own ports,
-with the equivalence checker in its sequential mode. Both sides start from a
+with the equivalence checker in its sequential mode. Since release 2.0 the
+unit now has clock gates and, in the register file, the ``REVISION``
+register and the trip flag's clear, so the earlier side is the last
+ungated file (``5eca362^``) with the removed terms put back, and one proof
+covers the removal and the gates together in functional mode
+(``test_enable`` at 0). Both sides start from a
 two-tick reset, every input is free afterwards, and every output must agree
 in every tick. ``tests/proofs/README.rst`` describes the method and how you
 run it (``make -f tools/proofs.mk proofs`` and ``test-proofs``).

@@ -202,7 +202,7 @@ gating-report: $(FINAL)/$(TOP).def scripts/gating_report.tcl
 # the report must fail on a gate whose enable comes late
 test-gating-report: $(FINAL)/$(TOP).def scripts/gating_report.tcl
 	@mkdir -p $(BUILD)/gating
-	@if STAGE=gating BUILD=$(BUILD) CORNER=slow MODE=func GATING_CASE=tests/cases/clock/late_enable.tcl \
+	@if STAGE=gating BUILD=$(BUILD) CORNER=slow MODE=func GATING_CASE=tests/cases/gating/late_enable.tcl \
 	    $(call PNR_RUN,scripts/gating_report.tcl,$(BUILD)/gating/late.log) > /dev/null 2>&1; then \
 	  echo "gating report: late enable passed, FAIL"; exit 1; \
 	else grep "FAIL" $(BUILD)/gating/late.log | head -n 1; echo "gating report: late enable FAIL as it must, PASS"; fi
@@ -210,7 +210,7 @@ test-gating-report: $(FINAL)/$(TOP).def scripts/gating_report.tcl
 # the check must fail on a leaf past the fanout limit
 test-leaf-hold: $(FINAL)/$(TOP).def scripts/leaf_hold.tcl
 	@mkdir -p $(BUILD)/leaf_hold
-	@if STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=func LEAF_CASE=tests/cases/clock/crowded_leaf.tcl \
+	@if STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=func LEAF_CASE=tests/cases/leaf_hold/crowded_leaf.tcl \
 	    $(call PNR_RUN,scripts/leaf_hold.tcl,$(BUILD)/leaf_hold/crowded.log) > /dev/null 2>&1; then \
 	  echo "leaf hold: crowded leaf passed, FAIL"; exit 1; \
 	else grep "FAIL" $(BUILD)/leaf_hold/crowded.log | head -n 1; echo "leaf hold: crowded leaf FAIL as it must, PASS"; fi

@@ -304,8 +304,8 @@ built, by two readers who had only the requirements, the specification
 (``doc/plan.rst``) and the plan, and who ran nothing: one on function and
 test, one on timing, implementation and figures. Their findings are
 merged below. The plan now carries each fix, and the last column names
-the test or run of the implementation that will cover it; none of those
-has run yet.
+the test or run of the implementation that covers it. Their results on
+release 2.0 follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +471,45 @@ has run yet.
      - Synthesis cell count and ``make check-floorplan`` (utilization
        at most 60%)
 
-Two points the readers could not judge from the documents stay open for
-the implementation: whether each macro holds its read data between reads
-and during writes, which the plan's macro-output gates rely on (to be
-checked against the macro's datasheet), and how far each multi-sink
-gate's sinks spread in the layout.
+Two points the readers could not judge from the documents stayed open
+for the implementation: whether each macro holds its read data between
+reads and during writes, and how far each multi-sink gate's sinks spread
+in the layout. The first is answered in :doc:`power` (Macro read data):
+the gated registers load on the edge after each read and need no hold
+of the macro output. The second is measured by ``make clock-report``.
+
+Results on release 2.0:
+
+- G1, G3, G9, G10: ``make lockstep`` compared release 1.3's RTL and
+  release 2.0's on the twelve bench runs and ten scenarios (swaps during
+  an update and a fill, BIST with estimation and capture running, each
+  reset alone, mute and fault, random traffic) at every pin each cycle
+  and every SPI read word: no mismatch in 22 runs. It fails on ``CTRL``
+  without its BIST term, on the capture gate on ``armed`` alone and on a
+  changed register (``make test-lockstep``). The RTL carries one-strobe
+  assertions (``one_strobe_per_slot``, ``output_strobe_single``,
+  ``done_pulse_one_edge``, ``cap_ack_one_edge``), each seen failing on a
+  broken enable.
+- G2, G11: every gated register kept its asynchronous reset, and the new
+  enable flops are reset; sign-off's four-state and gate-level runs and
+  the lockstep's reset scenarios pass.
+- G4: no enable equals a registered copy of the combinational one. The
+  deep loads (the bin accumulator's sums, the update engine's arithmetic,
+  the reference delay's pair) sit behind a gate on a shallow superset,
+  whose state part is registered a cycle ahead with an assertion that it
+  equals its next-state term, and a second assertion that the gate is open
+  whenever the registers load (``sums_window_ahead``,
+  ``sums_enable_covers_take`` and their likes), each seen failing once.
+- G5: ``make hold-proofs`` proved 55 of 55 hold groups on release 1.3's
+  RTL, two of them on states reached from reset with an invariant proved
+  from reset.
+- G6, G7: ``make gating-report`` times every gate's enable in ``func`` and
+  ``bist`` at slow (worst 1.591 ns); sign-off times them at both corners.
+  The skew limits were derived again from the gated layout and are
+  unchanged; the reference delay macro's inputs bind the hold budget, and
+  the routed hold stage pads them (``runs/power-2.rst``).
+- G12: phase latency 13 cycles on RTL, synthesized and final netlists.
+- G13, G14: the trial layout's breakdown (``runs/power-2.rst``) and
+  sign-off's goals.
+- G15: the gated netlist has fewer cells than release 1.3's (synthesis,
+  ``runs/release-2.0.rst``).

@@ -32,3 +32,5 @@ signoff-7,2026-12-22,658e238,make signoff SIGNOFF_FLAGS=--record from a clean ch
 release-1.3,2026-12-22,658e238,signoff run signoff/argentite-1.3.toml --release on the build of signoff-7 beside the locked limits then make -j3 handoff: SIGNOFF PASS (31 checks; lock and frozen among them; nothing open; record 17/17 within 2%); hand-off compare PASS; masks PASS (Metal2-5 and fill and Via1-4 differ only); MANIFEST written with used and free spare lists and revision ties 0x0201,0.032,0.000,0.026,0,0,804202
 signoff-8,2026-12-23,a7e34ee,make signoff-1 from a clean checkout beside the locked limits with an empty build (106 min): the release line built releases 1.1 1.2 and 1.3 to their recorded final DEFs (b4e504d2 780ec64c 11e32228); SIGNOFF PASS on argentite-1.3 (31 checks) argentite-1.2 (31) and argentite-1.1 (30; record 17/17 on the renamed rows); frozen 6/6 on both ECOs; extra rules and density 0 markers; every own check passes on each final layout; its handoff-1.3 stopped on a missing doc/pinout.rst (added to the line in c1e00a1; then 27 files equal release 1.3's recorded hand-off),0.032,0.000,0.026,0,0,804202
 signoff-9,2026-12-23,c1e00a1,make signoff-1 then make -j3 handoff-1.3 and make test-handoff-1.3 from a clean checkout beside the locked limits with empty build folders (123 min + 8 min): the release line rebuilt releases 1.1 1.2 and 1.3 to their recorded final DEFs (b4e504d2 780ec64c 11e32228); SIGNOFF PASS on argentite-1.3 (31 checks) argentite-1.2 (31) and argentite-1.1 (30); record 17/17 on each; frozen 6/6 on both ECOs; every own check passes on each final layout; hand-off of release 1.3 27 files equal to its recorded hand-off,0.032,0.000,0.026,0,0,804202
+trial-2.0,2026-12-23,51ad804,gated RTL (M1 to M9) laid out by the mainline flow of b19f376 (make BUILD=build/trial final at 8 threads) then signoff --only power and --only slack electrical clocks crossings structure on it: power 79.161 mW (core 22.470 clock 5.450 sequential 11.987); those checks pass; breakdown in runs/power-2.rst,0.031,0.000,0.054,0,n/a,799236
+signoff-10,2026-12-23,4e8255e,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (59 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case); final DEF b76319da equal to trial-2.0's,0.031,0.000,0.054,0,0,799236

@@ -160,7 +160,8 @@ test-handoff-signoff: $(HANDOFF)/timing.txt
 	  grep -v '^#' $$case | while read corner port side change; do \
 	    column=$$([ $$side = setup ] && echo 3 || echo 4); \
 	    awk -v port="$$port" -v column=$$column -v change=$$change \
-	      '$$1 == "port" && $$2 == port { $$column = sprintf("%.4f", $$column + change) } { print }' \
+	      -v side=$$side '$$1 == "port" && $$2 == port { $$column = sprintf("%.4f", $$column + change) } \
+	      $$1 == "end" && $$2 == port && $$3 == side { $$5 = sprintf("%.4f", $$5 + change) } { print }' \
 	      $(HANDOFF_WORK)/netlist_$$corner.txt > $(HANDOFF_WORK)/bad/netlist_$$corner.txt; \
 	  done; \
 	  $(PYTHON) scripts/handoff_compare.py --signoff $(SIGNOFF_REPORTS) --work $(HANDOFF_WORK)/bad \

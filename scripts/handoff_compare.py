@@ -38,6 +38,7 @@ def read_signoff(folder, corner):
             sys.exit(f"compare: no figure {key} in {report}: FAIL")
         worst[side] = figures[key]
     ports = {}
+    paths = {}
     names = set()
     for line in open(facts):
         fields = line.rstrip("\n").split("\t")
@@ -55,7 +56,10 @@ def read_signoff(folder, corner):
             if end in names:
                 key = (end, side)
                 ports[key] = min(slack, ports.get(key, math.inf))
-    return worst, ports
+        if fields[6] in names:
+            key = (fields[6], side, fields[5])
+            paths[key] = min(slack, paths.get(key, math.inf))
+    return worst, ports, paths
 
 
 def read_own(path):
@@ -64,9 +68,12 @@ def read_own(path):
         sys.exit(f"compare: no {path}: FAIL")
     worst = {}
     ports = {}
+    paths = {}
     for line in open(path):
         words = line.split()
-        if words[:1] == ["noarc"]:
+        if words[:1] == ["end"] and len(words) == 5:
+            paths[(words[1], words[2], words[3])] = float(words[4])
+        elif words[:1] == ["noarc"]:
             worst.setdefault("noarc", []).append(words[1])
         elif words[:1] == ["worst"]:
             worst[words[1]] = float(words[2])
@@ -76,7 +83,7 @@ def read_own(path):
                     ports[(words[1], side)] = float(value)
         else:
             sys.exit(f"compare: unparsed line in {path}: {line.strip()}: FAIL")
-    return worst, ports
+    return worst, ports, paths
 
 
 def group_worst(ports, pattern, side):
@@ -114,9 +121,9 @@ def main():
     print(f"# sign-off ({arguments.signoff}) against the handed-off netlist, SPEF and SDC in every mode,")
     print("# and against the timing model alone in func; slacks in ns, written by scripts/handoff_compare.py")
     for corner in arguments.corners:
-        signoff_worst, signoff_ports = read_signoff(arguments.signoff, corner)
-        netlist_worst, netlist_ports = read_own(os.path.join(arguments.work, f"netlist_{corner}.txt"))
-        model_worst, model_ports = read_own(os.path.join(arguments.work, f"model_{corner}.txt"))
+        signoff_worst, signoff_ports, signoff_paths = read_signoff(arguments.signoff, corner)
+        netlist_worst, netlist_ports, netlist_paths = read_own(os.path.join(arguments.work, f"netlist_{corner}.txt"))
+        model_worst, model_ports, _ = read_own(os.path.join(arguments.work, f"model_{corner}.txt"))
 
         # worst slack of the whole chip
         for side in ("setup", "hold"):
@@ -128,7 +135,7 @@ def main():
 
         # the other modes' worst slack
         for mode in ("shift", "bist"):
-            own, _ = read_own(os.path.join(arguments.work, f"netlist_{mode}_{corner}.txt"))
+            own, _, _ = read_own(os.path.join(arguments.work, f"netlist_{mode}_{corner}.txt"))
             figures = json.load(open(os.path.join(arguments.signoff, "report.json")))["figures"]
             for side in ("setup", "hold"):
                 key = f"{side}_slack_{mode}_{corner}_ns"
@@ -140,10 +147,30 @@ def main():
                 print(f"worst {corner} {mode} {side} sign-off {figures[key]:.4f} netlist {own[side]:.4f} "
                       f"({difference * 1000:+.1f} ps) {verdict}")
 
-        # every port that sign-off reports, netlist against sign-off
+        # Every path from an input that sign-off lists, against the same
+        # endpoint in the netlist session, and every output's worst path.
+        # Sign-off lists only some of an input's paths, so the input's
+        # worst in the session may end where sign-off gives no figure.
         compared = 0
+        bond = 0
+        for key, slack in sorted(signoff_paths.items()):
+            if key not in netlist_paths and key[2].startswith("IO_BOND_"):
+                # the bond pads are physical cells of the DEF, which the
+                # handed-off netlist leaves out
+                bond += 1
+                continue
+            if key not in netlist_paths:
+                failures += 1
+                print(f"path {corner} {key[0]} {key[1]} to {key[2]}: sign-off {slack:.4f}, not in the netlist session, FAIL")
+                continue
+            compared += 1
+            difference = netlist_paths[key] - slack
+            if abs(difference) > NETLIST_TOLERANCE_NS:
+                failures += 1
+                print(f"path {corner} {key[0]} {key[1]} to {key[2]} sign-off {slack:.4f} netlist {netlist_paths[key]:.4f} DIFFERS")
+        inputs = {key[0] for key in signoff_paths}
         for key, slack in sorted(signoff_ports.items()):
-            if key not in netlist_ports:
+            if key[0] in inputs or key not in netlist_ports:
                 continue
             compared += 1
             difference = netlist_ports[key] - slack
@@ -152,7 +179,8 @@ def main():
                 print(f"port {corner} {key[0]} {key[1]} sign-off {slack:.4f} netlist {netlist_ports[key]:.4f} DIFFERS")
         if not compared:
             sys.exit(f"compare: no port of sign-off's at {corner} in the netlist session: FAIL")
-        print(f"ports {corner}: {compared} port slacks of sign-off compared with the netlist")
+        print(f"ports {corner}: {compared} input paths and output slacks of sign-off compared with the netlist, "
+              f"{bond} paths to bond pads, which the netlist leaves out, not compared")
 
         # the model alone, by group of ports
         unreached = model_worst.get("noarc", [])

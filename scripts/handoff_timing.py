@@ -27,7 +27,7 @@ def main():
         modes[(corner, "func")] = netlist[corner][0]
         for mode in ("shift", "bist"):
             modes[(corner, mode)] = read_own(os.path.join(arguments.work, f"netlist_{mode}_{corner}.txt"))[0]
-        for (worst, ports), name in ((netlist[corner], "netlist"), (model[corner], "model")):
+        for (worst, ports, _), name in ((netlist[corner], "netlist"), (model[corner], "model")):
             if "setup" not in worst or "hold" not in worst or not ports:
                 sys.exit(f"timing: the {name} session at {corner} gave no worst slack or no port slack: FAIL")
 

@@ -42,6 +42,17 @@ proc port_slacks {file} {
     }
     puts $result $line
   }
+
+  # the slack at every endpoint of each input, for a comparison path by
+  # path with sign-off's list, which gives a port's paths only in part
+  foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+    foreach delay {max min} side {setup hold} {
+      foreach path [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1000 \
+          -endpoint_path_count 1] {
+        puts $result [format "end %s %s %s %.4f" $port $side [get_full_name [$path pin]] [get_property $path slack]]
+      }
+    }
+  }
   close $result
 }
 

@@ -67,10 +67,11 @@ took 5 minutes 42 seconds and 6 minutes 2 seconds in two runs on release
 Files
 -----
 
-Sizes are those of a run on the mainline's final layout (DEF SHA-256
-beginning ``5625f817``), except for ``scan_chains.txt`` and
-``revision_ties.txt``, which that run could not write (see below) and
-whose sizes are from the run on release 1.3's final layout.
+Sizes are those of a run on an earlier, ungated layout of the mainline
+(DEF SHA-256 beginning ``5625f817``), except for ``scan_chains.txt`` and
+``revision_ties.txt``, which that run could not write, and whose sizes
+are from the run on release 1.3's final layout. Release 2.0's hand-off of
+run ``release-2.0`` has the same 26 files.
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +286,20 @@ Comparison with sign-off
 
 ``make handoff-signoff``, the last step of ``make handoff``, holds the
 netlist sessions to sign-off's figures of the same layout: every worst
-slack of each mode and corner, and the slack at every port that sign-off
-reports, within 5 ps. It also lists the model's port groups against
+slack of each mode and corner, the slack of every path from an input that
+sign-off lists, endpoint by endpoint, and the slack at every output that
+sign-off reports, within 5 ps. Sign-off lists only some of an input's
+paths, so an input's worst path in the session can end where sign-off
+gives no figure; the paths that end on bond pads, which the netlist
+leaves out, are not compared. It also lists the model's port groups against
 sign-off's, within 25 ps where they are comparable. It fails when
 ``SIGNOFF_REPORTS`` has no report, or when that report judged another final
 DEF than ``HANDOFF_FROM`` holds. On release 1.3's final layout and its
 sign-off run, every worst slack agreed within 0.1 ps and all 94 port
-slacks of ``func`` within 0.05 ps at every corner. The mainline's final
-layout has not been compared, because no sign-off run of it was
-available.
+slacks of ``func`` within 0.05 ps at every corner. On release 2.0's
+final layout and its sign-off run ``signoff-10``, every worst slack and
+all 294 input paths and output slacks agreed within 5 ps at every corner
+(run ``release-2.0``).
 
 Pads and pinout
 ---------------

@@ -193,9 +193,16 @@ proc root_net {net} {
   return $net
 }
 
+# The spare groups' flops stay off the chains; the scan check holds their
+# ties.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    if {[string match spare_*_flop [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -230,6 +237,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {$next eq ""} break
     set name [$next getName]
+    if {![dict exists $scan_flops $name]} {
+      lappend chain_faults "chain $chain meets the spare flop $name"
+      break
+    }
     if {[dict get $scan_flops $name]} {
       lappend chain_faults "chain $chain meets $name twice"
       break
@@ -260,7 +271,7 @@ if {$spread > 2} {
   lappend chain_faults "chain lengths differ by $spread"
 }
 verdict chains [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] ", "] : "$chain_count chains of $lengths flops"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] ", "] : "$chain_count chains of $lengths flops, $spare_flops spare flops off them"}]
 
 # RF DAC registers: plain, kept and fenced in the east strip
 set rfdac_faults {}

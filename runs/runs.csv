@@ -34,3 +34,4 @@ signoff-8,2026-12-23,a7e34ee,make signoff-1 from a clean checkout beside the loc
 signoff-9,2026-12-23,c1e00a1,make signoff-1 then make -j3 handoff-1.3 and make test-handoff-1.3 from a clean checkout beside the locked limits with empty build folders (123 min + 8 min): the release line rebuilt releases 1.1 1.2 and 1.3 to their recorded final DEFs (b4e504d2 780ec64c 11e32228); SIGNOFF PASS on argentite-1.3 (31 checks) argentite-1.2 (31) and argentite-1.1 (30); record 17/17 on each; frozen 6/6 on both ECOs; every own check passes on each final layout; hand-off of release 1.3 27 files equal to its recorded hand-off,0.032,0.000,0.026,0,0,804202
 trial-2.0,2026-12-23,51ad804,gated RTL (M1 to M9) laid out by the mainline flow of b19f376 (make BUILD=build/trial final at 8 threads) then signoff --only power and --only slack electrical clocks crossings structure on it: power 79.161 mW (core 22.470 clock 5.450 sequential 11.987); those checks pass; breakdown in runs/power-2.rst,0.031,0.000,0.054,0,n/a,799236
 signoff-10,2026-12-23,4e8255e,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (59 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case); final DEF b76319da equal to trial-2.0's,0.031,0.000,0.054,0,0,799236
+release-2.0,2026-12-23,4e8255e,signoff run signoff/argentite.toml --release on the build of signoff-10 beside the locked limits (36 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff on the same layout and reports from fe306c0 (the hand-off compare goes path by path for the inputs): 26 files and MANIFEST; slacks equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0300; test-handoff fails its 16 bad cases,0.031,0.000,0.054,0,0,799236

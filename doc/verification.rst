@@ -248,6 +248,18 @@ whole sign-off run of the run record "Whole sign-off of the last layout".
      - pass, see below
      - 14 of 14 items, one entry taken on its reason
 
+Release 2.0, with its clock gates, was judged again by the whole
+sign-off run ``signoff-10`` at ``4e8255e`` (``runs/release-2.0.rst``):
+bench 12 of 12, gatesim 24 of 24 on both netlists, coverage 98.7% of
+lines and 98.2% of branches, mutants 28 of 30 and 19 of 20. Its three
+survivors are the mixer's ``coarse_negate`` without reset (as before),
+the capture's ``cap_ack`` without reset, which takes 0 on the first edge
+in reset from any start, and ``hit_take`` without its state term, which
+the locked bench misses and the lockstep scenario ``bin_write_back``
+catches (``tests/lockstep/README.rst``). The lockstep comparison with
+release 1.3's RTL, the hold proofs and the gates' assertions are in
+``doc/power.rst`` and ``doc/design_review.rst`` (G1 to G15).
+
 Mutant survivors
 ----------------
 

@@ -172,6 +172,8 @@ module argentite_tb;
 
   // run control
   string test;
+  // REVISION of the release under test, 0x0300 unless +revision=HEX gives it
+  logic [31:0] revision_expected = REVISION_2P0;
   real period_ns = 10.0;
   int errors = 0;
   int checks = 0;
@@ -560,10 +562,13 @@ module argentite_tb;
     // The first frames after reset read every register, whatever state the
     // chip powered up in; ID is the very first.
     foreach (RESET_VALUES[k])
-      expect_read(16'(k), '1, RESET_VALUES[k], $sformatf("%s after reset", register_names[k]));
+      expect_read(16'(k), '1, 16'(k) == REVISION ? revision_expected : RESET_VALUES[k],
+                  $sformatf("%s after reset", register_names[k]));
   endtask
 
   string soft_sources [2] = '{"tx_mute", "CTRL.mute"};
+  string mute_names [3] = '{"tx_mute", "CTRL.mute", "a fault trip"};
+  string stop_names [2] = '{"a link reset", "a stop of CTRL.run"};
 
   // loop settings the host would derive from the path latency
   // The loop delay comes out at 10 to 11 feedback samples in calibrate_delay
@@ -608,6 +613,7 @@ module argentite_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    void'($value$plusargs("revision=%h", revision_expected));
     run(test);
     verdict();
   end
@@ -683,7 +689,7 @@ module argentite_tb;
     write(ID, 32'h0);
     expect_read(ID, '1, ID_VALUE, "ID ignores writes");
     write(REVISION, 32'hFFFFFFFF);
-    expect_read(REVISION, '1, REVISION_2P0, "REVISION ignores writes");
+    expect_read(REVISION, '1, revision_expected, "REVISION ignores writes");
 
     // The next write after a REVISION read must not take the revision bits
     // into its word, so bits 9 and 0 of this one are clear.
@@ -973,6 +979,10 @@ module argentite_tb;
 
   // mute pin, mute bit and fault pin
   task automatic run_mute_fault();
+    int count;
+    longint amplitude_sum;
+    longint phase_sum;
+    longint baseline_amplitude;
     int level;
     int low;
     int high;
@@ -992,6 +1002,44 @@ module argentite_tb;
     check(level > 0 && envelope_steady(64, level, 0), "steady envelope");
     rf_range(200, low, high);
     check(high > 4000 && low < -4000, "carrier on the RF drive");
+
+    // Estimation left on through a soft mute or a fault trip: the pairs taken
+    // while the output is muted or ramping are not the amplifier's, so the
+    // hot bin keeps the amplitude error of an uninterrupted window.
+    note("estimation through a mute");
+    measure_bin(hot_bin, RUN, 100.0, count, amplitude_sum, phase_sum);
+    baseline_amplitude = count > 0 ? divide_round(amplitude_sum, count) : 0;
+    check(count > 200, $sformatf("hot bin took %0d samples on the steady carrier", count));
+    for (int source = 0; source < 3; source++) begin
+      write(CTRL, RUN | ESTIMATE);
+      write(UPDATE, 32'h8);
+      microseconds(20.0);
+      if (source == 0)
+        tx_mute = 1'b1;
+      else if (source == 1)
+        write(CTRL, RUN | ESTIMATE | MUTE);
+      else
+        pa_fault = 1'b1;
+      microseconds(30.0);
+      if (source == 0)
+        tx_mute = 1'b0;
+      else if (source == 1)
+        write(CTRL, RUN | ESTIMATE);
+      else begin
+        pa_fault = 1'b0;
+        cycles(4);
+        write(STATUS, 32'h1 << FAULT);
+      end
+      microseconds(60.0);
+      write(CTRL, RUN);
+      read_bin(hot_bin, count, amplitude_sum, phase_sum);
+      check(count > 80 && divide_round(amplitude_sum, count) - baseline_amplitude <= 16 &&
+            divide_round(amplitude_sum, count) - baseline_amplitude >= -16,
+            $sformatf("estimation through %s: hot bin %0d samples, mean amplitude error %0d against %0d without it",
+                      mute_names[source], count,
+                      count > 0 ? divide_round(amplitude_sum, count) : 0, baseline_amplitude));
+    end
+    microseconds(40.0);
 
     // a ramp of 256 samples at step 0x80, so 300 samples cover it and the sync
     settle_samples = 300;
@@ -1110,6 +1158,17 @@ module argentite_tb;
     write(CTRL, ctrl_bits & ~ESTIMATE);
     write(UPDATE, 32'h8);
     write(CTRL, ctrl_bits | ESTIMATE);
+    microseconds(dwell_us);
+    write(CTRL, ctrl_bits & ~ESTIMATE);
+    read_bin(bin, count, amplitude_sum, phase_sum);
+  endtask
+
+  // Hot bin over a window in which estimation stays on: the bins are
+  // cleared with UPDATE [3] and CTRL.estimate_en is left set, so the
+  // estimator's counts run on from before the window.
+  task automatic measure_bin_running(input int bin, input logic [31:0] ctrl_bits, input real dwell_us,
+                                     output int count, output longint amplitude_sum, output longint phase_sum);
+    write(UPDATE, 32'h8);
     microseconds(dwell_us);
     write(CTRL, ctrl_bits & ~ESTIMATE);
     read_bin(bin, count, amplitude_sum, phase_sum);
@@ -1573,6 +1632,7 @@ module argentite_tb;
   // link soft reset alone, mid-traffic
   task automatic run_link_reset();
     logic [31:0] data;
+    longint baseline_phase;
     logic [13:0] pattern [64];
     longint unsigned pattern_start;
     int level;
@@ -1635,6 +1695,40 @@ module argentite_tb;
           divide_round(amplitude_sum, count) <= 16 && divide_round(amplitude_sum, count) >= -16,
           $sformatf("errors after the link reset: amplitude %0d, phase %0d",
                     divide_round(amplitude_sum, count), divide_round(phase_sum, count)));
+
+    // Estimation left on across a link reset and across a stop of CTRL.run:
+    // once the chain runs again, the pairs are those of an uninterrupted
+    // run. On the 5 kHz tone a mispairing of k feedback samples moves the
+    // mean phase error by about 105 k; a restart of the counts may move the
+    // kept reference by part of a sample, so up to about 3 samples pass.
+    note("estimation across a link reset and a stop");
+    calibrate_delay(RUN | LOOP | CORRECT);
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    microseconds(link_latency_us);
+    measure_bin(hot_bin, RUN | LOOP | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    baseline_phase = count > 0 ? divide_round(phase_sum, count) : 0;
+    check(count > 80, $sformatf("hot bin took %0d samples on the tone", count));
+    for (int stop = 0; stop < 2; stop++) begin
+      write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
+      microseconds(10.0);
+      if (stop == 0) begin
+        write(SOFT_RESET, 32'h1);
+        write(SOFT_RESET, 32'h0);
+      end else begin
+        write(CTRL, LOOP | CORRECT | ESTIMATE);
+        microseconds(30.0);
+        write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
+      end
+      microseconds(120.0);
+      measure_bin_running(hot_bin, RUN | LOOP | CORRECT | ESTIMATE, 40.0, count, amplitude_sum, phase_sum);
+      check(count > 80 && divide_round(phase_sum, count) - baseline_phase <= 300 &&
+            divide_round(phase_sum, count) - baseline_phase >= -300,
+            $sformatf("estimation left on across %s: hot bin %0d samples, mean phase error %0d against %0d without it",
+                      stop_names[stop], count,
+                      count > 0 ? divide_round(phase_sum, count) : 0, baseline_phase));
+    end
+    start_link_constant(hot_value, 0);
+    microseconds(link_latency_us);
 
     // first frame after the release: stop reading the FIFO, sweep its start
     note("first frame after the link reset");

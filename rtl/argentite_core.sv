@@ -426,6 +426,7 @@ module argentite_core #(
   logic hard_mute;
   logic rf_mute;
   logic env_at_zero;
+  logic env_at_full;
   logic mute_now;
 
   // mute at once during BIST and while the link is held in reset
@@ -470,6 +471,7 @@ module argentite_core #(
     .hard_mute      (hard_mute),
     .bist_active    (bist_active),
     .env_at_zero    (env_at_zero),
+    .env_at_full    (env_at_full),
     .mem_men        (ed_men),
     .mem_wen        (ed_wen),
     .mem_ren        (ed_ren),
@@ -581,12 +583,22 @@ module argentite_core #(
   logic [31:0] rd_dout;
   logic        bist_done_pulse;
 
+  // The estimator pairs feedback with reference by counting both streams,
+  // so it runs only while both run and the output goes out at full gain:
+  // not in BIST, under a link soft reset, with CTRL.run low, under a soft
+  // mute or a hard mute (fault trip), nor while the envelope ramps. Its
+  // counts restart when it starts again, as at a write of CTRL.estimate_en.
+  logic estimate_run;
+
+  assign estimate_run = cfg_estimate_en & cfg_run & ~bist_active & ~cfg_link_reset
+                      & ~env_mute & ~hard_mute & env_at_full;
+
   estimator u_estimator (
     .clk            (clk),
     .test_enable    (scan_en),
     .rst_n          (rst_core_n),
     .rst_fb_n       (rst_fb_n),
-    .cfg_estimate_en(cfg_estimate_en & ~bist_active),
+    .cfg_estimate_en(estimate_run),
     .cfg_loop_delay (cfg_loop_delay),
     .cfg_mu         (cfg_mu),
     .cfg_min_count  (cfg_min_count),

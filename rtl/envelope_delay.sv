@@ -13,6 +13,7 @@ module envelope_delay (
   input  logic        hard_mute,
   input  logic        bist_active,
   output logic        env_at_zero,
+  output logic        env_at_full,
   output logic        mem_men,
   output logic        mem_wen,
   output logic        mem_ren,
@@ -228,6 +229,9 @@ module envelope_delay (
 
   assign env_at_zero = gain == 16'd0;
 
+  // The gain saturates at unity (32768), so bit 15 alone marks full gain.
+  assign env_at_full = gain[15];
+
   // Multiply the latest sample by the gain two bits per cycle over the slot.
   // Operands are taken at a slot boundary and the product is ready at the
   // next, so the ramp also acts when no samples arrive.
@@ -320,6 +324,7 @@ module envelope_delay (
   pointer_cleared_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
     bist_active |=> write_pointer == '0 && !filled);
   gain_cleared_on_hard_mute: assert property (@(posedge clk) disable iff (!rst_n) hard_mute |=> gain == '0);
+  gain_at_most_unity: assert property (@(posedge clk) disable iff (!rst_n) gain <= 16'd32768);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -14,6 +14,7 @@ module envelope_delay_tb;
   logic        hard_mute = 1'b0;
   logic        bist_active = 1'b0;
   logic        env_at_zero;
+  logic        env_at_full;
   logic        mem_men;
   logic        mem_wen;
   logic        mem_ren;
@@ -50,6 +51,7 @@ module envelope_delay_tb;
     .hard_mute     (hard_mute),
     .bist_active   (bist_active),
     .env_at_zero   (env_at_zero),
+    .env_at_full   (env_at_full),
     .mem_men       (mem_men),
     .mem_wen       (mem_wen),
     .mem_ren       (mem_ren),
@@ -75,6 +77,9 @@ module envelope_delay_tb;
   logic [63:0] vectors [SLOTS];
   string       cases;
   int          errors = 0;
+  // +corrupt expects full gain wrongly in one slot, so the bench must fail
+  bit          corrupt = 1'b0;
+  bit          corrupted = 1'b0;
   int          codes_checked = 0;
   int          accesses_checked = 0;
 
@@ -133,6 +138,10 @@ module envelope_delay_tb;
         end
         slot++;
         current       = vectors[slot];
+        if (corrupt && !corrupted && current[61]) begin
+          current[61] = 1'b0;
+          corrupted   = 1'b1;
+        end
         env_mute      = current[57];
         hard_mute     = current[58];
         bist_active   = current[59];
@@ -153,9 +162,10 @@ module envelope_delay_tb;
       end
       if (slot_count == 3'd4) begin
         codes_checked++;
-        if (envdac_data !== current[11:0] || env_at_zero !== current[60]) begin
-          error($sformatf("offset %0d slot %0d: code %0d at_zero %b, expected %0d %b",
-                          offset, slot, envdac_data, env_at_zero, current[11:0], current[60]));
+        if (envdac_data !== current[11:0] || env_at_zero !== current[60] || env_at_full !== current[61]) begin
+          error($sformatf("offset %0d slot %0d: code %0d at_zero %b at_full %b, expected %0d %b %b",
+                          offset, slot, envdac_data, env_at_zero, env_at_full, current[11:0], current[60],
+                          current[61]));
         end
       end
       @(negedge clk);
@@ -187,6 +197,7 @@ module envelope_delay_tb;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/envelope_delay";
     end
+    corrupt = $test$plusargs("corrupt");
 
     repeat (3) @(negedge clk);
     for (int r = 0; r < 4; r++) begin

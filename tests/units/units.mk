@@ -112,7 +112,7 @@ reg_file_MODELS := $(UNIT_CELLS)
 output_control_FILES := tests/units/output_control_tb.sv rtl/output_control.sv rtl/sync_2ff.sv
 
 # deliberate faults, each of which must end its bench in FAIL: bench, then the run
-UNIT_FAULTS := spi_slave:+corrupt reg_file:+corrupt output_control:+corrupt estimator:+corrupt
+UNIT_FAULTS := spi_slave:+corrupt reg_file:+corrupt output_control:+corrupt estimator:+corrupt envelope_delay:+corrupt
 UNIT_FAULTS += $(foreach macro,0 1 2 3 4 5 6,mbist:+test=pass,+stuck=$(macro))
 UNIT_FAULTS += fifo_link:+wr_half_ps=20345,+rd_half_ps=5000,+corrupt=1000
 UNIT_FAULTS += fifo_adc:+wr_half_ps=3100,+rd_half_ps=7300,+corrupt=1000

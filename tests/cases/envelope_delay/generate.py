@@ -70,8 +70,9 @@ def main():
         lines = []
         for sample, delay, step, env_mute, hard_mute, bist in slots:
             code, at_zero = model.slot(sample, delay, step, env_mute, hard_mute, bist)
+            at_full = model.gain == envelope_delay.FULL_GAIN
             flags = (int(sample is not None) | int(env_mute) << 1 | int(hard_mute) << 2
-                     | int(bist) << 3 | int(at_zero) << 4)
+                     | int(bist) << 3 | int(at_zero) << 4 | int(at_full) << 5)
             lines.append(f"{flags:02x}{sample or 0:04x}{delay:04x}{step:02x}{code:04x}\n")
         name = f"slots_offset{offset}.hex"
         with open(os.path.join(HERE, name), "w") as handle:

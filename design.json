@@ -85,18 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=exact",
-      "+test=capture",
-      "+test=update",
-      "+test=collisions",
-      "+test=bist",
-      "+test=mute_fault",
-      "+test=spi_edges",
-      "+test=link_reset",
-      "+test=fb_reset",
-      "+test=chip_reset",
-      "+test=rate_offset"
+      "+test=workload +revision=400",
+      "+test=exact +revision=400",
+      "+test=capture +revision=400",
+      "+test=update +revision=400",
+      "+test=collisions +revision=400",
+      "+test=bist +revision=400",
+      "+test=mute_fault +revision=400",
+      "+test=spi_edges +revision=400",
+      "+test=link_reset +revision=400",
+      "+test=fb_reset +revision=400",
+      "+test=chip_reset +revision=400",
+      "+test=rate_offset +revision=400"
     ]
   },
   "spec": "doc/plan.rst",
@@ -122,7 +122,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "Untersuchungen zu Spezialhardware für ausgewählte Algorithmen der Bildverarbeitung, section 6"
+      "Untersuchungen zu Spezialhardware f\u00fcr ausgew\u00e4hlte Algorithmen der Bildverarbeitung, section 6"
     ]
   }
 }

@@ -88,14 +88,28 @@ module capture (
   assign fb_write = fb_filling && fb_source_valid && !bist_active;
   assign arm = cmd_arm && !bist_active;
 
-  // gate the capture state on BIST, arm and writes
+  // Gate the capture state on BIST, arm and writes. The counts sit by the
+  // capture macros, below u_bins, and the state above it near the register
+  // file, so each part has a gate of its own on the same enable, which
+  // keeps either clock subtree from going round the macro.
+  logic control_enable;
   logic control_clk;
+  logic count_clk;
+
+  assign control_enable = bist_active || cmd_arm || ref_write || fb_write;
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (bist_active || cmd_arm || ref_write || fb_write),
+    .enable      (control_enable),
     .test_enable (test_enable),
     .gclk        (control_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
   );
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -104,8 +118,6 @@ module capture (
       fb_select   <= 1'b0;
       ref_filling <= 1'b0;
       fb_filling  <= 1'b0;
-      ref_count   <= '0;
-      fb_count    <= '0;
       armed       <= 1'b0;
     end else if (bist_active) begin
       ref_filling <= 1'b0;
@@ -116,21 +128,30 @@ module capture (
       fb_select   <= cfg_fb_sel[0];
       ref_filling <= cfg_ref_sel != 2'd3;
       fb_filling  <= !cfg_fb_sel[1];
-      ref_count   <= '0;
-      fb_count    <= '0;
       armed       <= 1'b1;
+    end else begin
+      if (ref_write && ref_count == 10'd1023) begin
+        ref_filling <= 1'b0;
+      end
+      if (fb_write && fb_count == 10'd1023) begin
+        fb_filling <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_count <= '0;
+      fb_count  <= '0;
+    end else if (arm) begin
+      ref_count <= '0;
+      fb_count  <= '0;
     end else begin
       if (ref_write) begin
         ref_count <= ref_count + 10'd1;
       end
-      if (ref_write && ref_count == 10'd1023) begin
-        ref_filling <= 1'b0;
-      end
       if (fb_write) begin
         fb_count <= fb_count + 10'd1;
-      end
-      if (fb_write && fb_count == 10'd1023) begin
-        fb_filling <= 1'b0;
       end
     end
   end
@@ -214,11 +235,22 @@ module capture (
   assign read_enable = bist_active || cap_req || cap_ack || crb_men || cfb_men || read_pending || dout_pending ||
                        read_refused || dout_refused || ack_refused;
 
+  // The address registers sit by the capture macros and the read control
+  // above u_bins, so the address has a gate of its own on the same enable.
+  logic address_clk;
+
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
     .test_enable (test_enable),
     .gclk        (read_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gclk        (address_clk)
   );
 
   always_ff @(posedge read_clk or negedge rst_n) begin
@@ -255,7 +287,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge address_clk) begin
     read_addr <= request_word;
   end
 

@@ -141,7 +141,7 @@ foreach gate $gates {
 
 # Clock cells drive at most 8 pins, the kit's fanout limit.
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -apply_ndr none
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.10 -apply_ndr none
 
 # the trunk and the leaves must still hold their 3, 7 and 7 loads alone
 set held [lmap net $leaf_nets { expr {[llength [$net getITerms]] - 1} }]

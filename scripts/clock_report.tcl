@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-if {$timed in {droute eco eco_shift_fast eco_shift_slow eco_setup final}} {
+if {$timed in {droute eco_skew eco eco_shift_fast eco_shift_slow eco_setup final}} {
   extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -15,7 +15,7 @@ if {$::clock_tree_built} {
 set_wire_values
 
 # extract routed stages, estimate the others
-if {$timed in {droute eco eco_shift_fast eco_shift_slow eco_setup final}} {
+if {$timed in {droute eco_skew eco eco_shift_fast eco_shift_slow eco_setup final}} {
   extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

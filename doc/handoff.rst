@@ -52,7 +52,7 @@ over. The variables below change what it reads.
      - ``build/signoff/argentite``
      - Sign-off's results of the same layout
    * - ``HANDOFF_REVISION``
-     - ``0x0300``
+     - ``0x0400``
      - Value that the revision ties must give
    * - ``PINOUT_REFERENCE_DEF``
      - empty
@@ -402,7 +402,7 @@ net. The list fails unless all of these hold:
 - exactly one tie of each bit drives a net that reaches a reading gate;
 - the unused tie's output is open or on a net with no other pin, and no
   metal of the bit's net touches that output pin;
-- the 16 bits give ``HANDOFF_REVISION`` (0x0300).
+- the 16 bits give ``HANDOFF_REVISION``.
 
 The mainline's final layout fails this list. The placement stage's repair
 removed nine of the low ties (it reports "Removed 9 tie cells whose loads

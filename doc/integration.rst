@@ -92,8 +92,8 @@ rebuilt exactly; release 1.3's static drop was 0.24% on each core rail).
 
 The design adds no rule on the order of the core and IO supplies. Hold
 ``rst_n`` low until both supplies are within range and ``clk_core`` runs. Memories
-power up with random contents, and nothing read from one reaches an output
-before it has been written.
+power up with random contents, and nothing read from one reaches a DAC
+output before it has been written.
 
 Clocks
 ------
@@ -162,6 +162,7 @@ and the feedback path alone through ``SOFT_RESET``.
      - Deserializer, both sides of the link FIFO, interpolator and rate
        loop. Both outputs are muted while it is held, and the forward chain
        carries zeros until the FIFO reaches its fill target again.
+       Estimation pauses until the envelope is back at full gain.
    * - feedback (``adc_dclk`` and its core side)
      - ``rst_n``, ``SOFT_RESET`` [1]
      - ADC registers, both sides of the ADC FIFO, demodulator and the
@@ -182,7 +183,9 @@ Bring-up
 
 #. Apply both supplies with ``rst_n`` low, then start ``clk_core``, the
    ADC's data clock and the baseband bit clock.
-#. Release ``rst_n``. Both outputs stay muted and correction is off.
+#. Release ``rst_n``. The envelope output stays at zero until the chain
+   runs, and correction is off. The RF drive carries the carrier from the
+   write of ``CARRIER_W`` (step 5), and ``STATUS`` [5] reads 0.
 #. Read ``ID`` (0x41524731) to check the SPI path.
 #. Optionally run the memory BIST (:doc:`test`): write 1 to ``BIST`` [0],
    wait 20,508 cycles or for ``STATUS`` [8], and check that ``BIST``
@@ -225,9 +228,10 @@ and learns a new table in the shadow copy. Two settings come first:
 A learning cycle is then:
 
 #. Set ``CTRL.estimate_en`` and let the bins fill.
-#. Write 1 to ``UPDATE`` [0]. The update engine writes
-   ``old - mu x error`` into the shadow table for every bin with at least
-   the minimum count of ``EST_CFG`` and copies the other entries. Feedback
+#. Write 1 to ``UPDATE`` [0]. The update engine writes ``old - step``
+   into the shadow table for every bin with at least the minimum count of
+   ``EST_CFG`` and copies the other entries. The step is the bin's mean
+   error scaled by mu as ``EST_CFG`` gives it (:doc:`interface`). Feedback
    samples that arrive meanwhile are counted in ``DROPPED``.
 #. Wait for ``STATUS`` [6], then write 1 to ``UPDATE`` [2]. The swap takes
    effect at the next sample slot, clears the bins without write-back, and
@@ -235,7 +239,11 @@ A learning cycle is then:
    with the old table is never applied to the new one.
 
 A swap requested while an update or fill runs waits until it ends. Change
-``EST_CFG`` and ``LOOP_DELAY`` only between updates.
+``EST_CFG`` and ``LOOP_DELAY`` only between updates. You can leave
+``CTRL.estimate_en`` set across a mute, a fault trip, a link soft reset or
+a stop of ``CTRL.run``. Estimation pauses and resumes by itself once the
+chain runs and the envelope is back at full gain (:doc:`interface`,
+"Estimation pauses").
 
 Mute and fault
 --------------
@@ -246,7 +254,8 @@ never cut while the envelope is high. ``pa_fault``, a held link soft reset
 and memory BIST mute both outputs at once, without a ramp. Both pins pass
 two-flop synchronizers: hold each level for at least two ``clk_core``
 cycles, since a shorter pulse may be missed. ``STATUS`` [5] reads 1 while
-the RF drive is muted.
+the RF drive is muted. Estimation pauses during a mute or a trip and the
+ramp after it.
 
 From release 1.3 a ``pa_fault`` pulse of 20 ns or more trips a flag that
 keeps both outputs muted after the pin falls, until the host writes 1 to
@@ -260,11 +269,12 @@ two-cycle pulse, the clear and the interrupt.
 Clock gating
 ------------
 
-Release 2.0 stops the core clock to registers that keep their value:
-123 clock gates in the core, each opened by its unit's own enable. Most
-of the core's flops then take an edge only when they load, which takes
-the core from 42.6 to 22.5 mW on the workload. Nothing changes at the
-pins: every output and every SPI read word is the same as release 1.3's
+From release 2.0 the core clock stops to registers that keep their
+value: 125 clock gates in the core in release 2.1 (123 in release 2.0),
+each opened by its unit's own enable. Most of the core's flops then take
+an edge only when they load, which took release 2.0's core from 42.6 to
+22.5 mW on the workload. The gates change nothing at the pins: in release
+2.0 every output and every SPI read word was the same as release 1.3's
 on every cycle, ``REVISION`` aside. The board needs nothing new for it.
 Keep ``scan_en`` low in operation, because it opens every gate. Core
 current is then lower and follows the traffic more closely, since a unit

@@ -67,7 +67,8 @@ otherwise, most significant bit first on serial lines.
    * - ``tx_mute``
      - in
      - async
-     - 1 ramps the envelope down and then mutes the RF drive.
+     - 1 ramps the envelope down and then mutes the RF drive. Estimation
+       pauses during the mute and the ramp after it.
    * - ``pa_fault``
      - in
      - async
@@ -152,6 +153,8 @@ Clock domains and resets
      - The read side of the link FIFO, the interpolator and the rate loop.
        The forward chain restarts from an empty history and waits for the
        FIFO to reach the fill target again. Until then the chain sees zeros.
+       The estimator pauses while the link is held and until the envelope
+       is back at full gain.
    * - feedback
      - ``adc_dclk``
      - ``rst_n``, ``SOFT_RESET.fb``
@@ -170,11 +173,13 @@ Clock domains and resets
        words are reset by ``rst_n`` only.
 
 A soft reset bit holds its domain in reset for as long as it reads 1. The
-other domains keep running: a link reset leaves the feedback path, the
-estimator and SPI working. While the link is held in reset both outputs
-are muted at once, as on a fault (``STATUS`` [5] reads 1). After the
-release the forward chain carries zeros until the FIFO reaches its fill
-target, and the envelope ramps back up at ``RAMP_STEP``. No port accepts a transfer while the logic behind it is in
+other domains keep running, so a link reset leaves the feedback path and
+SPI working. While the link is held in reset both outputs are muted at
+once, as on a fault (``STATUS`` [5] reads 1), and estimation pauses. After
+the release the forward chain carries zeros until the FIFO reaches its
+fill target, and the envelope ramps back up at ``RAMP_STEP``. Estimation
+resumes with both sample counts restarted once the envelope is back at
+full gain. No port accepts a transfer while the logic behind it is in
 reset: a frame that starts on the link, or an ADC sample that arrives, while
 its domain is held is dropped, and an SPI frame during ``rst_n`` does
 nothing. The first frame, sample or SPI access that starts in the first
@@ -194,10 +199,37 @@ synchronizer and trips the flag. Shorter pulses may trip it or not.
 You clear the flag by writing 1 to ``STATUS`` [4]. A set beats a clear: a
 clear written while the pin is still high leaves the flag set, and you
 must write it again after the pin has fallen. Once the flag is clear the
-outputs resume as they did in release 1.2 when the pin fell. With ``IRQ_ENABLE`` [4] set, ``irq`` is high while the flag
-is set. The core reset (``rst_n``) clears the flag. In release 1.2 and
+outputs resume as they did in release 1.2 when the pin fell. Estimation
+pauses from the trip until the envelope has ramped back to full gain
+after the clear. With ``IRQ_ENABLE`` [4] set, ``irq`` is high while the
+flag is set. The core reset (``rst_n``) clears the flag. In release 1.2 and
 before, ``STATUS`` [4] was live and the outputs resumed as soon as the pin
 fell.
+
+Estimation pauses
+-----------------
+
+With ``CTRL.estimate_en`` set, the estimator runs only while all of these
+hold:
+
+* ``CTRL.run`` is 1 and no BIST runs,
+* ``SOFT_RESET.link`` is 0,
+* no soft mute is requested (``CTRL.mute`` and ``tx_mute`` are 0),
+* the fault flag and ``pa_fault`` are clear, and
+* the envelope gain is at full (unity), which after any mute it reaches
+  by ramping at ``RAMP_STEP`` per slot.
+
+While any of them fails, the estimator's sample counts are held at zero,
+nothing is written into the reference delay memory, and no feedback sample
+is accumulated. A sample in flight is abandoned. When all of them hold
+again, both counts restart together, as after a write that sets
+``CTRL.estimate_en``, and the first ``LOOP_DELAY`` feedback samples after
+the restart are not accumulated. You can therefore leave
+``CTRL.estimate_en`` set across a link soft reset, a stop of ``CTRL.run``,
+a mute or a fault trip. Estimation resumes by itself once the chain runs
+and the envelope is back at full gain, and the pairs are those of an
+uninterrupted run. Samples not taken during a pause are not counted in
+``DROPPED``, and no ``STATUS`` bit shows the pause.
 
 SPI frames
 ----------
@@ -267,8 +299,10 @@ read as 0.
      - 0
      - [0] ``run`` starts the forward and feedback chains. [1]
        ``correct_en`` applies the active table. [2] ``estimate_en``
-       accumulates errors into ``u_bins``. [3] ``loop_en`` enables the rate
-       loop. [4] ``mute`` ramps the envelope down and mutes the RF drive.
+       accumulates errors into ``u_bins``, with the pauses given in
+       `Estimation pauses`_. [3] ``loop_en`` enables the rate loop. [4]
+       ``mute`` ramps the envelope down and mutes the RF drive. Estimation
+       pauses during the mute and the ramp after it.
    * - 0x02
      - ``SOFT_RESET``
      - RW
@@ -345,13 +379,17 @@ read as 0.
      - ``LOOP_DELAY``
      - RW
      - 0
-     - [7:0] feedback alignment in 3.125 MS/s samples.
+     - [7:0] feedback alignment in 3.125 MS/s samples. Every value from 1
+       to 255 works whatever the phase of the feedback against the
+       reference. With 0, a sample is taken only when its reference was
+       written first, which depends on that phase.
    * - 0x0F
      - ``EST_CFG``
      - RW
      - 0x00100040
-     - [7:0] step size mu in 1/256, [27:16] minimum count per bin (0 acts
-       as 1).
+     - [7:0] step size mu: an update moves the gain by mu/128 of the
+       bin's relative amplitude error and the phase by mu/256 of its phase
+       error. [27:16] minimum count per bin (0 acts as 1).
    * - 0x10
      - ``UPDATE``
      - W, RO
@@ -365,7 +403,8 @@ read as 0.
        unity fill writes the 512 shadow entries in 512 cycles, plus a cycle
        for each SPI table access during it. A clear sweeps the 512 bins in
        512 cycles, as after reset, and feedback samples that arrive during
-       the sweep are not accumulated.
+       the sweep are not accumulated. If one write sets [0] and [3], the
+       clear runs first and the update then finds every bin empty.
    * - 0x11
      - ``DROPPED``
      - RO
@@ -379,7 +418,10 @@ read as 0.
      - [1:0] reference source (0 interpolator I/Q, 1 filtered magnitude and
        phase, 2 precorrector envelope and phase), [5:4] feedback source (0
        raw ADC, 1 demodulated magnitude and phase). Write 1 to [8] to arm.
-       Reads give [16] busy, [17] done.
+       Reads give [16] busy, [17] done. With both selects at no source
+       (reference 3, feedback 2 or 3), done rises in the cycle after the
+       arm, or stays high if it was high, so ``STATUS`` [7] is set only
+       when done was low.
    * - 0x13
      - ``BIST``
      - W, RO
@@ -397,12 +439,12 @@ read as 0.
    * - 0x15
      - ``REVISION``
      - RO
-     - 0x00000300
-     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0300 in
-       release 2.0, 0x0201 in release 1.3 and 0x0200 in release 1.2. Each
-       bit is set by a pair of tie cells and a jumper on one metal layer,
-       so a metal-only change can alter it. Before release 1.2, address
-       0x15 was unused and read 0.
+     - 0x00000400
+     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0400 in
+       release 2.1, 0x0300 in release 2.0, 0x0201 in release 1.3 and
+       0x0200 in release 1.2. Each bit is set by a pair of tie cells and a
+       jumper on one metal layer, so a metal-only change can alter it.
+       Before release 1.2, address 0x15 was unused and read 0.
 
 Memory windows
 --------------
@@ -434,7 +476,8 @@ Memory windows
 
 Other addresses read 0 and ignore writes. While BIST runs, every memory
 window read returns 0, and every memory window write is refused and sets
-``STATUS`` [9].
+``STATUS`` [9]. A table or capture word that has not been written since
+power-up reads the macro's random power-up contents.
 
 Shared resources
 ----------------
@@ -473,23 +516,30 @@ SPI during resets
 
 BIST entry
   Starting BIST mutes both outputs at once, clears ``CTRL.correct_en``,
-  and stops estimator, capture and table reads before any macro changes
-  mode. After BIST, correction stays off until you enable it again, and
+  and stops the estimator, capture and table reads before any macro
+  changes mode. BIST also stops the interpolator and the demodulator. A
+  source that keeps sending fills the link FIFO, which keeps its first 16
+  words and sets ``STATUS`` [1], and the chain resumes with those words
+  after BIST. A link soft reset after BIST restarts it from the current
+  stream. After BIST, correction stays off until you enable it again, and
   ``u_bins`` is cleared. BIST started while an update runs ends the walk,
-  and a swap requested during that update is dropped: ``STATUS`` then
-  reads the swap pending bit as 0 (lockstep scenario ``bist_busy``, the
-  same in releases 1.3 and 2.0).
+  and a swap requested during that update takes effect at the next sample
+  slot boundary: ``STATUS`` [16] inverts and [17] reads 0.
 
-Changes in release 2.0
+Changes in release 2.1
 ----------------------
 
-Release 2.0 adds clock gates inside the core and changes nothing that
-you observe at a pin or through SPI, apart from ``REVISION``, which reads
-0x0300 (0x0201 in release 1.3). The lockstep comparison of the two
-releases' RTL compares every output pin on every clock edge and every SPI
-read word on the twelve testbench runs and ten scenarios of its own,
-among them swaps during an update and a fill, BIST with estimation and
-capture running, each reset alone in mid-traffic, mute and fault, and
-random register traffic; it found no other difference (``make
-lockstep``). Pinout, pads, register map, memory windows, timing at the
-pins and the outcomes above are those of release 1.3.
+Release 2.1 is release 2.0 laid out anew, with the same clock gates,
+pinout, pads, die, register map and memory windows. It differs from
+releases 2.0 and 1.3 in two ways: the estimator pauses as given in
+`Estimation pauses`_, and ``REVISION`` reads 0x0400. In releases 2.0 and
+1.3 the estimator ran whenever ``CTRL.estimate_en`` was set and BIST was
+off. A link soft reset or a stop of ``CTRL.run`` then shifted its pairing
+by the samples that one stream missed, or left no eligible pair, and a
+mute or a fault trip summed the errors of the muted and ramping output
+into the bins.
+
+Release 2.0 added clock gates inside the core and changed nothing that
+you observe at a pin or through SPI apart from ``REVISION``, which read
+0x0300 (0x0201 in release 1.3). The lockstep comparison of release 1.3's
+and release 2.0's RTL found no other difference.

@@ -228,9 +228,12 @@ ahead of them.
 Clock gates
 ~~~~~~~~~~~
 
-Release 2.0 clocks most of the core through 123 gates, each an instance of
+Release 2.1 clocks most of the core through 125 gates, each an instance of
 the ``clock_gate`` wrapper (the kit's ``sg13g2_slgcp_1``): 28 carried over
-from release 1.3 and 95 new ones from the measures of :doc:`power`. Every
+from release 1.3, 95 added in release 2.0 by the measures of :doc:`power`,
+and two in the capture unit that give the counts and the read address
+gates of their own, since they sit below ``u_bins`` and the rest of their
+groups above it. Every
 gate's test enable is ``scan_en`` alone, so every chain shifts through open
 gates, and in ``func`` and ``bist`` each follows its functional enable.
 The RF path, the shared multipliers, the feedback mixer and CIC, the image
@@ -248,11 +251,20 @@ blockage that the centre falls in, and fails a gate more than 30 um off.
 It also reports the gated sinks of each clock as a group of their own
 against the clock's whole range. ``make gating-report`` gives the enable
 setup slack of every gate in ``func`` and ``bist`` at slow. The figures of
-the gated layout are in ``runs/power-2.rst`` and ``runs/release-2.0.rst``.
+the gated layout are in ``runs/power-2.rst``, ``runs/release-2.0.rst``
+and ``runs/release-2.1.rst``.
 
-The skew limits above hold for the gated tree. With its figures the
-unshared tree is 2.27 - 0.57 ns at slow and 0.96 - 0.19 ns at fast, which
-leaves the derates and the limits as they were.
+The tree builder balances at the slow corner, but the fast limit binds
+harder. At the fast corner the cells speed up more than the wires, so the
+gated subtrees come late. The skew trim stage (``flow/eco_skew.tcl``) runs
+on the routed chip before hold repair. It puts a buffer in front of each
+leaf whose registers reach the fast corner's latest arrival more than
+0.080 ns early, where the leaf drives nothing else of the tree, which
+leaves the fast skew about 0.01 ns inside its limit (``runs/skew-1.rst``).
+
+The skew limits above hold for the gated tree. With release 2.0's
+figures the unshared tree is 2.27 - 0.57 ns at slow and 0.96 - 0.19 ns at
+fast, which leaves the derates and the limits as they were.
 
 Memories
 --------
@@ -291,7 +303,7 @@ to 7.6 ns at the slow corner, so read data goes straight into a register
 placed at the macro's pin edge, with no logic between.
 
 Memories power up with random contents, and nothing read from one reaches
-an output before it is written. The precorrector applies unity gain and
+a DAC output before it is written. The precorrector applies unity gain and
 zero phase until you enable correction on a loaded table. ``u_bins`` is
 cleared by hardware after reset, after BIST and on every table swap. The
 estimator and the envelope output wait until their delay memory has been
@@ -370,7 +382,11 @@ pattern bus, and each collar expands data and compares locally, so only a
 few nets cross the routing channels. Each collar holds MEN and BIST_MEN low
 for one cycle either side of every BIST_EN change, as the macro datasheet
 requires. Starting BIST mutes both outputs, turns correction off and stops
-the estimator, capture and table reads first.
+the estimator, capture and table reads first. BIST also stops the
+interpolator and the demodulator. A source that keeps sending fills the
+link FIFO, which keeps its first 16 words and sets ``STATUS`` [1], and the
+chain resumes with those words after BIST. A link soft reset after BIST
+restarts it from the current stream.
 
 Pads
 ----
@@ -470,13 +486,17 @@ release 1.3 made the PA fault trip a sticky flag in metal alone. The
 three releases build and are signed off from their own folder,
 ``release-1/``, with copies of every file they read.
 
-The project's root holds the mainline, which becomes release 2.0, a
-base-layer release. Its function is release 1.3's, and ``REVISION``
-reads 0x0300 (base layers 3, metal 0). The die, pad ring, pinout and
-macro placement stay, so the board and package do not change, and every
-limit of this specification stays as it is. Release 2.0 recovers core
-power with clock gates on the enables that the RTL already has, keeping
-the RF path clocked on every cycle (:doc:`power`). Its targets at
+The project's root holds the mainline. Release 2.0 was a base-layer
+release with release 1.3's function, and its ``REVISION`` read 0x0300
+(base layers 3, metal 0). The mainline is now release 2.1, release 2.0
+laid out anew with an estimator that pauses while the chain is stopped or
+the output is muted or ramping (:doc:`interface`, "Changes in release
+2.1"). Its ``REVISION`` reads 0x0400 (base layers 4, metal 0). The die,
+pad ring, pinout and macro placement stay, so the board and package do
+not change, and every limit of this specification stays as it is.
+Release 2.0 recovers core power with clock gates on the enables that the
+RTL already has, keeping the RF path clocked on every cycle
+(:doc:`power`). Its targets at
 typical on the workload, at 100 MHz, are a core power
 (``power_mw - pad_power_mw``) of at most 32.5 mW against release 1.3's
 42.6 mW, a clock power of at most 7.5 mW and a sequential power of at

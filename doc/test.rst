@@ -411,14 +411,18 @@ Traffic and outputs
 
 While BIST runs, both outputs are muted at once, as on a fault, and
 ``STATUS`` [5] reads 1. ``CTRL.correct_en`` is cleared, and the estimator,
-capture and table reads stop before any macro changes mode. Every memory
-window read over SPI returns 0, and every memory window write is refused
-and sets ``STATUS`` [9]. The register map and SPI work as usual, so you
-can poll ``BIST``.
+capture and table reads stop before any macro changes mode. BIST also
+stops the interpolator and the demodulator. A source that keeps sending
+fills the link FIFO, which keeps its first 16 words and sets ``STATUS``
+[1]. Every memory window read over SPI returns 0, and every memory window
+write is refused and sets ``STATUS`` [9]. The register map and SPI work as
+usual, so you can poll ``BIST``.
 
-When BIST ends, the mute is released and traffic resumes. Correction stays
-off until you load a table and set ``CTRL.correct_en`` again, because the
-march leaves every word of the tables at zero. ``u_bins`` is cleared by
+When BIST ends, the mute is released and the chain resumes with the words
+that the link FIFO kept. A link soft reset after BIST restarts it from the
+current stream. Correction stays off until you load a table and set
+``CTRL.correct_en`` again, because the march leaves every word of the
+tables at zero. ``u_bins`` is cleared by
 hardware, and the envelope output waits until its delay memory has been
 filled again (256 samples).
 

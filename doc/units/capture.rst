@@ -141,8 +141,9 @@ advances. After the 1,024th word the buffer is full and takes no more.
 ``busy`` is high from the cycle after the arm until both buffers are full.
 ``done`` rises in the cycle after the last word of the later buffer, whose
 write completes at the end of that cycle, and stays high until the next
-arm, BIST or reset. With both selects at "no source", ``done`` rises in the
-cycle after the arm.
+arm, BIST or reset. With both selects at no source, ``done`` rises in the
+cycle after the arm, or stays high if it was high, so ``STATUS`` [7] is set
+only when ``done`` was low.
 
 An arm while a capture runs restarts both buffers from word 0 with the new
 selects. An arm while ``bist_active`` is high is ignored and changes
@@ -152,6 +153,13 @@ whatever part was written before; BIST then overwrites them.
 
 A feedback soft reset holds the demodulator, so a feedback capture waits
 during it and continues with the samples that follow.
+
+The capture state (selects, filling flags, ``armed``) and the two word
+counts have a clock gate each, on the same enable: BIST, an arm or a
+write. The counts sit by the capture macros, below ``u_bins``, and the
+state by the register file, above it, so one gate would clock both through
+a subtree round the macro. The read control and its address register are
+split in the same way.
 
 Readback
 --------

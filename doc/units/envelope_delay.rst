@@ -65,6 +65,10 @@ Every port is on ``clk`` except ``envdac_data``.
      - out
      - 1
      - The gain is 0.
+   * - ``env_at_full``
+     - out
+     - 1
+     - 1 while the gain is at unity.
    * - ``mem_men``, ``mem_wen``, ``mem_ren``, ``mem_addr``, ``mem_din``
      - out
      - 1, 1, 1, 8, 16
@@ -116,7 +120,9 @@ The mute gain G runs from 0 to 32,768 (1.0). At every edge that ends a
 ``slot_start`` cycle it moves by ``cfg_ramp_step`` toward 0 while
 ``env_mute`` is high, or toward 32,768 while it is low, and stops at the
 end of its range. At any edge with ``hard_mute`` high, G becomes 0.
-``env_at_zero`` is high whenever G is 0. A step of 0 holds G where it is.
+``env_at_zero`` is high whenever G is 0, and ``env_at_full`` whenever G is
+32,768 (bit 15 of G, since G stops there). A step of 0 holds G where it
+is.
 
 Every slot the output code is formed from the latest delayed sample and G:
 

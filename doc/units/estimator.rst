@@ -51,7 +51,9 @@ Ports
    * - ``cfg_estimate_en``
      - in
      - 1
-     - ``CTRL.estimate_en``, forced low while BIST runs.
+     - ``CTRL.estimate_en``, forced low by the core while BIST runs,
+       ``CTRL.run`` is 0, ``SOFT_RESET.link`` is set, a soft or hard mute
+       is applied, or the envelope gain is below unity.
    * - ``cfg_loop_delay``
      - in
      - 8
@@ -151,22 +153,26 @@ feedback sample is eligible when both of these hold:
 The reference is read in the sample's own cycle, or in the next cycle when
 a reference is written in the same one. Because writes are at least 8
 cycles apart, nothing overwrites it in between, and every ``LOOP_DELAY``
-from 0 to 255 works whatever the phase of the feedback against the
-reference.
+from 1 to 255 works whatever the phase of the feedback against the
+reference. With 0, a sample is taken only when its reference was written
+first, which depends on the phase of the feedback against the reference.
 
 The counts restart together. While ``cfg_estimate_en`` is 0 they are held
-at zero and nothing is written. On ``swap_done`` they restart, and a
-``ref_valid`` or ``fb_valid`` in the ``swap_done`` cycle is the first sample
-after the restart, because the precorrector already uses the new table for
-a sample that enters in that cycle. ``rst_n`` and ``rst_fb_n`` also reset
-them. After any restart, the first D feedback samples are never
-accumulated, since they carry references from before it.
+at zero, nothing is written and no sample is accumulated. They restart
+when it rises and on ``swap_done``, and a ``ref_valid`` or ``fb_valid`` in
+the ``swap_done`` cycle is the first sample after the restart, because the
+precorrector already uses the new table for a sample that enters in that
+cycle. ``rst_n`` and ``rst_fb_n`` also reset them. After any restart, the
+first D feedback samples are never accumulated, since they carry
+references from before it.
 
 The difference between the two counts is held in a counter that saturates
 at -512 and 511. Pairing by count assumes that the forward chain and the
-feedback run together. If one of them stops for hundreds of samples while
-the other runs, for example during a link soft reset, clear and set
-``CTRL.estimate_en`` to restart the counts.
+feedback run together. The core ensures this by holding
+``cfg_estimate_en`` low while the chains are stopped or the link is held
+in reset, and while the output is muted or ramps back up, and a feedback
+reset restarts the counts through ``rst_fb_n``. The pairs after each pause
+are therefore those of an uninterrupted run.
 
 ``cfg_loop_delay`` is read live, so change it with ``CTRL.estimate_en`` at
 0.
@@ -271,8 +277,10 @@ second clear.
 
 A clear requested while an update walk runs waits until the walk ends, so
 the walk sees its bins unchanged. An update started while a clear runs waits
-for the clear and then finds every bin empty. While BIST runs the clear
-stops, and ``bist_done`` starts it again from bin 0.
+for the clear and then finds every bin empty. If one write sets ``UPDATE``
+[0] and [3], the clear runs first and the update then finds every bin
+empty. While BIST runs the clear stops, and ``bist_done`` starts it again
+from bin 0.
 
 Table update
 ------------
@@ -308,9 +316,11 @@ phase p, the shadow entry b becomes:
    * - new phase
      - (p - P) modulo 2^16
 
-The gain step is mu/256 times the relative amplitude error
-mean_a / centre, in units of 2^-15, so every bin converges at the same rate
-whatever its magnitude. Rounding is half away from zero throughout. Because
+The gain step is mu/128 times the relative amplitude error
+mean_a / centre, as a fraction of unity gain, so every bin converges at the
+same rate whatever its magnitude. A value of 128 removes the whole amplitude
+error in one update, and larger values overshoot. The phase step is mu/256
+of the phase error. Rounding is half away from zero throughout. Because
 \|S\| is at most 8,192 c, both means lie within -8,192 .. 8,192. The limit
 of 65,536 on G changes no result, since a larger step saturates the gain in
 either case.
@@ -385,8 +395,9 @@ Commands are ignored. A bin read is answered in the next cycle with zero. A
 table window request is acknowledged two cycles after it rises, with
 undefined read data and nothing written, since the register file answers
 every window access during BIST itself. ``bist_done`` then starts a clear.
-Because the core forces ``cfg_estimate_en`` low during BIST, the counts
-restart when it ends and the reference delay fills again.
+Because the core holds ``cfg_estimate_en`` low during BIST and until the
+envelope is back at full gain after it, the counts restart then and the
+reference delay fills again.
 
 Resets
 ------

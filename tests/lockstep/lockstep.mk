@@ -1,4 +1,4 @@
-# Lockstep comparison of release 1.3 and the mainline
+# Lockstep comparison of release 1.3 and release 2.0
 
 LOCKSTEP_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -7,13 +7,23 @@ include tools/tools.mk
 endif
 
 PYTHON ?= python3
+SHELL := /bin/bash
 LOCKSTEP_DIR ?= build/lockstep
 # Runs go side by side at one simulator thread each, because more threads
 # did not make one run faster.
 LOCKSTEP_JOBS ?= 3
 LOCKSTEP_THREADS ?= 1
 export LOCKSTEP_JOBS
-LOCKSTEP_DESIGN ?= design.json
+
+# Release 2.0's RTL: the mainline's sources with the estimator's pause and
+# REVISION 0x0400 taken out by a patch, checked against the sums of
+# release 2.0's files
+LOCKSTEP_MAIN_DESIGN ?= design.json
+LOCKSTEP_RELEASE_20 := $(LOCKSTEP_DIR)/release-2.0
+LOCKSTEP_RELEASE_20_PATCH := tests/lockstep/release-2.0.patch
+LOCKSTEP_RELEASE_20_SUMS := tests/lockstep/release-2.0.sha256
+LOCKSTEP_RELEASE_20_COMMIT := 4e8255e
+LOCKSTEP_DESIGN ?= $(LOCKSTEP_RELEASE_20)/design.json
 LOCKSTEP_TIMEOUT ?= 1200
 export LOCKSTEP_TIMEOUT
 
@@ -21,9 +31,18 @@ export LOCKSTEP_TIMEOUT
 LOCKSTEP_LINE := release-1
 LOCKSTEP_RELEASE_DESIGN := $(LOCKSTEP_LINE)/build/release-1.3/design.json
 
-# the bench runs of the design file, all of them or three for the short form
-LOCKSTEP_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["plusargs"]))')
-LOCKSTEP_SHORT_TESTS ?= +test=spi_edges +test=bist +test=chip_reset
+# The bench runs of the design file, all of them or three for the short
+# form, each as its plusargs joined by commas. The testbench's runs
+# link_reset and mute_fault check the estimator's pause, which releases
+# 1.3 and 2.0 lack, so they are left out, and release 2.0 reads REVISION
+# 0x0300.
+LOCKSTEP_RELEASE_MISSES := test=link_reset test=mute_fault
+LOCKSTEP_TESTS = $(shell $(PYTHON) -c 'import json; \
+  misses = "$(LOCKSTEP_RELEASE_MISSES)".split(); \
+  runs = [entry.replace("+revision=400", "+revision=300").split() \
+    for entry in json.load(open("$(LOCKSTEP_MAIN_DESIGN)"))["bench"]["plusargs"]]; \
+  print(" ".join(",".join(run) for run in runs if not any("+" + miss in run for miss in misses)))')
+LOCKSTEP_SHORT_TESTS ?= +test=spi_edges,+revision=300 +test=bist,+revision=300 +test=chip_reset,+revision=300
 LOCKSTEP_SCENARIOS := tests/cases/lockstep/scenarios.txt
 
 # broken designs that the comparison must catch, one patch of rtl/ each
@@ -47,7 +66,45 @@ LOCKSTEP_CORES = $(filter-out tb/%,$(LOCKSTEP_MODELS))
 LOCKSTEP_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["files"]))')
 LOCKSTEP_REDIRECT := --replace sram_faults::ports=r13_sram_faults::ports --replace sram_faults::strays=r13_sram_faults::strays
 
-.PHONY: lockstep lockstep-short test-lockstep lockstep-bad
+.PHONY: lockstep lockstep-short test-lockstep lockstep-bad lockstep-release-2.0 lockstep-release-record
+
+# Write release 2.0's sources from the mainline's and check each file's sum.
+lockstep-release-2.0:
+	@test -s $(LOCKSTEP_RELEASE_20_PATCH) && test -s $(LOCKSTEP_RELEASE_20_SUMS) \
+	  || { echo "lockstep: no $(LOCKSTEP_RELEASE_20_PATCH) or $(LOCKSTEP_RELEASE_20_SUMS)"; exit 1; }
+	@rm -rf $(LOCKSTEP_RELEASE_20) && mkdir -p $(LOCKSTEP_RELEASE_20)
+	@$(PYTHON) -c 'import json, os, shutil; design = json.load(open("$(LOCKSTEP_MAIN_DESIGN)")); \
+	  [os.makedirs(os.path.dirname("$(LOCKSTEP_RELEASE_20)/" + name), exist_ok=True) for name in design["files"]]; \
+	  [shutil.copy(name, "$(LOCKSTEP_RELEASE_20)/" + name) for name in design["files"]]; \
+	  design["files"] = ["$(LOCKSTEP_RELEASE_20)/" + name for name in design["files"]]; \
+	  json.dump(design, open("$(LOCKSTEP_RELEASE_20)/design.json", "w"), indent=2)'
+	@patch -s -f -p1 -d $(LOCKSTEP_RELEASE_20) --no-backup-if-mismatch -r - < $(LOCKSTEP_RELEASE_20_PATCH) \
+	  || { echo "lockstep: $(LOCKSTEP_RELEASE_20_PATCH) does not apply to the mainline's sources"; exit 1; }
+	@cd $(LOCKSTEP_RELEASE_20) && grep -v '^#' $(CURDIR)/$(LOCKSTEP_RELEASE_20_SUMS) | sha256sum --quiet --strict -c - \
+	  || { echo "lockstep: release 2.0's copy differs from $(LOCKSTEP_RELEASE_20_SUMS)"; exit 1; }
+	@test "$$(grep -vc '^#' $(LOCKSTEP_RELEASE_20_SUMS))" = "$$($(PYTHON) -c 'import json; \
+	  print(len(json.load(open("$(LOCKSTEP_MAIN_DESIGN)"))["files"]))')" \
+	  || { echo "lockstep: $(LOCKSTEP_RELEASE_20_SUMS) does not list every source"; exit 1; }
+	@echo "lockstep: release 2.0's sources written in $(LOCKSTEP_RELEASE_20), equal to commit $(LOCKSTEP_RELEASE_20_COMMIT)"
+
+# Write the sums of release 2.0's sources from its commit, and the patch
+# that takes the mainline's sources back to them (needs git).
+lockstep-release-record:
+	@{ echo "# sha256 of release 2.0's sources at commit $(LOCKSTEP_RELEASE_20_COMMIT)," \
+	  "written by make lockstep-release-record"; \
+	  for name in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LOCKSTEP_MAIN_DESIGN)"))["files"]))'); do \
+	    git show $(LOCKSTEP_RELEASE_20_COMMIT):$$name | sha256sum | sed "s|-$$|$$name|"; done; } > $(LOCKSTEP_RELEASE_20_SUMS)
+	@rm -rf $(LOCKSTEP_DIR)/record && mkdir -p $(LOCKSTEP_DIR)/record/a $(LOCKSTEP_DIR)/record/b
+	@{ echo "# the mainline's sources back to release 2.0 (commit $(LOCKSTEP_RELEASE_20_COMMIT))," \
+	  "written by make lockstep-release-record"; \
+	  for name in $$(git diff --name-only $(LOCKSTEP_RELEASE_20_COMMIT) -- \
+	      $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LOCKSTEP_MAIN_DESIGN)"))["files"]))')); do \
+	    mkdir -p $(LOCKSTEP_DIR)/record/a/$$(dirname $$name) $(LOCKSTEP_DIR)/record/b/$$(dirname $$name); \
+	    cp $$name $(LOCKSTEP_DIR)/record/a/$$name; \
+	    git show $(LOCKSTEP_RELEASE_20_COMMIT):$$name > $(LOCKSTEP_DIR)/record/b/$$name; \
+	    (cd $(LOCKSTEP_DIR)/record && diff -u --label a/$$name --label b/$$name a/$$name b/$$name); \
+	  done; true; } > $(LOCKSTEP_RELEASE_20_PATCH)
+	@echo "lockstep: wrote $(LOCKSTEP_RELEASE_20_SUMS) and $(LOCKSTEP_RELEASE_20_PATCH)"
 
 lockstep lockstep-short test-lockstep lockstep-bad: THREADS = $(LOCKSTEP_THREADS)
 
@@ -83,7 +140,8 @@ define lockstep_runs
 	@test -s $(LOCKSTEP_SCENARIOS) || { echo "lockstep: no $(LOCKSTEP_SCENARIOS)"; exit 1; }
 	@rm -f $(1)/runs.txt
 	@for test in $(2); do \
-	  echo "bench-$${test#+test=} bench $(call SIM_RUN,$(1)/bench.f,lockstep_bench,-DFUNCTIONAL) $$test"; \
+	  name=$${test%%,*}; \
+	  echo "bench-$${name#+test=} bench $(call SIM_RUN,$(1)/bench.f,lockstep_bench,-DFUNCTIONAL) $${test//,/ }"; \
 	done > $(1)/runs.txt
 	@grep -v '^#' $(LOCKSTEP_SCENARIOS) | while read -r name plusargs; do \
 	  test -z "$$name" || echo "$$name scenario $(call SIM_RUN,$(1)/driver.f,lockstep_driver,-DFUNCTIONAL) $$plusargs"; \
@@ -92,14 +150,14 @@ define lockstep_runs
 endef
 
 # every bench run and every scenario
-lockstep:
+lockstep: lockstep-release-2.0
 	@test -n "$(LOCKSTEP_TESTS)" || { echo "lockstep: no bench runs in $(LOCKSTEP_DESIGN)"; exit 1; }
 	$(call lockstep_prepare,$(LOCKSTEP_DIR)/full,$(LOCKSTEP_DESIGN))
 	$(call lockstep_runs,$(LOCKSTEP_DIR)/full,$(LOCKSTEP_TESTS))
 	@tests/lockstep/run.sh match $(LOCKSTEP_DIR)/full/runs.txt $(LOCKSTEP_DIR)/full/logs lockstep
 
 # the scenarios and three bench runs, for CI
-lockstep-short:
+lockstep-short: lockstep-release-2.0
 	$(call lockstep_prepare,$(LOCKSTEP_DIR)/short,$(LOCKSTEP_DESIGN))
 	$(call lockstep_runs,$(LOCKSTEP_DIR)/short,$(LOCKSTEP_SHORT_TESTS))
 	@tests/lockstep/run.sh match $(LOCKSTEP_DIR)/short/runs.txt $(LOCKSTEP_DIR)/short/logs lockstep-short
@@ -109,7 +167,7 @@ lockstep-short:
 # patch ignores whitespace, so that a case written before the gates still
 # applies where they moved its line into a block of its own.
 LOCKSTEP_BAD_DIR = $(LOCKSTEP_DIR)/bad/$(notdir $(basename $(LOCKSTEP_PATCH)))
-lockstep-bad:
+lockstep-bad: $(if $(LOCKSTEP_BAD_COPY_READY),,lockstep-release-2.0)
 	@test -s "$(LOCKSTEP_PATCH)" || { echo "lockstep: no patch '$(LOCKSTEP_PATCH)'"; exit 1; }
 	@rm -rf $(LOCKSTEP_BAD_DIR) && mkdir -p $(LOCKSTEP_BAD_DIR)
 	@$(PYTHON) -c 'import json, os, shutil; design = json.load(open("$(LOCKSTEP_DESIGN)")); \
@@ -126,11 +184,11 @@ lockstep-bad:
 # Every bad case must be caught. The renaming must also refuse a copy that
 # names a module only the mainline declares, which would bind to it.
 LOCKSTEP_GUARD := $(LOCKSTEP_DIR)/bad/rename
-test-lockstep:
+test-lockstep: lockstep-release-2.0
 	@status=0; caught=0; \
 	for patch in $(LOCKSTEP_BAD_CASES); do \
 	  echo "test-lockstep: $$patch"; \
-	  if $(MAKE) --no-print-directory -f $(LOCKSTEP_MK) lockstep-bad LOCKSTEP_PATCH=$$patch; then \
+	  if $(MAKE) --no-print-directory -f $(LOCKSTEP_MK) lockstep-bad LOCKSTEP_PATCH=$$patch LOCKSTEP_BAD_COPY_READY=1; then \
 	    caught=$$((caught + 1)); else status=1; fi; \
 	done; \
 	echo "test-lockstep: release 1.3's copy without rtl/sync_2ff.sv"; \

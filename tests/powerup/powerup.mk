@@ -11,7 +11,10 @@ TEST_BUILD ?= build/verify
 POWERUP_DESIGN ?= design.json
 POWERUP_DIR ?= $(TEST_BUILD)/powerup
 POWERUP_SEEDS ?= 1 2 3 4 5 6
-POWERUP_RUN ?= +test=spi_edges
+# the design file's run spi_edges, with its other plusargs (+revision)
+POWERUP_RUN ?= $(shell $(PYTHON) -c 'import json; \
+  print(next(entry for entry in json.load(open("$(POWERUP_DESIGN)"))["bench"]["plusargs"] \
+    if "+test=spi_edges" in entry.split()))')
 POWERUP_PERIOD := +period_ns=10
 POWERUP_TIMEOUT ?= 600
 POWERUP_KIT ?= $(or $(KIT),$(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref)

@@ -1,10 +1,11 @@
 Hand-off views
 ==============
 
-Release 2.0 of Argentite-EXC is handed over as one flat chip of 2,617 by
+Release 2.1 of Argentite-EXC is handed over as one flat chip of 2,617 by
 2,617 um with its 80 pads and seal ring. It is a new base-layer release
-(``REVISION`` reads 0x0300) with the die, pad ring, pinout and macro
-placement of release 1.3, so the board and package stay as they are.
+(``REVISION`` reads 0x0400, release 2.0 read 0x0300) with the die, pad
+ring, pinout and macro placement of release 1.3, so the board and package
+stay as they are.
 ``make handoff`` writes every view from the final layout of the mainline:
 the GDS, an abstract LEF, the logical and power netlists, SPEF and a
 Liberty timing model for each corner, the SDC of each mode at each
@@ -70,8 +71,9 @@ Files
 Sizes are those of a run on an earlier, ungated layout of the mainline
 (DEF SHA-256 beginning ``5625f817``), except for ``scan_chains.txt`` and
 ``revision_ties.txt``, which that run could not write, and whose sizes
-are from the run on release 1.3's final layout. Release 2.0's hand-off of
-run ``release-2.0`` has the same 26 files.
+are from the run on release 1.3's final layout. The hand-offs of releases
+2.0 and 2.1 (runs ``release-2.0`` and ``release-2.1``) have the same 26
+files.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,8 @@ sign-off run, every worst slack agreed within 0.1 ps and all 94 port
 slacks of ``func`` within 0.05 ps at every corner. On release 2.0's
 final layout and its sign-off run ``signoff-10``, every worst slack and
 all 294 input paths and output slacks agreed within 5 ps at every corner
-(run ``release-2.0``).
+(run ``release-2.0``), and on release 2.1's and ``signoff-11``, all 293
+(run ``release-2.1``).
 
 Pads and pinout
 ---------------
@@ -308,7 +311,7 @@ Pads and pinout
 signals, drive, supply domain and bond pad centres, written from the final
 DEF. :doc:`pinout` is the same table for release 1.3.
 
-Release 2.0 must keep release 1.3's pinout, and ``pinout_check.txt``
+Releases 2.0 and 2.1 must keep release 1.3's pinout, and ``pinout_check.txt``
 records the comparison of the final DEF with release 1.3's table
 (``release-1/doc/pinout.rst``). It fails on any difference in these:
 
@@ -356,10 +359,10 @@ TopMetal2.
 Spare cells and revision ties
 -----------------------------
 
-Release 2.0 carries what a later change needs to be made in metal alone,
-as release 1.2 did, but the placement stage places it, so no ECO is
-involved. ``spare_cells.txt`` lists every spare instance with its cell,
-place, orientation and group. None is used in release 2.0. The list fails
+From release 2.0 the chip carries what a later change needs to be made
+in metal alone, as release 1.2 did, but the placement stage places it, so
+no ECO is involved. ``spare_cells.txt`` lists every spare instance with
+its cell, place, orientation and group. None is used in release 2.1. The list fails
 when the layout has no spare cells, when a name is not
 ``spare_<group>_<kind>``, when a cell is not its kind's cell, or when a
 group does not hold each kind once.
@@ -386,8 +389,8 @@ every output open:
      - ``tielo2``, and ``tiehi`` for the flop's ``RESET_B``
 
 The group is ``c<column>_r<row>`` on the grid or ``e<number>`` for a group
-added where a logic cell was still out of reach. The mainline run had 63
-groups, 945 cells.
+added where a logic cell was still out of reach. Release 2.1's layout has
+67 groups, 1,005 cells.
 
 Each bit of ``REVISION`` has its own pair of tie cells,
 ``u_core.u_reg_file.u_revision_ties.g_bit[N].u_hi`` and ``.u_lo``. The bit's
@@ -404,18 +407,16 @@ net. The list fails unless all of these hold:
   metal of the bit's net touches that output pin;
 - the 16 bits give ``HANDOFF_REVISION``.
 
-The mainline's final layout fails this list. The placement stage's repair
-removed nine of the low ties (it reports "Removed 9 tie cells whose loads
-a neighbour serves"), so that one low tie serves the reading gates of
-several bits, and detailed placement moved the ties of bits 1, 8 and 9
-apart. Release 2.0 cannot be handed off until the flow keeps the 32 ties
-and their places.
+The placement stage places the 32 ties side by side and keeps them from
+repair (``flow/spares.tcl``), since repair once removed nine low ties and
+detailed placement moved three pairs apart. Release 2.1's list reads
+0x0400.
 
 Release 1.3's metal-only change (``release-1/eco/release-1.3/``) shows how
-spare cells are wired and a revision bit is flipped. In release 2.0 the
+spare cells are wired and a revision bit is flipped. From release 2.0 the
 router draws each bit's net like any other, with no Metal3 jumper or stub,
 so a change moves the bit's tie pin to the other tie and routes the net
-again. That has not been tried on release 2.0.
+again. That has not been tried on releases 2.0 or 2.1.
 
 Bad cases
 ---------

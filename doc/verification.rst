@@ -260,6 +260,16 @@ catches (``tests/lockstep/README.rst``). The lockstep comparison with
 release 1.3's RTL, the hold proofs and the gates' assertions are in
 ``doc/power.rst`` and ``doc/design_review.rst`` (G1 to G15).
 
+Release 2.1, with the estimator's pause, was judged by the whole sign-off
+run ``signoff-11`` at ``1a3c410`` (``runs/release-2.1.rst``): bench 12 of
+12 runs, ``link_reset`` and ``mute_fault`` among them, gatesim 24 of 24
+on both netlists, coverage 98.7% of lines and 98.2% of branches, mutants
+28 of 30 and 19 of 20 with the same three survivors. The two runs fail on
+release 2.0's RTL (the lockstep copy, sign-off's bench check alone, with
+``+revision=300``): no sample or a phase error at its clamp after a link
+reset and a stop of ``CTRL.run``, and a hot bin's mean amplitude error of
+-3,119 to -3,708 against 0 through a mute or a trip.
+
 Mutant survivors
 ----------------
 

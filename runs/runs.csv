@@ -35,3 +35,6 @@ signoff-9,2026-12-23,c1e00a1,make signoff-1 then make -j3 handoff-1.3 and make t
 trial-2.0,2026-12-23,51ad804,gated RTL (M1 to M9) laid out by the mainline flow of b19f376 (make BUILD=build/trial final at 8 threads) then signoff --only power and --only slack electrical clocks crossings structure on it: power 79.161 mW (core 22.470 clock 5.450 sequential 11.987); those checks pass; breakdown in runs/power-2.rst,0.031,0.000,0.054,0,n/a,799236
 signoff-10,2026-12-23,4e8255e,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (59 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case); final DEF b76319da equal to trial-2.0's,0.031,0.000,0.054,0,0,799236
 release-2.0,2026-12-23,4e8255e,signoff run signoff/argentite.toml --release on the build of signoff-10 beside the locked limits (36 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff on the same layout and reports from fe306c0 (the hand-off compare goes path by path for the inputs): 26 files and MANIFEST; slacks equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0300; test-handoff fails its 16 bad cases,0.031,0.000,0.054,0,0,799236
+trial-2.1-first,2026-12-24,9ced4a9,estimator pause and REVISION 0x0400 laid out by release 2.0's flow (make final at 8 threads) then signoff --only slack clocks electrical structure: those pass; own clock report FAIL at fast (clk_core skew 0.116 against 0.10; slow 0.240); trials in runs/skew-1.rst,0.032,0.000,0.020,0,0,n/a
+signoff-11,2026-12-24,1a3c410,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (51 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report 0.163 slow 0.089 fast and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case; gating report and its bad case); final DEF c71ff21c equal to the main checkout's,0.031,0.000,0.011,0,0,806633
+release-2.1,2026-12-24,1a3c410,signoff run signoff/argentite.toml --release on the build of signoff-11 beside the locked limits (35 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff from 82c677d on the same layout and reports: 26 files and MANIFEST; 293 input paths and output slacks per corner equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0400; test-handoff fails its 16 bad cases after the flipped-bit case was moved to bit 10 of 0x0400 (40a5643),0.031,0.000,0.011,0,0,806633

@@ -45,7 +45,7 @@ script and grouped by the leaf buffer that drives them.
      - 0.107
      - 98% of registers within 0.934 to 0.995 ns, the capture control
        gate's 26 registers at 1.007 to 1.028
-   * - and ``-clone_clock_gates``; and the fast corner defined first
+   * - and the tree builder allowed to copy clock gates; and the fast corner defined first
      - 0.184
      - 0.107
      - no change: no gate was copied, and the builder kept balancing at
@@ -95,7 +95,7 @@ and counts 39 ps a cell.
 The trimmed registers clock later by about 39 ps at the fast corner, so
 hold into them got worse. The hold stages after the trim mend that as
 before (one end left short after func repair at the fast corner, padded
-by hand).
+by the stage itself).
 
 Not done
 --------

@@ -1174,6 +1174,20 @@ module argentite_tb;
     read_bin(bin, count, amplitude_sum, phase_sum);
   endtask
 
+  // Hot bin over a window in which estimation stays on and stays on after
+  // it: the link then moves to half the level, so that the bin holds still
+  // while it is read, and the tone comes back.
+  task automatic measure_bin_live(input int bin, input real dwell_us,
+                                  output int count, output longint amplitude_sum, output longint phase_sum);
+    write(UPDATE, 32'h8);
+    microseconds(dwell_us);
+    start_link_constant(hot_value / 2, 0);
+    microseconds(link_latency_us);
+    read_bin(bin, count, amplitude_sum, phase_sum);
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    microseconds(link_latency_us);
+  endtask
+
   // bin with the most samples among a few around a guess
   task automatic locate_hot_bin(input int guess, output int bin);
     logic [31:0] high;
@@ -1633,6 +1647,9 @@ module argentite_tb;
   task automatic run_link_reset();
     logic [31:0] data;
     longint baseline_phase;
+    longint running_phase;
+    int running_count;
+    longint slip_sum;
     logic [13:0] pattern [64];
     longint unsigned pattern_start;
     int level;
@@ -1696,19 +1713,22 @@ module argentite_tb;
           $sformatf("errors after the link reset: amplitude %0d, phase %0d",
                     divide_round(amplitude_sum, count), divide_round(phase_sum, count)));
 
-    // Estimation left on across a link reset and across a stop of CTRL.run:
+    // Estimation left on across a link reset and across stops of CTRL.run:
     // once the chain runs again, the pairs are those of an uninterrupted
     // run. On the 5 kHz tone a mispairing of k feedback samples moves the
-    // mean phase error by about 105 k; a restart of the counts may move the
-    // kept reference by part of a sample, so up to about 3 samples pass.
-    note("estimation across a link reset and a stop");
+    // mean phase error by about 105 k. A stop of CTRL.run may move the
+    // feedback's decimation against the reference by part of a sample for
+    // good, so each window is compared with a fresh restart after it, on
+    // the same timing. Two restarts differ by up to about one sample (every
+    // fourth reference is kept, from the first after the restart), so one
+    // window is held to within 200 units, and the mean over six stops of
+    // different lengths to within 120: a slip of two samples fails.
+    note("estimation across a link reset and stops of CTRL.run");
     calibrate_delay(RUN | LOOP | CORRECT);
     start_link_tone(0.0, real'(hot_value), 5.0e3);
     microseconds(link_latency_us);
-    measure_bin(hot_bin, RUN | LOOP | CORRECT, 40.0, count, amplitude_sum, phase_sum);
-    baseline_phase = count > 0 ? divide_round(phase_sum, count) : 0;
-    check(count > 80, $sformatf("hot bin took %0d samples on the tone", count));
-    for (int stop = 0; stop < 2; stop++) begin
+    slip_sum = 0;
+    for (int stop = 0; stop < 7; stop++) begin
       write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
       microseconds(10.0);
       if (stop == 0) begin
@@ -1716,17 +1736,27 @@ module argentite_tb;
         write(SOFT_RESET, 32'h0);
       end else begin
         write(CTRL, LOOP | CORRECT | ESTIMATE);
-        microseconds(30.0);
+        microseconds(30.0 + 3.33 * real'(stop));
         write(CTRL, RUN | LOOP | CORRECT | ESTIMATE);
       end
       microseconds(120.0);
       measure_bin_running(hot_bin, RUN | LOOP | CORRECT | ESTIMATE, 40.0, count, amplitude_sum, phase_sum);
-      check(count > 80 && divide_round(phase_sum, count) - baseline_phase <= 300 &&
-            divide_round(phase_sum, count) - baseline_phase >= -300,
-            $sformatf("estimation left on across %s: hot bin %0d samples, mean phase error %0d against %0d without it",
-                      stop_names[stop], count,
-                      count > 0 ? divide_round(phase_sum, count) : 0, baseline_phase));
+      running_phase = count > 0 ? divide_round(phase_sum, count) : 1 << 20;
+      running_count = count;
+      measure_bin(hot_bin, RUN | LOOP | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+      baseline_phase = count > 0 ? divide_round(phase_sum, count) : 0;
+      note($sformatf("%s: mean phase error %0d over %0d samples with estimation left on, %0d from a fresh start",
+                     stop_names[stop == 0 ? 0 : 1], running_phase, running_count, baseline_phase));
+      check(count > 80, $sformatf("hot bin took %0d samples on the tone after %s", count, stop_names[stop == 0 ? 0 : 1]));
+      check(running_count > 80 && running_phase - baseline_phase <= 200 && running_phase - baseline_phase >= -200,
+            $sformatf("estimation left on across %s: hot bin %0d samples, mean phase error %0d against %0d from a fresh start",
+                      stop_names[stop == 0 ? 0 : 1], running_count, running_count > 0 ? running_phase : 0, baseline_phase));
+      if (stop > 0)
+        slip_sum += running_phase - baseline_phase;
     end
+    check(slip_sum <= 6 * 120 && slip_sum >= -6 * 120,
+          $sformatf("estimation left on across a stop of CTRL.run: mean phase error %0d above a fresh start over six stops",
+                    divide_round(slip_sum, 6)));
     start_link_constant(hot_value, 0);
     microseconds(link_latency_us);
 
@@ -1755,6 +1785,8 @@ module argentite_tb;
     logic [31:0] data;
     int count;
     int count_held;
+    int running_count;
+    longint running_phase;
     longint amplitude_sum;
     longint phase_sum;
     longint phase_before;
@@ -1798,6 +1830,34 @@ module argentite_tb;
     microseconds(120.0);
     read(BINS_BASE + 16'(2 * hot_bin + 1), data);
     check(int'(data[31:20]) > count_held + 100, "accumulation resumes after the feedback reset");
+
+    // The counts restarted with the feedback domain while estimation stayed
+    // on, and the pairs must be those of an uninterrupted run. The feedback
+    // phase moved with the reset: it is found again by eighth turns with
+    // estimation left on (a write of FB_PHASE restarts nothing), and the
+    // window is compared with a fresh restart on the same offset and timing,
+    // to within 200 units as for one stop of the link reset.
+    note("pairing with estimation left on across the feedback reset");
+    start_link_tone(0.0, real'(hot_value), 5.0e3);
+    microseconds(link_latency_us);
+    running_phase = 1 << 20;
+    running_count = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      measure_bin_live(hot_bin, 40.0, count, amplitude_sum, phase_sum);
+      running_count = count;
+      running_phase = count > 0 ? divide_round(phase_sum, count) : 1 << 20;
+      if (count > 80 && running_phase <= 6000 && running_phase >= -6000)
+        break;
+      fb_phase += 8192;
+      write(FB_PHASE, 32'(fb_phase & 16'hFFFF));
+    end
+    measure_bin(hot_bin, RUN | CORRECT, 40.0, count, amplitude_sum, phase_sum);
+    note($sformatf("feedback reset: mean phase error %0d over %0d samples with estimation left on, %0d from a fresh start",
+                   running_phase, running_count, count > 0 ? divide_round(phase_sum, count) : 0));
+    check(count > 80 && running_count > 80 && running_phase - divide_round(phase_sum, count) <= 200 &&
+          running_phase - divide_round(phase_sum, count) >= -200,
+          $sformatf("estimation left on across the feedback reset: hot bin %0d samples, mean phase error %0d against %0d from a fresh start",
+                    running_count, running_phase < (1 << 20) ? running_phase : 0, count > 0 ? divide_round(phase_sum, count) : 0));
 
     // The feedback NCO restarts with the feedback domain while the carrier
     // NCO runs on, so the host finds the phase offset again. Each restart

@@ -583,15 +583,41 @@ module argentite_core #(
   logic [31:0] rd_dout;
   logic        bist_done_pulse;
 
+  // The demodulator drops the samples that it pops while CTRL.run is low or
+  // in BIST and starts empty after a feedback reset, so its first results
+  // after either come late and mix old and new samples: the 4-stage CIC
+  // filter and the 12-tap image filter hold 15 results' worth. Count 16
+  // results after each; from then on every feedback sample has the latency
+  // of an uninterrupted run.
+  logic [4:0] fb_settle_count;
+  logic       fb_settled;
+
+  always_ff @(posedge clk or negedge rst_fb_n) begin
+    if (!rst_fb_n) begin
+      fb_settle_count <= 5'd0;
+    end else if (!cfg_run || bist_active) begin
+      fb_settle_count <= 5'd0;
+    end else if (fb_valid && !fb_settle_count[4]) begin
+      fb_settle_count <= fb_settle_count + 5'd1;
+    end
+  end
+
+  assign fb_settled = fb_settle_count[4];
+
+  fb_settle_count_holds: assert property (@(posedge clk) disable iff (!rst_fb_n)
+    fb_settle_count[4] |-> fb_settle_count[3:0] == 4'd0);
+
   // The estimator pairs feedback with reference by counting both streams,
   // so it runs only while both run and the output goes out at full gain:
   // not in BIST, under a link soft reset, with CTRL.run low, under a soft
-  // mute or a hard mute (fault trip), nor while the envelope ramps. Its
-  // counts restart when it starts again, as at a write of CTRL.estimate_en.
+  // mute or a hard mute (fault trip), nor while the envelope ramps, and
+  // only once the demodulator has settled after a stop or a feedback
+  // reset. Its counts restart when it starts again, as at a write of
+  // CTRL.estimate_en.
   logic estimate_run;
 
   assign estimate_run = cfg_estimate_en & cfg_run & ~bist_active & ~cfg_link_reset
-                      & ~env_mute & ~hard_mute & env_at_full;
+                      & ~env_mute & ~hard_mute & env_at_full & fb_settled;
 
   estimator u_estimator (
     .clk            (clk),

@@ -85,18 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=400",
-      "+test=exact +revision=400",
-      "+test=capture +revision=400",
-      "+test=update +revision=400",
-      "+test=collisions +revision=400",
-      "+test=bist +revision=400",
-      "+test=mute_fault +revision=400",
-      "+test=spi_edges +revision=400",
-      "+test=link_reset +revision=400",
-      "+test=fb_reset +revision=400",
-      "+test=chip_reset +revision=400",
-      "+test=rate_offset +revision=400"
+      "+test=workload +revision=500",
+      "+test=exact +revision=500",
+      "+test=capture +revision=500",
+      "+test=update +revision=500",
+      "+test=collisions +revision=500",
+      "+test=bist +revision=500",
+      "+test=mute_fault +revision=500",
+      "+test=spi_edges +revision=500",
+      "+test=link_reset +revision=500",
+      "+test=fb_reset +revision=500",
+      "+test=chip_reset +revision=500",
+      "+test=rate_offset +revision=500"
     ]
   },
   "spec": "doc/plan.rst",

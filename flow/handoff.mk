@@ -16,7 +16,7 @@ HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/gds_layers.txt $(HANDOFF_VIEWS
   $(HANDOFF)/spare_cells.txt $(HANDOFF)/revision_ties.txt $(HANDOFF)/timing.txt
 
 # REVISION of release 2.1: base layers 4, metal 0
-HANDOFF_REVISION ?= 0x0400
+HANDOFF_REVISION ?= 0x0500
 
 # release 1.3's pinout, which release 2.0 keeps; its final DEF, when you
 # have it, is compared exactly as well

@@ -105,7 +105,7 @@ module reg_file (
   localparam logic [4:0] ADDR_REVISION     = 5'h15;
 
   // silicon revision: [15:8] base layers, [7:0] metal
-  localparam logic [15:0] REVISION_VALUE = 16'h0400;
+  localparam logic [15:0] REVISION_VALUE = 16'h0500;
 
   logic        req_sync;
   logic        start;

@@ -33,13 +33,13 @@ LOCKSTEP_RELEASE_DESIGN := $(LOCKSTEP_LINE)/build/release-1.3/design.json
 
 # The bench runs of the design file, all of them or three for the short
 # form, each as its plusargs joined by commas. The testbench's runs
-# link_reset and mute_fault check the estimator's pause, which releases
-# 1.3 and 2.0 lack, so they are left out, and release 2.0 reads REVISION
-# 0x0300.
-LOCKSTEP_RELEASE_MISSES := test=link_reset test=mute_fault
+# link_reset, mute_fault and fb_reset check the estimator's pauses, which
+# releases 1.3 and 2.0 lack, so they are left out, and release 2.0 reads
+# REVISION 0x0300.
+LOCKSTEP_RELEASE_MISSES := test=link_reset test=mute_fault test=fb_reset
 LOCKSTEP_TESTS = $(shell $(PYTHON) -c 'import json; \
   misses = "$(LOCKSTEP_RELEASE_MISSES)".split(); \
-  runs = [entry.replace("+revision=400", "+revision=300").split() \
+  runs = [entry.replace("+revision=500", "+revision=300").split() \
     for entry in json.load(open("$(LOCKSTEP_MAIN_DESIGN)"))["bench"]["plusargs"]]; \
   print(" ".join(",".join(run) for run in runs if not any("+" + miss in run for miss in misses)))')
 LOCKSTEP_SHORT_TESTS ?= +test=spi_edges,+revision=300 +test=bist,+revision=300 +test=chip_reset,+revision=300

@@ -34,7 +34,7 @@ CONFIG_GROUPS = 11
 
 # REVISION, read-only, added in release 1.2 at a formerly unused address
 REVISION = 0x15
-REVISION_VALUE = 0x00000400
+REVISION_VALUE = 0x00000500
 
 RW_REGISTERS = sorted(r.WRITE_MASK)
 ALL_REGISTERS = list(range(REVISION + 1))

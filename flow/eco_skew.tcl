@@ -93,9 +93,10 @@ set floor [expr {$high - $window}]
 
 # Give each early leaf as many trim cells as bring it nearest the floor
 # without taking its latest register past the latest of all. Only a leaf
-# buffer whose loads are all pins of these registers is trimmed, so that
-# nothing further down the tree moves with it (a macro's BIST clock pin
-# shares its leaf).
+# whose loads are all pins of these registers is trimmed, so that nothing
+# further down the tree moves with it (a macro's BIST clock pin shares its
+# leaf). A free leaf buffer gets the cells in front of it. A clock gate
+# that drives its registers directly gets them behind it, on its own net.
 set trims {}
 dict for {cell sinks} $leaves {
   set arrivals [lmap sink $sinks { lindex $sink 0 }]
@@ -105,12 +106,14 @@ dict for {cell sinks} $leaves {
   set need [expr {$floor - $first}]
   if {$need < $least} continue
   set inst [$block findInst $cell]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    puts [format "skew trim: %s at %.3f ns left, not a free buffer" $cell $first]
+  if {$inst eq "NULL"} {
+    puts [format "skew trim: %s at %.3f ns left, not a cell of the block" $cell $first]
     continue
   }
+  set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   set others 0
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $cell/X]] -filter "direction == input"] {
+  foreach load $loads {
     if {[get_full_name [get_cells -of_objects $load]] ni $members} {
       incr others
     }
@@ -119,12 +122,21 @@ dict for {cell sinks} $leaves {
     puts [format "skew trim: %s at %.3f ns left, it also drives %d cells of the tree" $cell $first $others]
     continue
   }
+  set master [[$inst getMaster] getName]
+  if {![$inst isDoNotTouch] && [string match sg13g2_buf_* $master]} {
+    set load_pins [get_pins $cell/A]
+  } elseif {[string match sg13g2_slgcp* $master]} {
+    set load_pins $loads
+  } else {
+    puts [format "skew trim: %s at %.3f ns left, neither a free buffer nor a clock gate" $cell $first]
+    continue
+  }
   set count [expr {max(1, round($need / $trim_delay))}]
   while {$count > 0 && $last + $count * $trim_delay > $high} {
     incr count -1
   }
   if {$count > 0} {
-    lappend trims [list $cell $count $first $need]
+    lappend trims [list $cell $count $first $need $load_pins]
   } else {
     puts [format "skew trim: %s at %.3f ns left, a cell would take it past the latest" $cell $first]
   }
@@ -137,9 +149,9 @@ if {[llength $trims]} {
   set index 0
   set inserted {}
   foreach trim $trims {
-    lassign $trim cell count first need
+    lassign $trim cell count first need load_pins
     for {set step 0} {$step < $count} {incr step} {
-      lappend inserted [insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $cell/A] \
+      lappend inserted [insert_buffer -buffer_cell $trim_cell -load_pins $load_pins \
         -buffer_name skew_trim_$index -net_name skew_trim_$index]
       incr index
     }

@@ -108,6 +108,8 @@ def design(args):
     data["model"] = os.path.join(args.line, data["model"])
     data["flow"]["config"] = os.path.join(args.line, data["flow"]["config"])
     data["flow"]["sdc"] = [os.path.join(args.line, name) for name in data["flow"]["sdc"]]
+    if args.revision:
+        data["bench"]["plusargs"] = [f"{run} +revision={args.revision}" for run in data["bench"]["plusargs"]]
     named = data["files"] + data["bench"]["files"] + [data["spec"], data["model"], data["flow"]["config"]]
     for name in named + data["flow"]["sdc"] + data["bench"]["data"]:
         if not os.path.exists(name):
@@ -128,6 +130,7 @@ def main():
         command.add_argument("parts", nargs="+")
         command.set_defaults(run=run)
     command = commands.add_parser("design")
+    command.add_argument("--revision", help="REVISION in hex for every bench run")
     command.add_argument("design")
     command.add_argument("sources")
     command.add_argument("line")

@@ -221,12 +221,98 @@ leaf-hold-final: $(BUILD)/final/$(TOP).def
 	done; exit $$status
 endif
 
+# Release 1.4: metal only. Spare cells take the demodulator's settling
+# count and the estimator's enable, each spare flop on a clk_core leaf
+# near it, and the revision jumpers move to 0x0202.
+ifeq ($(RELEASE),1.4)
+ECO_START := build/release-1.3/flow/final/$(TOP)
+ECO_DIR := $(BUILD)/eco_metal
+ECO_SCRIPTS := eco/release-1.4
+HOLD_MARGIN := 0.1
+USED_BEFORE := build/release-1.3/flow/eco_metal/used_spares.txt
+LEAF_SCRIPT := eco/release-1.3/leaf_hold.tcl
+LEAF_DIR := $(BUILD)/leaf_hold
+LEAF_MODES := func shift bist
+LEAF_INPUTS := $(ECO_START).def $(LEAF_SCRIPT) $(foreach mode,$(LEAF_MODES),constraints/$(mode).sdc) $(FLOW_COMMON)
+ECO_INPUTS := $(SYNTH_NETLIST) $(ECO_START).def $(USED_BEFORE) $(ECO_SCRIPTS)/eco_metal.tcl $(FLOW_COMMON) \
+  $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt)
+
+# hold slack at the sinks of the start's small leaves, fast corner, each mode
+$(LEAF_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(LEAF_INPUTS),$(ECO_THREADS))
+
+$(LEAF_DIR)/leaf_hold_%.txt: $(LEAF_DIR)/inputs.sha
+	@echo "flow: leaf hold $*"
+	@rm -f $@
+	START_DB=$(ECO_START).odb STAGE=leaf_hold BUILD=$(BUILD) CORNER=fast MODE=$* THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(LEAF_SCRIPT),$(LEAF_DIR)/$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(LEAF_DIR)/$*.log; exit 1; }
+	@test -s $@ || { echo "flow: leaf hold wrote no $@"; exit 1; }
+
+$(ECO_DIR)/inputs.sha: $(SYNTH_NETLIST) $(foreach mode,$(LEAF_MODES),$(LEAF_DIR)/leaf_hold_$(mode).txt) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(ECO_THREADS) $(HOLD_MARGIN))
+
+$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sha
+	@echo "flow: eco_metal"
+	@rm -f $@
+	START_DB=$(ECO_START).odb LEAF_HOLD=$(LEAF_DIR) HOLD_MARGIN=$(HOLD_MARGIN) USED_BEFORE=$(USED_BEFORE) \
+	  STAGE=eco_metal BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_metal.tcl,$(ECO_DIR)/eco_metal.log) > /dev/null 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco_metal.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/eco_metal.log
+	@test -s $@ || { echo "flow: eco_metal wrote no DEF"; exit 1; }
+
+$(BUILD)/final/inputs.sha: $(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$@,$(ECO_DIR)/$(TOP).def $(ECO_SCRIPTS)/eco_finish.tcl $(FLOW_COMMON),$(ECO_THREADS))
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
+	@echo "flow: final"
+	@rm -f $@
+	STAGE=final BUILD=$(BUILD) THREADS=$(ECO_THREADS) \
+	  $(call PNR_RUN_AT,$(ECO_THREADS),$(ECO_SCRIPTS)/eco_finish.tcl,$(BUILD)/final/final.log) > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/final/final.log; exit 1; }
+	@grep "^eco finish:" $(BUILD)/final/final.log
+	@test -s $@ || { echo "flow: final wrote no DEF"; exit 1; }
+
+eco_metal: $(ECO_DIR)/$(TOP).def
+
+# hold at each changed leaf's sinks before and after, fast corner, each mode
+leaf-hold-final: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/leaf_hold_final
+	@leaves=$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" $(ECO_DIR)/eco_metal.log); \
+	test -n "$$leaves" || { echo "leaf hold: no leaf in $(ECO_DIR)/eco_metal.log"; exit 1; }; \
+	status=0; for mode in $(LEAF_MODES); do \
+	  START_DB=$(BUILD)/final/$(TOP).odb STAGE=leaf_hold_final BUILD=$(BUILD) CORNER=fast MODE=$$mode \
+	    $(call PNR_RUN,$(LEAF_SCRIPT),$(BUILD)/leaf_hold_final/$$mode.log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/leaf_hold_final/$$mode.log; exit 1; }; \
+	  for leaf in $$leaves; do \
+	    before=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(LEAF_DIR)/leaf_hold_$$mode.txt); \
+	    after=$$(awk -v leaf=$$leaf '$$1 == leaf { print $$2 " sinks, " $$3 " ns" }' $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt); \
+	    echo "leaf hold: $$leaf $$mode fast: before $$before, after $$after"; \
+	    awk -v leaf=$$leaf '$$1 == leaf && $$3 + 0 >= 0 { found = 1 } END { exit !found }' \
+	      $(BUILD)/leaf_hold_final/leaf_hold_$$mode.txt || { echo "leaf hold: $$leaf $$mode: FAIL"; status=1; }; \
+	  done; \
+	done; exit $$status
+
+# setup and hold of the whole layout and of the changed paths, each mode
+# at each corner
+eco-timing: $(BUILD)/final/$(TOP).def $(ECO_SCRIPTS)/eco_timing.tcl
+	@mkdir -p $(BUILD)/eco_timing
+	@for corner in slow fast; do for mode in $(LEAF_MODES); do \
+	  STAGE=eco_timing BUILD=$(BUILD) CORNER=$$corner MODE=$$mode \
+	    $(call PNR_RUN,$(ECO_SCRIPTS)/eco_timing.tcl,$(BUILD)/eco_timing/$$mode-$$corner.log) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/eco_timing/$$mode-$$corner.log; exit 1; }; \
+	  grep "^eco timing:" $(BUILD)/eco_timing/$$mode-$$corner.log; \
+	done; done
+endif
+
 final: $(BUILD)/final/$(TOP).def
 
 # cell and net changes of an ECO against its start, counted from the DEFs
 ifneq ($(RELEASE),base)
 FROZEN_EXPECT_1.2 := removed=0,resized=0,moved=0
 FROZEN_EXPECT_1.3 := added=0,removed=0,resized=0,moved=0,filler_added=0,filler_removed=0,filler_moved=0,filler_resized=0
+FROZEN_EXPECT_1.4 := $(FROZEN_EXPECT_1.3)
 frozen-figures: $(BUILD)/final/$(TOP).def scripts/def_compare.py
 	@$(PYTHON) scripts/def_compare.py $(ECO_START).def $(BUILD)/final/$(TOP).def \
 	  --expect $(FROZEN_EXPECT_$(RELEASE)) --list $(BUILD)/final/frozen_list.txt \
@@ -344,7 +430,7 @@ include flow/releases.mk
 # SIGNOFF_JOBS sign-off runs go side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
-SIGNOFF_RUNS := 1.3 1.2 base
+SIGNOFF_RUNS := 1.4 1.3 1.2 base
 signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
 	@mkdir -p build/signoff
 	@status=0; \
@@ -360,7 +446,7 @@ signoff: gds-base $(foreach release,$(RELEASES),gds-$(release))
 # The base has no spare cells, so the scan check's bad cases, which damage
 # spare flops, run on the releases only.
 OWN_CHECKS := clock-report current-density xcheck-final latency-final scan $(if $(filter base,$(RELEASE)),,test-scan frozen-figures) \
-  $(if $(filter 1.3,$(RELEASE)),leaf-hold-final masks test-masks)
+  $(if $(filter 1.3 1.4,$(RELEASE)),leaf-hold-final masks test-masks)
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -391,6 +477,11 @@ $(eval $(call signoff_run,1.2,argentite-1.2,$(call RELEASE_SETTINGS,1.2)))
 $(eval $(call signoff_run,1.3,argentite-1.3,$(call RELEASE_SETTINGS,1.3) \
   SCAN_RECORD=build/release-1.3/flow/eco_metal/chains.txt SCAN_USED=build/release-1.3/flow/eco_metal/used_spares.txt \
   CLOCK_LEAF=$$$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" build/release-1.3/flow/eco_metal/eco_metal.log)))
+$(eval $(call signoff_run,1.4,argentite-1.4,$(call RELEASE_SETTINGS,1.4) \
+  SCAN_RECORD=build/release-1.4/flow/eco_metal/chains.txt SCAN_USED=build/release-1.4/flow/eco_metal/used_spares.txt \
+  SCAN_CHECK=tests/scan/chains_reset.py \
+  MASKS_BEFORE=build/release-1.3/flow/final/$(TOP).gds MASKS_AFTER=build/release-1.4/flow/final/$(TOP).gds \
+  CLOCK_LEAF="$$$$(sed -n "s/^eco: leaf \([^,]*\),.*/\1/p" build/release-1.4/flow/eco_metal/eco_metal.log | xargs)"))
 
 # release 1.3's masks against release 1.2's: only metal, via and metal
 # fill may differ

@@ -4,7 +4,7 @@
 # with a folder in eco/: a patch to the sources of the release before it,
 # applied to a copy in build/release-N/src, its layout stages and its
 # record of the copy's sources and final DEF.
-RELEASES := 1.2 1.3
+RELEASES := 1.2 1.3 1.4
 RELEASE_THREADS := 8
 RELEASE_PARTS := rtl tb tests/units tests/cases/reg_file
 BASE_RECORD := eco/release-1.1.sha256
@@ -41,17 +41,20 @@ endef
 
 $(eval $(call release_rules,1.2,.))
 $(eval $(call release_rules,1.3,build/release-1.2/src))
+$(eval $(call release_rules,1.4,build/release-1.3/src))
 
 release-1.2: base
 release-1.3-src: release-1.2-src
 release-1.3: release-1.2
+release-1.4-src: release-1.3-src
+release-1.4: release-1.3
 
-releases: release-1.3
+releases: release-1.4
 
 # The checks must fail on a touched copy, a missing or extra source and
 # a wrong DEF.
 RELEASE_TEST := build/release-test
-test-releases: release-1.3-src
+test-releases: release-1.4-src
 	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)
 	@status=0; \
 	for release in $(RELEASES); do \

@@ -129,12 +129,15 @@ SCAN_CASES := $(wildcard tests/cases/scan/*.txt)
 SCAN_RECORD ?= build/flow/place/place.log
 SCAN_USED ?=
 SCAN_USED_FLAGS = $(if $(SCAN_USED),--used $(SCAN_USED))
+# A release whose spliced flops reset from other domains than the core
+# gives its own chain check.
+SCAN_CHECK ?= tests/scan/chains.py
 
 # chain lengths from the netlist, held to the stitching step's record
 $(SCAN_DIR)/chains.args: FORCE
 	@mkdir -p $(SCAN_DIR)
 	@test -s $(SCAN_NETLIST) || { echo "scan: no placed or final netlist"; exit 1; }
-	@python3 tests/scan/chains.py $(SCAN_NETLIST) $(SCAN_RECORD) $(SCAN_USED_FLAGS) > $(SCAN_DIR)/chains.log \
+	@python3 $(SCAN_CHECK) $(SCAN_NETLIST) $(SCAN_RECORD) $(SCAN_USED_FLAGS) > $(SCAN_DIR)/chains.log \
 	  || { cat $(SCAN_DIR)/chains.log; echo "scan: FAIL"; exit 1; }
 	@grep -v '^+' $(SCAN_DIR)/chains.log
 	@tail -n 1 $(SCAN_DIR)/chains.log > $@
@@ -162,7 +165,7 @@ test-scan: $(SCAN_DIR)/chains.args
 	  python3 tests/scan/damage.py $$case $(SCAN_NETLIST) $(SCAN_DIR)/$$name.v \
 	    $(if $(SCAN_USED),$(SCAN_USED) $(SCAN_DIR)/$$name.used) || exit 1; \
 	  if grep -qE '^expect +chains' $$case; then \
-	    python3 tests/scan/chains.py $(SCAN_DIR)/$$name.v \
+	    python3 $(SCAN_CHECK) $(SCAN_DIR)/$$name.v \
 	      $(if $(SCAN_USED),$(SCAN_RECORD) --used $(SCAN_DIR)/$$name.used) > $(SCAN_DIR)/$$name.log 2>&1 \
 	      && { echo "scan $$name: did not fail, FAIL"; exit 1; }; \
 	    grep -E '^scan: spare (flop|cell)' $(SCAN_DIR)/$$name.log \

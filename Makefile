@@ -43,7 +43,7 @@ all: place
 .DELETE_ON_ERROR:
 
 ci: function powerup test-powerup lockstep-short test-lockstep units test-units synth place equivalence early check-floorplan \
-  test-check-floorplan test-place-checks test-releases function-1.3
+  test-check-floorplan test-place-checks test-releases function-1.3 function-1.4
 
 # sign-off's function checks: lock, design, testbench, mutants and coverage
 function:
@@ -253,7 +253,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# The release line: releases 1.1 to 1.3 build in release-1/ from its own
+# The release line: releases 1.1 to 1.4 build in release-1/ from its own
 # copies of every file they read, to their recorded final DEFs at 8
 # threads. Sign-off runs from the project's root, so the line's
 # configurations stay in signoff/ and their results go where the line's
@@ -261,18 +261,20 @@ own-checks:
 LINE := release-1
 LINE_RECORD := $(LINE)/line.sha256
 LINE_PARTS := $(LINE) tools/release-1 tests/cases/bench \
-  signoff/argentite-1.1.toml signoff/argentite-1.2.toml signoff/argentite-1.3.toml
+  signoff/argentite-1.1.toml signoff/argentite-1.2.toml signoff/argentite-1.3.toml signoff/argentite-1.4.toml
 LINE_TOOL := $(PYTHON) $(LINE)/scripts/line_record.py
 LINE_BUILD := build/line-1
-LINE_RUNS := 1.3 1.2 1.1
+LINE_RUNS := 1.4 1.3 1.2 1.1
 LINE_OUT_1.1 := argentite
 LINE_OUT_1.2 := argentite-1.2
 LINE_OUT_1.3 := argentite-1.3
+LINE_OUT_1.4 := argentite-1.4
 LINE_NAME_1.1 := base
 LINE_NAME_1.2 := 1.2
 LINE_NAME_1.3 := 1.3
+LINE_NAME_1.4 := 1.4
 
-.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 test-releases mainline-origin power-analysis test-handoff-1.3 \
+.PHONY: line-check line-record signoff-1 handoff-1.3 function-1.3 function-1.4 test-releases mainline-origin power-analysis test-handoff-1.3 \
   $(foreach run,$(LINE_RUNS),line-design-$(run) signoff-line-$(run))
 
 # every file that the line reads must equal its record
@@ -281,7 +283,7 @@ line-check:
 
 # write the record again, only for a deliberate change of the line
 line-record:
-	@$(LINE_TOOL) write --title "Release line 1: releases 1.1 to 1.3" $(LINE_RECORD) $(LINE_PARTS)
+	@$(LINE_TOOL) write --title "Release line 1: releases 1.1 to 1.4" $(LINE_RECORD) $(LINE_PARTS)
 
 # design files of the line's copies, with paths from the root
 line-design-1.1: line-check
@@ -293,12 +295,18 @@ line-design-1.2 line-design-1.3: line-design-%: line-check
 	@mkdir -p $(LINE_BUILD)
 	@$(LINE_TOOL) design $(LINE)/design.json $(LINE)/build/release-$*/src $(LINE) > $(LINE_BUILD)/design-$*.json
 
+# Release 1.4 runs the testbench of its sources with REVISION 0x0202.
+line-design-1.4: line-check
+	@$(MAKE) -C $(LINE) --no-print-directory release-1.4-src
+	@mkdir -p $(LINE_BUILD)
+	@$(LINE_TOOL) design --revision 202 $(LINE)/design.json $(LINE)/build/release-1.4/src $(LINE) > $(LINE_BUILD)/design-1.4.json
+
 # Rebuild the line to GDS, run the whole sign-off of each release and then
 # the line's own checks on its layout; every one runs, and any failure
 # fails. SIGNOFF_JOBS sign-off runs go side by side.
 SIGNOFF_JOBS ?= 2
 signoff-1: line-check
-	@$(MAKE) -C $(LINE) --no-print-directory gds-base gds-1.2 gds-1.3
+	@$(MAKE) -C $(LINE) --no-print-directory gds-base gds-1.2 gds-1.3 gds-1.4
 	@$(MAKE) --no-print-directory -j1 $(addprefix line-design-,$(LINE_RUNS))
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-line-,$(LINE_RUNS)) || status=1; \
@@ -354,9 +362,12 @@ mainline-origin: line-design-1.3
 power-analysis: line-check
 	@$(MAKE) --no-print-directory -f tests/power/power.mk duty duty-checks test-duty breakdown test-breakdown
 
-# sign-off's function checks on release 1.3's copy
+# sign-off's function checks on the copies of releases 1.3 and 1.4
 function-1.3: line-design-1.3
 	$(SIGNOFF) run signoff/argentite-1.3.toml --only lock,design,bench --out build/signoff/function-1.3
+
+function-1.4: line-design-1.4
+	$(SIGNOFF) run signoff/argentite-1.4.toml --only lock,design,bench --out build/signoff/function-1.4
 
 # The line's checks must fail on a touched tool file, own-check script,
 # configuration or bench vector, a removed or added file and a moved link,

@@ -38,3 +38,7 @@ release-2.0,2026-12-23,4e8255e,signoff run signoff/argentite.toml --release on t
 trial-2.1-first,2026-12-24,9ced4a9,estimator pause and REVISION 0x0400 laid out by release 2.0's flow (make final at 8 threads) then signoff --only slack clocks electrical structure: those pass; own clock report FAIL at fast (clk_core skew 0.116 against 0.10; slow 0.240); trials in runs/skew-1.rst,0.032,0.000,0.020,0,0,n/a
 signoff-11,2026-12-24,1a3c410,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (51 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report 0.163 slow 0.089 fast and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case; gating report and its bad case); final DEF c71ff21c equal to the main checkout's,0.031,0.000,0.011,0,0,806633
 release-2.1,2026-12-24,1a3c410,signoff run signoff/argentite.toml --release on the build of signoff-11 beside the locked limits (35 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff from 82c677d on the same layout and reports: 26 files and MANIFEST; 293 input paths and output slacks per corner equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0400; test-handoff fails its 16 bad cases after the flipped-bit case was moved to bit 10 of 0x0400 (40a5643),0.031,0.000,0.011,0,0,806633
+fn-21,2026-12-24,f3565a8,locked testbench copied onto release 2.1's RTL; signoff --only lock design bench with +revision=400: bench 16 of 18 (link_reset: six stops 161 above a fresh start on average; fb_reset 2293 against 1979),n/a,n/a,n/a,n/a,n/a,n/a
+trial-2.2-first,2026-12-24,42aac6a,settling wait and REVISION 0x0500 laid out by release 2.1's flow (make gds at 8 threads): final setup 0.03 hold 0.22 at slow; own clock report FAIL at fast (clk_core skew 0.102 against 0.10; the soft reset gate's two registers at 0.971 ns left untrimmed),0.03,0.00,n/a,0,0,n/a
+signoff-12,2026-12-24,a6bf198,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (64 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report 0.200 slow 0.097 fast and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case; gating report and its bad case); final DEF 0fe7c6ef equal to the main checkout's,0.032,0.000,0.045,0,0,812693
+release-2.2,2026-12-24,a6bf198,signoff run signoff/argentite.toml --release on the build of signoff-12 beside the locked limits (30 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff on the same layout and reports: 26 files and MANIFEST; 292 input paths and output slacks per corner equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0500; test-handoff fails its 16 bad cases once the flipped-bit case reads 0x0500 (3958c4c),0.032,0.000,0.045,0,0,812693

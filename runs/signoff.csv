@@ -1,20 +1,20 @@
 name,figure,value
 argentite,bench_baseband_ksps,200.005
 argentite,bench_bist_cycles,20508
-argentite,cell_area_um2,806633
+argentite,cell_area_um2,812693
 argentite,core_area_um2,3.59242e+06
-argentite,core_power_mw,23.2163
+argentite,core_power_mw,23.8203
 argentite,die_area_um2,6.84869e+06
-argentite,excepted_endpoints,1924
+argentite,excepted_endpoints,1804
 argentite,exceptions,21
-argentite,hold_slack_ns,0.010799
+argentite,hold_slack_ns,0.04539
 argentite,max_delays_ns,10
 argentite,period_ns,10
-argentite,power_mw,79.9008
-argentite,setup_slack_ns,0.03087
-argentite,synth_cells,36105
-argentite,timed_endpoints,48733
-argentite,wire_length_um,2.31472e+06
+argentite,power_mw,80.5105
+argentite,setup_slack_ns,0.031871
+argentite,synth_cells,36213
+argentite,timed_endpoints,48773
+argentite,wire_length_um,2.30845e+06
 argentite-1.1,bench_baseband_ksps,200.005
 argentite-1.1,bench_bist_cycles,20508
 argentite-1.1,cell_area_um2,790131

@@ -1,11 +1,10 @@
 Hand-off views
 ==============
 
-Release 2.1 of Argentite-EXC is handed over as one flat chip of 2,617 by
+Release 2.2 of Argentite-EXC is handed over as one flat chip of 2,617 by
 2,617 um with its 80 pads and seal ring. It is a new base-layer release
-(``REVISION`` reads 0x0400, release 2.0 read 0x0300) with the die, pad
-ring, pinout and macro placement of release 1.3, so the board and package
-stay as they are.
+(``REVISION`` reads 0x0500) with the die, pad ring, pinout and macro
+placement of release 1.3, so the board and package stay as they are.
 ``make handoff`` writes every view from the final layout of the mainline:
 the GDS, an abstract LEF, the logical and power netlists, SPEF and a
 Liberty timing model for each corner, the SDC of each mode at each
@@ -53,7 +52,7 @@ over. The variables below change what it reads.
      - ``build/signoff/argentite``
      - Sign-off's results of the same layout
    * - ``HANDOFF_REVISION``
-     - ``0x0400``
+     - ``0x0500``
      - Value that the revision ties must give
    * - ``PINOUT_REFERENCE_DEF``
      - empty
@@ -301,8 +300,8 @@ sign-off run, every worst slack agreed within 0.1 ps and all 94 port
 slacks of ``func`` within 0.05 ps at every corner. On release 2.0's
 final layout and its sign-off run ``signoff-10``, every worst slack and
 all 294 input paths and output slacks agreed within 5 ps at every corner
-(run ``release-2.0``), and on release 2.1's and ``signoff-11``, all 293
-(run ``release-2.1``).
+(run ``release-2.0``), on release 2.1's and ``signoff-11`` all 293 (run
+``release-2.1``), and on release 2.2's and ``signoff-12`` all 292.
 
 Pads and pinout
 ---------------
@@ -362,7 +361,7 @@ Spare cells and revision ties
 From release 2.0 the chip carries what a later change needs to be made
 in metal alone, as release 1.2 did, but the placement stage places it, so
 no ECO is involved. ``spare_cells.txt`` lists every spare instance with
-its cell, place, orientation and group. None is used in release 2.1. The list fails
+its cell, place, orientation and group. None is used in release 2.2. The list fails
 when the layout has no spare cells, when a name is not
 ``spare_<group>_<kind>``, when a cell is not its kind's cell, or when a
 group does not hold each kind once.
@@ -389,8 +388,8 @@ every output open:
      - ``tielo2``, and ``tiehi`` for the flop's ``RESET_B``
 
 The group is ``c<column>_r<row>`` on the grid or ``e<number>`` for a group
-added where a logic cell was still out of reach. Release 2.1's layout has
-67 groups, 1,005 cells.
+added where a logic cell was still out of reach. Release 2.2's layout has
+64 groups, 960 cells.
 
 Each bit of ``REVISION`` has its own pair of tie cells,
 ``u_core.u_reg_file.u_revision_ties.g_bit[N].u_hi`` and ``.u_lo``. The bit's
@@ -409,8 +408,8 @@ net. The list fails unless all of these hold:
 
 The placement stage places the 32 ties side by side and keeps them from
 repair (``flow/spares.tcl``), since repair once removed nine low ties and
-detailed placement moved three pairs apart. Release 2.1's list reads
-0x0400.
+detailed placement moved three pairs apart. Release 2.2's list reads
+0x0500.
 
 Release 1.3's metal-only change (``release-1/eco/release-1.3/``) shows how
 spare cells are wired and a revision bit is flipped. From release 2.0 the

@@ -6,9 +6,10 @@ envelope DACs, a feedback ADC on the transmitter output, and a host on SPI.
 This guide gives what the chip expects from the board around it and the
 order in which you bring it up. The pins and package are listed in
 :doc:`pinout`, the registers and what each port does in :doc:`interface`,
-and the test modes in :doc:`test`. Timing figures are from the whole
-sign-off of the released layout, release 1.3's run ``release-1.3``
-(commit ``658e238``), and from its hand-off, unless another run is named.
+and the test modes in :doc:`test`. Timing figures are release 2.2's, from
+its whole sign-off ``signoff-12`` and its hand-off, unless another run is
+named. Release 1.4 has the same interface timing limits, with its own
+figures in ``runs/release-1.4.rst``.
 
 Board
 -----
@@ -32,20 +33,20 @@ matters most on the RF DAC bank. Inputs are 3.3 V CMOS.
      - 0.059 ns
    * - Envelope DAC, ``envdac_data[11:0]`` against ``envdac_clk``
      - data valid 32 ns before the next rising edge
-     - 44.567 ns
-     - 0.244 ns
+     - 44.508 ns
+     - 0.139 ns
    * - ADC, ``adc_data[13:0]``, ``adc_ovr`` against ``adc_dclk``
      - valid 9 ns after the rising edge at the latest, held 0 ns
-     - 5.960 ns
-     - 0.701 ns
+     - 5.449 ns
+     - 0.610 ns
    * - Link, ``bb_frame``, ``bb_i``, ``bb_q`` against ``bb_clk``
      - valid 16 ns after the rising edge at the latest, held 0 ns
-     - 16.373 ns
-     - 0.395 ns
+     - 19.262 ns
+     - 0.655 ns
    * - SPI, ``spi_mosi``, ``spi_cs_n``, ``spi_miso`` against ``spi_sclk``
      - 50 ns each way
-     - 42.702 ns
-     - 0.411 ns
+     - 42.463 ns
+     - 0.349 ns
 
 The RF DAC bank leaves almost no margin: 32 ps of setup at the slow
 corner and 59 ps of hold at the fast corner. The data registers and the
@@ -84,11 +85,11 @@ Supplies and power-up
 
 Two ``IOVDD`` and two ``IOVSS`` pads flank the RF DAC bank (pins 41, 42,
 58 and 59). Decouple them next to the package, because the 15 outputs of
-that bank switch together every 10 ns. Release 2.0 draws 79.2 mW at the
+that bank switch together every 10 ns. Release 2.2 draws 80.5 mW at the
 typical corner in the chip testbench's workload, 56.7 mW of it in the
-pads and 22.5 mW in the core, against release 1.3's 100.7 mW with 42.6 mW
-in the core (run ``trial-2.0``, whose final layout the release run
-rebuilt exactly; release 1.3's static drop was 0.24% on each core rail).
+pads and 23.8 mW in the core, with a static drop of 0.16% on the worse
+core rail (run ``signoff-12``). Release 1.4, without the clock gates,
+draws about 100.7 mW with 42.6 mW in the core, as release 1.3 did.
 
 The design adds no rule on the order of the core and IO supplies. Hold
 ``rst_n`` low until both supplies are within range and ``clk_core`` runs. Memories
@@ -166,8 +167,9 @@ and the feedback path alone through ``SOFT_RESET``.
    * - feedback (``adc_dclk`` and its core side)
      - ``rst_n``, ``SOFT_RESET`` [1]
      - ADC registers, both sides of the ADC FIFO, demodulator and the
-       estimator's sample counts. Accumulation resumes once the reference
-       delay memory has been filled again.
+       estimator's sample counts. Estimation pauses until the demodulator
+       has given 16 results after the release, and accumulation resumes
+       once the reference delay memory has been filled again.
    * - SPI frame (``spi_sclk``)
      - ``rst_n``, ``spi_cs_n`` high
      - Bit counter and shift register. The request toggle and held words
@@ -240,10 +242,11 @@ A learning cycle is then:
 
 A swap requested while an update or fill runs waits until it ends. Change
 ``EST_CFG`` and ``LOOP_DELAY`` only between updates. You can leave
-``CTRL.estimate_en`` set across a mute, a fault trip, a link soft reset or
-a stop of ``CTRL.run``. Estimation pauses and resumes by itself once the
-chain runs and the envelope is back at full gain (:doc:`interface`,
-"Estimation pauses").
+``CTRL.estimate_en`` set across a mute, a fault trip, a link or feedback
+soft reset or a stop of ``CTRL.run``. Estimation pauses and resumes by
+itself once the chain runs, the envelope is back at full gain and the
+demodulator has given 16 results after the stop or reset, about 5 us
+(:doc:`interface`, "Estimation pauses").
 
 Mute and fault
 --------------
@@ -270,7 +273,7 @@ Clock gating
 ------------
 
 From release 2.0 the core clock stops to registers that keep their
-value: 125 clock gates in the core in release 2.1 (123 in release 2.0),
+value: 125 clock gates in the core in release 2.2 (123 in release 2.0),
 each opened by its unit's own enable. Most of the core's flops then take
 an edge only when they load, which took release 2.0's core from 42.6 to
 22.5 mW on the workload. The gates change nothing at the pins: in release

@@ -164,8 +164,9 @@ Clock domains and resets
      - ``clk_core``
      - ``rst_n``, ``SOFT_RESET.fb``
      - The read side of the ADC FIFO, the demodulator, and the estimator's
-       sample counts. Accumulation pauses and restarts once the reference
-       delay memory has been filled again.
+       sample counts. Estimation pauses until the demodulator has given 16
+       results after the release, and accumulation restarts once the
+       reference delay memory has been filled again.
    * - SPI frame
      - ``spi_sclk``
      - ``rst_n``, ``spi_cs_n`` high
@@ -215,9 +216,12 @@ hold:
 * ``CTRL.run`` is 1 and no BIST runs,
 * ``SOFT_RESET.link`` is 0,
 * no soft mute is requested (``CTRL.mute`` and ``tx_mute`` are 0),
-* the fault flag and ``pa_fault`` are clear, and
+* the fault flag and ``pa_fault`` are clear,
 * the envelope gain is at full (unity), which after any mute it reaches
-  by ramping at ``RAMP_STEP`` per slot.
+  by ramping at ``RAMP_STEP`` per slot, and
+* the feedback demodulator has given 16 results since ``CTRL.run`` last
+  rose, BIST last ended or ``SOFT_RESET.fb`` was last released (about
+  5 us at 3.125 MS/s).
 
 While any of them fails, the estimator's sample counts are held at zero,
 nothing is written into the reference delay memory, and no feedback sample
@@ -226,9 +230,12 @@ again, both counts restart together, as after a write that sets
 ``CTRL.estimate_en``, and the first ``LOOP_DELAY`` feedback samples after
 the restart are not accumulated. You can therefore leave
 ``CTRL.estimate_en`` set across a link soft reset, a stop of ``CTRL.run``,
-a mute or a fault trip. Estimation resumes by itself once the chain runs
-and the envelope is back at full gain, and the pairs are those of an
-uninterrupted run. Samples not taken during a pause are not counted in
+a mute, a fault trip or a feedback soft reset. Estimation resumes by
+itself once the chain runs, the envelope is back at full gain and the
+demodulator has refilled, and the pairs are those of an uninterrupted
+run. After a feedback soft reset, find ``FB_PHASE`` again, since the
+feedback NCO restarts. A write of ``FB_PHASE`` restarts nothing. Samples
+not taken during a pause are not counted in
 ``DROPPED``, and no ``STATUS`` bit shows the pause.
 
 SPI frames
@@ -439,12 +446,12 @@ read as 0.
    * - 0x15
      - ``REVISION``
      - RO
-     - 0x00000400
-     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0400 in
-       release 2.1, 0x0300 in release 2.0, 0x0201 in release 1.3 and
-       0x0200 in release 1.2. Each bit is set by a pair of tie cells and a
-       jumper on one metal layer, so a metal-only change can alter it.
-       Before release 1.2, address 0x15 was unused and read 0.
+     - 0x00000500
+     - [15:8] base-layer revision, [7:0] metal revision. Reads 0x0500 in
+       release 2.2 and 0x0202 in release 1.4 (`Changes from earlier
+       releases`_). Each bit is set by a pair of tie cells and a jumper on
+       one metal layer, so a metal-only change can alter it. Before
+       release 1.2, address 0x15 was unused and read 0.
 
 Memory windows
 --------------
@@ -526,20 +533,50 @@ BIST entry
   and a swap requested during that update takes effect at the next sample
   slot boundary: ``STATUS`` [16] inverts and [17] reads 0.
 
-Changes in release 2.1
-----------------------
+Changes from earlier releases
+-----------------------------
 
-Release 2.1 is release 2.0 laid out anew, with the same clock gates,
-pinout, pads, die, register map and memory windows. It differs from
-releases 2.0 and 1.3 in two ways: the estimator pauses as given in
-`Estimation pauses`_, and ``REVISION`` reads 0x0400. In releases 2.0 and
-1.3 the estimator ran whenever ``CTRL.estimate_en`` was set and BIST was
-off. A link soft reset or a stop of ``CTRL.run`` then shifted its pairing
-by the samples that one stream missed, or left no eligible pair, and a
-mute or a fault trip summed the errors of the muted and ramping output
-into the bins.
+Releases 2.2 and 1.4 are delivered. Release 2.2 is laid out anew on the
+mainline. Release 1.4 is release 1.3 changed in metal alone, on release
+1.2's base layers. Both have the estimator of `Estimation pauses`_ and
+differ from each other only where the table shows. The pinout, pads, die,
+register map and memory windows are the same in every release.
 
-Release 2.0 added clock gates inside the core and changed nothing that
-you observe at a pin or through SPI apart from ``REVISION``, which read
-0x0300 (0x0201 in release 1.3). The lockstep comparison of release 1.3's
-and release 2.0's RTL found no other difference.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - Release
+     - ``REVISION``
+     - Core clock gates
+     - Estimator
+   * - 2.2
+     - 0x0500
+     - 125
+     - pauses as in `Estimation pauses`_
+   * - 2.1
+     - 0x0400
+     - 125
+     - no wait for the demodulator after a stop, a BIST or a feedback
+       reset, so the pairs after them are about two feedback samples off
+   * - 2.0
+     - 0x0300
+     - 123
+     - runs whenever ``CTRL.estimate_en`` is set and BIST is off
+   * - 1.4
+     - 0x0202
+     - 28
+     - pauses as in `Estimation pauses`_
+   * - 1.3
+     - 0x0201
+     - 28
+     - runs whenever ``CTRL.estimate_en`` is set and BIST is off
+
+Where the estimator runs whenever ``CTRL.estimate_en`` is set, a link soft
+reset or a stop of ``CTRL.run`` shifts its pairing by the samples that one
+stream missed, or leaves no eligible pair, and a mute or a fault trip sums
+the errors of the muted and ramping output into the bins. With these
+releases, clear ``CTRL.estimate_en`` before any of them and set it again
+once the chain runs at full gain. The clock gates change nothing that you
+observe at a pin or through SPI. The PA fault trip flag of
+`Power-amplifier fault`_ is in every release from 1.3.

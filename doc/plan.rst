@@ -228,7 +228,7 @@ ahead of them.
 Clock gates
 ~~~~~~~~~~~
 
-Release 2.1 clocks most of the core through 125 gates, each an instance of
+Release 2.2 clocks most of the core through 125 gates, each an instance of
 the ``clock_gate`` wrapper (the kit's ``sg13g2_slgcp_1``): 28 carried over
 from release 1.3, 95 added in release 2.0 by the measures of :doc:`power`,
 and two in the capture unit that give the counts and the read address
@@ -251,16 +251,18 @@ blockage that the centre falls in, and fails a gate more than 30 um off.
 It also reports the gated sinks of each clock as a group of their own
 against the clock's whole range. ``make gating-report`` gives the enable
 setup slack of every gate in ``func`` and ``bist`` at slow. The figures of
-the gated layout are in ``runs/power-2.rst``, ``runs/release-2.0.rst``
-and ``runs/release-2.1.rst``.
+the gated layout are in ``runs/power-2.rst`` and the records of releases
+2.0 to 2.2 in ``runs/``.
 
 The tree builder balances at the slow corner, but the fast limit binds
 harder. At the fast corner the cells speed up more than the wires, so the
 gated subtrees come late. The skew trim stage (``flow/eco_skew.tcl``) runs
 on the routed chip before hold repair. It puts a buffer in front of each
-leaf whose registers reach the fast corner's latest arrival more than
-0.080 ns early, where the leaf drives nothing else of the tree, which
-leaves the fast skew about 0.01 ns inside its limit (``runs/skew-1.rst``).
+leaf buffer whose registers reach the fast corner's latest arrival more
+than 0.080 ns early, or behind a clock gate that drives such registers
+directly, where the leaf drives nothing else of the tree. In release 2.2
+that leaves the fast skew 0.003 ns inside its limit (``runs/skew-1.rst``,
+``runs/release-2.2.rst``).
 
 The skew limits above hold for the gated tree. With release 2.0's
 figures the unshared tree is 2.27 - 0.57 ns at slow and 0.96 - 0.19 ns at
@@ -480,28 +482,32 @@ outgrows it.
 Releases
 --------
 
-Release 1.3 is the released chip. It is release 1.1's layout with two
-ECOs: release 1.2 added the ``REVISION`` register and spare cells, and
-release 1.3 made the PA fault trip a sticky flag in metal alone. The
-three releases build and are signed off from their own folder,
-``release-1/``, with copies of every file they read.
+Release 2.2 is the released chip. It is built from the project's root,
+the mainline, and its ``REVISION`` reads 0x0500 (base layers 5, metal 0).
+It is release 2.1 laid out anew with an estimator that also waits for the
+demodulator to settle after a stop of ``CTRL.run``, a BIST or a feedback
+reset (:doc:`interface`, "Changes from earlier releases"). Releases 2.0
+and 2.1 build from their own commits and serve only to reproduce their
+records.
 
-The project's root holds the mainline. Release 2.0 was a base-layer
-release with release 1.3's function, and its ``REVISION`` read 0x0300
-(base layers 3, metal 0). The mainline is now release 2.1, release 2.0
-laid out anew with an estimator that pauses while the chain is stopped or
-the output is muted or ramping (:doc:`interface`, "Changes in release
-2.1"). Its ``REVISION`` reads 0x0400 (base layers 4, metal 0). The die,
-pad ring, pinout and macro placement stay, so the board and package do
-not change, and every limit of this specification stays as it is.
-Release 2.0 recovers core power with clock gates on the enables that the
-RTL already has, keeping the RF path clocked on every cycle
-(:doc:`power`). Its targets at
-typical on the workload, at 100 MHz, are a core power
-(``power_mw - pad_power_mw``) of at most 32.5 mW against release 1.3's
-42.6 mW, a clock power of at most 7.5 mW and a sequential power of at
-most 17.5 mW. Until the gates are built, the mainline is built by release
-1.1's flow.
+Release 1.4 is the chip for wafers on release 1.2's base layers. It is
+release 1.3 with release 2.2's estimator, changed in metal alone, and
+reads 0x0202. Release 1.1 is the base layout, release 1.2 added the
+``REVISION`` register and spare cells by ECO, and release 1.3 made the PA
+fault trip a sticky flag in metal alone. Releases 1.1 to 1.3 are kept as
+the start of each ECO after them and to reproduce their records. The four
+build and are signed off from their own folder, ``release-1/``, with
+copies of every file they read.
+
+The die, pad ring, pinout and macro placement are the same in every
+release, so the board and package do not change, and every limit of this
+specification stays as it is. Release 2.0 recovered core power with clock
+gates on the enables that the RTL already had, keeping the RF path
+clocked on every cycle (:doc:`power`). Its targets at typical on the
+workload, at 100 MHz, are a core power (``power_mw - pad_power_mw``) of at
+most 32.5 mW against release 1.3's 42.6 mW, a clock power of at most
+7.5 mW and a sequential power of at most 17.5 mW, and they hold for
+release 2.2.
 
 .. toctree::
    :maxdepth: 1

@@ -552,10 +552,11 @@ unchanged. Against these, the 1,412 buffers of the gated subtrees draw
 0.98 mW. Pad power fell by 1.44 mW, which ``power_mw - pad_power_mw``
 keeps out of the core figure.
 
-Release 2.1's layout (``signoff-11``, ``runs/release-2.1.rst``) draws
-79.90 mW: core 23.22 mW, clock 6.14 mW and sequential 12.02 mW, still
-inside the targets. The clock power rose by 0.70 mW, with the tree built
-to a tighter skew bound and 87 trim buffers on its leaves.
+Release 2.2's layout (``signoff-12``, ``runs/release-2.2.rst``) draws
+80.51 mW: core 23.82 mW, clock 6.78 mW and sequential 12.01 mW, inside
+the targets. The clock power is 1.33 mW above release 2.0's, with the
+tree built to a tighter skew bound and 472 trim buffers on its leaves
+(87 in release 2.1, 6.14 mW).
 
 Every measure's flops lost 70 to 100% of their clock-pin power. The exact
 conversions were proved on release 1.3's RTL (``make hold-proofs``: 55 of

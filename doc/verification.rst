@@ -260,15 +260,19 @@ catches (``tests/lockstep/README.rst``). The lockstep comparison with
 release 1.3's RTL, the hold proofs and the gates' assertions are in
 ``doc/power.rst`` and ``doc/design_review.rst`` (G1 to G15).
 
-Release 2.1, with the estimator's pause, was judged by the whole sign-off
-run ``signoff-11`` at ``1a3c410`` (``runs/release-2.1.rst``): bench 12 of
-12 runs, ``link_reset`` and ``mute_fault`` among them, gatesim 24 of 24
-on both netlists, coverage 98.7% of lines and 98.2% of branches, mutants
-28 of 30 and 19 of 20 with the same three survivors. The two runs fail on
-release 2.0's RTL (the lockstep copy, sign-off's bench check alone, with
-``+revision=300``): no sample or a phase error at its clamp after a link
-reset and a stop of ``CTRL.run``, and a hot bin's mean amplitude error of
--3,119 to -3,708 against 0 through a mute or a trip.
+Release 2.2, with the estimator's pauses and its wait for the
+demodulator, was judged by the whole sign-off run ``signoff-12`` at
+``a6bf198`` (``runs/release-2.2.rst``): bench 12 of 12 runs, ``link_reset``,
+``fb_reset`` and ``mute_fault`` among them, gatesim 24 of 24 on both
+netlists, coverage 98.7% of lines and 98.1% of branches, mutants 28 of 30
+and 19 of 20 with the same three survivors. On release 2.1's RTL
+(``f3565a8`` with the locked testbench, sign-off's bench check alone,
+run ``fn-21``) ``link_reset`` and ``fb_reset`` fail: six stops of
+``CTRL.run`` 161 units above a fresh start on average against at most
+120, and a feedback reset 2,293 against 1,979. On release 1.3's RTL,
+which the lockstep comparison finds equal to release 2.0's, all three
+fail (run ``fn-13``, ``+revision=201``). Release 1.4 runs the same testbench with ``+revision=202``
+(``runs/release-1.4.rst``).
 
 Mutant survivors
 ----------------

@@ -53,7 +53,9 @@ Ports
      - 1
      - ``CTRL.estimate_en``, forced low by the core while BIST runs,
        ``CTRL.run`` is 0, ``SOFT_RESET.link`` is set, a soft or hard mute
-       is applied, or the envelope gain is below unity.
+       is applied, or the envelope gain is below unity, and after a stop
+       of ``CTRL.run``, a BIST or a feedback reset until the demodulator
+       has given 16 results.
    * - ``cfg_loop_delay``
      - in
      - 8
@@ -143,7 +145,8 @@ write every 32 cycles therefore fills the memory at 3.125 MS/s.
 Every ``fb_valid`` while ``cfg_estimate_en`` is 1 counts as feedback sample
 n, numbered from 0 after the restart. Sample n pairs with kept reference
 sample m = n - D, where D is ``cfg_loop_delay``, so the latency of the ADC
-FIFO and the demodulator does not matter as long as no sample is lost. A
+FIFO and the demodulator does not matter as long as it is the latency of
+a run that has lost no sample since the demodulator last filled. A
 feedback sample is eligible when both of these hold:
 
 * n is at least D, and
@@ -168,11 +171,17 @@ references from before it.
 
 The difference between the two counts is held in a counter that saturates
 at -512 and 511. Pairing by count assumes that the forward chain and the
-feedback run together. The core ensures this by holding
-``cfg_estimate_en`` low while the chains are stopped or the link is held
-in reset, and while the output is muted or ramps back up, and a feedback
-reset restarts the counts through ``rst_fb_n``. The pairs after each pause
-are therefore those of an uninterrupted run.
+feedback run together, with the demodulator's steady latency. The core
+ensures this by holding ``cfg_estimate_en`` low while the chains are
+stopped or the link is held in reset, and while the output is muted or
+ramps back up. The demodulator drops the samples that it pops while
+``CTRL.run`` is low or BIST runs, and it starts empty after a feedback
+reset, so its first results after either come late and mix samples from
+both sides of the gap. The core therefore also holds ``cfg_estimate_en``
+low until the demodulator has given 16 results after ``CTRL.run`` rises,
+BIST ends or ``rst_fb_n`` is released, which is more than the 15 results
+that its CIC and image filters hold. The pairs after each pause are
+those of an uninterrupted run.
 
 ``cfg_loop_delay`` is read live, so change it with ``CTRL.estimate_en`` at
 0.
@@ -396,8 +405,8 @@ table window request is acknowledged two cycles after it rises, with
 undefined read data and nothing written, since the register file answers
 every window access during BIST itself. ``bist_done`` then starts a clear.
 Because the core holds ``cfg_estimate_en`` low during BIST and until the
-envelope is back at full gain after it, the counts restart then and the
-reference delay fills again.
+envelope is back at full gain and the demodulator has given 16 results
+after it, the counts restart then and the reference delay fills again.
 
 Resets
 ------
@@ -415,9 +424,10 @@ Resets
        contents are kept.
    * - ``rst_fb_n``
      - The sample counts, the sample in flight and ``dropped``. The result
-       register, ``u_bins``, the walk and the windows are untouched.
-       Accumulation restarts once the reference delay holds the references
-       again.
+       register, ``u_bins``, the walk and the windows are untouched. The
+       core holds ``cfg_estimate_en`` low until the demodulator has given
+       16 results after the release, and accumulation restarts once the
+       reference delay holds the references again.
 
 The data registers (the result register's sums, the memory output
 registers, the held feedback sample and the arithmetic registers) have no

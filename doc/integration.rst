@@ -89,7 +89,8 @@ that bank switch together every 10 ns. Release 2.2 draws 80.5 mW at the
 typical corner in the chip testbench's workload, 56.7 mW of it in the
 pads and 23.8 mW in the core, with a static drop of 0.16% on the worse
 core rail (run ``signoff-12``). Release 1.4, without the clock gates,
-draws about 100.7 mW with 42.6 mW in the core, as release 1.3 did.
+draws 98.8 mW with 42.1 mW in the core and a drop of 0.23% (run
+``signoff-l14``).
 
 The design adds no rule on the order of the core and IO supplies. Hold
 ``rst_n`` low until both supplies are within range and ``clk_core`` runs. Memories

@@ -42,3 +42,8 @@ fn-21,2026-12-24,f3565a8,locked testbench copied onto release 2.1's RTL; signoff
 trial-2.2-first,2026-12-24,42aac6a,settling wait and REVISION 0x0500 laid out by release 2.1's flow (make gds at 8 threads): final setup 0.03 hold 0.22 at slow; own clock report FAIL at fast (clk_core skew 0.102 against 0.10; the soft reset gate's two registers at 0.971 ns left untrimmed),0.03,0.00,n/a,0,0,n/a
 signoff-12,2026-12-24,a6bf198,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits with an empty build (64 min): SIGNOFF PASS argentite (29 checks; goals 6 of 6 with the three power goals; record written); every own check passes (clock report 0.200 slow 0.097 fast and its bad cases; current density; xcheck and latency of the final netlist; scan through six chains and its bad cases; leaf hold and its bad case; gating report and its bad case); final DEF 0fe7c6ef equal to the main checkout's,0.032,0.000,0.045,0,0,812693
 release-2.2,2026-12-24,a6bf198,signoff run signoff/argentite.toml --release on the build of signoff-12 beside the locked limits (30 min): SIGNOFF PASS (30 checks; record 18 of 18; goals with the power goals; nothing open); then make -j3 handoff on the same layout and reports: 26 files and MANIFEST; 292 input paths and output slacks per corner equal to sign-off's; pinout equal to release 1.3's; revision ties 0x0500; test-handoff fails its 16 bad cases once the flipped-bit case reads 0x0500 (3958c4c),0.032,0.000,0.045,0,0,812693
+fn-13,2026-12-24,1e48645,locked testbench on release 1.3's RTL with +revision=201; signoff --only lock design bench: bench 15 of 18 (mute_fault; link_reset with no sample after a link reset; fb_reset 2293 against 1979),n/a,n/a,n/a,n/a,n/a,n/a
+fn-14,2026-12-24,1e48645,release 1.4's RTL with the locked testbench and +revision=202; signoff --only lock design bench: 18 of 18,n/a,n/a,n/a,n/a,n/a,n/a
+try-1.4,2026-12-24,uncommitted,first release 1.4 ECO (only the enable net's six readers moved) signed off in the main checkout: equiv and rtl FAIL on 81 registers (synthesis had a second copy of estimate_en & ~bist_active in an AND4); the committed ECO moves both,n/a,n/a,n/a,0,0,804202
+signoff-l14,2026-12-24,b3d1e56,clean checkout beside the locked limits: make -C release-1 gds-1.3 gds-1.4 then make line-design-1.4 signoff-line-1.4 SIGNOFF_FLAGS=--record (61 min): SIGNOFF PASS argentite-1.4 (30 checks; frozen to release 1.3 but five spare flops; goals 3 of 3; record written); every own check of the line passes (clock report; current density; xcheck; latency 13; scan and 11 bad cases; frozen figures; leaf hold of five leaves; masks and bad cases); final DEF ffe3a693,0.032,0.000,0.026,0,0,804202
+release-1.4,2026-12-24,b3d1e56,signoff run signoff/argentite-1.4.toml --release on the build of signoff-l14 beside the locked limits (26 min): SIGNOFF PASS argentite-1.4 (31 checks; frozen; record 17 of 17; nothing open),0.032,0.000,0.026,0,0,804202

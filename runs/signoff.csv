@@ -60,3 +60,18 @@ argentite-1.3,setup_slack_ns,0.031593
 argentite-1.3,synth_cells,37620
 argentite-1.3,timed_endpoints,48386
 argentite-1.3,wire_length_um,2.25963e+06
+argentite-1.4,bench_baseband_ksps,200.005
+argentite-1.4,bench_bist_cycles,20508
+argentite-1.4,cell_area_um2,804202
+argentite-1.4,core_area_um2,3.59242e+06
+argentite-1.4,die_area_um2,6.84869e+06
+argentite-1.4,excepted_endpoints,1856
+argentite-1.4,exceptions,21
+argentite-1.4,hold_slack_ns,0.025781
+argentite-1.4,max_delays_ns,10
+argentite-1.4,period_ns,10
+argentite-1.4,power_mw,98.7989
+argentite-1.4,setup_slack_ns,0.031593
+argentite-1.4,synth_cells,37459
+argentite-1.4,timed_endpoints,48426
+argentite-1.4,wire_length_um,2.26507e+06

@@ -9,15 +9,16 @@ a test engineer the protocol of each, the figures that a tester must expect,
 and how each is covered by timing. The pins are listed in
 :doc:`pinout`, and the registers in :doc:`interface`.
 
-The protocols hold for release 1.3 and release 2.0 alike. Release 2.0
-clocks most of the core through 123 clock gates, and every one of them
-has its test enable on ``scan_en`` alone, so every chain shifts through
-open gates and the shift protocol is unchanged. In capture and in BIST
-each gate follows its functional enable. Release 2.0's chains come from
-its own placement and hold 1,121, 1,122, 1,122, 1,121, 1,122 and 1,122
-flops, with 66 free spare flops (run ``signoff-10``). The other figures
-are release 1.3's, from its final layout in the release line
-(``release-1/``), unless a release 2.0 run is named.
+The protocols hold for the delivered releases, release 2.2 and release
+1.4. Every clock gate has its test enable on ``scan_en`` alone, so every
+chain shifts through open gates; in capture and in BIST each gate follows
+its functional enable. Release 2.2's chains come from its own placement
+and hold 1,122, 1,123, 1,122, 1,123, 1,122 and 1,123 flops, with 64 free
+spare flops. Release 1.4's are release 1.3's with five more spare flops
+spliced in, and hold 1,121, 1,122, 1,121, 1,121, 1,121 and 1,121 flops,
+with 67 free spare flops. Figures are from sign-off runs ``signoff-12``
+(release 2.2, ``runs/release-2.2.rst``) and ``signoff-l14`` (release 1.4,
+``runs/release-1.4.rst``) unless another run is named.
 
 Scan
 ----
@@ -67,7 +68,7 @@ clock sequencing nor reset control beyond ``rst_n``. In test mode the pins
 Each scan input passes an AND gate with ``scan_en``, and each scan output
 leaves through a multiplexer on ``scan_en``, so ``adc_data[5:0]`` and
 ``envdac_data[5:0]`` return to their functional use while ``scan_en`` is 0.
-The clock gates (28 in release 1.3, 123 in release 2.0) have their test
+The clock gates (125 in release 2.2, 28 in release 1.4) have their test
 enable on ``scan_en``: they are held open while you shift and follow their
 enables during capture.
 
@@ -79,9 +80,9 @@ Protocol
 #. Pulse ``rst_n`` low, then hold it at 1. The shift constraints assume it
    high, and a low ``rst_n`` during shift clears every flop that has a
    reset, which breaks the chains' contents.
-#. Set ``scan_en`` to 1 and shift 1,121 cycles, the length of the longest
-   chain. Drive each scan input 0 to 10 ns after a rising edge of
-   ``clk_core``, and strobe each scan output in the last 10 ns before the
+#. Set ``scan_en`` to 1 and shift as many cycles as the longest chain
+   holds flops: 1,123 in release 2.2, 1,122 in release 1.4. Drive each
+   scan input 0 to 10 ns after a rising edge of ``clk_core``, and strobe each scan output in the last 10 ns before the
    next rising edge. These are the budgets that the ``shift`` constraints
    time at a 40 ns period.
 #. Set ``scan_en`` to 0, give one capture edge of ``clk_core``, and set
@@ -97,16 +98,13 @@ Chains
 
 The chains are stitched by location after global placement, in columns
 across the core, and chain 0 starts with the envelope DAC's output
-registers next to their pads. The hand-off (``make handoff-1.3``) walks the chains of the
-final netlist and writes the order of every flop to ``scan_chains.txt``.
-The figures below are from that file as ``make handoff`` wrote it for
-release 1.3 (run ``release-1.3``, ``runs/release-1.3.rst``). Release 1.3
-spliced its PA fault trip flag, the spare flop ``spare_c02_r03_flop``,
-into chain 2 between ``u_reg_file.sample_count[20]`` and
-``sample_count[21]``, which share its clock leaf; the other chains are
-those of release 1.1.
+registers next to their pads. The hand-off walks the chains of the final
+netlist and writes the order of every flop to ``scan_chains.txt``, with a
+third column that says whether the flop holds the complement of the bit
+that reached it. Release 2.2's table is from that file as ``make handoff``
+wrote it in run ``release-2.2``:
 
-.. list-table::
+.. list-table:: Release 2.2
    :header-rows: 1
    :widths: 8 10 10 10 31 31
 
@@ -119,48 +117,146 @@ those of release 1.1.
    * - 0
      - ``adc_data[0]``
      - ``envdac_data[0]``
-     - 1,120
-     - ``u_envelope_delay.envdac_data[6]``
-     - ``u_fwd_polar.g_pair[3].x_q[10]``
+     - 1,122
+     - ``u_envelope_delay.envdac_data[0]``
+     - ``u_fwd_polar.g_pair[4].x_q[8]``
    * - 1
      - ``adc_data[1]``
      - ``envdac_data[1]``
-     - 1,120
-     - ``u_feedback_demod.u_filter.product[24]``
-     - ``u_interpolator.f_i[0][10]``
+     - 1,123
+     - ``u_feedback_demod.u_filter.ring[20][14]``
+     - ``u_link_fifo.g_word[9].word_q[29]``
    * - 2
      - ``adc_data[2]``
      - ``envdac_data[2]``
+     - 1,122
+     - ``u_feedback_demod.u_filter.ring[15][7]``
+     - ``u_link_fifo.g_word[5].word_q[29]``
+   * - 3
+     - ``adc_data[3]``
+     - ``envdac_data[3]``
+     - 1,123
+     - ``u_feedback_demod.u_filter.ring[9][9]``
+     - ``u_interpolator.h1_q[6][3]``
+   * - 4
+     - ``adc_data[4]``
+     - ``envdac_data[4]``
+     - 1,122
+     - ``u_feedback_demod.u_filter.ring[20][5]``
+     - ``u_interpolator.h1_i[2][8]``
+   * - 5
+     - ``adc_data[5]``
+     - ``envdac_data[5]``
+     - 1,123
+     - ``u_feedback_demod.u_cic.comb4_other[16]``
+     - ``u_interpolator.f_i[1][11]``
+
+Instance names are under ``u_core``. Release 2.2's chains hold all 6,735
+scan flops of the synthesized design.
+
+Release 1.4 keeps the chains that release 1.1's placement stitched, on the
+same pins:
+
+.. list-table:: Release 1.4
+   :header-rows: 1
+   :widths: 8 10 41 41
+
+   * - Chain
+     - Flops
+     - First flop (after scan in)
+     - Last flop (before scan out)
+   * - 0
+     - 1,121
+     - ``u_envelope_delay.envdac_data[6]``
+     - ``u_fwd_polar.g_pair[3].x_q[10]``
+   * - 1
+     - 1,122
+     - ``u_feedback_demod.u_filter.product[24]``
+     - ``u_interpolator.f_i[0][10]``
+   * - 2
      - 1,121
      - ``u_feedback_demod.u_filter.ring[18][12]``
      - ``u_interpolator.h1_i[5][13]``
    * - 3
-     - ``adc_data[3]``
-     - ``envdac_data[3]``
-     - 1,120
+     - 1,121
      - ``u_feedback_demod.u_filter.ring[12][13]``
      - ``u_interpolator.h1_i[8][13]``
    * - 4
-     - ``adc_data[4]``
-     - ``envdac_data[4]``
-     - 1,120
+     - 1,121
      - ``u_feedback_demod.u_filter.ring[12][5]``
      - ``u_link_fifo.g_word[8].word_q[12]``
    * - 5
-     - ``adc_data[5]``
-     - ``envdac_data[5]``
      - 1,121
      - ``u_feedback_demod.u_filter.ring[9][0]``
      - ``u_link_fifo.g_word[8].word_q[6]``
 
-Instance names are under ``u_core`` except the spare flop's. The six
-chains hold all 6,721 functional scan flops and the trip flag, 6,722 in
-all. The layout's repair put inverters on some scan links (between 6 and 22 on a
-chain), always an even number from scan in to scan out, so a bit leaves a
-chain with the value it entered. A flop in the middle may hold the
-complement of the bit that reached it: the third column of
-``scan_chains.txt`` gives, for each flop, whether it does. No chain ends on
-a synchronizer's first stage.
+They hold 6,721 scan flops of the synthesized design and six spare flops,
+6,727 in all. Each spare flop was spliced by a metal-only change
+between two flops of its own clock leaf, with no inverter on either of
+its links: release 1.3's PA fault trip flag, and release 1.4's five bits
+of ``fb_settle_count``, which count demodulator results after a pause of
+estimation and reset with the feedback domain.
+
+.. list-table:: Spare flops on the chains of release 1.4
+   :header-rows: 1
+   :widths: 20 14 8 8 25 25
+
+   * - Flop
+     - Holds
+     - Chain
+     - Place
+     - After
+     - Before
+   * - ``spare_e35_flop``
+     - ``fb_settle_count[1]``
+     - 0
+     - 418
+     - ``u_polar_filter.out_phase[1]``
+     - ``u_polar_filter.out_phase[0]``
+   * - ``spare_e30_flop``
+     - ``fb_settle_count[4]``
+     - 1
+     - 480
+     - ``u_estimator.u_reference_delay.write_address[1]``
+     - ``u_estimator.u_reference_delay.write_address[6]``
+   * - ``spare_c01_r03_flop``
+     - ``fb_settle_count[0]``
+     - 1
+     - 615
+     - ``u_envelope_delay.write_pointer[4]``
+     - ``u_envelope_delay.newest[6]``
+   * - ``spare_c02_r03_flop``
+     - trip flag
+     - 2
+     - 448
+     - ``u_reg_file.sample_count[20]``
+     - ``u_reg_file.sample_count[21]``
+   * - ``spare_c02_r02_flop``
+     - ``fb_settle_count[2]``
+     - 3
+     - 370
+     - ``u_bins.u_collar.read_data[16]``
+     - ``u_bins.u_collar.read_data[18]``
+   * - ``spare_e27_flop``
+     - ``fb_settle_count[3]``
+     - 4
+     - 513
+     - ``u_reg_file.held_addr[9]``
+     - ``u_reg_file.tbl_req``
+
+The place counts from scan in, from 1. Release 1.4 has no hand-off views:
+its order and inversions are those of release 1.3's ``scan_chains.txt``
+(``make handoff-1.3``, which already holds the trip flag) with the five
+``fb_settle_count`` flops inserted as above, none of them inverted, and
+every other flop in the same order with the same inversion. In
+``release-1/``, ``python3 scripts/scan_order.py
+build/release-1.4/flow/final/argentite_chip.v`` writes that list once
+``make gds-1.4`` has built the release.
+
+The layout's repair put inverters on some scan links (between 4 and 18 on
+a chain of release 2.2, between 6 and 22 in release 1.4), always an even
+number from scan in to scan out, so a bit leaves a chain with the value it
+entered. No chain ends on a synchronizer's first stage.
 
 Flops on no chain
 ~~~~~~~~~~~~~~~~~
@@ -177,37 +273,38 @@ Flops on no chain
        window. They stay plain flops, so they cannot be loaded, but each
        drives its pad through a fixed delay line, so what it captures shows
        on ``rfdac_data`` after every edge.
-   * - ``spare_<group>_flop``, 72 flops (one in each spare group but
-       ``c02_r03``, whose flop is the trip flag on chain 2)
+   * - ``spare_<group>_flop``: 64 in release 2.2, one in each spare group;
+       67 in release 1.4, one in each of its 73 groups but the six above
      - Spare cells for a later metal-only change (:doc:`handoff`, "Spare
        cells and revision ties"). Each is an ``sg13g2_sdfrbpq_1`` with
        ``CLK``, ``D``, ``SCE`` and ``SCD`` on its group's ``sg13g2_tielo``
        and ``RESET_B`` on its ``sg13g2_tiehi``, and ``Q`` open. It is on no
        clock tree and holds no state that a pattern could read.
 
-Those are the only flops that no chain reaches. The clock gates are
-latches, not flops, and the SRAM macros hold no scan cells. Release 2.0's
-placement inserts its own spare groups, 66 of them, each with one free
-spare flop tied as above; none is used.
+Those are the only flops that no chain reaches: 78 in release 2.2 and 81
+in release 1.4. The clock gates are latches, not flops, and the SRAM
+macros hold no scan cells.
 
 The scan check (``tests/scan/chains.py``) walks the chains of the final
 netlist and compares their lengths and last flops with a chain record:
-the placement's stitching record for the base and release 1.2, and the
-ECO's own record (``chains.txt``) for release 1.3, which names the spliced
-flop and its neighbours. The chains must stay within one flop of each
-other. A spare cell that the ECO's ``used_spares.txt`` lists must have
-exactly the listed connections, and a listed flop must sit on its
-recorded chain between its neighbours, on their clock leaf, which must
-trace to the ``clk_core`` pad, with its reset traced to the core reset
-synchronizer like theirs and its scan enable from the same source. Every
-other spare cell must keep each input on a tie and drive nothing. The
-check fails, as it must, on eleven damaged copies (``tests/cases/scan``,
-``make test-scan``): among them an unlisted spare flop on a chain, the
-listed flop's clock on another leaf, its reset on the feedback domain's
-reset, its scan enable or one of its pins moved, a spare gate's input or
-output joined to logic, and the first free spare flop clocked from a
-chain's clock net. ``scan_chains.txt`` lists the 72 free spare flops,
-with the 14 RF DAC flops, among the 86 flops on no chain.
+release 2.2's placement stitching record, and for release 1.4 the ECO's
+own record (``chains.txt``), which names each spliced flop, its neighbours
+and its reset. The chains must stay within one flop of each other. A spare
+cell that the ECO's ``used_spares.txt`` lists must have exactly the listed
+connections, and a listed flop must sit on its recorded chain between its
+neighbours, on their clock leaf, which must trace to the ``clk_core`` pad,
+with its scan enable from the same source as theirs and its reset on the
+recorded net, traced to the recorded synchronizer (the core reset for the
+trip flag, the feedback reset for the count flops;
+``release-1/tests/scan/chains_reset.py``). Every other spare cell must keep
+each input on a tie and drive nothing. On release 1.4 the check fails, as
+it must, on eleven damaged copies (``tests/cases/scan``, ``make
+test-scan``): among them an unlisted spare flop on a chain, the listed
+flop's clock on another leaf, its reset on another reset net, its scan
+enable or one of its pins moved, a spare gate's input or output
+joined to logic, and the first free spare flop clocked from a chain's clock
+net. Release 2.2 uses no spare cell, so the six cases that need a list of
+used spares do not run on it, and the other five fail as they must.
 
 Capture rules
 ~~~~~~~~~~~~~
@@ -227,22 +324,21 @@ Capture rules
   register takes new data only when its gate's enable is set.
 - Strobe ``rfdac_data[13:0]`` after the capture edge and before the first
   shift edge to observe the 14 RF DAC registers. Their pads lag the edge by
-  up to 9.3 ns at the slow corner.
+  up to 9.4 ns in release 2.2 and 9.2 ns in release 1.4 at the slow corner
+  (``shift`` mode, runs ``signoff-12`` and ``timing-1.4``).
 - Capture at the shift rate. No mode times the capture cycle with
   ``test_mode`` at 1: functional paths are timed at 100 MHz with
   ``test_mode`` at 0, and the crossings between the interface domains,
   which test mode makes synchronous, are timed in no mode.
 
 Scan shift is simulated by ``make scan`` (``tests/scan``), which shifts
-1,421 random bits through all six chains and checks that each output is its
-own input delayed by the chain's length. It fails, as it must, on a chain
-cut at flop 500 of chain 2 and on two chains' outputs exchanged. In run
-``signoff-7`` (``make signoff`` on a clean checkout, ``runs/release-1.3.rst``)
-it read the chain lengths of release 1.3's final netlist (1,120 flops on
-chains 0, 1, 3 and 4 and 1,121 on chains 2 and 5, 6,722 scan flops with
-the trip flag) and passed: every chain shifted its bits end to end with
-no inversion. Capture was not
-simulated, and no test patterns were generated.
+300 random bits more than the longest chain holds through all six chains
+and checks that each output is its own input delayed by the chain's
+length. It fails, as it must, on a chain cut at flop 500 of chain 2 and on
+two chains' outputs exchanged. It passed on the final netlists of release
+2.2 in ``signoff-12`` (1,423 bits) and of release 1.4 in ``signoff-l14``
+(1,422 bits): every chain shifted its bits end to end with no inversion.
+Capture was not simulated, and no test patterns were generated.
 
 Memory BIST
 -----------
@@ -251,12 +347,11 @@ One controller, ``u_mbist_ctrl``, runs March C- on all seven macros in
 parallel at 100 MHz through their BIST ports. Each macro's collar expands
 the controller's one-bit data to the word, compares locally and keeps a
 sticky fail bit. The functional logic needs no change of pins or mode:
-``test_mode`` stays at 0 and BIST runs in operation. In release 2.0 the
+``test_mode`` stays at 0 and BIST runs in operation. In release 2.2 the
 controller and every collar sit behind clock gates of their own, whose
 enables hold them open from the start pulse to the done pulse, and the
-registers behind each macro's output are enabled on every BIST edge, so
-BIST sees the same clocking as in release 1.3 and takes the same 20,508
-cycles.
+registers behind each macro's output are enabled on every BIST edge;
+release 1.4 clocks the controller and collars without gates. BIST takes 20,508 cycles in both.
 
 Starting a run
 ~~~~~~~~~~~~~~
@@ -290,8 +385,8 @@ BIST is started by one SPI write and read back by SPI reads (frames as in
 A run takes 20,508 ``clk_core`` cycles from the edge that takes the start
 request to done (205.08 us at 100 MHz), against the specification's limit
 of 25,000. This is the figure ``bist_cycles`` of the chip testbench's run
-``bist`` in sign-off runs ``signoff-7`` and ``release-1.3``, and the unit testbench
-``tests/units/mbist_tb.sv`` measures the same count.
+``bist`` in sign-off runs ``signoff-12`` and ``signoff-l14``, and the unit
+testbench ``tests/units/mbist_tb.sv`` measures the same count.
 
 Results
 ~~~~~~~
@@ -349,11 +444,10 @@ fail bit, and the run still takes 20,508 cycles:
 These values follow from the register map, and the chip testbench reads
 exactly them: its ``bist`` run repeats BIST seven times with one read bit
 of one macro held stuck, and checks over SPI that only that macro's fail
-bit is set (bench run ``bist`` in ``signoff-7`` and ``release-1.3``, on
+bit is set (bench run ``bist`` in ``signoff-12`` and ``signoff-l14``, on
 RTL and, in sign-off's gate simulation, on the synthesized and final
-netlists). The
-unit testbench ``tests/units/mbist_tb.sv`` injects faults into each collar
-in its ``fault`` test.
+netlists). The unit testbench ``tests/units/mbist_tb.sv`` injects faults
+into each collar in its ``fault`` test.
 
 Algorithm
 ~~~~~~~~~
@@ -433,12 +527,15 @@ BIST is timed as its own mode, ``bist``, which reads the functional
 constraints under that name with the same port budgets. The collars and
 both ports of every macro have the same timing arcs whether BIST_EN is set
 or not, so the functional and BIST paths into the macros are timed together
-in both modes at 100 MHz. In sign-off run ``release-1.3`` the ``bist``
-mode's worst setup slack is 0.032 ns (slow corner, ``rfdac_data[6]``) and
-its worst hold slack 0.026 ns (fast corner, the read address of
-``u_refdelay``'s port A), as in ``func``.
+in both modes at 100 MHz. The ``bist`` mode's worst setup slack is
+0.032 ns in both releases (slow corner, ``rfdac_data[6]``), and its worst
+hold slack 0.045 ns in release 2.2 and 0.026 ns in release 1.4 (fast
+corner, the read address of ``u_refdelay``'s port A), as in ``func``.
+Release 1.4's figures by mode in this section and the capture rules are
+from run ``timing-1.4``, sign-off's timing checks alone on its final
+layout.
 
 Scan shift is timed as the mode ``shift`` at 25 MHz, with ``test_mode``,
-``scan_en`` and ``rst_n`` held at 1. In ``release-1.3`` its worst setup
-slack is 1.694 ns (slow, ``adc_sclk``) and its worst hold slack 0.026 ns
-(fast, the same ``u_refdelay`` address).
+``scan_en`` and ``rst_n`` held at 1. Its worst setup slack is 1.612 ns in
+release 2.2 and 1.682 ns in release 1.4 (slow, ``adc_sclk``), and its worst
+hold slack 0.045 ns and 0.026 ns (fast, the same ``u_refdelay`` address).

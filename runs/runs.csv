@@ -47,3 +47,4 @@ fn-14,2026-12-24,1e48645,release 1.4's RTL with the locked testbench and +revisi
 try-1.4,2026-12-24,uncommitted,first release 1.4 ECO (only the enable net's six readers moved) signed off in the main checkout: equiv and rtl FAIL on 81 registers (synthesis had a second copy of estimate_en & ~bist_active in an AND4); the committed ECO moves both,n/a,n/a,n/a,0,0,804202
 signoff-l14,2026-12-24,b3d1e56,clean checkout beside the locked limits: make -C release-1 gds-1.3 gds-1.4 then make line-design-1.4 signoff-line-1.4 SIGNOFF_FLAGS=--record (61 min): SIGNOFF PASS argentite-1.4 (30 checks; frozen to release 1.3 but five spare flops; goals 3 of 3; record written); every own check of the line passes (clock report; current density; xcheck; latency 13; scan and 11 bad cases; frozen figures; leaf hold of five leaves; masks and bad cases); final DEF ffe3a693,0.032,0.000,0.026,0,0,804202
 release-1.4,2026-12-24,b3d1e56,signoff run signoff/argentite-1.4.toml --release on the build of signoff-l14 beside the locked limits (26 min): SIGNOFF PASS argentite-1.4 (31 checks; frozen; record 17 of 17; nothing open),0.032,0.000,0.026,0,0,804202
+timing-1.4,2026-12-24,7dda150,signoff run signoff/argentite-1.4.toml --only timing --out release-1/build/signoff/timing-1.4 on release 1.4's final layout (DEF ffe3a693) in the main checkout (3 min): SIGNOFF PARTIAL (only timing; parasitics corners electrical slack constrained clocks sdc exceptions pass); worst setup/hold by mode: func and bist 0.032/0.026; shift 1.682 (adc_sclk)/0.026; rfdac_data[6] in shift at slow arrives 9.20 ns after the clk_core edge (slack 20.497 against 29.70); read for the test guide,0.032,n/a,0.026,n/a,n/a,804202
